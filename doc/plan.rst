@@ -1,0 +1,356 @@
+Genesee-TFB plan
+================
+
+Genesee-TFB is a four-channel bunch-by-bunch transverse feedback processor for
+a ring of 512 bunch slots at 34 ns spacing. Each channel receives one 16-bit ADC
+word per bunch and returns one 16-bit kick per bunch. The core clock
+``core_clk`` runs at 117.6 MHz, four times the bunch clock, so every bunch owns
+a slot of four core cycles. The chip is built in IHP SG13G2 as two levels: the
+channel partition ``tfb_channel``, hardened once and placed four times as
+``u_ch0`` to ``u_ch3``, and the chip top ``tfb_chip`` with the pad ring and the
+shared logic. Pins, ports, packets and the register map are in the interface
+manual.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - SRAMs
+   * - partition
+     - ``tfb_channel``
+     - FIR across turns, identification correlator, LMS updater, output stage,
+       host access path, CORDIC sweep
+     - history, coefficient and estimator, each 512x64
+   * - top
+     - ``tfb_chip``
+     - pads, receive and transmit lanes, bunch schedule, excitation oscillator,
+       CORDIC, capture, host link, register map, reset synchronizers
+     - excitation table 512x32, ADC capture and kick capture, each 512x64
+
+The partition parameter ``TAPS`` (3 or 4) sets the number of FIR taps and LMS
+product units. The memories keep their size for either value. SRAMs are
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+used only through the wrappers ``tfb_sram_512x64`` and ``tfb_sram_512x32``,
+with BIST inputs tied off and ``A_DLY`` tied high. Every SRAM input is driven
+by a register that has no asynchronous reset, so a reset never changes an SRAM
+pin within a cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - ``core_clk``
+     - north pad
+     - 8.5034 ns
+     - all processing, both levels
+   * - ``adc_clk0`` .. ``adc_clk3``
+     - west pads
+     - 34.0136 ns, both edges
+     - capture flops and the write side of one receive buffer
+   * - ``dac_clk0`` .. ``dac_clk3``
+     - generated on the output pins, ``core_clk`` divided by four
+     - 34.0136 ns, both edges
+     - no internal sinks
+   * - ``host_clk``
+     - north pad
+     - 40 ns
+     - serial side of the host link
+
+The ADC clocks come from the ring's RF with an unknown phase and ``host_clk``
+is independent, so both are asynchronous to ``core_clk``. There are two modes.
+In ``func``, ``test_mode`` and ``scan_en`` are low. In ``shift``, a static
+test clock mux behind each ``adc_clkN`` and ``host_clk`` selects the
+``core_clk`` pad, the reset synchronizers are bypassed, and every chain shifts
+at 25 MHz.
+
+Bunch schedule
+--------------
+
+The top holds one schedule counter, a slot phase (0 to 3) and a bunch index
+(0 to 511), which runs in every cycle. Its registered copies are sent to every
+lane and partition as ``slot_phase``, ``slot_bunch`` and ``slot_valid`` with
+the slot timing of the interface manual, so no block counts its own divided
+clock. The receive lanes read the words of bunch b in one cycle of the slot
+before the slot in which the partitions receive them.
+
+Alignment sets the schedule. It runs after ``rst_n`` is released and on the
+``realign`` command:
+
+1. ``slot_valid`` falls and stays low. Kicks are zero, no SRAM is written, and
+   the ``dac_clkN`` flops hold their level.
+2. Every lane that is out of reset and delivers turn markers is measured,
+   whatever its channel's enable. For one whole turn, from its marker to its
+   next marker, the cycle in which each word becomes readable is recorded
+   against the schedule counter, less four cycles for each bunch since the
+   marker. A lane whose marker is not seen within two turns is left out.
+3. If no lane was measured, the measurement is repeated.
+4. The schedule is moved so that every bunch is read one core cycle after the
+   latest arrival of any measured lane. That cycle is the guard against a
+   write pointer that resolves one cycle late in the synchronizer.
+5. ``slot_valid`` rises for a bunch-0 slot, at least three slots after it fell.
+   The measured lanes become ready.
+
+A lane that was left out, that leaves its own reset, or whose ADC clock returns
+stays not ready until its own turn marker. It then sets its read pointer so
+that the marker word is read in the running schedule's bunch-0 slot, without
+moving the schedule. If the marker word would not be readable by that slot, or
+the buffer would hold more than seven words, the lane sets ``lane_late`` and
+stays not ready until the next alignment.
+
+A ready lane gives ``sample_valid`` low and sets ``lane_error`` for a word that
+is missing at its read, a parity error, or a turn marker found on any other
+bunch than 0 or missing on bunch 0. A marker error also drops the lane's ready,
+and the lane rejoins at its next marker. A lane whose ADC clock stops drops its
+ready after two slots without a write.
+
+Receive lane
+------------
+
+Lane N captures ``adc_dataN`` on each edge of ``adc_clkN`` into 16 flops beside
+the pads, the low byte on the rising edge and the high byte on the falling
+edge. The assembled word is written into an 8-entry buffer on the following
+rising edge. The write pointer crosses to ``core_clk`` in Gray code through a
+two-flop synchronizer behind ``tfb_sync``. The input pad's fall delay exceeds
+its rise delay, so the rising-edge group's clock leaf has a delay cell that
+keeps the 16 capture points within 0.6 ns of one another at both corners.
+
+Channel data path
+-----------------
+
+Let x[n] be the position of bunch b in turn n, taken from bits 13:0 of the ADC
+word, and let x[n-1] .. x[n-4] come from the bunch's history word. The
+bunch's flags are ``fb_enable``, ``exc_enable`` and ``lms_enable``. T is
+``TAPS``. Products are exact, ``>>>`` is an arithmetic shift right, and
+``sat(w, v)`` limits v to the signed w-bit range.
+
+A channel is running when its ``enable`` is set and its warm-up has ended. The
+warm-up starts when ``enable`` rises, when its partition reset ends, and when
+``slot_valid`` falls. It ends at the fifth bunch-0 slot after it starts, so
+that every bunch's history has been written from four turns of valid samples.
+
+For a scheduled slot whose ``sample_valid`` is high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - value
+   * - FIR sum
+     - acc = sum of h_k * x[n-k] for k = 0 .. T-1
+   * - feedback
+     - y = (acc + 2^14) >>> 15 if ``fb_enable``, else 0
+   * - excitation
+     - e = (``CH_EXC_AMP`` * ``exc_sin`` + 2^14) >>> 15 if ``exc_enable``,
+       else 0
+   * - scaled
+     - w = ((y + e) * ``CH_GAIN`` + 2^11) >>> 12
+   * - kick
+     - sat(16, w) if running, else 0
+   * - history
+     - positions become x[n], x[n-1], x[n-2], x[n-3], written while
+       ``enable`` is set, in warm-up too
+   * - age
+     - incremented up to 2 if running, ``exc_enable`` is set and the turn is a
+       tick
+   * - taps
+     - h_k = sat(16, h_k - ((x[n] * x[n-1-k] + round_r) >>> r)) for k = 0 ..
+       T-1, if running and ``lms_enable`` is set
+   * - I
+     - I = sat(24, I + ((x[n] * ``exc_cos`` + 2^14) >>> 15) - ((I + 2^(k-1))
+       >>> k)), if running and ``exc_enable`` is set
+   * - Q
+     - the same with ``exc_sin``
+
+Here round_r is 2^(r-1) for r above 0 and 0 for r = 0, r is the bunch's step
+shift, and k is ``CH_LEAK`` limited to 1..9. The taps and I and Q use the
+values read for this bunch in this slot. A slot with ``sample_valid`` low
+gives a zero kick and writes nothing.
+
+The correlator's product shift of 15 makes each turn's increment at most 2^13,
+so with k at most 9 the steady-state sum stays within 2^22 and fits 24 bits.
+The add saturates all the same, because the host may write any I and Q. The
+leak rounds to nearest, so positive and negative values decay alike.
+
+A tick turn is one whose partition turn count, counting bunch-0 slots since the
+partition reset, is a multiple of 2^k. An age of 2 therefore means that the
+bunch has been excited for at least 2^k turns since the host last wrote its
+flags.
+
+Step rule
+---------
+
+Each partition sweeps its bunches in order. A bunch is offered to the top's
+CORDIC when it has ``exc_enable`` set and an age of 2. The CORDIC takes the
+four partitions' offers round robin, one conversion at a time. It works in
+vectoring mode on (I, Q):
+
+1. If I is negative, (I, Q) becomes (-I, -Q) and the angle starts at 32768,
+   else at 0. The angle is 16 bits, 65536 a full turn.
+2. For i = 0 .. 15: if Q is not negative, I becomes I + (Q >>> i), Q becomes
+   Q - (I >>> i) and the angle gains a_i; otherwise I becomes I - (Q >>> i), Q
+   becomes Q + (I >>> i) and the angle loses a_i. The a_i are 8192, 4836,
+   2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0.
+3. The magnitude M is the final I (26 bits wide, never negative), and the
+   phase is bits 15:8 of the angle.
+
+If M is at least ``STEP_FLOOR``, the step shift becomes r = base + m - 16,
+limited to ``step_min`` .. ``step_max``, where base is the channel's
+``STEP_BASE`` and m is the position of the most significant one of M. The top
+then returns the step and the phase, and the partition writes both into the
+bunch's estimator word. Otherwise nothing is written, and the bunch keeps the
+step that the host wrote. One conversion takes 20 core cycles, so a full sweep
+of the 2,048 pairs of bunches and channels takes 20 turns when every bunch is
+offered. The time at which a step lands is not fixed.
+
+Excitation oscillator
+---------------------
+
+The oscillator is a 32-bit phase accumulator, cleared when ``slot_valid``
+rises after an alignment and advanced by ``OSC_INCREMENT`` once a slot. Bits
+31:23 address the excitation table, and the sine and cosine read for slot s go
+out to all four partitions with the samples of slot s. The first slot after an
+alignment, a bunch-0 slot, uses accumulator value 0, and slot j after it uses
+j times the increment. A host write to ``OSC_PHASE`` sets the accumulator.
+
+Capture
+-------
+
+On ``capture_arm`` the ADC capture records the four lanes' words for one turn,
+starting with the next bunch-0 slot, each word at the address of its bunch. The
+kick capture records the four kicks of the same 512 bunches, each at the
+address of its bunch, so it ends about three slots later.
+
+SRAM access plan
+----------------
+
+Each single-port SRAM takes one access per core cycle, so four per slot. The
+pipeline owns two of them and the other two are shared. A host write to a word
+whose read-modify-write is in flight is held until the pipeline write has
+landed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - pipeline accesses
+     - shared accesses
+   * - history
+     - read of bunch b a slot ahead; masked write of b's positions and age
+     - sweep flag read or host read; host flag write
+   * - coefficient
+     - read of bunch b a slot ahead; LMS write of b
+     - host read; host write
+   * - estimator
+     - read of bunch b (I, Q, step); masked write of I and Q of b
+     - sweep read or host read; step and phase write or host write
+   * - excitation table
+     - oscillator read, once a slot
+     - host read or write
+   * - capture, two
+     - capture write, once a slot while armed
+     - host read
+
+The estimator read-add-write takes one cycle from the read register to the write
+data register. SRAM read data goes straight into a read register beside the
+macro, because clock-to-output is 6.48 ns at the slow corner.
+
+Latency
+-------
+
+Latency is measured from the ``adc_clkN`` falling edge that captures a word's
+high byte at the pins to the ``dac_clkN`` falling edge that captures the kick's
+high byte at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core cycles
+   * - pad, capture, buffer write on the next rising edge
+     - 2.0
+   * - wait for the next core edge and two-flop synchronizer
+     - 1 to 2
+   * - alignment guard
+     - 1
+   * - lane read and lane output registers
+     - 2
+   * - partition, sample port to kick port
+     - 8
+   * - transmit lane: low byte at phase 1, rising edge at phase 2, high byte at
+       phase 3, falling edge at phase 0
+     - 4
+   * - output pad into 10 pF
+     - 0.5
+   * - total
+     - 18.5 to 19.5
+
+The latency is therefore a fixed number of core cycles plus the ADC clock's
+phase within one core cycle. Because every lane is read in the same slot, the
+kicks of bunch b leave all four lanes on the same ``dac_clkN`` edge, so the
+latencies are equal on all channels when the ADC phases are equal. The board
+keeps the four ADC clocks within one core cycle of one another at the pins.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n``
+     - every domain, SRAM contents undefined
+     - nothing
+     - 4 ``host_clk`` cycles (160 ns)
+   * - ``lane_reset`` N
+     - lane N, both clock sides
+     - other lanes, schedule
+     - 4 ``adc_clkN`` cycles
+   * - ``partition_reset`` N
+     - partition N's pipeline, registers and turn count
+     - SRAM contents, other partitions
+     - 4 ``core_clk`` cycles
+   * - break
+     - packet decoder, both halves of both host FIFOs
+     - register map
+     - 128 ``host_clk`` cycles of ``host_rx_frame`` high
+
+``rst_n`` is synchronized into each domain with asynchronous assertion and
+synchronous release. While any logic behind a port is in reset, that port
+accepts no transfer: a lane in reset is not ready and its channel gets zero
+kicks.
+
+A partition reset is sequenced by the top. The top first answers the
+partition's outstanding request, then answers further requests itself. It sets
+``core_hold``, which holds every SRAM of the partition idle from the next
+cycle, so an access in flight is either finished or not made. Two cycles later
+it lowers ``core_rst_n``. On release, ``core_hold`` stays set for two more
+cycles.
+
+A break is detected on ``host_clk`` and synchronized into ``core_clk``. The
+decoder stops taking requests from the request FIFO in the next cycle, and the
+core halves of both FIFOs are reset one cycle after that, so a request being
+decoded never reaches the register map half-written.
+
+Test
+----
+
+Scan flops replace every flop. Chain N runs from ``scan_in[N]`` through a
+quarter of the top's flops, a lockup latch, partition N's own chain, another
+lockup latch, and on to ``scan_out[N]``. In the top's segment, falling-edge
+flops come first, and a lockup latch sits at every change of clock tree. Clock
+gates use the test-enable cell behind ``tfb_clock_gate``. No chain ends on a
+synchronizer's first stage.
