@@ -1,0 +1,29 @@
+include = "signoff/tfb_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tfb_chip/synth.v"
+odb = "build/tfb_chip/final.odb"
+gds = "build/tfb_chip/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfb_chip.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfb_chip.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "tfb_channel"
+lef = "build/tfb_channel/views/tfb_channel.lef"
+gds = "build/tfb_channel/final.gds"
+lib = { slow = "build/tfb_channel/views/tfb_channel_slow.lib", typical = "build/tfb_channel/views/tfb_channel_typ.lib", fast = "build/tfb_channel/views/tfb_channel_fast.lib" }
