@@ -1,0 +1,45 @@
+module tfb_tx_lane (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [1:0]  slot_phase,
+  input  logic        kick_valid,
+  input  logic [15:0] kick_data,
+  output logic        dac_clk,
+  output logic [7:0]  dac_data
+);
+
+  // the kick arrives in phase 0: low byte out from phase 1, clock high from
+  // phase 2, high byte out from phase 3, clock low from the next phase 0
+  // with no kick the clock stays low, so a low phase is stretched, never cut
+  logic       kick_scheduled;
+  logic [7:0] kick_high;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      kick_scheduled <= 1'b0;
+      kick_high <= '0;
+      dac_data <= '0;
+      dac_clk <= 1'b0;
+    end else begin
+      case (slot_phase)
+        2'd0: begin
+          kick_scheduled <= kick_valid;
+          kick_high <= kick_valid ? kick_data[15:8] : 8'd0;
+          dac_data <= kick_valid ? kick_data[7:0] : 8'd0;
+        end
+        2'd1: begin
+          if (kick_scheduled) begin
+            dac_clk <= 1'b1;
+          end
+        end
+        2'd2: begin
+          dac_data <= kick_high;
+        end
+        default: begin
+          dac_clk <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+endmodule
