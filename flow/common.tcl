@@ -1,0 +1,80 @@
+set level $::env(LEVEL)
+set project [file normalize [file dirname [info script]]/..]
+set build $project/build/$level
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+file mkdir $build/reports
+
+# views: lef from the flow's platform, liberty from the kit
+set lefs [list \
+  $platform/lef/sg13g2_tech.lef \
+  $platform/lef/sg13g2_stdcell.lef \
+  $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+set libs(slow) [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set libs(fast) [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+
+if {$level eq "tfb_chip"} {
+  lappend lefs \
+    $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    $platform/lef/sg13g2_io.lef \
+    $platform/lef/bondpad_70x70.lef \
+    $project/build/tfb_channel/views/tfb_channel.lef
+  lappend libs(slow) \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $project/build/tfb_channel/views/tfb_channel_slow.lib
+  lappend libs(fast) \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $project/build/tfb_channel/views/tfb_channel_fast.lib
+}
+
+# corners
+# setup is judged at slow and hold at both, so the flow repairs against both
+set corners {slow fast}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+proc read_constraints {} {
+  global project level
+  set ::MODE func
+  if {[info exists ::env(MODE)]} {
+    set ::MODE $::env(MODE)
+  }
+  # a name that matches nothing is an error, not a warning
+  sta::redirect_string_begin
+  read_sdc $project/constraints/$level.sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[string match "*WARNING STA*" $messages]} {
+    error "constraints name objects that do not exist"
+  }
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+if {$level eq "tfb_chip"} {
+  lappend dont_use sg13g2_IOPad*
+}

@@ -1,0 +1,34 @@
+source [file dirname [info script]]/common.tcl
+load_stage 2_5_pdn
+set_dont_use $dont_use
+if {$level eq "tfb_channel"} {
+  set route_layers Metal2-Metal5
+  set place_density 0.62
+} else {
+  set route_layers Metal2-TopMetal2
+  set place_density 0.60
+}
+set_routing_layers -signal $route_layers
+set_global_routing_layer_adjustment $route_layers 0.3
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+
+# scan chains by location, now that the flops have one
+source $project/flow/scan_stitch.tcl
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# no cell may be left off a row or without supply
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+source $project/flow/report.tcl
+save_stage 3_place

@@ -1,0 +1,139 @@
+set block [ord::get_db_block]
+set band_height 50.0
+
+proc net_of {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getId]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# clock branch and edge of a flop; a falling-edge flop is clocked through an inverter
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
+      return [list [[[$iterm getInst] findITerm A] getNet] fall]
+    }
+  }
+  return [list $net rise]
+}
+
+# location order in bands of rows, alternating direction, from south to north
+proc by_location {insts} {
+  global band_height
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set band [expr {int([ord::dbu_to_microns $y] / $band_height)}]
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# lockup latch beside the flop before it, open while its clock is low, so that
+# the next branch captures half a cycle after this one launched
+proc lockup {after clock name} {
+  global block
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_reset_n]
+  [$tie findITerm L_HI] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm GATE_N] connect $clock
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}[$after getLocation]
+    $inst setPlacementStatus PLACED
+  }
+  return $latch
+}
+
+# join the elements from a start net; returns the net of the last output
+proc stitch {net elements} {
+  foreach inst $elements {
+    if {[[$inst getMaster] getName] eq "sg13g2_dllrq_1"} {
+      [$inst findITerm D] connect $net
+    } else {
+      [$inst findITerm SCD] connect $net
+    }
+    set net [net_of $inst Q]
+  }
+  return $net
+}
+
+# every scan flop, grouped by clock branch, falling edges first within a branch
+proc scan_groups {} {
+  global block
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      lassign [clock_of $inst] net edge
+      dict lappend groups [$net getName] [list $edge $inst]
+    }
+  }
+  set ordered {}
+  dict for {name members} $groups {
+    set falling {}
+    set rising {}
+    foreach member $members {
+      if {[lindex $member 0] eq "fall"} {
+        lappend falling [lindex $member 1]
+      } else {
+        lappend rising [lindex $member 1]
+      }
+    }
+    dict set ordered $name [concat [by_location $falling] [by_location $rising]]
+  }
+  return $ordered
+}
+
+# a chain must not end on the first stage of a synchronizer, which would let
+# a metastable value reach the tester; such a flop moves to the front
+proc safe_end {elements} {
+  for {set moved 0} {$moved < [llength $elements]} {incr moved} {
+    set last [lindex $elements end]
+    if {![string match *stage1* [$last getName]]} {
+      return $elements
+    }
+    set elements [linsert [lrange $elements 0 end-1] 0 $last]
+  }
+  error "scan: every flop of the chain is a synchronizer's first stage"
+}
+
+# hand a port's net over to a new driver, removing the tie that held it
+proc drive_port {port net} {
+  set old [$port getNet]
+  foreach iterm [$old getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      $iterm connect $net
+    }
+  }
+  $port connect $net
+  odb::dbNet_destroy $old
+}
+
+set chains {}
+
+if {$level eq "tfb_channel"} {
+  # one chain from scan_in to scan_out through every flop
+  set groups [scan_groups]
+  if {[dict size $groups] != 1} {
+    error "scan: the partition has [dict size $groups] clock branches, [dict keys $groups]"
+  }
+  set elements [safe_end [lindex [dict values $groups] 0]]
+  set last [stitch [[$block findBTerm scan_in] getNet] $elements]
+  drive_port [$block findBTerm scan_out] $last
+  lappend chains $elements
+}
