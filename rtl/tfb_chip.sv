@@ -604,6 +604,7 @@ module tfb_chip (
   logic        aligned;
   logic        aligning;
   logic        realign;
+  logic        transmit_valid;
   logic [1:0]  slot_phase;
   logic [8:0]  slot_bunch;
   logic        slot_valid;
@@ -626,6 +627,7 @@ module tfb_chip (
     .align_done      (align_done),
     .aligned         (aligned),
     .aligning        (aligning),
+    .transmit_valid  (transmit_valid),
     .slot_phase      (slot_phase),
     .slot_bunch      (slot_bunch),
     .slot_valid      (slot_valid)
@@ -759,43 +761,47 @@ module tfb_chip (
   logic [3:0][15:0] kick_data;
 
   tfb_tx_lane u_tx_lane0 (
-    .core_clk  (core_clk_pad),
-    .core_rst_n(core_rst_n),
-    .slot_phase(slot_phase),
-    .kick_valid(kick_valid[0]),
-    .kick_data (kick_data[0]),
-    .dac_clk   (dac_clk_core[0]),
-    .dac_data  (dac_data_core[0])
+    .core_clk      (core_clk_pad),
+    .core_rst_n    (core_rst_n),
+    .slot_phase    (slot_phase),
+    .transmit_valid(transmit_valid),
+    .kick_valid    (kick_valid[0]),
+    .kick_data     (kick_data[0]),
+    .dac_clk       (dac_clk_core[0]),
+    .dac_data      (dac_data_core[0])
   );
 
   tfb_tx_lane u_tx_lane1 (
-    .core_clk  (core_clk_pad),
-    .core_rst_n(core_rst_n),
-    .slot_phase(slot_phase),
-    .kick_valid(kick_valid[1]),
-    .kick_data (kick_data[1]),
-    .dac_clk   (dac_clk_core[1]),
-    .dac_data  (dac_data_core[1])
+    .core_clk      (core_clk_pad),
+    .core_rst_n    (core_rst_n),
+    .slot_phase    (slot_phase),
+    .transmit_valid(transmit_valid),
+    .kick_valid    (kick_valid[1]),
+    .kick_data     (kick_data[1]),
+    .dac_clk       (dac_clk_core[1]),
+    .dac_data      (dac_data_core[1])
   );
 
   tfb_tx_lane u_tx_lane2 (
-    .core_clk  (core_clk_pad),
-    .core_rst_n(core_rst_n),
-    .slot_phase(slot_phase),
-    .kick_valid(kick_valid[2]),
-    .kick_data (kick_data[2]),
-    .dac_clk   (dac_clk_core[2]),
-    .dac_data  (dac_data_core[2])
+    .core_clk      (core_clk_pad),
+    .core_rst_n    (core_rst_n),
+    .slot_phase    (slot_phase),
+    .transmit_valid(transmit_valid),
+    .kick_valid    (kick_valid[2]),
+    .kick_data     (kick_data[2]),
+    .dac_clk       (dac_clk_core[2]),
+    .dac_data      (dac_data_core[2])
   );
 
   tfb_tx_lane u_tx_lane3 (
-    .core_clk  (core_clk_pad),
-    .core_rst_n(core_rst_n),
-    .slot_phase(slot_phase),
-    .kick_valid(kick_valid[3]),
-    .kick_data (kick_data[3]),
-    .dac_clk   (dac_clk_core[3]),
-    .dac_data  (dac_data_core[3])
+    .core_clk      (core_clk_pad),
+    .core_rst_n    (core_rst_n),
+    .slot_phase    (slot_phase),
+    .transmit_valid(transmit_valid),
+    .kick_valid    (kick_valid[3]),
+    .kick_data     (kick_data[3]),
+    .dac_clk       (dac_clk_core[3]),
+    .dac_data      (dac_data_core[3])
   );
 
   // excitation oscillator

@@ -13,6 +13,7 @@ module tfb_schedule (
   output logic        align_done,
   output logic        aligned,
   output logic        aligning,
+  output logic        transmit_valid,
   output logic [1:0]  slot_phase,
   output logic [8:0]  slot_bunch,
   output logic        slot_valid
@@ -41,7 +42,7 @@ module tfb_schedule (
   logic        combine_take;
 
   assign slot_end = schedule_count[1:0] == 2'd3;
-  assign start_now = state == WAIT_START && slot_end && &schedule_count[10:2] && slot_gap[2];
+  assign start_now = state == WAIT_START && slot_end && schedule_count[10:2] == 9'd510 && slot_gap[2];
 
   // per-lane measurement over one turn
   // each arrival is held against the counter less four cycles per word since
@@ -203,6 +204,21 @@ module tfb_schedule (
   assign schedule_running = state == WAIT_START || state == RUN;
   assign aligned = state == RUN;
   assign aligning = state != RUN;
+
+  // kick slot of the transmit lanes
+  // the kick of bunch b leaves the partitions two slots after its sample, so
+  // the slot's validity is delayed to match and every DAC clock toggles alike
+  logic [1:0] transmit_pipe;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      transmit_pipe <= '0;
+      transmit_valid <= 1'b0;
+    end else if (slot_end) begin
+      transmit_pipe <= {transmit_pipe[0], schedule_valid};
+      transmit_valid <= transmit_pipe[1];
+    end
+  end
 
   // partition slot ports
   always_ff @(posedge core_clk or negedge core_rst_n) begin

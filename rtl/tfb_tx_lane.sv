@@ -2,6 +2,7 @@ module tfb_tx_lane (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [1:0]  slot_phase,
+  input  logic        transmit_valid,
   input  logic        kick_valid,
   input  logic [15:0] kick_data,
   output logic        dac_clk,
@@ -10,9 +11,12 @@ module tfb_tx_lane (
 
   // the kick arrives in phase 0: low byte out from phase 1, clock high from
   // phase 2, high byte out from phase 3, clock low from the next phase 0
-  // with no kick the clock stays low, so a low phase is stretched, never cut
+  // outside scheduled slots the clock stays low, so a low phase is stretched
   logic       kick_scheduled;
+  logic       kick_present;
   logic [7:0] kick_high;
+
+  assign kick_present = transmit_valid && kick_valid;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -23,9 +27,9 @@ module tfb_tx_lane (
     end else begin
       case (slot_phase)
         2'd0: begin
-          kick_scheduled <= kick_valid;
-          kick_high <= kick_valid ? kick_data[15:8] : 8'd0;
-          dac_data <= kick_valid ? kick_data[7:0] : 8'd0;
+          kick_scheduled <= transmit_valid;
+          kick_high <= kick_present ? kick_data[15:8] : 8'd0;
+          dac_data <= kick_present ? kick_data[7:0] : 8'd0;
         end
         2'd1: begin
           if (kick_scheduled) begin
