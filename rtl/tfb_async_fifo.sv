@@ -7,14 +7,12 @@ module tfb_async_fifo #(
   input  logic             wr_push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
-  output logic             wr_read_at_zero,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   input  logic             rd_clear,
   input  logic             rd_pop,
   output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data,
-  output logic             rd_write_at_zero
+  output logic [WIDTH-1:0] rd_data
 );
 
   logic [WIDTH-1:0] storage [4];
@@ -33,7 +31,6 @@ module tfb_async_fifo #(
   // write side
   assign write_next = write_count + 3'd1;
   assign wr_full = (write_gray == {~read_gray_synced[2:1], read_gray_synced[0]});
-  assign wr_read_at_zero = (read_gray_synced == 3'd0);
   assign write_enable = wr_push & ~wr_full & ~wr_clear;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -78,7 +75,6 @@ module tfb_async_fifo #(
   // The output register takes a word only while the synchronized write
   // pointer shows it, so the storage flops are read after they have settled.
   assign read_next = read_count + 3'd1;
-  assign rd_write_at_zero = (write_gray_synced == 3'd0);
   assign read_available = (read_gray != write_gray_synced);
   assign read_load = read_available & (~rd_valid | rd_pop) & ~rd_clear;
 

@@ -29,6 +29,7 @@ module tfb_host_link (
   logic        request_write;
   logic [15:0] request_addr;
   logic [63:0] request_data;
+  logic        long_frame;
   logic        line_break;
   logic        break_request;
   logic        break_ack_synced;
@@ -47,8 +48,6 @@ module tfb_host_link (
   logic        break_synced;
   logic        request_head_valid;
   logic [81:0] request_head;
-  logic        request_write_at_zero;
-  logic        response_read_at_zero;
   logic        response_full;
   logic        overflow_synced;
   logic        overflow_seen;
@@ -79,12 +78,15 @@ module tfb_host_link (
     .request_write(request_write),
     .request_addr (request_addr),
     .request_data (request_data),
+    .long_frame   (long_frame),
     .line_break   (line_break)
   );
 
   // break handshake, host side
-  // The host halves are cleared only once the core side has answered, so
-  // the core never sees the pointers move before it has stopped reading.
+  // The request is held until the core side answers, so the break reaches
+  // core_clk whatever the two clock rates. The host halves are cleared from
+  // the cycle after it rises, so the core has blocked req_valid before the
+  // host pointers move.
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       break_request <= 1'b0;
@@ -123,18 +125,16 @@ module tfb_host_link (
   ) u_request_fifo (
     .wr_clk          (host_clk),
     .wr_rst_n        (host_rst_n),
-    .wr_clear        (break_ack_synced),
+    .wr_clear        (host_block),
     .wr_push         (request_push),
     .wr_data         ({request_bad, request_write, request_addr, request_data}),
     .wr_full         (),
-    .wr_read_at_zero (),
     .rd_clk          (core_clk),
     .rd_rst_n        (core_rst_n),
     .rd_clear        (link_break),
     .rd_pop          (req_valid & req_ready),
     .rd_valid        (request_head_valid),
-    .rd_data         (request_head),
-    .rd_write_at_zero(request_write_at_zero)
+    .rd_data         (request_head)
   );
 
   // response queue
@@ -147,21 +147,22 @@ module tfb_host_link (
     .wr_push         (rsp_valid & rsp_ready),
     .wr_data         ({rsp_status, rsp_rdata}),
     .wr_full         (response_full),
-    .wr_read_at_zero (response_read_at_zero),
     .rd_clk          (host_clk),
     .rd_rst_n        (host_rst_n),
-    .rd_clear        (break_ack_synced),
+    .rd_clear        (host_block),
     .rd_pop          (response_take),
     .rd_valid        (response_head_valid),
-    .rd_data         (response_head),
-    .rd_write_at_zero()
+    .rd_data         (response_head)
   );
 
   // serial transmit
+  // No response starts while a received frame is longer than a write, so
+  // none is on the wire when a break is found and cut short by it.
   tfb_host_tx u_tx (
     .clk           (host_clk),
     .rst_n         (host_rst_n),
     .abort         (host_block),
+    .pause         (long_frame),
     .response_valid(response_head_valid),
     .response_word (response_head),
     .response_take (response_take),
@@ -172,8 +173,7 @@ module tfb_host_link (
 
   // break, core side
   // The synchronized break blocks req_valid at once, and the core halves are
-  // cleared from the next cycle. They are released only when both host
-  // pointers are seen at zero, so no stale word can look valid afterwards.
+  // cleared from the next cycle, so a request is never taken half-cleared.
   tfb_sync #(
     .WIDTH(1)
   ) u_sync_break (
@@ -187,7 +187,7 @@ module tfb_host_link (
     if (!core_rst_n) begin
       link_break <= 1'b0;
     end else begin
-      link_break <= break_synced | (link_break & ~(request_write_at_zero & response_read_at_zero));
+      link_break <= break_synced;
     end
   end
 

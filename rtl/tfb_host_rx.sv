@@ -8,6 +8,7 @@ module tfb_host_rx (
   output logic        request_write,
   output logic [15:0] request_addr,
   output logic [63:0] request_data,
+  output logic        long_frame,
   output logic        line_break
 );
 
@@ -64,6 +65,7 @@ module tfb_host_rx (
   end
 
   assign line_break = (length == BREAK_CYCLES);
+  assign long_frame = (length > WRITE_CYCLES);
 
   // decode in the first cycle after the frame
   assign read_length = (length == READ_CYCLES);

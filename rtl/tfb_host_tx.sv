@@ -2,6 +2,7 @@ module tfb_host_tx (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        abort,
+  input  logic        pause,
   input  logic        response_valid,
   input  logic [71:0] response_word,
   output logic        response_take,
@@ -17,7 +18,7 @@ module tfb_host_tx (
   logic [71:0] shift;
 
   // a new frame starts only after a cycle with the frame low
-  assign response_take = response_valid & ~active & ~abort;
+  assign response_take = response_valid & ~active & ~abort & ~pause;
   assign response_sent = active & (remaining == 6'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
