@@ -24,4 +24,4 @@ signoff:
 clean:
 	rm -rf build/*
 
--include flow/flow.mk
+include flow/flow.mk
