@@ -101,6 +101,7 @@ module tfb_rx_lane (
   // arrivals and turn markers
   logic [3:0] count_previous;
   logic       word_arrived;
+  logic [15:0] arrived_word;
   logic       arrived_marker;
   logic [3:0] idle_cycles;
   logic       clock_stopped;
@@ -110,7 +111,8 @@ module tfb_rx_lane (
   logic       forget_marker;
 
   assign word_arrived = write_count != count_previous;
-  assign arrived_marker = buffer[count_previous[2:0]][14];
+  assign arrived_word = buffer[count_previous[2:0]];
+  assign arrived_marker = arrived_word[14];
   assign clock_stopped = idle_cycles[3];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
