@@ -48,11 +48,8 @@ module tfb_channel #(
   localparam logic [1:0] TARGET_COEFFICIENT = 2'd2;
   localparam logic [1:0] TARGET_ESTIMATOR = 2'd3;
 
-  localparam logic [63:0] HISTORY_PIPELINE_MASK = 64'h18ff_ffff_ffff_ffff;
-  localparam logic [63:0] HISTORY_HOST_MASK = 64'hff00_0000_0000_0000;
-  localparam logic [63:0] TAP_MASK = ~(64'hffff_ffff_ffff_ffff << (16 * TAPS));
-  localparam logic [63:0] ESTIMATE_PIPELINE_MASK = 64'h0000_ffff_ffff_ffff;
-  localparam logic [63:0] STEP_MASK = 64'hff1f_0000_0000_0000;
+  localparam int TAP_BITS = 16 * TAPS;
+
 
   // port registers
   logic               hold;
@@ -140,11 +137,12 @@ module tfb_channel #(
   logic               history_write_next;
   logic [8:0]         history_addr_next;
   logic [63:0]        history_wdata_next;
-  logic [63:0]        history_wmask_next;
+  logic [2:0]         history_mask_next;
   logic               history_enable;
   logic               history_write;
   logic [8:0]         history_addr;
   logic [63:0]        history_wdata;
+  logic [2:0]         history_mask;
   logic [63:0]        history_wmask;
   logic [63:0]        history_rdata;
   logic [63:0]        history_read;
@@ -153,11 +151,12 @@ module tfb_channel #(
   logic               coefficient_write_next;
   logic [8:0]         coefficient_addr_next;
   logic [63:0]        coefficient_wdata_next;
-  logic [63:0]        coefficient_wmask_next;
+  logic [1:0]         coefficient_mask_next;
   logic               coefficient_enable;
   logic               coefficient_write;
   logic [8:0]         coefficient_addr;
   logic [63:0]        coefficient_wdata;
+  logic [1:0]         coefficient_mask;
   logic [63:0]        coefficient_wmask;
   logic [63:0]        coefficient_rdata;
   logic [63:0]        coefficient_read;
@@ -166,11 +165,12 @@ module tfb_channel #(
   logic               estimator_write_next;
   logic [8:0]         estimator_addr_next;
   logic [63:0]        estimator_wdata_next;
-  logic [63:0]        estimator_wmask_next;
+  logic [2:0]         estimator_mask_next;
   logic               estimator_enable;
   logic               estimator_write;
   logic [8:0]         estimator_addr;
   logic [63:0]        estimator_wdata;
+  logic [2:0]         estimator_mask;
   logic [63:0]        estimator_wmask;
   logic [63:0]        estimator_rdata;
   logic [63:0]        estimator_read;
@@ -314,7 +314,7 @@ module tfb_channel #(
     history_write_next = 1'b0;
     history_addr_next = current_bunch;
     history_wdata_next = history_update;
-    history_wmask_next = HISTORY_PIPELINE_MASK;
+    history_mask_next = 3'b110;
     if (phase[0]) begin
       history_enable_next = history_update_enable;
       history_write_next = 1'b1;
@@ -326,7 +326,7 @@ module tfb_channel #(
       history_write_next = host_write;
       history_addr_next = host_bunch;
       history_wdata_next = {host_wdata[63:61], 2'd0, host_wdata[58:56], 56'd0};
-      history_wmask_next = HISTORY_HOST_MASK;
+      history_mask_next = 3'b011;
     end else if (flags_grant) begin
       history_enable_next = 1'b1;
       history_addr_next = sweep_bunch;
@@ -342,7 +342,7 @@ module tfb_channel #(
     coefficient_write_next = 1'b0;
     coefficient_addr_next = current_bunch;
     coefficient_wdata_next = 64'(tap_update);
-    coefficient_wmask_next = TAP_MASK;
+    coefficient_mask_next = 2'b10;
     if (phase[3]) begin
       coefficient_enable_next = tap_update_enable;
       coefficient_write_next = 1'b1;
@@ -354,7 +354,7 @@ module tfb_channel #(
       coefficient_write_next = host_write;
       coefficient_addr_next = host_bunch;
       coefficient_wdata_next = host_wdata;
-      coefficient_wmask_next = '1;
+      coefficient_mask_next = 2'b11;
     end
     if (hold) begin
       coefficient_enable_next = 1'b0;
@@ -367,7 +367,7 @@ module tfb_channel #(
     estimator_write_next = 1'b0;
     estimator_addr_next = current_bunch;
     estimator_wdata_next = {16'd0, estimate_update};
-    estimator_wmask_next = ESTIMATE_PIPELINE_MASK;
+    estimator_mask_next = 3'b100;
     if (phase[2]) begin
       estimator_enable_next = estimate_update_enable;
       estimator_write_next = 1'b1;
@@ -379,13 +379,13 @@ module tfb_channel #(
       estimator_write_next = host_write;
       estimator_addr_next = host_bunch;
       estimator_wdata_next = host_wdata;
-      estimator_wmask_next = '1;
+      estimator_mask_next = 3'b111;
     end else if (step_grant) begin
       estimator_enable_next = 1'b1;
       estimator_write_next = 1'b1;
       estimator_addr_next = step_bunch;
       estimator_wdata_next = {step_phase, 3'd0, step_shift, 48'd0};
-      estimator_wmask_next = STEP_MASK;
+      estimator_mask_next = 3'b010;
     end else if (estimate_grant) begin
       estimator_enable_next = 1'b1;
       estimator_addr_next = sweep_bunch;
@@ -401,18 +401,24 @@ module tfb_channel #(
     history_write <= history_write_next;
     history_addr <= history_addr_next;
     history_wdata <= history_wdata_next;
-    history_wmask <= history_wmask_next;
+    history_mask <= history_mask_next;
     coefficient_enable <= coefficient_enable_next;
     coefficient_write <= coefficient_write_next;
     coefficient_addr <= coefficient_addr_next;
     coefficient_wdata <= coefficient_wdata_next;
-    coefficient_wmask <= coefficient_wmask_next;
+    coefficient_mask <= coefficient_mask_next;
     estimator_enable <= estimator_enable_next;
     estimator_write <= estimator_write_next;
     estimator_addr <= estimator_addr_next;
     estimator_wdata <= estimator_wdata_next;
-    estimator_wmask <= estimator_wmask_next;
+    estimator_mask <= estimator_mask_next;
   end
+
+  // Each write mask takes a few distinct bit groups, so one register drives
+  // each group of mask pins.
+  assign history_wmask = {{3{history_mask[0]}}, {2{history_mask[1]}}, {3{history_mask[0]}}, {56{history_mask[2]}}};
+  assign coefficient_wmask = {{(64 - TAP_BITS){coefficient_mask[0]}}, {TAP_BITS{coefficient_mask[1]}}};
+  assign estimator_wmask = {{8{estimator_mask[1]}}, {3{estimator_mask[0]}}, {5{estimator_mask[1]}}, {48{estimator_mask[2]}}};
 
   // read registers beside the macros
   always_ff @(posedge core_clk) begin

@@ -40,6 +40,7 @@ module tfb_channel_correlator (
 
   // leaky integrators, from the estimator read register to the write data
   tfb_channel_integrator u_i (
+    .clk      (clk),
     .value    (estimate[23:0]),
     .increment(cos_product[29:15]),
     .shift    (leak_shift),
@@ -47,6 +48,7 @@ module tfb_channel_correlator (
   );
 
   tfb_channel_integrator u_q (
+    .clk      (clk),
     .value    (estimate[47:24]),
     .increment(sin_product[29:15]),
     .shift    (leak_shift),
