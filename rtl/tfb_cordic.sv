@@ -41,6 +41,8 @@ module tfb_cordic (
   logic signed [25:0] y;
   logic signed [25:0] x_shifted;
   logic signed [25:0] y_shifted;
+  logic signed [25:0] x_sum;
+  logic signed [25:0] y_sum;
   logic [15:0]        angle;
   logic [15:0]        rotation;
   logic [4:0]         top_one;
@@ -109,6 +111,26 @@ module tfb_cordic (
     end
   end
 
+  // The rotation adders are split into carry-select blocks of 9, 8 and 9
+  // bits, because a ripple carry behind the barrel shifter does not fit the
+  // core_clk period at the slow corner.
+  function automatic logic [25:0] add_select(logic [25:0] a, logic [25:0] b, logic carry);
+    logic [9:0] low;
+    logic [8:0] middle_0;
+    logic [8:0] middle_1;
+    logic [8:0] high_0;
+    logic [8:0] high_1;
+    low = {1'b0, a[8:0]} + {1'b0, b[8:0]} + {9'd0, carry};
+    middle_0 = {1'b0, a[16:9]} + {1'b0, b[16:9]};
+    middle_1 = {1'b0, a[16:9]} + {1'b0, b[16:9]} + 9'd1;
+    high_0 = a[25:17] + b[25:17];
+    high_1 = a[25:17] + b[25:17] + 9'd1;
+    if (low[9]) begin
+      return {middle_1[8] ? high_1 : high_0, middle_1[7:0], low[8:0]};
+    end
+    return {middle_0[8] ? high_1 : high_0, middle_0[7:0], low[8:0]};
+  endfunction
+
   // micro-rotation angles, 65536 a full turn
   always_comb begin
     case (index)
@@ -138,26 +160,28 @@ module tfb_cordic (
   assign offered_q = req_q[24*offered +: 24];
   assign x_shifted = x >>> index;
   assign y_shifted = y >>> index;
+  assign x_sum = add_select(x, y[25] ? ~y_shifted : y_shifted, y[25]);
+  assign y_sum = add_select(y, y[25] ? x_shifted : ~x_shifted, ~y[25]);
 
+  // the rotation comes first in the load priority, as it is the long path
   always_ff @(posedge clk) begin
-    if (accept) begin
-      x <= {{2{offered_i[23]}}, offered_i};
-      y <= {{2{offered_q[23]}}, offered_q};
-      bunch <= req_bunch[9*offered +: 9];
+    if (iterate) begin
+      x <= x_sum;
+      y <= y_sum;
+      angle <= y[25] ? angle - rotation : angle + rotation;
     end else if (pre_cycle) begin
       x <= x[25] ? -x : x;
       y <= x[25] ? -y : y;
       angle <= x[25] ? 16'h8000 : 16'h0000;
-    end else if (iterate) begin
-      if (!y[25]) begin
-        x <= x + y_shifted;
-        y <= y - x_shifted;
-        angle <= angle + rotation;
-      end else begin
-        x <= x - y_shifted;
-        y <= y + x_shifted;
-        angle <= angle - rotation;
-      end
+    end else if (accept) begin
+      x <= {{2{offered_i[23]}}, offered_i};
+      y <= {{2{offered_q[23]}}, offered_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      bunch <= req_bunch[9*offered +: 9];
     end
   end
 
