@@ -37,13 +37,28 @@ module tfb_oscillator (
   assign accumulator_base = schedule_first ? 32'd0 : accumulator;
 
   // phase accumulator
+  // the 32-bit step is split over the issue cycle and the next one, low half
+  // first, to keep the carry chain short; a host write cancels the second half
+  logic [16:0] low_sum;
+  logic        commit_pending;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       accumulator <= '0;
+      low_sum <= '0;
+      commit_pending <= 1'b0;
     end else if (phase_write) begin
       accumulator <= phase_wdata;
+      commit_pending <= 1'b0;
     end else if (table_issue) begin
-      accumulator <= accumulator_base + increment;
+      if (schedule_first) begin
+        accumulator <= '0;
+      end
+      low_sum <= {1'b0, accumulator_base[15:0]} + {1'b0, increment[15:0]};
+      commit_pending <= 1'b1;
+    end else if (commit_pending) begin
+      accumulator <= {accumulator[31:16] + increment[31:16] + {15'd0, low_sum[16]}, low_sum[15:0]};
+      commit_pending <= 1'b0;
     end
   end
 
