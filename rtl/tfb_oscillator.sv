@@ -18,8 +18,9 @@ module tfb_oscillator (
 );
 
   // table access by schedule phase
-  // phase 2 loads the oscillator read, so the pair is registered in phase 0
-  // and reaches the partitions with the samples; the host takes phases 0, 1, 3
+  // the oscillator read is loaded in phase 2, so its pair is registered in
+  // phase 0 and reaches the partitions with the samples
+  // the host uses the other three phases
   logic        table_issue;
   logic        exc_load;
   logic        host_slot;
@@ -37,8 +38,8 @@ module tfb_oscillator (
   assign accumulator_base = schedule_first ? 32'd0 : accumulator;
 
   // phase accumulator
-  // the 32-bit step is split over the issue cycle and the next one, low half
-  // first, to keep the carry chain short; a host write cancels the second half
+  // the 32-bit step is split over the issue cycle and the next one to keep
+  // the carry chain short, and a host write in between cancels the second half
   logic [16:0] low_sum;
   logic        commit_pending;
 

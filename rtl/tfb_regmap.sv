@@ -97,7 +97,18 @@ module tfb_regmap #(
   logic [3:0] partition_in_reset;
 
   // request register
-  assign req_ready = state == IDLE && !link_break;
+  // requests are taken from the cycle after the reset ends
+  logic started;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      started <= 1'b0;
+    end else begin
+      started <= 1'b1;
+    end
+  end
+
+  assign req_ready = started && state == IDLE && !link_break;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -194,7 +205,8 @@ module tfb_regmap #(
     end
   end
 
-  // sticky status bits; a new event wins over a clear in the same cycle
+  // sticky status bits
+  // an event in the same cycle as a clear is kept
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lane_error_sticky <= '0;

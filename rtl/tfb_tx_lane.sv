@@ -9,8 +9,8 @@ module tfb_tx_lane (
   output logic [7:0]  dac_data
 );
 
-  // the kick arrives in phase 0: low byte out from phase 1, clock high from
-  // phase 2, high byte out from phase 3, clock low from the next phase 0
+  // a kick taken in phase 0 leaves as the low byte from phase 1 and the high
+  // byte from phase 3, with dac_clk high from phase 2 to the next phase 0
   // outside scheduled slots the clock stays low, so a low phase is stretched
   logic       kick_scheduled;
   logic       kick_present;
