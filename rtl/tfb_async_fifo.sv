@@ -72,8 +72,8 @@ module tfb_async_fifo #(
   );
 
   // read side
-  // The output register takes a word only while the synchronized write
-  // pointer shows it, so the storage flops are read after they have settled.
+  // the output register takes a word only once the synchronized write
+  // pointer shows it, so the storage flops have settled
   assign read_next = read_count + 3'd1;
   assign read_available = (read_gray != write_gray_synced);
   assign read_load = read_available & (~rd_valid | rd_pop) & ~rd_clear;

@@ -111,9 +111,9 @@ module tfb_cordic (
     end
   end
 
-  // The rotation adders are split into carry-select blocks of 9, 8 and 9
-  // bits, because a ripple carry behind the barrel shifter does not fit the
-  // core_clk period at the slow corner.
+  // the rotation adders are split into carry-select blocks of 9, 8 and 9
+  // bits, because a ripple carry behind the barrel shifter takes most of the
+  // core_clk period at the slow corner
   function automatic logic [25:0] add_select(logic [25:0] a, logic [25:0] b, logic carry);
     logic [9:0] low;
     logic [8:0] middle_0;
@@ -155,7 +155,7 @@ module tfb_cordic (
 
   // vectoring
   // I and Q are widened by two bits, because the magnitude reaches about
-  // 1.17 * 2^24 and the first rotations can double a component.
+  // 1.17 * 2^24 and the first rotation can double a component
   assign offered_i = req_i[24*offered +: 24];
   assign offered_q = req_q[24*offered +: 24];
   assign x_shifted = x >>> index;

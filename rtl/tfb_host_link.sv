@@ -83,10 +83,9 @@ module tfb_host_link (
   );
 
   // break handshake, host side
-  // The request is held until the core side answers, so the break reaches
-  // core_clk whatever the two clock rates. The host halves are cleared from
-  // the cycle after it rises, so the core has blocked req_valid before the
-  // host pointers move.
+  // the request is held until the core side answers, so the break reaches
+  // core_clk at any ratio of the two clocks. The host halves are cleared from
+  // the cycle after it rises, by which time the core has blocked req_valid.
   always_ff @(posedge host_clk or negedge host_rst_n) begin
     if (!host_rst_n) begin
       break_request <= 1'b0;
@@ -156,8 +155,8 @@ module tfb_host_link (
   );
 
   // serial transmit
-  // No response starts while a received frame is longer than a write, so
-  // none is on the wire when a break is found and cut short by it.
+  // no response starts while a received frame is longer than a write, so a
+  // break never cuts one short on the wire
   tfb_host_tx u_tx (
     .clk           (host_clk),
     .rst_n         (host_rst_n),
@@ -172,8 +171,9 @@ module tfb_host_link (
   );
 
   // break, core side
-  // The synchronized break blocks req_valid at once, and the core halves are
-  // cleared from the next cycle, so a request is never taken half-cleared.
+  // the synchronized break blocks req_valid at once and the core halves are
+  // cleared from the next cycle, so no request is taken from a half-cleared
+  // queue
   tfb_sync #(
     .WIDTH(1)
   ) u_sync_break (

@@ -31,9 +31,8 @@ module tfb_host_rx (
   logic        write_good;
 
   // pin delay line
-  // These flops have no reset and run through the reset, so the first
-  // cycles of a frame that starts as the reset synchronizer releases are
-  // still seen once the receiver leaves reset.
+  // these flops have no reset and keep sampling through it, so a frame that
+  // starts while the reset synchronizer releases is still seen whole
   always_ff @(posedge clk) begin
     frame_stage <= {frame_stage[1:0], rx_frame};
     data_stage[0] <= rxd;
@@ -46,8 +45,8 @@ module tfb_host_rx (
   assign data_now = data_stage[2];
 
   // frame length
-  // A frame counts only from its first cycle, so the tail of a frame that
-  // was already running at reset release is ignored.
+  // a frame counts only from its first cycle, so the tail of a frame that
+  // was running at reset release is ignored
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       length <= 8'd0;
