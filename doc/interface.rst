@@ -193,8 +193,10 @@ as zero, and writes to them are ignored.
      - channel N (N = 0..3), offset ``addr[11:0]``
      - see below
 
-Any other address, and a write to a read-only target, is answered with status
-``0x01`` and changes nothing.
+Any other address, including the unlisted top registers ``0x09`` to ``0xff``,
+and a write to a read-only target (``ID``, ``STATUS``, the captures) is
+answered with status ``0x01`` and changes nothing. ``COMMAND`` reads as zero
+with status ``0x00``.
 
 Top registers
 ~~~~~~~~~~~~~

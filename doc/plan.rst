@@ -72,7 +72,9 @@ is independent, so both are asynchronous to ``core_clk``. There are two modes.
 In ``func``, ``test_mode`` and ``scan_en`` are low. In ``shift``, a static
 test clock mux behind each ``adc_clkN`` and ``host_clk`` selects the
 ``core_clk`` pad, the reset synchronizers are bypassed, and every chain shifts
-at 25 MHz.
+at 25 MHz. In ``shift`` the ``lane_reset`` bits and the partition reset
+sequencer are bypassed too, so ``rst_n`` alone drives every asynchronous reset
+during shift.
 
 Bunch schedule
 --------------
@@ -112,7 +114,10 @@ A ready lane gives ``sample_valid`` low and sets ``lane_error`` for a word that
 is missing at its read, a parity error, or a turn marker found on any other
 bunch than 0 or missing on bunch 0. A marker error also drops the lane's ready,
 and the lane rejoins at its next marker. A lane whose ADC clock stops drops its
-ready after two slots without a write.
+ready after eight core cycles without a write. Marker checks apply only to
+words with good parity, so a parity error alone never drops ready, and a
+missing word still advances the read pointer. A ``realign`` during an alignment
+restarts it.
 
 Receive lane
 ------------
@@ -217,7 +222,8 @@ Excitation oscillator
 ---------------------
 
 The oscillator is a 32-bit phase accumulator, cleared when ``slot_valid``
-rises after an alignment and advanced by ``OSC_INCREMENT`` once a slot. Bits
+rises after an alignment and advanced by ``OSC_INCREMENT`` once a slot, whether the slot is scheduled
+or not. Bits
 31:23 address the excitation table, and the sine and cosine read for slot s go
 out to all four partitions with the samples of slot s. The first slot after an
 alignment, a bunch-0 slot, uses accumulator value 0, and slot j after it uses
@@ -227,9 +233,13 @@ Capture
 -------
 
 On ``capture_arm`` the ADC capture records the four lanes' words for one turn,
-starting with the next bunch-0 slot, each word at the address of its bunch. The
+starting with the next bunch-0 slot, each word at the address of its bunch. A
+word is stored as received, marker and parity included, and as zero where the
+lane was not ready or the word was missing. The
 kick capture records the four kicks of the same 512 bunches, each at the
-address of its bunch, so it ends about three slots later.
+address of its bunch, so it ends about three slots later. An unscheduled slot
+during a capture, or a second ``capture_arm``, restarts the capture at the next
+bunch-0 slot.
 
 SRAM access plan
 ----------------
@@ -275,25 +285,35 @@ high byte at the pins.
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - core cycles
-   * - pad, capture, buffer write on the next rising edge
-     - 2.0
-   * - wait for the next core edge and two-flop synchronizer
-     - 1 to 2
-   * - alignment guard
-     - 1
-   * - lane read and lane output registers
-     - 2
-   * - partition, sample port to kick port
-     - 8
-   * - transmit lane: low byte at phase 1, rising edge at phase 2, high byte at
-       phase 3, falling edge at phase 0
-     - 4
-   * - output pad into 10 pF
-     - 0.5
-   * - total
-     - 18.5 to 19.5
+   * - step
+     - time
+   * - ``adc_clkN`` falling edge F captures the high byte
+     - F
+   * - next rising edge W writes the buffer and the Gray write pointer
+     - F + 2T
+   * - first core edge after W loads the synchronizer's first stage
+     - W + d, with 0 < d <= T
+   * - synchronizer output changes, the word is readable from cycle A
+     - W + d + T
+   * - guard cycle, the word is read in cycle R
+     - A + 1
+   * - read register, then checks and the ``sample_data`` register (t0)
+     - R + 2
+   * - kick at the partition port
+     - t0 + 8
+   * - low byte launched, ``dac_clkN`` rises, high byte launched,
+       ``dac_clkN`` falls
+     - t0 + 9, 10, 11, 12
+   * - total at the core flops
+     - 18T + d
+   * - with the input and output pads, into 10 pF
+     - about 18.5T + d
+
+T is the core period and d the ADC clock's phase within one core cycle, so the
+latency lies between 18 and 19 core cycles at the flops and about half a cycle
+more at the pins, within the limit of 24. A lane that is up to one core cycle
+earlier than the latest lane waits for it, so its latency is up to one cycle
+longer.
 
 The latency is therefore a fixed number of core cycles plus the ADC clock's
 phase within one core cycle. Because every lane is read in the same slot, the
@@ -338,7 +358,10 @@ partition's outstanding request, then answers further requests itself. It sets
 ``core_hold``, which holds every SRAM of the partition idle from the next
 cycle, so an access in flight is either finished or not made. Two cycles later
 it lowers ``core_rst_n``. On release, ``core_hold`` stays set for two more
-cycles.
+cycles, and ``partition_in_reset`` stays set until ``core_hold`` is cleared.
+While a partition is held, its CORDIC offers and step writes are gated off.
+The ``dac_clkN`` clocks toggle in every scheduled slot whatever a partition's
+state, so a channel in reset sends zero data on a running clock.
 
 A break is detected on ``host_clk`` and synchronized into ``core_clk``. The
 decoder stops taking requests from the request FIFO in the next cycle, and the
