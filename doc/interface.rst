@@ -160,7 +160,16 @@ FIFOs each hold four packets, so a host that keeps this rule never loses a
 request. A request that arrives while four are unanswered is dropped without a
 response, and the sticky status bit ``request_overflow`` is set.
 
-A break is ``host_rx_frame`` held high for 128 or more cycles. It resets the
+A request counts as unanswered from the end of its frame until the last cycle
+of its response on ``host_txd``, malformed requests included. A frame of 45 to
+127 cycles is a malformed request. While a received frame is longer than 44
+cycles, no new response is started, so a break never cuts a response on the
+wire. A frame in progress when ``rst_n`` is released is ignored, and ``rst_n``
+ends a response in progress at once.
+
+A break is ``host_rx_frame`` held high for 128 or more cycles, counted from the
+frame's first cycle, so a packet cut by a break is discarded without a
+response. It resets the
 packet decoder and both halves of both host FIFOs, so that requests not yet
 answered are discarded with their responses. The register map keeps its
 values. A request may start in the first cycle after the frame returns low.

@@ -209,8 +209,10 @@ vectoring mode on (I, Q):
 3. The magnitude M is the final I (26 bits wide, never negative), and the
    phase is bits 15:8 of the angle.
 
-If M is at least ``STEP_FLOOR``, the step shift becomes r = base + m - 16,
-limited to ``step_min`` .. ``step_max``, where base is the channel's
+M is at most about 1.17 times 2^24, and m is 0 for M = 0. If M is at least
+``STEP_FLOOR``, the step shift becomes r = base + m - 16,
+limited first to at least ``step_min`` and then to at most ``step_max``, where
+base is the channel's
 ``STEP_BASE`` and m is the position of the most significant one of M. The top
 then returns the step and the phase, and the partition writes both into the
 bunch's estimator word. Otherwise nothing is written, and the bunch keeps the
