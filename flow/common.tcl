@@ -16,6 +16,9 @@ set libs(slow) [list \
 set libs(fast) [list \
   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set libs(typ) [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 
 if {$level eq "tfb_chip"} {
   lappend lefs \
@@ -77,4 +80,57 @@ proc read_constraints {} {
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 if {$level eq "tfb_chip"} {
   lappend dont_use sg13g2_IOPad*
+}
+
+# every macro inside the core, on the manufacturing grid and clear of the others
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$inst getName] lies outside the core"
+    }
+    if {$x % $grid || $y % $grid} {
+      lappend faults "[$inst getName] is off the manufacturing grid"
+    }
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "[$inst getName] is not placed"
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        break
+      }
+      set them [$other getBBox]
+      if {[$box xMin] < [$them xMax] && [$them xMin] < [$box xMax] &&
+          [$box yMin] < [$them yMax] && [$them yMin] < [$box yMax]} {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "illegal macro placement: [join $faults {; }]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# the pad whose pad pin is on a port
+proc pad_of {port} {
+  set block [ord::get_db_block]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no pad on $port"
 }

@@ -13,7 +13,7 @@ CHANNEL := build/tfb_channel
 CHIP := build/tfb_chip
 
 .PHONY: channel-synth channel-floorplan channel-place channel-views \
-        chip-synth chip-floorplan chip-place check-floorplan check-floorplan-fails
+        chip-synth chip-floorplan chip-place check-floorplan check-floorplan-chip check-floorplan-fails
 
 # synthesis through orfs, into a scratch work area of each level
 define orfs_synth
@@ -59,17 +59,24 @@ $(CHANNEL)/2_5_pdn.odb: $(CHANNEL)/2_4_scan.odb flow/tfb_channel/pdn.tcl
 $(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call stage,tfb_channel,$@,flow/place.tcl)
 
+# a session for each corner's timing view
 $(CHANNEL)/views/tfb_channel.lef: $(CHANNEL)/3_place.odb flow/views.tcl
-	$(call stage,tfb_channel,$@,flow/views.tcl)
+	for corner in fast typ slow; do \
+	  CORNERS=$$corner LEVEL=tfb_channel $(OPENROAD_RUN) -log $(CHANNEL)/logs/views_$$corner.log \
+	    flow/views.tcl || exit 1; \
+	done
 
 # chip top
 chip-synth: $(CHIP)/synth.v
 chip-floorplan: $(CHIP)/2_5_pdn.odb
 chip-place: $(CHIP)/3_place.odb
 
+# the partition is a hard macro, so its instances lose the parameters that
+# synthesis copies onto them
 $(CHIP)/synth.v: $(RTL) flow/tfb_chip/config.mk constraints/tfb_chip.sdc
 	mkdir -p $(CHIP)/reports
 	$(call orfs_synth,tfb_chip,$@)
+	perl -0pi -e 's/tfb_channel #\(.*?\) (u_ch\d)/tfb_channel $$1/gs' $@
 
 $(CHIP)/2_1_floorplan.odb: $(CHIP)/synth.v $(CHANNEL)/views/tfb_channel.lef flow/common.tcl \
                            flow/tfb_chip/floorplan.tcl flow/tfb_chip/pads.tcl
@@ -86,3 +93,24 @@ $(CHIP)/2_5_pdn.odb: $(CHIP)/2_4_scan.odb flow/tfb_chip/pdn.tcl
 
 $(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call stage,tfb_chip,$@,flow/place.tcl)
+
+# floorplan and scan targets, on the placed design
+CHECK_FLOORPLAN = openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+
+check-floorplan: $(CHANNEL)/3_place.odb check-floorplan-fails
+	LEVEL=tfb_channel $(CHECK_FLOORPLAN)
+
+check-floorplan-chip: $(CHIP)/3_place.odb
+	LEVEL=tfb_chip $(CHECK_FLOORPLAN)
+
+# the check must fail on a partition with known faults, and name each one
+check-floorplan-fails: $(CHANNEL)/3_place.odb
+	mkdir -p $(CHANNEL)/reports
+	if LEVEL=tfb_channel CASE=tests/cases/floorplan_faults.tcl $(CHECK_FLOORPLAN) \
+	    > $(CHANNEL)/reports/check_floorplan_faults.txt 2>&1; then \
+	  echo "check_floorplan passed a partition with faults"; exit 1; \
+	fi
+	grep -q "FAIL orientation: .*estimator" $(CHANNEL)/reports/check_floorplan_faults.txt
+	grep -q "FAIL keep-out: " $(CHANNEL)/reports/check_floorplan_faults.txt
+	grep -q "FAIL routing: signal routing must end on Metal5" $(CHANNEL)/reports/check_floorplan_faults.txt
+	echo "check_floorplan failed on the faulty partition as it should"

@@ -1,11 +1,12 @@
 source [file dirname [info script]]/common.tcl
 load_stage 2_5_pdn
 set_dont_use $dont_use
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set route_layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 if {$level eq "tfb_channel"} {
-  set route_layers Metal2-Metal5
   set place_density 0.62
 } else {
-  set route_layers Metal2-TopMetal2
   set place_density 0.60
 }
 set_routing_layers -signal $route_layers

@@ -137,3 +137,110 @@ if {$level eq "tfb_channel"} {
   drive_port [$block findBTerm scan_out] $last
   lappend chains $elements
 }
+
+if {$level eq "tfb_chip"} {
+  # four chains; chain n runs from scan_in[n] through a quarter of the top's
+  # flops and partition n's own chain to scan_out[n]
+  set groups [scan_groups]
+  set core [[[$block findInst [pad_of core_clk]] findITerm p2c] getNet]
+  set partitions {}
+  foreach n {0 1 2 3} {
+    lappend partitions [$block findInst u_ch$n]
+  }
+
+  # each clock branch but the core one joins the chain of the partition
+  # nearest its flops; the core flops then fill every chain to a quarter
+  set branches {}
+  set total 0
+  dict for {name members} $groups {
+    incr total [llength $members]
+    if {$name eq [$core getName]} {
+      continue
+    }
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 1]
+    }
+    set middle [expr {$sum / [llength $members]}]
+    set nearest 0
+    set distance inf
+    foreach n {0 1 2 3} {
+      set box [[lindex $partitions $n] getBBox]
+      set offset [expr {abs(([$box yMin] + [$box yMax]) / 2 - $middle)}]
+      if {$offset < $distance} {
+        set distance $offset
+        set nearest $n
+      }
+    }
+    dict lappend branches $nearest $name
+  }
+  set quarter [expr {int(ceil($total / 4.0))}]
+  set core_flops [lsort -command {apply {{a b} {expr {[lindex [$b getLocation] 1] - [lindex [$a getLocation] 1]}}}} \
+    [dict get $groups [$core getName]]]
+
+  foreach n {0 1 2 3} {
+    set partition [lindex $partitions $n]
+    set net [[[$block findInst [pad_of scan_in\[$n\]]] findITerm p2c] getNet]
+    [$partition findITerm scan_in] disconnect
+    set elements {}
+    set previous {}
+    set names {}
+    if {[dict exists $branches $n]} {
+      set names [dict get $branches $n]
+    }
+    foreach name $names {
+      set members [dict get $groups $name]
+      if {$previous ne ""} {
+        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+      }
+      lappend elements {*}$members
+      set previous [lindex [clock_of [lindex $members end]] 0]
+    }
+
+    # the core flops of this quarter, falling edges first, from north to south
+    set share [expr {$n == 3 ? [llength $core_flops] : max(0, $quarter - [llength $elements])}]
+    set falling {}
+    set rising {}
+    foreach inst [lrange $core_flops 0 [expr {$share - 1}]] {
+      if {[lindex [clock_of $inst] 1] eq "fall"} {
+        lappend falling $inst
+      } else {
+        lappend rising $inst
+      }
+    }
+    set core_flops [lrange $core_flops $share end]
+    if {[llength $falling] + [llength $rising]} {
+      if {$previous ne ""} {
+        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+      }
+      lappend elements {*}[by_location $falling] {*}[by_location $rising]
+      set previous $core
+    }
+
+    # into the partition and out again, with a lockup latch at each side
+    lappend elements [lockup [lindex $elements end] $previous lockup_${n}_in]
+    [$partition findITerm scan_in] connect [stitch $net $elements]
+    set out [[$partition findITerm scan_out] getNet]
+    set latch [lockup [lindex $elements end] $core lockup_${n}_out]
+    set gated [net_of $latch Q]
+    foreach iterm [$out getITerms] {
+      if {[$iterm getInst] ne $partition} {
+        $iterm connect $gated
+      }
+    }
+    [$latch findITerm D] connect $out
+    lappend chains [concat $elements [list $partition $latch]]
+  }
+}
+
+# chain list for the checks
+set file [open $build/reports/scan_chains.txt w]
+foreach chain $chains {
+  set names {}
+  foreach inst $chain {
+    lappend names [$inst getName]
+  }
+  puts $file $names
+}
+close $file
+puts "scan: [llength $chains] chains of [join [lmap chain $chains {llength $chain}] {, }] elements"

@@ -43,6 +43,11 @@ puts [format "floorplan: cell area %.0f um2, sram keep-out %.0f um2, core %.2f x
 
 initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
 
+# signal routing from Metal2 to Metal5; Metal1 carries the rails and cell pins
+set tech [ord::get_db_tech]
+[ord::get_db_block] setMinRoutingLayer [[$tech findLayer Metal2] getRoutingLevel]
+[ord::get_db_block] setMaxRoutingLayer [[$tech findLayer Metal5] getRoutingLevel]
+
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42

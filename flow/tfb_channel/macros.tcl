@@ -44,13 +44,13 @@ proc snap {value pitch} {
 # between them at the middle of the edge
 set west_x $core_left
 set east_x [snap [expr {$core_right - $width}] 0.48]
-place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $core_bottom] -orientation MX
-place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $core_bottom] -orientation MX
+place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $core_bottom] -orientation MX -exact
+place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $core_bottom] -orientation MX -exact
 
 # estimator along the north edge at the east end, pins down into the band,
 # which leaves the north-west corner to the interface logic by the west pins
 set north_y [expr {$core_top - $height}]
-place_macro -macro_name [$estimator getName] -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name [$estimator getName] -location [list $east_x $north_y] -orientation R0 -exact
 
 foreach inst $srams {
   $inst setPlacementStatus FIRM
@@ -59,4 +59,5 @@ foreach inst $srams {
 # rows under the srams and their halos go, which keeps cells out of the halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+check_macros
 save_stage 2_2_macros

@@ -8,8 +8,8 @@ set die_top [ord::dbu_to_microns [$die yMax]]
 
 # clock at the middle of the band-facing south edge, in the gap between the
 # history and coefficient srams
-place_pin -pin_name core_clk -layer Metal4 -location [list [expr {$die_right / 2}] 0] \
-  -pin_size {0.40 2.0}
+place_pin -pin_name core_clk -layer Metal4 -location [list [expr {$die_right / 2}] 0.36] \
+  -pin_size {0.40 0.72}
 
 # logic band between the south and north srams' halos
 set halo 20.0

@@ -1,0 +1,54 @@
+source [file dirname [info script]]/common.tcl
+set ::VIEWS 1
+load_stage 3_place
+estimate_parasitics -placement
+file mkdir $build/views
+
+# timing view of this corner alone; with several corners loaded the fast
+# view would take the slow clock-to-output
+set corner [lindex $corners 0]
+write_timing_model -scene $corner -library_name tfb_channel_$corner -cell_name tfb_channel \
+  $build/views/tfb_channel_$corner.lib
+if {$corner ne "slow"} {
+  exit
+}
+
+# abstract
+# Metal1 to Metal5 are the partition's own, so they are obstructed whole;
+# TopMetal1 carries only the supply stripes, which are pins, so the top may
+# route over the partition between them, and TopMetal2 is left free
+set block [ord::get_db_block]
+set die [$block getDieArea]
+proc um {value} {
+  return [format %.3f [ord::dbu_to_microns $value]]
+}
+set file [open $build/views/tfb_channel.lef w]
+puts $file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+puts $file "MACRO tfb_channel\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN tfb_channel 0 0 ;"
+puts $file "  SIZE [um [$die dx]] BY [um [$die dy]] ;\n  SYMMETRY X Y ;"
+# supply pins are the TopMetal1 stripes alone, clipped to the outline
+foreach bterm [$block getBTerms] {
+  set type [$bterm getSigType]
+  puts $file "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE $type ;"
+  foreach bpin [$bterm getBPins] {
+    puts $file "    PORT"
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$type in {POWER GROUND} && $layer ne "TopMetal1"} {
+        continue
+      }
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      puts $file "      LAYER $layer ;"
+      puts $file "        RECT [um [$box xMin]] [um $y0] [um [$box xMax]] [um $y1] ;"
+    }
+    puts $file "    END"
+  }
+  puts $file "  END [$bterm getName]"
+}
+puts $file "  OBS"
+foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5} {
+  puts $file "    LAYER $layer ;\n      RECT 0 0 [um [$die dx]] [um [$die dy]] ;"
+}
+puts $file "  END\nEND tfb_channel\n\nEND LIBRARY"
+close $file
