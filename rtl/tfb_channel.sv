@@ -288,7 +288,7 @@ module tfb_channel #(
   assign tap_update_enable = current_valid && current_running && lms_enable && sample_ok;
   assign estimate_update_enable = current_valid && current_running && exc_enable && sample_ok;
 
-  // shared accesses: the host first, then the sweep
+  // shared accesses, host before sweep
   // A host write waits while the pipeline has read that word and not yet
   // written it back, so the next turn reads the host value.
   assign history_shared = phase[2] || phase[3];
