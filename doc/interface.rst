@@ -488,8 +488,8 @@ and released synchronously.
    * - ``core_hold``
      - in
      - 1
-     - holds every SRAM idle; set two cycles before ``core_rst_n`` falls and
-       cleared two cycles after it rises
+     - holds every SRAM idle from the second cycle after it is set; set two
+       cycles before ``core_rst_n`` falls and cleared two cycles after it rises
    * - ``slot_phase``
      - in
      - 2
@@ -576,7 +576,9 @@ Slot timing at the partition ports. The cycle in which ``slot_phase`` is 0 and
      - ``kick_valid`` = 1 and ``kick_data`` of bunch b
 
 A request handshake completes in a cycle in which valid and ready are both
-high. The top keeps at most one ``cfg`` request outstanding per partition, and
+high. Because both sides register the handshake, the sender holds valid and the
+request until it sees the handshake, and the receiver never raises ready in the
+cycle after a handshake. The top keeps at most one ``cfg`` request outstanding per partition, and
 the partition answers each with one ``cfg_rsp_valid`` cycle, a write once it has
 landed. A partition keeps at most one ``cordic`` request open. The top answers
 an accepted request with ``cordic_rsp_valid`` only when a step is to be written.

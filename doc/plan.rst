@@ -33,7 +33,9 @@ Levels
      - excitation table 512x32, ADC capture and kick capture, each 512x64
 
 The partition parameter ``TAPS`` (3 or 4) sets the number of FIR taps and LMS
-product units. The memories keep their size for either value. SRAMs are
+product units. The memories keep their size for either value. The design uses
+``TAPS`` = 3, the accepted value nearest the planned 16,000 cells of a
+partition (run ``taps_choice``). SRAMs are
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
 used only through the wrappers ``tfb_sram_512x64`` and ``tfb_sram_512x32``,
 with BIST inputs tied off and ``A_DLY`` tied high. Every SRAM input is driven
@@ -357,8 +359,8 @@ kicks.
 
 A partition reset is sequenced by the top. The top first answers the
 partition's outstanding request, then answers further requests itself. It sets
-``core_hold``, which holds every SRAM of the partition idle from the next
-cycle, so an access in flight is either finished or not made. Two cycles later
+``core_hold``, which holds every SRAM of the partition idle from the second
+cycle after, so an access in flight is either finished or not made. Two cycles later
 it lowers ``core_rst_n``. On release, ``core_hold`` stays set for two more
 cycles, and ``partition_in_reset`` stays set until ``core_hold`` is cleared.
 While a partition is held, its CORDIC offers and step writes are gated off.

@@ -1,5 +1,5 @@
 module tfb_channel #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -28,7 +28,7 @@ module tfb_chip (
   output wire [3:0] scan_out
 );
 
-  localparam int CHANNEL_TAPS = 4;
+  localparam int CHANNEL_TAPS = 3;
 
   logic [3:0]       adc_clk_pad;
   logic [3:0][7:0]  adc_data_pad;
