@@ -41,10 +41,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # test controls
+set clock_muxes [get_cells *_clk_mux*/u_mux]
 if {$mode eq "func"} {
   # test clock muxes pass the pad clocks, reset synchronizers are in use, and
   # the chain heads and scan_out carry no functional path
   set_case_analysis 0 [get_ports {test_mode scan_en scan_in[*]}]
+  # the timer keeps a mux's deselected arc under case analysis, so the core
+  # clock on the test input of the adc and host clock muxes is cut here
+  set_disable_timing -from A1 -to X $clock_muxes
 } else {
   # the test clock muxes select the core_clk pad and the reset synchronizers
   # are bypassed; scan_en stays free so that shift and capture are both timed

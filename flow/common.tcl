@@ -124,12 +124,13 @@ proc check_macros {} {
   puts "macros: [llength $macros] placed legally"
 }
 
-# the pad whose pad pin is on a port
+# the pad cell whose pad pin is on a port, not its bond pad
 proc pad_of {port} {
   set block [ord::get_db_block]
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
-      return [[$iterm getInst] getName]
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      return [$inst getName]
     }
   }
   error "no pad on $port"

@@ -3,6 +3,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
+# layout pictures are drawn without a display
+export QT_QPA_PLATFORM = offscreen
+
+# a stage that fails leaves no database behind for the next to trust
+.DELETE_ON_ERROR:
+
 # one thread count for every run, so that placement repeats exactly
 FLOW_THREADS ?= 8
 TAPS ?= 4
@@ -56,7 +62,7 @@ $(CHANNEL)/2_4_scan.odb: $(CHANNEL)/2_3_pins.odb flow/scan_replace.tcl
 $(CHANNEL)/2_5_pdn.odb: $(CHANNEL)/2_4_scan.odb flow/tfb_channel/pdn.tcl
 	$(call stage,tfb_channel,$@,flow/tfb_channel/pdn.tcl)
 
-$(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+$(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl
 	$(call stage,tfb_channel,$@,flow/place.tcl)
 
 # a session for each corner's timing view
@@ -91,7 +97,7 @@ $(CHIP)/2_4_scan.odb: $(CHIP)/2_2_macros.odb flow/scan_replace.tcl
 $(CHIP)/2_5_pdn.odb: $(CHIP)/2_4_scan.odb flow/tfb_chip/pdn.tcl
 	$(call stage,tfb_chip,$@,flow/tfb_chip/pdn.tcl)
 
-$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl
 	$(call stage,tfb_chip,$@,flow/place.tcl)
 
 # floorplan and scan targets, on the placed design

@@ -31,5 +31,6 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-source $project/flow/report.tcl
+source $project/flow/checks.tcl
 save_stage 3_place
+source $project/flow/report.tcl

@@ -1,46 +1,12 @@
 set reports $build/reports
 
-# every endpoint constrained
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-set unconstrained [string trim [sta::redirect_string_end]]
-if {$unconstrained ne ""} {
-  puts $unconstrained
-  error "constraints leave endpoints or clocks open"
-}
-
-# every exception matches a path
-set sdc_copy $reports/$level.$::MODE.sdc
-write_sdc -no_timestamp $sdc_copy
-set file [open $sdc_copy]
-set unmatched {}
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^(set_max_delay|set_false_path|set_multicycle_path) } $line]} {
-    continue
-  }
-  set ends {}
-  foreach option {from to through} {
-    foreach {whole objects} [regexp -all -inline -- "-$option (\\\[\[^\]\]*\\\])" $line] {
-      lappend ends -$option $objects
-    }
-  }
-  if {[llength [eval find_timing_paths -unconstrained -path_delay min_max $ends]] == 0} {
-    lappend unmatched $line
-  }
-}
-close $file
-if {[llength $unmatched]} {
-  puts [join $unmatched "\n"]
-  error "[llength $unmatched] exceptions match no path"
-}
-
 # paths with their logic depth
 proc depth {path_end} {
   set cells {}
   foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_hierarchical] == 0} {
-      lappend cells [get_name [get_cells -of_objects $pin]]
+    set name [get_full_name [get_property $point pin]]
+    if {[string first / $name] >= 0} {
+      lappend cells [string range $name 0 [expr {[string last / $name] - 1}]]
     }
   }
   return [expr {[llength [lsort -unique $cells]] - 1}]
@@ -64,13 +30,32 @@ set cells 0
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [string match *fill* [$master getName]]} {
+  if {[$master isBlock] || [$master isPad] || [$master isCover]} {
     continue
   }
   incr cells
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
+
+# congestion, from a global route of the saved placement
+set_global_routing_layer_adjustment $route_layers 0.3
+file delete $reports/congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt
+set overflow 0
+if {[file exists $reports/congestion.rpt]} {
+  set file [open $reports/congestion.rpt]
+  set overflow [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+
+# layout picture
+set die [[ord::get_db_block] getDieArea]
+set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $outline -resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}] $reports/placed.png
+
 set file [open $reports/figures.txt w]
-puts $file [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\ncells %d\narea_um2 %.0f" $wns $tns $hold $cells $area]
+puts $file [format "wns_ns %.3f\ntns_ns %.3f\nhold_ns %.3f\noverflow %d\ncells %d\narea_um2 %.0f" \
+  $wns $tns $hold $overflow $cells $area]
 close $file
-puts [format "place: wns %.3f ns, tns %.3f ns, hold %.3f ns, %d cells, %.0f um2" $wns $tns $hold $cells $area]
+puts [format "place: wns %.3f ns, tns %.3f ns, hold %.3f ns, overflow %d, %d cells, %.0f um2" \
+  $wns $tns $hold $overflow $cells $area]

@@ -41,7 +41,12 @@ set height [expr {ceil($height / 3.78) * 3.78}]
 puts [format "floorplan: cell area %.0f um2, sram keep-out %.0f um2, core %.2f x %.2f um" \
   $cell_area $keepout $width $height]
 
-initialize_floorplan -site CoreSite -die_area "0 0 $width $height" -core_area "0 0 $width $height"
+# a margin of four sites and one row keeps the rails and stripes inside the outline
+set margin_x 1.92
+set margin_y 3.78
+initialize_floorplan -site CoreSite \
+  -die_area "0 0 [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]" \
+  -core_area "$margin_x $margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]"
 
 # signal routing from Metal2 to Metal5; Metal1 carries the rails and cell pins
 set tech [ord::get_db_tech]
