@@ -45,6 +45,7 @@
     "top": "tfb_chip_tb",
     "files": [
       "model/tfb_model.sv",
+      "tb/tfb_checker.sv",
       "tb/tfb_chip_tb.sv"
     ],
     "inc": [],

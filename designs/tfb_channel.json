@@ -24,6 +24,7 @@
       "rtl/tfb_[!c]*.sv",
       "rtl/tfb_c[!h]*.sv",
       "model/tfb_model.sv",
+      "tb/tfb_checker.sv",
       "tb/tfb_chip_tb.sv"
     ],
     "inc": [],
