@@ -34,7 +34,13 @@ if {$mode eq "func"} {
 # boundary electrical
 # every input is driven by a repeater of the top, and every output sees one
 # within 100 um; the timing views are written without the driver
-set inputs [all_inputs -no_clocks]
+set reset [get_ports core_rst_n]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "core_rst_n"} {
+    lappend inputs $port
+  }
+}
 set outputs [all_outputs]
 if {!([info exists ::VIEWS] && $::VIEWS)} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -50,13 +56,17 @@ if {$mode eq "func"} {
   # and the 0.7 ns of skew allowed between its tree and this one
   set_input_delay {*}$outside -max 5.10 $inputs
   set_output_delay {*}$outside -max 5.10 $outputs
+  # the reset reaches every flop of the partition, so its own buffer tree
+  # across the strip keeps half the period, and the top drives it from a
+  # register near the west edge
+  set_input_delay {*}$outside -max 4.00 $reset
   # the top's registers may change right at the mean clock arrival
-  set_input_delay {*}$outside -min 0.0 $inputs
+  set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
   set_output_delay {*}$outside -min 0.0 $outputs
 } else {
   # shift budget of every port, as at the chip pins
-  set_input_delay {*}$outside -max 10.0 $inputs
+  set_input_delay {*}$outside -max 10.0 [all_inputs -no_clocks]
   set_output_delay {*}$outside -max 10.0 $outputs
-  set_input_delay {*}$outside -min 0.0 $inputs
+  set_input_delay {*}$outside -min 0.0 [all_inputs -no_clocks]
   set_output_delay {*}$outside -min 0.0 $outputs
 }

@@ -135,3 +135,28 @@ proc pad_of {port} {
   }
   error "no pad on $port"
 }
+
+# before the tree, a clock forwarded through a flop and a pad gets no latency
+# from the timer, since its master is ideal; the flow sets it from the
+# arrival at the pad's input and the pad's own delay, so that the data at the
+# pins is judged against a clock that has passed the same kind of path. The
+# arrival and delay are the slow corner's, the latest that the session holds,
+# and the early latency takes the 5% derates off both sides, so the estimate
+# serves setup at the slow corner and overstates the clock for hold at the fast
+proc forwarded_latency {} {
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} {
+      continue
+    }
+    foreach port [get_property $clock sources] {
+      set pad [get_cells [pad_of [get_full_name $port]]]
+      set input [get_pins -of_objects $pad -filter "lib_pin_name == c2p"]
+      set edge [get_timing_edges -from $input -to [get_pins -of_objects $pad -filter "lib_pin_name == pad"]]
+      foreach transition {rise fall} {
+        set late [expr {[get_property $input arrival_max_$transition] + [get_property $edge delay_max_$transition]}]
+        set_clock_latency -source -$transition -late $late $clock
+        set_clock_latency -source -$transition -early [expr {$late * 0.95 / 1.05}] $clock
+      }
+    }
+  }
+}

@@ -11,7 +11,6 @@ export QT_QPA_PLATFORM = offscreen
 
 # one thread count for every run, so that placement repeats exactly
 FLOW_THREADS ?= 8
-TAPS ?= 4
 
 OPENROAD_RUN = openroad -exit -no_init -threads $(FLOW_THREADS)
 RTL := $(wildcard rtl/*.sv)

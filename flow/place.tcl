@@ -20,11 +20,20 @@ source $project/flow/scan_stitch.tcl
 
 # repair and legalize
 estimate_parasitics -placement
+forwarded_latency
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
 detailed_placement
+
+# legalizing moves cells by a few microns, so timing is repaired once more on
+# the legal placement, this time to the end
+estimate_parasitics -placement
+forwarded_latency
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+detailed_placement
 global_connect
 estimate_parasitics -placement
+forwarded_latency
 
 # no cell may be left off a row or without supply
 check_placement -verbose

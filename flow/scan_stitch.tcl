@@ -182,23 +182,15 @@ if {$level eq "tfb_chip"} {
     set partition [lindex $partitions $n]
     set net [[[$block findInst [pad_of scan_in\[$n\]]] findITerm p2c] getNet]
     [$partition findITerm scan_in] disconnect
-    set elements {}
-    set previous {}
     set names {}
     if {[dict exists $branches $n]} {
       set names [dict get $branches $n]
     }
-    foreach name $names {
-      set members [dict get $groups $name]
-      if {$previous ne ""} {
-        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
-      }
-      lappend elements {*}$members
-      set previous [lindex [clock_of [lindex $members end]] 0]
-    }
 
-    # the core flops of this quarter, falling edges first, from north to south
-    set share [expr {$n == 3 ? [llength $core_flops] : max(0, $quarter - [llength $elements])}]
+    # the core flops of this quarter, north to south, falling edges first;
+    # at least one for each other branch, which it then follows
+    set others [llength [concat {*}[lmap name $names {dict get $groups $name}]]]
+    set share [expr {$n == 3 ? [llength $core_flops] : max([llength $names], $quarter - $others)}]
     set falling {}
     set rising {}
     foreach inst [lrange $core_flops 0 [expr {$share - 1}]] {
@@ -209,11 +201,33 @@ if {$level eq "tfb_chip"} {
       }
     }
     set core_flops [lrange $core_flops $share end]
-    if {[llength $falling] + [llength $rising]} {
+    set mine [concat [by_location $falling] [by_location $rising]]
+
+    # every other branch sits between two runs of core flops, so that each
+    # lockup latch joins a branch to core_clk, whose crossings are bounded
+    set slices [expr {max(1, [llength $names])}]
+    set size [expr {int(ceil([llength $mine] / double($slices)))}]
+    set elements {}
+    set previous {}
+    foreach name $names {
       if {$previous ne ""} {
         lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
       }
-      lappend elements {*}[by_location $falling] {*}[by_location $rising]
+      lappend elements {*}[dict get $groups $name]
+      set previous [lindex [clock_of [lindex $elements end]] 0]
+      set slice [lrange $mine 0 [expr {$size - 1}]]
+      set mine [lrange $mine $size end]
+      if {[llength $slice]} {
+        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+        lappend elements {*}$slice
+        set previous $core
+      }
+    }
+    if {[llength $mine]} {
+      if {$previous ne ""} {
+        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+      }
+      lappend elements {*}$mine
       set previous $core
     }
 

@@ -45,8 +45,9 @@ proc insts_of {pattern} {
 
 proc pad_of {port} {
   foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
-      return [[$iterm getInst] getName]
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      return [$inst getName]
     }
   }
   error "no pad on $port"
@@ -306,6 +307,24 @@ proc trace {net stop} {
   }
 }
 
+# whether a net drives the named instance within a few cells
+proc reaches {net target depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq $target} {
+      return 1
+    }
+    if {$depth > 0 && [$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches [$output getNet] $target [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   foreach iterm [$net getITerms] {
@@ -367,18 +386,7 @@ if {$level eq "tfb_channel"} {
     lassign [trace $head {}] chain end
     set names [lmap inst $chain {$inst getName}]
     check chains [expr {"u_ch$n" in $names}] "chain $n does not pass u_ch$n"
-    set reaches 0
-    foreach iterm [$end getITerms] {
-      set output [[$iterm getInst] findITerm X]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach other [[$output getNet] getITerms] {
-        if {[[$other getInst] getName] eq [pad_of scan_out\[$n\]]} {
-          set reaches 1
-        }
-      }
-    }
+    set reaches [reaches $end [pad_of scan_out\[$n\]] 4]
     check chains $reaches "chain $n does not reach scan_out\[$n\] through its gate"
     check_chain "chain $n" $chain
     incr covered [llength [lsearch -all -inline -glob [lmap inst $chain {[$inst getMaster] getName}] sg13g2_sdf*]]

@@ -7,9 +7,11 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/tfb_channel*.sv)) \
 export SDC_FILE = $(PROJECT)/constraints/tfb_channel.sdc
 export SYNTH_HDL_FRONTEND = slang
 
-# taps per bunch, 4 planned and 3 accepted
-TAPS ?= 4
+# taps per bunch come from the RTL; TAPS=n on make's command line sizes a
+# trial synthesis only, since the chip instantiates the partition as written
+ifneq ($(TAPS),)
 export VERILOG_TOP_PARAMS = TAPS $(TAPS)
+endif
 
 # kit views; the platform's copy of the sram liberty gives its outputs no
 # usable capacitance limit

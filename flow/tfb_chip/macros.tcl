@@ -49,19 +49,34 @@ set band_bottom [expr {$bottom2 + $height}]
 set band_top $top1
 
 # central band srams
-# the two capture srams lie under u_ch1 at its west and east ends, pins down,
-# and leave the middle to the clock trunk; the excitation table lies above
-# u_ch2 at the west end, pins up, beside the oscillator and the exc_ pins
-set captures [by_master RM_IHPSG13_1P_512x64*]
+# the adc capture lies under u_ch1 at the west end, beside the receive lanes,
+# and the kick capture at the east end, beside the kick pins and transmit
+# lanes, both pins down, which leaves the middle to the clock trunk; the
+# excitation table lies above u_ch2 at the east end, pins up, so that the
+# band's west end stays open to the partitions' west pins and the lanes
+set captures {}
+foreach kind {sample kick} {
+  foreach inst [by_master RM_IHPSG13_1P_512x64*] {
+    if {[string match *${kind}* [$inst getName]]} {
+      lappend captures $inst
+    }
+  }
+}
+if {[llength $captures] != 2} {
+  error "expected the sample and kick capture srams, found [llength $captures]"
+}
 set table [by_master RM_IHPSG13_1P_512x32*]
 set sram_width [ord::dbu_to_microns [[[lindex $captures 0] getMaster] getWidth]]
 set sram_height [ord::dbu_to_microns [[[lindex $captures 0] getMaster] getHeight]]
+set table_width [ord::dbu_to_microns [[[lindex $table 0] getMaster] getWidth]]
+set right [expr {$left + $width}]
 set capture_y [snap [expr {$band_top - $halo - $sram_height}] $core_bottom 0.005]
 place_macro -macro_name [[lindex $captures 0] getName] -location [list $left $capture_y] \
   -orientation R0 -exact
 place_macro -macro_name [[lindex $captures 1] getName] \
-  -location [list [snap [expr {$left + $width - $sram_width}] $core_left 0.48] $capture_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $table 0] getName] -location [list $left [expr {$band_bottom + $halo}]] \
+  -location [list [snap [expr {$right - $sram_width}] $core_left 0.48] $capture_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $table 0] getName] \
+  -location [list [snap [expr {$right - $table_width}] $core_left 0.48] [expr {$band_bottom + $halo}]] \
   -orientation MX -exact
 
 foreach inst [concat $partitions $captures $table] {

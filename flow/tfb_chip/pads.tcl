@@ -95,3 +95,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond}]] $pads
 remove_io_rows
+
+# each bond pad abuts its pad cell's pad pin, and the port's pin lies on the
+# bond pad, so the nets between them are joined in metal already and are
+# kept from the router
+foreach pad $pads {
+  set iterm [[[ord::get_db_block] findInst $pad] findITerm pad]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setSpecial
+  }
+}
