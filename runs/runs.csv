@@ -1,0 +1,15 @@
+run,date,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2
+ch-synth-taps4,2026-12-22,tfb_channel,synthesis,,,,,,28704,361356
+ch-synth-taps3,2026-12-22,tfb_channel,synthesis,,,,,,24567,312509
+ch-synth-3,2026-12-22,tfb_channel,synthesis,,,,,,24653,313093
+ch-macros-1,2026-12-22,tfb_channel,macro placement (failed),,,,,,,
+ch-place-taps4,2026-12-22,tfb_channel,global placement,0.172,0.000,-0.671,0,,31271,401732
+ch-place-3a,2026-12-22,tfb_channel,global placement,-0.006,-0.038,-0.671,0,,26997,350484
+ch-place-3b,2026-12-22,tfb_channel,global placement,0.477,0.000,-0.688,0,,27014,350629
+chip-synth-1,2026-12-22,tfb_chip,synthesis,,,,,,18319,290621
+chip-place-1,2026-12-22,tfb_chip,global placement (failed),,,,,,,
+chip-place-2,2026-12-22,tfb_chip,global placement,-3.762,,,4937,,,
+chip-place-3,2026-12-22,tfb_chip,global placement,-3.780,-124.118,-0.389,10396,,22400,366614
+chip-place-4,2026-12-22,tfb_chip,global placement,-2.034,-62.737,-2.731,10456,,22406,366750
+chip-place-5,2026-12-22,tfb_chip,global placement,-0.744,-1.809,-0.389,10116,,22364,366364
+chip-place-6,2026-12-22,tfb_chip,global placement,0.043,0.000,-0.389,10431,,22362,366362
