@@ -60,7 +60,8 @@
       "+test=errors",
       "+test=identification",
       "+test=capture",
-      "+test=warmup"
+      "+test=warmup",
+      "+test=alignment"
     ]
   },
   "spec": "doc/plan.rst",

@@ -39,7 +39,8 @@
       "+test=errors",
       "+test=identification",
       "+test=capture",
-      "+test=warmup"
+      "+test=warmup",
+      "+test=alignment"
     ],
     "instance": "dut.u_ch0"
   },
