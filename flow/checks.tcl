@@ -23,26 +23,32 @@ if {[llength $open]} {
   error "constraints leave [llength $open] endpoints or clocks open"
 }
 
-# every exception matches a path
+# every exception matches a path; each exception of the written constraints
+# is evaluated again with its endpoints handed to find_timing_paths
+proc paths_between {args} {
+  set ends {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set option [lindex $args $index]
+    if {$option in {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through}} {
+      incr index
+      lappend ends $option [lindex $args $index]
+    }
+  }
+  return [llength [find_timing_paths -unconstrained -path_delay min_max {*}$ends]]
+}
 set sdc_copy $reports/$level.$::MODE.sdc
 write_sdc -no_timestamp $sdc_copy
 set file [open $sdc_copy]
+set text [string map [list "\\\n" " "] [read $file]]
+close $file
 set unmatched {}
-foreach line [split [read $file] "\n"] {
-  if {![regexp {^(set_max_delay|set_false_path|set_multicycle_path) } $line]} {
-    continue
-  }
-  set ends {}
-  foreach option {from to through} {
-    foreach {whole objects} [regexp -all -inline -- "-$option (\\\[\[^\]\]*\\\])" $line] {
-      lappend ends -$option $objects
+foreach line [split $text "\n"] {
+  if {[regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\s(.*)$} $line -> command rest]} {
+    if {[eval paths_between $rest] == 0} {
+      lappend unmatched $line
     }
   }
-  if {[llength [eval find_timing_paths -unconstrained -path_delay min_max $ends]] == 0} {
-    lappend unmatched $line
-  }
 }
-close $file
 if {[llength $unmatched]} {
   puts [join $unmatched "\n"]
   error "[llength $unmatched] exceptions match no path"

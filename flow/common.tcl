@@ -68,7 +68,11 @@ proc read_constraints {} {
   }
   # a name that matches nothing is an error, not a warning
   sta::redirect_string_begin
-  read_sdc $project/constraints/$level.sdc
+  set sdc $project/constraints/$level.sdc
+  if {[info exists ::env(SDC)]} {
+    set sdc $::env(SDC)
+  }
+  read_sdc $sdc
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   if {[string match "*WARNING STA*" $messages]} {

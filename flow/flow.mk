@@ -18,7 +18,8 @@ CHANNEL := build/tfb_channel
 CHIP := build/tfb_chip
 
 .PHONY: channel-synth channel-floorplan channel-place channel-views \
-        chip-synth chip-floorplan chip-place check-floorplan check-floorplan-chip check-floorplan-fails
+        chip-synth chip-floorplan chip-place check-floorplan check-floorplan-chip check-floorplan-fails \
+        check-flow-fails
 
 # synthesis through orfs, into a scratch work area of each level
 define orfs_synth
@@ -102,7 +103,7 @@ $(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flo
 # floorplan and scan targets, on the placed design
 CHECK_FLOORPLAN = openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
-check-floorplan: $(CHANNEL)/3_place.odb check-floorplan-fails
+check-floorplan: $(CHANNEL)/3_place.odb check-floorplan-fails check-flow-fails
 	LEVEL=tfb_channel $(CHECK_FLOORPLAN)
 
 check-floorplan-chip: $(CHIP)/3_place.odb
@@ -119,3 +120,19 @@ check-floorplan-fails: $(CHANNEL)/3_place.odb
 	grep -q "FAIL keep-out: " $(CHANNEL)/reports/check_floorplan_faults.txt
 	grep -q "FAIL routing: signal routing must end on Metal5" $(CHANNEL)/reports/check_floorplan_faults.txt
 	echo "check_floorplan failed on the faulty partition as it should"
+
+# the place stage's own checks must fail on constraints that name a missing
+# port or hold an exception that matches no path
+check-flow-fails: $(CHANNEL)/3_place.odb
+	mkdir -p $(CHANNEL)/reports
+	if LEVEL=tfb_channel SDC=tests/cases/constraints_name_nothing.sdc $(OPENROAD_RUN) \
+	    tests/cases/flow_checks.tcl > $(CHANNEL)/reports/flow_checks_name.txt 2>&1; then \
+	  echo "the flow accepted a constraint that names nothing"; exit 1; \
+	fi
+	grep -q "constraints name objects that do not exist" $(CHANNEL)/reports/flow_checks_name.txt
+	if LEVEL=tfb_channel SDC=tests/cases/constraints_unmatched_exception.sdc $(OPENROAD_RUN) \
+	    tests/cases/flow_checks.tcl > $(CHANNEL)/reports/flow_checks_exception.txt 2>&1; then \
+	  echo "the flow accepted an exception that matches no path"; exit 1; \
+	fi
+	grep -q "1 exceptions match no path" $(CHANNEL)/reports/flow_checks_exception.txt
+	echo "the flow's constraint checks failed on both bad inputs as they should"
