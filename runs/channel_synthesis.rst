@@ -1,12 +1,12 @@
 Partition synthesis and strip size
 ==================================
 
-Runs ``ch-synth-taps4``, ``ch-synth-taps3`` and ``ch-synth-3``, made with
-``make channel-synth`` (ORFS synthesis with ``SYNTH_HIERARCHICAL=1``,
-``ABC_AREA=1``, the slow-corner Liberty and the pads in ``DONT_USE_CELLS``).
-The first two read the partition RTL as it stood at commit ``3e39108``, with
-``TAPS`` set on the command line. The third reads commit ``f000490``, whose
-``TAPS`` default is 3.
+Runs ``ch-synth-taps4``, ``ch-synth-taps3``, ``ch-synth-3`` and
+``ch-place-abc0``, made with ``make channel-synth`` and ``make channel-place``
+(ORFS synthesis with ``SYNTH_HIERARCHICAL=1``, ``ABC_AREA=1``, the slow-corner
+Liberty and the pads in ``DONT_USE_CELLS``). The first two read the partition
+RTL as it stood at commit ``3e39108``, with ``TAPS`` set on the command line.
+The third reads commit ``f000490``, whose ``TAPS`` default is 3.
 
 Cell counts
 -----------
@@ -52,6 +52,46 @@ partition allows 32,000 cells, so both counts stand, and the RTL now builds
 three taps by default. The chip top gives 17,074 cells less buffers
 (18,451 with pads, SRAMs, partitions and 1,245 buffers) against the 12,000 of
 the plan.
+
+ABC script
+----------
+
+Run ``ch-place-abc0`` repeats ``make channel-place`` at commit ``db60a3b``
+with ``ABC_AREA=0``, the speed script, in a copy of the tree, against
+``ch-place-3b`` with the area script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``ABC_AREA``
+     - cells
+     - cell area at the floorplan (um2)
+     - core height (um)
+     - WNS (ns)
+     - worst path depth
+   * - ``ch-place-3b``
+     - 1
+     - 24,653
+     - 311,690
+     - 646.38
+     - +0.477
+     - 3
+   * - ``ch-place-abc0``
+     - 0
+     - 27,975
+     - 343,488
+     - 684.18
+     - +0.127
+     - 23
+
+With the speed script the multiplier paths of the gain and the LMS products
+are 22 to 24 cells deep and are the worst paths::
+
+    0.127    23     u_host/gain[6]$_DFFE_PN0P_/Q      u_output/u_gain/lower[24]$_DFF_P_/D
+
+The area script gives fewer cells, a shorter strip and more slack, so it
+stays.
 
 Strip size
 ----------

@@ -6,6 +6,7 @@ ch-macros-1,2026-12-22,tfb_channel,macro placement (failed),,,,,,,
 ch-place-taps4,2026-12-22,tfb_channel,global placement,0.172,0.000,-0.671,0,,31271,401732
 ch-place-3a,2026-12-22,tfb_channel,global placement,-0.006,-0.038,-0.671,0,,26997,350484
 ch-place-3b,2026-12-22,tfb_channel,global placement,0.477,0.000,-0.688,0,,27014,350629
+ch-place-abc0,2026-12-22,tfb_channel,global placement,0.127,0.000,-0.680,0,,29489,388559
 chip-synth-1,2026-12-22,tfb_chip,synthesis,,,,,,18319,290621
 chip-place-1,2026-12-22,tfb_chip,global placement (failed),,,,,,,
 chip-place-2,2026-12-22,tfb_chip,global placement,-3.762,,,4937,,,
