@@ -13,7 +13,7 @@ export QT_QPA_PLATFORM = offscreen
 FLOW_THREADS ?= 8
 
 OPENROAD_RUN = openroad -exit -no_init -threads $(FLOW_THREADS)
-RTL := $(wildcard rtl/*.sv)
+FLOW_RTL := $(wildcard rtl/*.sv)
 CHANNEL := build/tfb_channel
 CHIP := build/tfb_chip
 
@@ -43,7 +43,7 @@ channel-floorplan: $(CHANNEL)/2_5_pdn.odb
 channel-place: $(CHANNEL)/3_place.odb
 channel-views: $(CHANNEL)/views/tfb_channel.lef
 
-$(CHANNEL)/synth.v: $(RTL) flow/tfb_channel/config.mk constraints/tfb_channel.sdc
+$(CHANNEL)/synth.v: $(FLOW_RTL) flow/tfb_channel/config.mk constraints/tfb_channel.sdc
 	mkdir -p $(CHANNEL)/reports
 	$(call orfs_synth,tfb_channel,$@)
 
@@ -79,7 +79,7 @@ chip-place: $(CHIP)/3_place.odb
 
 # the partition is a hard macro, so its instances lose the parameters that
 # synthesis copies onto them
-$(CHIP)/synth.v: $(RTL) flow/tfb_chip/config.mk constraints/tfb_chip.sdc
+$(CHIP)/synth.v: $(FLOW_RTL) flow/tfb_chip/config.mk constraints/tfb_chip.sdc
 	mkdir -p $(CHIP)/reports
 	$(call orfs_synth,tfb_chip,$@)
 	perl -0pi -e 's/tfb_channel #\(.*?\) (u_ch\d)/tfb_channel $$1/gs' $@

@@ -99,8 +99,10 @@ Global routing, run for the congestion report only, has no overflow::
 ``ch-place-3b`` has 52.9% utilization at the floorplan and 59.6% once placed,
 with scan flops, ties and repair buffers. ``scripts/check_floorplan.tcl``
 passes it (2,187 checks), and the one chain holds all 1,817 scan flops.
-``ch-place-taps4`` was run twice from the same inputs and gave the same
-figures to the last digit.
+``ch-place-taps4`` was run twice from the same inputs and gave the same figures
+to the last digit. From a clean copy of commit ``c585261``, ``make
+channel-place check-floorplan``, the part of CI that these stages serve, took 2
+min 11 s on 8 threads and gave the figures of ``ch-place-3b`` again.
 
 Not checked
 -----------
