@@ -16,6 +16,31 @@ name = "shift"
 sdc = ["constraints/tfb_channel.sdc"]
 vars = { MODE = "shift" }
 
+# partition budgets: both sides of the boundary are registered, so each side
+# gets about 60% of the period and the top keeps the rest for the channel
+# between the pins; the reset's release leaves more to the top's tree
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 5.1]
+output_ns = [0.0, 5.1]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
