@@ -1,7 +1,7 @@
 Chip placement
 ==============
 
-Runs ``chip-place-1`` to ``chip-place-6``, each made with ``make chip-place``
+Runs ``chip-place-1`` to ``chip-place-7``, each made with ``make chip-place``
 on 8 threads from the partition's placed views, then checked with
 ``make check-floorplan-chip``. Timing is read in the ``func`` mode at
 ``slow_1p08V_125C`` with placement parasitics and ideal clocks.
@@ -34,9 +34,12 @@ on each side, so that no supply pad abuts another pad. With 180 um corners, a
    * - partition outline
      - the placed strip and its margins
      - 1704.00 x 653.94
-   * - lane columns
-     - (1991.52 - 1704.00) / 2
-     - 143.52
+   * - west lane column
+     - three quarters of 1991.52 - 1704.00
+     - 215.52
+   * - east lane column
+     - the rest
+     - 72.00
    * - host strip
      - under the north pads
      - 60.48
@@ -68,7 +71,7 @@ partitions' TopMetal1 pins. The top's TopMetal1 stripes stop at the partitions.
 
 .. image:: chip_place.png
 
-The picture is run ``chip-place-6`` as ``flow/report.tcl`` draws it with
+The picture is run ``chip-place-7`` as ``flow/report.tcl`` draws it with
 ``save_image``.
 
 Cause and fix
@@ -150,9 +153,9 @@ place stage now repairs timing once more on the legal placement, and
      - ``u_ch0/cfg_rsp_valid``
      - ``u_regmap/cfg_response_rdata[49]``
 
-The CORDIC paths and the response select in the register map are the ones
-with little margin. Registering each partition's request and response at the
-top before the select would take them off the cross-chip wire.
+In that run the CORDIC paths and the response select in the register map had
+little margin. Registering each partition's request and response at the top
+before the select would take them off the cross-chip wire.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +213,7 @@ Congestion
 ----------
 
 Overflow is the sum over the global router's congestion report after five
-rip-up passes, with a layer adjustment of 0.3. In ``chip-place-6`` it is::
+rip-up passes, with a layer adjustment of 0.3. In ``chip-place-6`` it was::
 
     Metal3          801901        175710           21.91%             4 /  2 / 2623
     Metal5          832307         51046            6.13%             3 /  1 / 1930
@@ -220,13 +223,64 @@ rip-up passes, with a layer adjustment of 0.3. In ``chip-place-6`` it is::
 On ``chip-place-3``, 98% of the overflow lay in the pad ring, between x = 120
 and 320 um on the west side, where the pads leave no capacity: nets bound for
 the partitions' west pins left the west lane column and crossed the pads. The
-lane column carries every broadcast bus of the band (``cfg_req_*``, ``exc_*``,
-``slot_*``, ``cordic_rsp_*``) north past ``u_ch1`` to ``u_ch0`` and south past
-``u_ch2`` to ``u_ch3``. The same placement routed with no overflow at an
-adjustment of 0.05, the platform's own, and with 1,763 at 0.15, so the demand
-fits the raw tracks but not the reserve that detailed routing needs. It is not
-fixed here. Routing those buses on TopMetal1 over the partitions, as the
-partitions' abstract allows, or a wider lane column, are the candidates.
+same placement routed with no overflow at an adjustment of 0.05, the
+platform's own, and with 1,763 at 0.15, so the demand fitted the raw tracks
+but not the reserve that detailed routing needs. Opening TopMetal1 and
+TopMetal2 further (0.65 on Metal2, 0.5 on Metal3, 0.15 above) made it worse,
+15,059.
+
+The west lane column carries the receive lanes and every bus between the band
+and the partitions' west pins. Beside ``u_ch1`` that is about 450 nets: the
+146 broadcast nets (``cfg_req_*``, ``exc_*``, ``slot_*``, ``cordic_rsp_*``)
+once, and about 150 more for each of ``u_ch1`` and ``u_ch0``. Metal2 and
+Metal4 at a 0.3 reserve give 2.9 tracks per micron, so these need about 155
+um, while the east column carries only the 68 kick nets and the transmit
+lanes. ``chip-place-7`` gives the west column three quarters of the width
+beside the partitions, 215.52 um, and the east 72.00 um. Global routing then
+has no overflow, and the total demand fell by a quarter as the detours went::
+
+    Metal2          659518        130089           19.72%             0 /  0 /  0
+    Metal3          801894        118217           14.74%             0 /  0 /  0
+    TopMetal1         210382         12230            5.81%             0 /  0 /  0
+    Total          3322673        389011           11.71%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - west / east lane column (um)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - cells
+     - area (um2)
+   * - ``chip-place-6``
+     - 143.52 / 143.52
+     - +0.043
+     - 0.000
+     - -0.389
+     - 10,431
+     - 22,362
+     - 366,362
+   * - ``chip-place-7``
+     - 215.52 / 72.00
+     - +0.062
+     - 0.000
+     - -0.562
+     - 0
+     - 22,098
+     - 360,253
+
+In ``chip-place-7`` the DAC pins, on the flow's estimate, are the worst
+paths, and the worst register path is the excitation table's read into the
+oscillator's registers, with 0.709 ns of slack::
+
+    0.062    2      u_tx_lane2/dac_data[2]$_DFFE_PN0P_/Q      dac_data2[2]
+    0.709    3      u_oscillator/u_table/u_macro/A_DOUT[25]   u_oscillator/exc_cos[9]$_DFFE_PN0P_/D
+
+The CORDIC and register map paths of ``chip-place-6`` have more than 0.7 ns
+now that their wires no longer detour.
 
 Not checked
 -----------
@@ -236,4 +290,4 @@ tree is built, so hold is not repaired and the DAC pins' timing rests on the
 flow's estimate. The ``shift`` mode is held to its constraints by ``signoff run
 --early`` but is not timed by the flow. The partitions enter as the timing
 views of their own placement, with ideal clocks inside. The utilization of
-17.3% is cells over the core less macros and SRAM halos.
+17.0% is cells over the core less macros and SRAM halos.

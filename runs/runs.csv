@@ -14,3 +14,4 @@ chip-place-3,2026-12-22,tfb_chip,global placement,-3.780,-124.118,-0.389,10396,,
 chip-place-4,2026-12-22,tfb_chip,global placement,-2.034,-62.737,-2.731,10456,,22406,366750
 chip-place-5,2026-12-22,tfb_chip,global placement,-0.744,-1.809,-0.389,10116,,22364,366364
 chip-place-6,2026-12-22,tfb_chip,global placement,0.043,0.000,-0.389,10431,,22362,366362
+chip-place-7,2026-12-22,tfb_chip,global placement,0.062,0.000,-0.562,0,,22098,360253

@@ -37,7 +37,12 @@ if {[llength $partitions] != 4} {
 }
 set width [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getWidth]]
 set height [ord::dbu_to_microns [[[lindex $partitions 0] getMaster] getHeight]]
-set left [snap [expr {($core_left + $core_right - $width) / 2}] $core_left 0.48]
+# the west lane column carries the receive lanes and every bus between the
+# band and the partitions' west pins, about 450 nets beside u_ch1 and u_ch2;
+# the east one carries only the kicks and the transmit lanes, so the west
+# column takes three quarters of the width left beside the partitions
+set spare [expr {$core_right - $core_left - $width}]
+set left [snap [expr {$core_left + 0.75 * $spare}] $core_left 0.48]
 set top0 [snap [expr {$core_top - $host_strip - $height}] $core_bottom 3.78]
 set top1 [expr {$top0 - $channel - $height}]
 set bottom3 $core_bottom
@@ -102,7 +107,8 @@ foreach {low high} [list [expr {$top1 + $height}] $top0 [expr {$bottom3 + $heigh
 
 set file [open $build/reports/macros.txt w]
 puts $file "partition_left_um $left"
-puts $file "lane_column_um [expr {$left - $core_left}]"
+puts $file "west_lane_column_um [expr {$left - $core_left}]"
+puts $file "east_lane_column_um [expr {$core_right - $left - $width}]"
 puts $file "band_bottom_um $band_bottom"
 puts $file "band_top_um $band_top"
 puts $file "band_height_um [expr {$band_top - $band_bottom}]"
