@@ -3,6 +3,7 @@ ch-synth-taps4,2026-12-22,tfb_channel,synthesis,,,,,,28704,361356
 ch-synth-taps3,2026-12-22,tfb_channel,synthesis,,,,,,24567,312509
 ch-synth-3,2026-12-22,tfb_channel,synthesis,,,,,,24653,313093
 ch-macros-1,2026-12-22,tfb_channel,macro placement (failed),,,,,,,
+ch-place-pins-1,2026-12-22,tfb_channel,global placement (failed),,,,,,,
 ch-place-taps4,2026-12-22,tfb_channel,global placement,0.172,0.000,-0.671,0,,31271,401732
 ch-place-3a,2026-12-22,tfb_channel,global placement,-0.006,-0.038,-0.671,0,,26997,350484
 ch-place-3b,2026-12-22,tfb_channel,global placement,0.477,0.000,-0.688,0,,27014,350629
