@@ -10,10 +10,9 @@ stage's supply check stopped it::
 
 ``pdngen -pins TopMetal1`` had also made pins where the Metal1 rails and the
 Metal5 straps meet the outline (102 and 26 shapes of VDD), and the stage
-removed every pin that held such a shape. The pins that ``pdngen`` makes hold
-shapes of several layers, so none was left. The grid stage now builds no pins
-through ``pdngen`` and makes one pin for each TopMetal1 stripe of VDD and VSS
-itself. The next run found both supplies connected::
+removed every pin that held such a shape, which left none. The grid stage now
+builds no pins through ``pdngen`` and makes one pin for each TopMetal1 stripe
+of VDD and VSS itself. The next run found both supplies connected::
 
     [INFO PSM-0040] All shapes on net VDD are connected.
     [INFO PSM-0040] All shapes on net VSS are connected.
