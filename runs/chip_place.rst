@@ -122,12 +122,12 @@ The request mux that loads ``x`` and ``y`` takes its data from the four
 partitions' pins, which are about 3 mm apart from ``u_ch0`` to ``u_ch3``, so
 its select spreads over the band. ``repair_timing`` had run before
 legalization, which then moved cells by 3.7 um on average and up to 447 um. A
-rerun of the same placement found 64 cells moved by more than 50 um, mostly
-buffers that the timing-driven placer had left over the partitions
-(``u_rx_lane0/place9270``, ``u_regmap/place10189``) and that legalization
-pushed to the edge of a lane column. The place stage now repairs timing once
-more on the legal placement, and ``chip-place-6`` meets timing with the same
-path at the top of its list:
+rerun of the global placement of ``chip-place-7`` found 64 cells moved by more
+than 50 um, mostly buffers that the timing-driven placer had left over the
+partitions (``u_rx_lane0/place9270``, ``u_regmap/place10189``) and that
+legalization pushed to the edge of a lane column. The place stage now repairs
+timing once more on the legal placement, and ``chip-place-6`` meets timing with
+the same path at the top of its list:
 
 .. list-table::
    :header-rows: 1
