@@ -66,62 +66,61 @@ if {$mode eq "shift"} {
   set_input_delay -clock core_clk -min 0.0 $inputs
   set_output_delay -clock core_clk -max 10.0 [all_outputs]
   set_output_delay -clock core_clk -min 0.0 [all_outputs]
-  return
+} else {
+  # adc lanes
+  # each byte is stable 3.0 ns either side of the edge that captures it
+  foreach lane $lanes {
+    set pins [get_ports adc_data$lane*]
+    set_input_delay -clock adc_clk$lane -max 14.0 $pins
+    set_input_delay -clock adc_clk$lane -min 3.0 $pins
+    set_input_delay -clock adc_clk$lane -clock_fall -max 14.0 -add_delay $pins
+    set_input_delay -clock adc_clk$lane -clock_fall -min 3.0 -add_delay $pins
+  }
+
+  # dac lanes
+  # each byte must be stable 7.0 ns either side of the dac clock edge at the pins
+  foreach lane $lanes {
+    set pins [get_ports dac_data$lane*]
+    set_output_delay -clock dac_clk$lane -max 7.0 $pins
+    set_output_delay -clock dac_clk$lane -min -7.0 $pins
+    set_output_delay -clock dac_clk$lane -clock_fall -max 7.0 -add_delay $pins
+    set_output_delay -clock dac_clk$lane -clock_fall -min -7.0 -add_delay $pins
+  }
+
+  # the dac data flops load one core cycle after each dac clock edge and one
+  # before the next, never on the core edge that moves the clock, so the hold
+  # check starts one core cycle after the edge that the timer assumes
+  foreach lane $lanes {
+    set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks dac_clk$lane]
+  }
+
+  # host link
+  set_input_delay -clock host_clk -max 18.0 [get_ports host_rx*]
+  set_input_delay -clock host_clk -min 0.0 [get_ports host_rx*]
+  set_output_delay -clock host_clk -max 16.0 [get_ports host_tx*]
+  set_output_delay -clock host_clk -min 0.0 [get_ports host_tx*]
+
+  # clock crossings
+  # the adc lanes hand words to core_clk through gray pointers and two-flop
+  # synchronizers, and core_clk resets a lane through its reset synchronizer;
+  # one core period bounds the skew between pointer bits and the word behind them
+  foreach lane $lanes {
+    set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks adc_clk$lane] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks adc_clk$lane] -to [get_clocks core_clk]
+    set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk$lane]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk$lane]
+  }
+
+  # the host fifos cross both ways with gray pointers and two-flop synchronizers,
+  # bounded by one core period for the same reason
+  set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
+  set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
+
+  # reset
+  # rst_n is asserted asynchronously and released through the reset
+  # synchronizers, so it is bounded by one core period and has no hold check
+  set_max_delay 8.5034 -from [get_ports rst_n]
+  set_false_path -hold -from [get_ports rst_n]
 }
-
-# adc lanes
-# each byte is stable 3.0 ns either side of the edge that captures it
-foreach lane $lanes {
-  set pins [get_ports adc_data$lane*]
-  set_input_delay -clock adc_clk$lane -max 14.0 $pins
-  set_input_delay -clock adc_clk$lane -min 3.0 $pins
-  set_input_delay -clock adc_clk$lane -clock_fall -max 14.0 -add_delay $pins
-  set_input_delay -clock adc_clk$lane -clock_fall -min 3.0 -add_delay $pins
-}
-
-# dac lanes
-# each byte must be stable 7.0 ns either side of the dac clock edge at the pins
-foreach lane $lanes {
-  set pins [get_ports dac_data$lane*]
-  set_output_delay -clock dac_clk$lane -max 7.0 $pins
-  set_output_delay -clock dac_clk$lane -min -7.0 $pins
-  set_output_delay -clock dac_clk$lane -clock_fall -max 7.0 -add_delay $pins
-  set_output_delay -clock dac_clk$lane -clock_fall -min -7.0 -add_delay $pins
-}
-
-# the dac data flops load one core cycle after each dac clock edge and one
-# before the next, never on the core edge that moves the clock, so the hold
-# check starts one core cycle after the edge that the timer assumes
-foreach lane $lanes {
-  set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks dac_clk$lane]
-}
-
-# host link
-set_input_delay -clock host_clk -max 18.0 [get_ports host_rx*]
-set_input_delay -clock host_clk -min 0.0 [get_ports host_rx*]
-set_output_delay -clock host_clk -max 16.0 [get_ports host_tx*]
-set_output_delay -clock host_clk -min 0.0 [get_ports host_tx*]
-
-# clock crossings
-# the adc lanes hand words to core_clk through gray pointers and two-flop
-# synchronizers, and core_clk resets a lane through its reset synchronizer;
-# one core period bounds the skew between pointer bits and the word behind them
-foreach lane $lanes {
-  set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks adc_clk$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks adc_clk$lane] -to [get_clocks core_clk]
-  set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk$lane]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk$lane]
-}
-
-# the host fifos cross both ways with gray pointers and two-flop synchronizers,
-# bounded by one core period for the same reason
-set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks host_clk] -to [get_clocks core_clk]
-set_max_delay 8.5034 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks host_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks host_clk]
-
-# reset
-# rst_n is asserted asynchronously and released through the reset
-# synchronizers, so it is bounded by one core period and has no hold check
-set_max_delay 8.5034 -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]

@@ -62,8 +62,11 @@ $(CHANNEL)/2_4_scan.odb: $(CHANNEL)/2_3_pins.odb flow/scan_replace.tcl
 $(CHANNEL)/2_5_pdn.odb: $(CHANNEL)/2_4_scan.odb flow/tfb_channel/pdn.tcl
 	$(call stage,tfb_channel,$@,flow/tfb_channel/pdn.tcl)
 
-$(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl
+# the stage checks the func constraints; the shift ones are checked on its result
+$(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl \
+                         flow/check_mode.tcl
 	$(call stage,tfb_channel,$@,flow/place.tcl)
+	MODE=shift LEVEL=tfb_channel $(OPENROAD_RUN) -log $(CHANNEL)/logs/3_check_shift.log flow/check_mode.tcl
 
 # a session for each corner's timing view
 $(CHANNEL)/views/tfb_channel.lef: $(CHANNEL)/3_place.odb flow/views.tcl
@@ -97,8 +100,10 @@ $(CHIP)/2_4_scan.odb: $(CHIP)/2_2_macros.odb flow/scan_replace.tcl
 $(CHIP)/2_5_pdn.odb: $(CHIP)/2_4_scan.odb flow/tfb_chip/pdn.tcl
 	$(call stage,tfb_chip,$@,flow/tfb_chip/pdn.tcl)
 
-$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl
+$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl \
+                      flow/check_mode.tcl
 	$(call stage,tfb_chip,$@,flow/place.tcl)
+	MODE=shift LEVEL=tfb_chip $(OPENROAD_RUN) -log $(CHIP)/logs/3_check_shift.log flow/check_mode.tcl
 
 # floorplan and scan targets, on the placed design
 CHECK_FLOORPLAN = openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
@@ -123,7 +128,7 @@ check-floorplan-fails: $(CHANNEL)/3_place.odb
 
 # the place stage's own checks must fail on constraints that name a missing
 # port or hold an exception that matches no path
-check-flow-fails: $(CHANNEL)/3_place.odb
+check-flow-fails: $(CHANNEL)/3_place.odb flow/check_mode.tcl
 	mkdir -p $(CHANNEL)/reports
 	if LEVEL=tfb_channel SDC=tests/cases/constraints_name_nothing.sdc $(OPENROAD_RUN) \
 	    tests/cases/flow_checks.tcl > $(CHANNEL)/reports/flow_checks_name.txt 2>&1; then \

@@ -108,7 +108,11 @@ Not checked
 -----------
 
 Nothing is routed, so the run table has no DRC count for these runs. Hold is
-not repaired before the clock tree, so the hold figure only shows that the
-shift paths and the SRAM inputs will need buffers. The ``shift`` mode is
-checked by ``signoff run --early`` but not timed by the flow. Global routing
-puts almost no demand on Metal4, and the cause has not been looked into.
+not repaired before the clock tree. All 228 endpoints that miss hold in
+``ch-place-3b`` are SRAM inputs (``A_DIN``, ``A_BM``, ``A_ADDR``, ``A_REN``),
+which need about 1 ns of hold at the slow corner, down to
+``u_coefficient/u_macro/A_DIN[58]`` at -0.688 ns. The flow checks the ``shift``
+constraints on the placed design (names, endpoints and exceptions), and
+``signoff run --early`` passes them, but no ``shift`` timing is reported.
+Global routing puts almost no demand on Metal4, and the cause has not been
+looked into.

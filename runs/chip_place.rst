@@ -291,7 +291,8 @@ Not checked
 
 Nothing is routed, so the run table has no DRC count for these runs. No clock
 tree is built, so hold is not repaired and the DAC pins' timing rests on the
-flow's estimate. The ``shift`` mode is held to its constraints by ``signoff run
---early`` but is not timed by the flow. The partitions enter as the timing
-views of their own placement, with ideal clocks inside. The utilization of
-17.0% is cells over the core less macros and SRAM halos.
+flow's estimate. The flow checks the ``shift`` constraints on the placed design
+(names, endpoints and exceptions), and ``signoff run --early`` passes them, but
+no ``shift`` timing is reported. The partitions enter as the timing views of
+their own placement, with ideal clocks inside. The utilization of 17.0% is
+cells over the core less macros and SRAM halos.
