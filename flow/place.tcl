@@ -19,9 +19,14 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $project/flow/scan_stitch.tcl
 
 # repair and legalize
+# case analysis holds the scan enable and the test inputs in func, which hides
+# their nets from repair; they switch in shift, so their nets are repaired
+# with it lifted, and the constraints are then read again
 estimate_parasitics -placement
-forwarded_latency
+unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
 repair_design
+read_constraints
+forwarded_latency
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
 detailed_placement
 

@@ -40,9 +40,9 @@ proc by_location {insts} {
   return $ordered
 }
 
-# lockup latch beside the flop before it, open while its clock is low, so that
-# the next branch captures half a cycle after this one launched
-proc lockup {after clock name} {
+# lockup latch at a location, open while its clock is low, so that the next
+# branch captures half a cycle after this one launched
+proc lockup {location clock name} {
   global block
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] $name]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] ${name}_tie]
@@ -51,7 +51,7 @@ proc lockup {after clock name} {
   [$latch findITerm RESET_B] connect $high
   [$latch findITerm GATE_N] connect $clock
   foreach inst [list $latch $tie] {
-    $inst setLocation {*}[$after getLocation]
+    $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
   }
   return $latch
@@ -211,35 +211,60 @@ if {$level eq "tfb_chip"} {
     set previous {}
     foreach name $names {
       if {$previous ne ""} {
-        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+        lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_[llength $elements]]
       }
       lappend elements {*}[dict get $groups $name]
       set previous [lindex [clock_of [lindex $elements end]] 0]
       set slice [lrange $mine 0 [expr {$size - 1}]]
       set mine [lrange $mine $size end]
       if {[llength $slice]} {
-        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+        lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_[llength $elements]]
         lappend elements {*}$slice
         set previous $core
       }
     }
     if {[llength $mine]} {
       if {$previous ne ""} {
-        lappend elements [lockup [lindex $elements end] $previous lockup_${n}_[llength $elements]]
+        lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_[llength $elements]]
       }
       lappend elements {*}$mine
       set previous $core
     }
 
     # into the partition and out again, with a lockup latch at each side
-    lappend elements [lockup [lindex $elements end] $previous lockup_${n}_in]
+    lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_in]
     [$partition findITerm scan_in] connect [stitch $net $elements]
+    # the output latch and the gate behind it go beside the scan_out pad, so
+    # that the long way from the partition has the whole cycle and the half
+    # cycle after the latch opens only drives the pad
+    set pad [[$block findInst [pad_of scan_out\[$n\]]] getBBox]
+    set near [list [expr {([$pad xMin] + [$pad xMax]) / 2}] \
+      [expr {[[$block getCoreArea] yMax] - [ord::microns_to_dbu 10.0]}]]
     set out [[$partition findITerm scan_out] getNet]
-    set latch [lockup [lindex $elements end] $core lockup_${n}_out]
+    set latch [lockup $near $core lockup_${n}_out]
     set gated [net_of $latch Q]
+    set gates {}
     foreach iterm [$out getITerms] {
       if {[$iterm getInst] ne $partition} {
         $iterm connect $gated
+        lappend gates [$iterm getInst]
+      }
+    }
+    while {[llength $gates]} {
+      set gate [lindex $gates 0]
+      set gates [lrange $gates 1 end]
+      if {[[$gate getMaster] isPad]} {
+        continue
+      }
+      $gate setLocation {*}$near
+      foreach output [$gate getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              lappend gates [$load getInst]
+            }
+          }
+        }
       }
     }
     [$latch findITerm D] connect $out

@@ -1,13 +1,13 @@
 Partition placement
 ===================
 
-Runs ``ch-place-taps4``, ``ch-place-3a`` and ``ch-place-3b``, each made with
-``make channel-place`` on 8 threads: floorplan, macro and pin placement, scan
-replacement, grid, then timing-driven global placement, scan stitching,
-``repair_design``, ``repair_timing -setup``, legalization, and a global route
-for congestion. Timing is read at ``slow_1p08V_125C`` with placement
-parasitics, ideal clocks, 5% derates and 0.25 ns of setup uncertainty, in the
-``func`` mode.
+Runs ``ch-place-taps4``, ``ch-place-3a``, ``ch-place-3b`` and ``ch-place-3c``,
+each made with ``make channel-place`` on 8 threads: floorplan, macro and pin
+placement, scan replacement, grid, then timing-driven global placement, scan
+stitching, ``repair_design``, ``repair_timing -setup``, legalization, and a
+global route for congestion. Timing is read at ``slow_1p08V_125C`` with
+placement parasitics, ideal clocks, 5% derates and 0.25 ns of setup
+uncertainty, in the ``func`` mode.
 
 Floorplan
 ---------
@@ -24,7 +24,7 @@ halos, and every other pin is on the west edge above the coefficient SRAM.
 .. image:: channel_place.png
 
 The picture is the placed partition as ``flow/report.tcl`` draws it with
-``save_image`` in run ``ch-place-3b``.
+``save_image`` in run ``ch-place-3c``.
 
 Cause and fix
 -------------
@@ -95,6 +95,15 @@ Global routing, run for the congestion report only, has no overflow::
      - 0
      - 27,014
      - 350,629
+   * - ``ch-place-3c``
+     - 3
+     - 1700.16 x 646.38
+     - +0.477
+     - 0.000
+     - -0.688
+     - 0
+     - 27,346
+     - 353,055
 
 ``ch-place-3b`` has 52.9% utilization at the floorplan and 59.6% once placed,
 with scan flops, ties and repair buffers. ``scripts/check_floorplan.tcl``
@@ -103,6 +112,12 @@ passes it (2,187 checks), and the one chain holds all 1,817 scan flops.
 to the last digit. From a clean copy of commit ``c585261``, ``make
 channel-place check-floorplan``, the part of CI that these stages serve, took 2
 min 11 s on 8 threads and gave the figures of ``ch-place-3b`` again.
+
+``ch-place-3c`` differs only in the scan enable: the ``func`` constraints hold
+``scan_en`` by case analysis, so ``repair_design`` had left the port driving
+all 1,817 scan flops, and the place stage now repairs that net with the case
+analysis lifted (332 more cells). Its ``shift`` slack at the slow corner is
+24.513 ns, and its ``func`` figures are those of ``ch-place-3b``.
 
 Not checked
 -----------

@@ -1,7 +1,7 @@
 Chip placement
 ==============
 
-Runs ``chip-place-1`` to ``chip-place-7``, each made with ``make chip-place``
+Runs ``chip-place-1`` to ``chip-place-8``, each made with ``make chip-place``
 on 8 threads from the partition's placed views, then checked with
 ``make check-floorplan-chip``. Timing is read in the ``func`` mode at
 ``slow_1p08V_125C`` with placement parasitics and ideal clocks.
@@ -71,7 +71,7 @@ partitions' TopMetal1 pins. The top's TopMetal1 stripes stop at the partitions.
 
 .. image:: chip_place.png
 
-The picture is run ``chip-place-7`` as ``flow/report.tcl`` draws it with
+The picture is run ``chip-place-8`` as ``flow/report.tcl`` draws it with
 ``save_image``.
 
 Cause and fix
@@ -285,6 +285,56 @@ oscillator's registers, with 0.709 ns of slack::
 
 The CORDIC and register map paths of ``chip-place-6`` have more than 0.7 ns
 now that their wires no longer detour.
+
+Shift mode
+----------
+
+From ``chip-place-7`` on, the flow reads the ``shift`` constraints on each
+placed design in a session of its own, checks them as it checks ``func``, and
+writes the slack. On the placement of ``chip-place-7`` the worst ``shift``
+path missed by 318 ns::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+      3155   73.263  128.787   24.271   34.423 ^ u_pad_scan_en/p2c (sg13g2_IOPadIn)
+                    546.102  240.330  274.753 ^ u_rx_lane3/capture_high[0]$_DFF_N_/SCE
+
+The ``func`` constraints hold ``scan_en``, ``test_mode`` and ``scan_in`` by
+case analysis, so ``repair_design`` took their nets for constants and left the
+scan enable's pad driving all 3,155 scan flops. The place stage now lifts that
+case analysis for ``repair_design`` and reads the constraints again after it.
+The next run (``chip-place-8a``, not kept) missed by 1.08 ns from the lockup
+latch after ``u_ch3`` to ``scan_out[3]``: the latch opens at the falling edge
+and sat beside ``u_ch3``, 3 mm from its pad on the north edge. The output latch
+and the gate behind it now go beside the ``scan_out`` pad, so the long way from
+the partition has the whole cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``shift`` WNS (ns)
+     - ``func`` WNS (ns)
+     - worst ``func`` path
+     - cells
+     - area (um2)
+   * - ``chip-place-7``
+     - -317.931
+     - +0.062
+     - ``dac_data2[2]``
+     - 22,098
+     - 360,253
+   * - ``chip-place-8``
+     - +3.440
+     - 0.000
+     - ``u_ch3/scan_out`` to ``lockup_3_out/D``
+     - 22,675
+     - 364,718
+
+In ``chip-place-8`` the worst ``func`` slack is 0.000 ns on the way from
+``u_ch3/scan_out`` to the output lockup latch, which is open while ``core_clk``
+is low, so the timer lets the path borrow into the latch's open phase. That
+path serves only ``shift``. The register paths keep 0.709 ns and the DAC pins
+0.062 ns, as in ``chip-place-7``, and global routing still has no overflow.
 
 Not checked
 -----------

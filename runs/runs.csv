@@ -7,6 +7,7 @@ ch-place-pins-1,2026-12-22,tfb_channel,global placement (failed),,,,,,,
 ch-place-taps4,2026-12-22,tfb_channel,global placement,0.172,0.000,-0.671,0,,31271,401732
 ch-place-3a,2026-12-22,tfb_channel,global placement,-0.006,-0.038,-0.671,0,,26997,350484
 ch-place-3b,2026-12-22,tfb_channel,global placement,0.477,0.000,-0.688,0,,27014,350629
+ch-place-3c,2026-12-22,tfb_channel,global placement,0.477,0.000,-0.688,0,,27346,353055
 ch-place-abc0,2026-12-22,tfb_channel,global placement,0.127,0.000,-0.680,0,,29489,388559
 chip-synth-1,2026-12-22,tfb_chip,synthesis,,,,,,18319,290621
 chip-place-1,2026-12-22,tfb_chip,global placement (failed),,,,,,,
@@ -16,3 +17,4 @@ chip-place-4,2026-12-22,tfb_chip,global placement,-2.034,-62.737,-2.731,10456,,2
 chip-place-5,2026-12-22,tfb_chip,global placement,-0.744,-1.809,-0.389,10116,,22364,366364
 chip-place-6,2026-12-22,tfb_chip,global placement,0.043,0.000,-0.389,10431,,22362,366362
 chip-place-7,2026-12-22,tfb_chip,global placement,0.062,0.000,-0.562,0,,22098,360253
+chip-place-8,2026-12-22,tfb_chip,global placement,0.000,0.000,-0.562,0,,22675,364718
