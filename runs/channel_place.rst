@@ -7,7 +7,9 @@ placement, scan replacement, grid, then timing-driven global placement, scan
 stitching, ``repair_design``, ``repair_timing -setup``, legalization, and a
 global route for congestion. Timing is read at ``slow_1p08V_125C`` with
 placement parasitics, ideal clocks, 5% derates and 0.25 ns of setup
-uncertainty, in the ``func`` mode.
+uncertainty, in the ``func`` mode. ``ch-place-taps4`` read the RTL of the
+working tree at commit ``5b4e7dc`` with ``TAPS`` set to 4; the others read
+commit ``f000490``, whose default is 3.
 
 Floorplan
 ---------

@@ -5,8 +5,10 @@ Runs ``ch-synth-taps4``, ``ch-synth-taps3``, ``ch-synth-3`` and
 ``ch-place-abc0``, made with ``make channel-synth`` and ``make channel-place``
 (ORFS synthesis with ``SYNTH_HIERARCHICAL=1``, ``ABC_AREA=1``, the slow-corner
 Liberty and the pads in ``DONT_USE_CELLS``). The first two read the partition
-RTL as it stood at commit ``3e39108``, with ``TAPS`` set on the command line.
-The third reads commit ``f000490``, whose ``TAPS`` default is 3.
+RTL as it stood in the working tree a few minutes before its first commit,
+``3e39108``, with ``TAPS`` set on the command line, so their counts may differ
+a little from that commit's. The third reads commit ``f000490``, whose ``TAPS``
+default is 3.
 
 Cell counts
 -----------
