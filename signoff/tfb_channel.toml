@@ -60,3 +60,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[inserted]]
+ports = ["scan_in", "scan_out"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the scan chain is stitched by location after global placement"

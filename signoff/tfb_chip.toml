@@ -39,3 +39,18 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the four chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches join each clock branch of a chain to the next"
+
+[[timing.macro_pin]]
+name = ["u_pad_dac_clk*/pad", "u_pad_dac_data*/pad", "u_pad_host_tx*/pad", "u_pad_scan_out*/pad"]
+reason = "the 10 pF board load is above the output pad's own capacitance limit; the pad's tables reach it"
