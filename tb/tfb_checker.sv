@@ -242,6 +242,7 @@ package tfb_checker_pkg;
     int widest;
     longint running_slots;
     int trace_bunch;
+    longint accesses_in_flight;
 
     function new(int channel_in, int taps_in, longint core_period_ps);
       channel = channel_in;
@@ -260,6 +261,7 @@ package tfb_checker_pkg;
       widest = 1;
       running_slots = 0;
       trace_bunch = -1;
+      accesses_in_flight = 0;
       for (int b = 0; b < BUNCHES; b++) begin
         tfb_bunch unknown = new();
         outcomes[b].push_back(unknown);
@@ -623,7 +625,10 @@ package tfb_checker_pkg;
                            expected_text(kick_only, overlapping[n].region)));
         results = kick_only;
       end
-      foreach (overlapping[n]) if (!overlapping[n].write) reads_checked++;
+      foreach (overlapping[n]) begin
+        if (!overlapping[n].write) reads_checked++;
+        accesses_in_flight++;
+      end
 
       dedupe(results);
       if (results.size() > widest) widest = results.size();

@@ -975,10 +975,13 @@ module tfb_chip_tb;
         end
       end
       4, 5: begin
+        // rewriting the increment with its own value leaves the oscillator where it is
+        if (register == 5 || data[31:0] != osc_increment_shadow) begin
+          osc_write_ps = FOREVER_PS;
+          request.oscillator_write = 1'b1;
+          if (epoch_active) epoch_osc_known = 1'b0;
+        end
         if (register == 4) osc_increment_shadow = data[31:0];
-        osc_write_ps = FOREVER_PS;
-        request.oscillator_write = 1'b1;
-        if (epoch_active) epoch_osc_known = 1'b0;
       end
       6, 7, 8: begin
         for (int n = 0; n < LANES; n++) begin
@@ -1351,7 +1354,7 @@ module tfb_chip_tb;
     write_bunch(channel, 0, 8'h01, pack_taps(16384, 0, 0, 0), 1, pack_estimator(0, 0, step, 0, 0));
     for (int n = 1; n < count; n++) begin
       int bunch = n * (512 / count) + channel;
-      write_bunch(channel, bunch, 8'h05,
+      write_bunch(channel, bunch, standard_flags,
                   pack_taps(random_int(8000, 20000), random_int(-6000, 6000), random_int(-6000, 6000), random_int(-4000, 4000)),
                   1, pack_estimator(random_int(-100000, 100000), random_int(-100000, 100000), step, 0, 0));
     end
@@ -1361,9 +1364,12 @@ module tfb_chip_tb;
     return n == 0 ? 0 : n * (512 / count) + channel;
   endfunction
 
+  bit [7:0] standard_flags = 8'h05;
+  longint standard_amplitude = 0;
+
   task automatic start_standard(int count);
     for (int channel = 0; channel < LANES; channel++) begin
-      write_channel(channel, 4096 - 1024 * channel, 0, 2);
+      write_channel(channel, 4096 - 1024 * channel, standard_amplitude, 2);
       configure_channel_set(channel, count, 16);
     end
     host_idle();
@@ -1387,9 +1393,10 @@ module tfb_chip_tb;
 
   function automatic void print_model_statistics();
     for (int lane = 0; lane < LANES; lane++)
-      $display("model ch%0d: %0d kicks checked (%0d nonzero), %0d not predicted, %0d reads checked, %0d running slots, at most %0d outcomes",
+      $display("model ch%0d: %0d kicks checked (%0d nonzero), %0d not predicted, %0d reads checked, %0d accesses next to their slot, %0d running slots, at most %0d outcomes",
                lane, channel_model[lane].kicks_checked, channel_model[lane].kicks_nonzero, channel_model[lane].kicks_unchecked,
-               channel_model[lane].reads_checked, channel_model[lane].running_slots, channel_model[lane].widest);
+               channel_model[lane].reads_checked, channel_model[lane].accesses_in_flight, channel_model[lane].running_slots,
+               channel_model[lane].widest);
   endfunction
 
   task automatic finish_run();
@@ -1646,7 +1653,7 @@ module tfb_chip_tb;
     host_write_nb(16'h0007, '1);
     host_write_nb(16'h0008, '1);
     for (int register = 6; register <= 8; register++) host_read_nb(16'(register));
-    host_write_nb(16'h0006, 64'd4096);
+    host_write_nb(16'h0006, 64'h1ffffff);
     host_write_nb(16'h0007, {51'd0, 5'd31, 3'd0, 5'd0});
     host_write_nb(16'h0008, 64'h10101010);
     host_write_nb(16'h0004, '1);
@@ -1822,45 +1829,72 @@ module tfb_chip_tb;
     read_id();
   endtask
 
-  // host writes landing while the pipeline updates the same word
+  // host writes landing while the pipeline updates the same word: the last request bit is
+  // placed at every core cycle from 4 after to 60 before the kick of the bunch leaves
   task automatic host_collisions();
-    for (int n = 0; n < 24; n++) begin
-      int channel = n % 2;
-      int bunch = set_bunch(channel, 16, 1 + n % 15);
-      longint offset = (28 - 2 * longint'(n)) * core_ps;
-      longint target;
-      int region = n % 3;
-      bit [63:0] data;
-      host_idle();
-      target = next_kick_ps(bunch, 80);
-      wait_until_ps(target - offset - 45 * host_ps);
-      case (region)
-        0: data = pack_taps(random_int(8000, 20000), random_int(-6000, 6000), random_int(-6000, 6000), 0);
-        1: data = {5'd0, 1'(random_int(0, 1)), 2'b01, 56'd0};
-        default: data = pack_estimator(random_int(-100000, 100000), random_int(-100000, 100000), random_int(12, 20), 0, 0);
-      endcase
-      host_write_nb(channel_address(channel, 12'h200 + 12'h200 * region + bunch), data);
-      host_read_nb(channel_address(channel, 12'h200 + 12'h200 * region + bunch));
-      host_read_nb(channel_address(channel, 12'h200 + 12'h200 * (2 - region) + bunch));
+    int count = 0;
+    for (int region = 0; region < 3; region++) begin
+      for (int offset = -4; offset <= 60; offset++) begin
+        int channel = count % 2;
+        int bunch = -1;
+        longint start;
+        longint issue;
+        bit [63:0] data;
+        tfb_host_request request;
+        count++;
+        host_idle();
+        start = (now_ps() / host_ps + 2) * host_ps;
+        while (bunch < 0 && start < now_ps() + 1024 * adc_ps) begin
+          issue = start + 43 * host_ps + host_ps / 2;
+          for (int n = 1; n < 16 && bunch < 0; n++) begin
+            for (int turn = 0; turn < 2 && bunch < 0; turn++) begin
+              longint lead = next_kick_ps(set_bunch(channel, 16, n), 2) + turn * 512 * adc_ps - issue;
+              if (lead >= longint'(offset) * core_ps && lead < longint'(offset + 1) * core_ps)
+                bunch = set_bunch(channel, 16, n);
+            end
+          end
+          if (bunch < 0) start = start + host_ps;
+        end
+        if (bunch < 0) begin
+          bench_fail($sformatf("no collision found for offset %0d", offset));
+          continue;
+        end
+        case (region)
+          0: data = pack_taps(random_int(8000, 20000), random_int(-6000, 6000), random_int(-6000, 6000), 0);
+          1: data = {5'd0, 1'(random_int(0, 1)), 2'b11, 56'd0};
+          default: data = pack_estimator(random_int(-100000, 100000), random_int(-100000, 100000), random_int(12, 20), 0, 0);
+        endcase
+        request = make_request(1, channel_address(channel, 12'h200 + 12'h200 * region + bunch), data);
+        request.start_ps = start;
+        host_send(request);
+        host_read_nb(channel_address(channel, 12'h200 + 12'h200 * region + bunch));
+      end
     end
     host_idle();
     wait_turns(1.2);
-    for (int n = 0; n < 24; n++) begin
-      int channel = n % 2;
-      int bunch = set_bunch(channel, 16, 1 + n % 15);
-      host_read_nb(channel_address(channel, 12'h400 + bunch));
-      host_read_nb(channel_address(channel, 12'h600 + bunch));
-    end
+    for (int channel = 0; channel < 2; channel++)
+      for (int n = 1; n < 16; n++) begin
+        host_read_nb(channel_address(channel, 12'h400 + set_bunch(channel, 16, n)));
+        host_read_nb(channel_address(channel, 12'h600 + set_bunch(channel, 16, n)));
+      end
     host_idle();
   endtask
 
   task automatic test_host();
     for (int lane = 0; lane < LANES; lane++) adc_phase_ps[lane] = 21000;
     begin_run();
-    start_standard(16);
     host_regions();
     host_bad_frames();
     host_overflow();
+
+    // the register writes above moved the oscillator, so it restarts with a realignment;
+    // with no increment every slot uses table word 0
+    host_write(16'h1000, {32'd0, 16'd23170, 16'd23170});
+    host_write(16'h0002, 64'h1);
+    wait_turns(0.2);
+    standard_flags = 8'h07;
+    standard_amplitude = 6000;
+    start_standard(16);
     host_partition_sequence();
     host_collisions();
     host_breaks();
@@ -2593,10 +2627,10 @@ module tfb_chip_tb;
       "host": test_host();
       "resets": test_resets();
       "errors": test_errors();
-      "ident": test_ident();
+      "identification": test_ident();
       "capture": test_capture();
       "warmup": test_warmup();
-      "align": test_align();
+      "alignment": test_align();
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
