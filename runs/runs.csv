@@ -18,3 +18,4 @@ chip-place-5,2026-12-22,tfb_chip,global placement,-0.744,-1.809,-0.389,10116,,22
 chip-place-6,2026-12-22,tfb_chip,global placement,0.043,0.000,-0.389,10431,,22362,366362
 chip-place-7,2026-12-22,tfb_chip,global placement,0.062,0.000,-0.562,0,,22098,360253
 chip-place-8,2026-12-22,tfb_chip,global placement,0.000,0.000,-0.562,0,,22675,364718
+bench-1,2026-12-23,tfb_chip,RTL testbench,,,,,,,
