@@ -9,7 +9,7 @@ ci: bench channel-place early check-floorplan
 
 bench:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/$$level.bench || exit 1; \
 	done
 
 early: build/tfb_channel/3_place.odb build/tfb_chip/synth.v
