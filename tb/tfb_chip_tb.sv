@@ -1833,6 +1833,7 @@ module tfb_chip_tb;
   // placed at every core cycle from 4 after to 60 before the kick of the bunch leaves
   task automatic host_collisions();
     int count = 0;
+    bit [11:0] word_base [3] = '{12'h400, 12'h200, 12'h600};
     for (int region = 0; region < 3; region++) begin
       for (int offset = -4; offset <= 60; offset++) begin
         int channel = count % 2;
@@ -1864,10 +1865,10 @@ module tfb_chip_tb;
           1: data = {5'd0, 1'(random_int(0, 1)), 2'b11, 56'd0};
           default: data = pack_estimator(random_int(-100000, 100000), random_int(-100000, 100000), random_int(12, 20), 0, 0);
         endcase
-        request = make_request(1, channel_address(channel, 12'h200 + 12'h200 * region + bunch), data);
+        request = make_request(1, channel_address(channel, word_base[region] + bunch), data);
         request.start_ps = start;
         host_send(request);
-        host_read_nb(channel_address(channel, 12'h200 + 12'h200 * region + bunch));
+        host_read_nb(channel_address(channel, word_base[region] + bunch));
       end
     end
     host_idle();
