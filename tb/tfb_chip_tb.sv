@@ -504,6 +504,8 @@ module tfb_chip_tb;
       fail($sformatf("dac_data%0d changed %0d ps after a dac_clk edge", lane, dac_change_ps[lane] - dac_edge_ps));
   endfunction
 
+  always @(negedge core_clk) if (judging && scan_out !== 4'h0) fail($sformatf("scan_out is %h with test_mode low", scan_out));
+
   always @(negedge core_clk) if (judging) begin
     for (int lane = 1; lane < LANES; lane++)
       if (dac_clk[lane] !== dac_clk[0]) fail($sformatf("dac_clk%0d is not in phase with dac_clk0", lane));
@@ -1425,6 +1427,8 @@ module tfb_chip_tb;
     for (int lane = 0; lane < LANES; lane++)
       for (int bunch = 0; bunch < 512; bunch++) begin
         position_amplitude[lane][bunch] = random_int(300, 8191);
+        // tiny positions with the smallest step shifts keep the lowest product bits in the taps
+        if (bunch % 64 == 17) position_amplitude[lane][bunch] = 3;
         if (bunch % 8 == 3) begin
           plant_gain[lane][bunch] = random_int(1500, 6000);
           plant_angle[lane][bunch] = random_int(0, 511);
@@ -1441,10 +1445,11 @@ module tfb_chip_tb;
     host_write_nb(16'h0008, bases);
     for (int address = 0; address < 512; address++)
       host_write_nb(16'h1000 + 16'(address), {32'd0, 16'(cosine_value(address)), 16'(sine_value(address))});
-    write_channel(0, 4096, 12000, 3);
-    write_channel(1, 3000, -9000, 4);
-    write_channel(2, 6000, 12000, 5);
-    write_channel(3, -4096, 16000, 6);
+    // leak fields at and beyond both ends of the 1..9 range
+    write_channel(0, 4096, 12000, 0);
+    write_channel(1, 3000, -9000, 10);
+    write_channel(2, 6000, 12000, 15);
+    write_channel(3, -4096, 16000, 9);
     for (int channel = 0; channel < LANES; channel++)
       for (int bunch = 0; bunch < 512; bunch++) begin
         bit fb = bunch == 0 || bunch % 16 != 15;
@@ -1452,7 +1457,7 @@ module tfb_chip_tb;
         bit lms = bunch != 0 && bunch % 4 == 1;
         bit [63:0] taps_word = bunch == 0 ? pack_taps(16384, 0, 0, 0) :
           pack_taps(random_int(-24000, 24000), random_int(-8000, 8000), random_int(-8000, 8000), random_int(-8000, 8000));
-        int step = lms ? random_int(13, 20) : random_int(0, 31);
+        int step = bunch % 64 == 17 ? bunch / 64 % 3 : (lms ? random_int(13, 20) : random_int(0, 31));
         write_bunch(channel, bunch, {5'd0, lms, exc, fb}, taps_word, exc || lms,
                     pack_estimator(random_int(-1000000, 1000000), random_int(-1000000, 1000000), step,
                                    random_int(0, 7), random_int(0, 255)));
@@ -1471,6 +1476,12 @@ module tfb_chip_tb;
     measure_slots = 0;
     wait_turns(5.2);
     check_status(32'h0000100f, 32'h0000ffff, "status after the workload");
+    for (int channel = 0; channel < LANES; channel++)
+      for (int n = 0; n < 8; n++) begin
+        host_read_nb(channel_address(channel, 12'h600 + 3 + 64 * n));
+        host_read_nb(channel_address(channel, 12'h400 + 17 + 64 * n));
+      end
+    host_idle();
     worst = measure_matched[0];
     for (int lane = 1; lane < LANES; lane++) if (measure_matched[lane] < worst) worst = measure_matched[lane];
     if (measure_slots != 4 * 512) fail($sformatf("workload measured %0d slots", measure_slots));
@@ -2228,8 +2239,9 @@ module tfb_chip_tb;
     end
     expect_discovery(8.0, "identification");
 
-    // sample the model's step rule once a turn
-    for (int turn = 0; turn < 24; turn++) begin
+    // sample the model's step rule once a turn; the ages reach 2 within 16 turns, and a sweep
+    // offered every bunch of every channel, as random power-up flags can make it, takes 20
+    for (int turn = 0; turn < 40; turn++) begin
       wait_turns(1.0);
       for (int channel = 0; channel < LANES; channel++)
         for (int bunch = 0; bunch < 512; bunch++)
@@ -2416,21 +2428,34 @@ module tfb_chip_tb;
 
   // alignment with no channel enabled, with no lane measured, and the excitation age
 
+  // the fixed point of the leaky integrators (leak 2) for a fixed position under the table
+  // word that the bunch sees in every turn, with the step and phase left at a marker value
+  function automatic bit [63:0] settled_estimate(int channel, int bunch);
+    int address = 64 * (bunch % 8);
+    longint x = position_fixed[channel][bunch];
+    longint i_sum = 0;
+    longint q_sum = 0;
+    for (int turn = 0; turn < 200; turn++) begin
+      i_sum = saturate(i_sum + round_shift(x * table_cos[address], 15) - round_shift(i_sum, 2), 24);
+      q_sum = saturate(q_sum + round_shift(x * table_sin[address], 15) - round_shift(q_sum, 2), 24);
+    end
+    return pack_estimator(i_sum, q_sum, 0, 0, 8'ha5);
+  endfunction
+
   task automatic test_align();
     int late_bunch;
+    int excited [$];
     bit [63:0] data;
     bit [7:0] status;
     bit [63:0] host_value;
-    bit written;
-    longint flags_ps;
     int changed_turn;
     for (int lane = 0; lane < LANES; lane++) adc_phase_ps[lane] = 7000 + 400 * lane;
+    for (int n = 0; n < 16; n++) excited.push_back(5 + 33 * n);
     for (int lane = 0; lane < LANES; lane++)
-      for (int bunch = 0; bunch < 512; bunch++)
-        if (bunch % 32 == 5) begin
-          position_is_fixed[lane][bunch] = 1'b1;
-          position_fixed[lane][bunch] = 3000 + 10 * bunch;
-        end
+      foreach (excited[n]) begin
+        position_is_fixed[lane][excited[n]] = 1'b1;
+        position_fixed[lane][excited[n]] = (n % 2 == 1 ? -1 : 1) * (2500 + 300 * n);
+      end
     begin_run();
     wait_turns(4.0);
     if (!epoch_active) fail("no schedule after reset with no channel enabled");
@@ -2447,18 +2472,22 @@ module tfb_chip_tb;
     if (!epoch_active) fail("no schedule once the lanes left reset");
     check_status(32'h0000100f, 32'h0000300f, "aligned once the lanes left reset");
 
-    // one excitation pair for every slot
-    host_write_nb(16'h0004, 64'd0);
-    host_write_nb(16'h1000, {32'd0, 16'd20000, 16'd12000});
+    // an increment of 2^29 gives each bunch one of eight table words in every turn, so
+    // every estimate settles on an exact fixed point
+    host_write_nb(16'h0004, 64'h20000000);
+    for (int address = 0; address < 8; address++)
+      host_write_nb(16'h1000 + 16'(64 * address), {32'd0, 16'(cosine_value(64 * address + 26) * 9 / 10),
+                                                  16'(sine_value(64 * address + 26) * 9 / 10)});
+    host_idle();
     host_write_nb(16'h0006, 64'd1);
     host_write_nb(16'h0007, {51'd0, 5'd31, 3'd0, 5'd0});
     host_write_nb(16'h0008, 64'h0c0c0c0c);
     for (int channel = 0; channel < 2; channel++) begin
       write_channel(channel, 4096, 8192, 2);
       write_bunch(channel, 0, 8'h01, pack_taps(16384, 0, 0, 0), 1, pack_estimator(0, 0, 16, 0, 0));
-      for (int bunch = 5; bunch < 512; bunch += 32)
-        write_bunch(channel, bunch, bunch == 101 ? 8'h01 : 8'h03, pack_taps(12000, 2000, 0, 0), 1,
-                    pack_estimator(0, 0, 0, 0, 8'ha5));
+      foreach (excited[n])
+        write_bunch(channel, excited[n], excited[n] == 104 ? 8'h01 : 8'h03, pack_taps(12000, 2000, 0, 0), 1,
+                    settled_estimate(channel, excited[n]));
     end
     host_idle();
     // the oscillator restarts at the next alignment, so its increment is known from slot 0
@@ -2472,28 +2501,41 @@ module tfb_chip_tb;
     end
     wait_turns(8.0);
 
-    // bunch 101 of channel 1 is excited long after the others
-    late_bunch = 101;
-    host_value = pack_estimator(0, 0, 0, 0, 8'ha5);
+    // bunch 104 of channel 1 is excited long after the others
+    late_bunch = 104;
+    host_value = settled_estimate(1, late_bunch);
     host_write(channel_address(1, 12'h600 + late_bunch), host_value);
     wait_stream_bunch(300);
     host_write(channel_address(1, 12'h200 + late_bunch), {8'h03, 56'd0});
-    flags_ps = now_ps();
     changed_turn = -1;
-    for (int turn = 0; turn < 16; turn++) begin
+    for (int turn = 0; turn < 30; turn++) begin
       wait_turns(1.0);
       host_read(channel_address(1, 12'h600 + late_bunch), data, status);
       host_read_nb(channel_address(1, 12'h200 + late_bunch));
       if (data[63:48] != host_value[63:48] && changed_turn < 0) changed_turn = turn + 1;
     end
     $display("late excited bunch: step written %0d turns after its excitation", changed_turn);
-    if (changed_turn < 0) fail("late excited bunch got no step within 16 turns");
+    if (changed_turn < 0) fail("late excited bunch got no step within 30 turns");
     else if (changed_turn < 4) fail($sformatf("late excited bunch got a step after %0d turns, before 2^k", changed_turn));
-    for (int bunch = 5; bunch < 512; bunch += 32) begin
-      host_read(channel_address(0, 12'h600 + bunch), data, status);
-      if (bunch != 101 && data[63:48] == host_value[63:48])
-        fail($sformatf("ch0 excited bunch %0d got no step", bunch));
-    end
+
+    // the settled estimates give one exact step and phase each
+    for (int channel = 0; channel < 2; channel++)
+      foreach (excited[n]) begin
+        tfb_bunch state;
+        bit [15:0] value;
+        if (excited[n] == late_bunch && channel == 0) continue;
+        host_read(channel_address(channel, 12'h600 + excited[n]), data, status);
+        if (!channel_model[channel].single(excited[n])) begin
+          bench_fail($sformatf("ch%0d bunch %0d has more than one outcome", channel, excited[n]));
+          continue;
+        end
+        state = channel_model[channel].state(excited[n]);
+        if (!step_rule(state.i_sum, state.q_sum, channel_model[channel].cfg, 0, value))
+          fail($sformatf("ch%0d bunch %0d: estimate below the floor", channel, excited[n]));
+        else if (data[63:48] != value)
+          fail($sformatf("ch%0d bunch %0d: step and phase %04h read back, the step rule gives %04h for I %0d Q %0d",
+                         channel, excited[n], data[63:48], value, state.i_sum, state.q_sum));
+      end
     finish_run();
   endtask
 
