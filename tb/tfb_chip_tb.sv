@@ -310,7 +310,6 @@ module tfb_chip_tb;
   longint osc_write_ps = 0;
   bit enable_ever [LANES];
   longint enable_issue_ps [LANES];
-  bit overflow_expected = 0;
   tfb_channel_checker channel_model [LANES];
 
   // lane readiness as the specification gives it, advanced slot by slot
@@ -324,8 +323,6 @@ module tfb_chip_tb;
   longint lane_release_issue_ps [LANES];
   tfb_lane_event lane_events [LANES][$];
   longint align_latest_ps = 0;
-  bit [3:0] lane_error_seen = 0;
-  bit [3:0] lane_late_seen = 0;
 
   // phases are compared unwrapped, because the grid index of a word names its bunch
   function automatic bit lane_phase_late(int lane);
@@ -402,7 +399,6 @@ module tfb_chip_tb;
         end else if (rise > lane_rejoin_after_ps[lane]) begin
           if (lane_phase_late(lane)) begin
             lane_late[lane] = 1'b1;
-            lane_late_seen[lane] = 1'b1;
           end else begin
             lane_ready[lane] = 1'b1;
             lane_maybe[lane] = 1'b0;
@@ -416,17 +412,14 @@ module tfb_chip_tb;
       end
     end else begin
       if (!good) begin
-        lane_error_seen[lane] = 1'b1;
         lane_missing_run[lane]++;
         if (lane_missing_run[lane] >= 2) lane_ready[lane] = 1'b0;
         result = SLOT_DEAD;
       end else begin
         lane_missing_run[lane] = 0;
         if (!parity_ok) begin
-          lane_error_seen[lane] = 1'b1;
           result = SLOT_DEAD;
         end else if (word[14] != (bunch == 0)) begin
-          lane_error_seen[lane] = 1'b1;
           lane_ready[lane] = 1'b0;
           lane_maybe[lane] = 1'b0;
           result = SLOT_DEAD;
@@ -450,7 +443,6 @@ module tfb_chip_tb;
   longint last_edge_ps = 0;
   bit epoch_active = 1'b0;
   longint epoch_edges = 0;
-  longint epoch_start_ps = 0;
   bit epoch_discovered = 1'b0;
   longint epoch_lead = 0;
   longint epoch_k_base = 0;
@@ -530,7 +522,6 @@ module tfb_chip_tb;
     bit [3:0] measured = 0;
     epoch_active = 1'b1;
     epoch_edges = 0;
-    epoch_start_ps = t;
     epoch_discovered = 1'b0;
     epoch_nonzero = 0;
     epoch_count++;
@@ -970,11 +961,6 @@ module tfb_chip_tb;
       end
       2: begin
         if (data[1]) request.capture_arm = 1'b1;
-        if (data[2]) begin
-          lane_error_seen = 0;
-          lane_late_seen = 0;
-          overflow_expected = 0;
-        end
       end
       4, 5: begin
         // rewriting the increment with its own value leaves the oscillator where it is
@@ -1181,18 +1167,9 @@ module tfb_chip_tb;
     host_wait(request);
   endtask
 
-  function automatic bit [31:0] status_read_value();
-    return 0;
-  endfunction
-
   // capture
 
-  bit capture_pending = 1'b0;
-  tfb_host_request capture_request;
-
   function automatic void capture_armed(tfb_host_request request);
-    capture_pending = 1'b1;
-    capture_request = request;
     for (int b = 0; b < 512; b++) capture_seen[b] = 1'b0;
     capture_place();
   endfunction
@@ -1224,14 +1201,10 @@ module tfb_chip_tb;
     control_shadow = 0;
     osc_increment_shadow = 0;
     osc_write_ps = 0;
-    overflow_expected = 0;
-    lane_error_seen = 0;
-    lane_late_seen = 0;
     slot_queue.delete();
     epoch_active = 1'b0;
     epoch_discovered = 1'b0;
     plant_known = 1'b0;
-    capture_pending = 1'b0;
     capture_first_slot = -1;
   endfunction
 
@@ -1494,9 +1467,6 @@ module tfb_chip_tb;
   endtask
 
   // latency: adc phase swept over a bunch period, two resets at each phase
-
-  longint latency_phase [$];
-  longint latency_lane [$][LANES];
 
   task automatic latency_point(longint phase, longint skew [LANES], int rep, output longint latency [LANES], output bit found);
     longint release_ps;
