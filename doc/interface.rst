@@ -163,8 +163,9 @@ response, and the sticky status bit ``request_overflow`` is set.
 A request counts as unanswered from the end of its frame until the last cycle
 of its response on ``host_txd``, malformed requests included. A frame of 45 to
 127 cycles is a malformed request. While a received frame is longer than 44
-cycles, no new response is started, so a break never cuts a response on the
-wire. A frame in progress when ``rst_n`` is released is ignored, and ``rst_n``
+cycles, as seen after the three input registers, no new response is started, so a break never cuts a response on the
+wire. A frame whose first cycle is sampled more than three
+``host_clk`` cycles before ``rst_n`` rises is ignored, and ``rst_n``
 ends a response in progress at once.
 
 A break is ``host_rx_frame`` held high for 128 or more cycles, counted from the
