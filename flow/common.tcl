@@ -79,6 +79,15 @@ proc read_constraints {} {
     error "constraints name objects that do not exist"
   }
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+  # with both corners in one session, a forwarded clock's propagated latency
+  # mixes them (slow data against a fast strobe), which shows the dac pins
+  # several ns short and makes repair strip hold buffers; the flow leaves
+  # those pins to its one-corner report, and the dac leaves are balanced by
+  # construction
+  if {$level eq "tfb_chip" && $::MODE eq "func" && [info exists ::clock_tree_built] && [llength $::corners] > 1} {
+    set_false_path -to [get_ports dac_data*]
+  }
 }
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -17,8 +17,8 @@ FLOW_RTL := $(wildcard rtl/*.sv)
 CHANNEL := build/tfb_channel
 CHIP := build/tfb_chip
 
-.PHONY: channel-synth channel-floorplan channel-place channel-views \
-        chip-synth chip-floorplan chip-place check-floorplan check-floorplan-chip check-floorplan-fails \
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-views \
+        channel-route chip-synth chip-floorplan chip-place chip-cts chip-route check-floorplan check-floorplan-chip check-floorplan-fails \
         check-flow-fails
 
 # synthesis through orfs, into a scratch work area of each level
@@ -34,14 +34,32 @@ endef
 # one openroad session a stage; each reads the database of the stage before
 define stage
 	mkdir -p $(dir $(2))logs
-	LEVEL=$(1) $(OPENROAD_RUN) -log $(dir $(2))logs/$(notdir $(basename $(2))).log $(3)
+	$(4) LEVEL=$(1) $(OPENROAD_RUN) -log $(dir $(2))logs/$(notdir $(basename $(2))).log $(3)
 endef
+
+# gds from the routed def and the cells' own layouts; the technology file is
+# written beside the def, since klayout finds the lefs relative to it
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output build/$(1)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(3) \
+	  --reference-dir $(abspath build/$(1))
+	klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(2)" \
+	  -rd seal_file="$(4)" -rd out_file=$@ -rd tech_file=build/$(1)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/stream.log 2>&1
+	! grep -q "ERROR" build/$(1)/logs/stream.log
+endef
+CHANNEL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+CHANNEL_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 
 # channel partition
 channel-synth: $(CHANNEL)/synth.v
 channel-floorplan: $(CHANNEL)/2_5_pdn.odb
 channel-place: $(CHANNEL)/3_place.odb
-channel-views: $(CHANNEL)/views/tfb_channel.lef
+channel-cts: $(CHANNEL)/4_cts.odb
+channel-route: $(CHANNEL)/final.odb
+channel-views: $(CHANNEL)/views/views.done
 
 $(CHANNEL)/synth.v: $(FLOW_RTL) flow/tfb_channel/config.mk constraints/tfb_channel.sdc
 	mkdir -p $(CHANNEL)/reports
@@ -63,22 +81,50 @@ $(CHANNEL)/2_5_pdn.odb: $(CHANNEL)/2_4_scan.odb flow/tfb_channel/pdn.tcl
 	$(call stage,tfb_channel,$@,flow/tfb_channel/pdn.tcl)
 
 # the stage checks the func constraints; the shift ones are checked on its result
-$(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl \
+$(CHANNEL)/3_place.odb: $(CHANNEL)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl \
                          flow/check_mode.tcl
 	$(call stage,tfb_channel,$@,flow/place.tcl)
 	MODE=shift LEVEL=tfb_channel $(OPENROAD_RUN) -log $(CHANNEL)/logs/3_check_shift.log flow/check_mode.tcl
 
-# a session for each corner's timing view
-$(CHANNEL)/views/tfb_channel.lef: $(CHANNEL)/3_place.odb flow/views.tcl
+# the tree and repair in func, then hold in shift, each in a session of its own
+$(CHANNEL)/4_1_cts.odb: $(CHANNEL)/3_place.odb flow/cts.tcl
+	$(call stage,tfb_channel,$@,flow/cts.tcl)
+
+$(CHANNEL)/4_cts.odb: $(CHANNEL)/4_1_cts.odb flow/shift_hold.tcl
+	$(call stage,tfb_channel,$@,flow/shift_hold.tcl,FROM_STAGE=4_1_cts TO_STAGE=4_cts)
+	$(call stage,tfb_channel,$(CHANNEL)/report_cts,flow/report_stage.tcl,STAGE=cts DATABASE=4_cts)
+
+$(CHANNEL)/5_1_grt.odb: $(CHANNEL)/4_cts.odb flow/global_route.tcl
+	$(call stage,tfb_channel,$@,flow/global_route.tcl)
+
+$(CHANNEL)/5_2_route.odb: $(CHANNEL)/5_1_grt.odb flow/route.tcl
+	$(call stage,tfb_channel,$@,flow/route.tcl)
+
+$(CHANNEL)/final.odb: $(CHANNEL)/5_2_route.odb flow/final.tcl
+	$(call stage,tfb_channel,$@,flow/final.tcl)
+
+$(CHANNEL)/final.gds: $(CHANNEL)/final.odb
+	$(call stream,tfb_channel,$(CHANNEL_GDS),$(CHANNEL_LEFS),)
+
+# a session for each corner's timing view; the abstract is rewritten only
+# when its text changes, so the top's floorplan follows the abstract and its
+# later stages follow the timing views
+$(CHANNEL)/views/views.done: $(CHANNEL)/final.odb flow/views.tcl
 	for corner in fast typ slow; do \
 	  CORNERS=$$corner LEVEL=tfb_channel $(OPENROAD_RUN) -log $(CHANNEL)/logs/views_$$corner.log \
 	    flow/views.tcl || exit 1; \
 	done
+	touch $@
+
+$(CHANNEL)/views/tfb_channel.lef $(CHANNEL)/views/tfb_channel_slow.lib $(CHANNEL)/views/tfb_channel_fast.lib: \
+  $(CHANNEL)/views/views.done ;
 
 # chip top
 chip-synth: $(CHIP)/synth.v
 chip-floorplan: $(CHIP)/2_5_pdn.odb
 chip-place: $(CHIP)/3_place.odb
+chip-cts: $(CHIP)/4_cts.odb
+chip-route: $(CHIP)/final.odb
 
 # the partition is a hard macro, so its instances lose the parameters that
 # synthesis copies onto them
@@ -100,10 +146,37 @@ $(CHIP)/2_4_scan.odb: $(CHIP)/2_2_macros.odb flow/scan_replace.tcl
 $(CHIP)/2_5_pdn.odb: $(CHIP)/2_4_scan.odb flow/tfb_chip/pdn.tcl
 	$(call stage,tfb_chip,$@,flow/tfb_chip/pdn.tcl)
 
-$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl \
+$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl \
                       flow/check_mode.tcl
 	$(call stage,tfb_chip,$@,flow/place.tcl)
 	MODE=shift LEVEL=tfb_chip $(OPENROAD_RUN) -log $(CHIP)/logs/3_check_shift.log flow/check_mode.tcl
+
+# the trunk, lane leaves and tree, with the partitions' insertion from their views
+$(CHIP)/4_1_cts.odb: $(CHIP)/3_place.odb flow/cts.tcl flow/tfb_chip/clock.tcl $(CHANNEL)/views/views.done
+	$(call stage,tfb_chip,$@,flow/cts.tcl)
+
+$(CHIP)/4_cts.odb: $(CHIP)/4_1_cts.odb flow/shift_hold.tcl
+	$(call stage,tfb_chip,$@,flow/shift_hold.tcl,FROM_STAGE=4_1_cts TO_STAGE=4_cts)
+	$(call stage,tfb_chip,$(CHIP)/report_cts,flow/report_stage.tcl,STAGE=cts DATABASE=4_cts)
+
+$(CHIP)/5_1_grt.odb: $(CHIP)/4_cts.odb flow/global_route.tcl flow/tfb_chip/global_route.tcl
+	$(call stage,tfb_chip,$@,flow/global_route.tcl)
+
+$(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
+	$(call stage,tfb_chip,$@,flow/route.tcl)
+
+$(CHIP)/final.odb: $(CHIP)/5_2_route.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl)
+
+# the merged layout; the seal ring and fill follow in flow/finish.mk
+CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(CHANNEL)/final.gds
+CHIP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(CHANNEL)/views/tfb_channel.lef
+$(CHIP)/merged.gds: $(CHIP)/final.odb $(CHANNEL)/final.gds
+	$(call stream,tfb_chip,$(CHIP_GDS),$(CHIP_LEFS),)
 
 # floorplan and scan targets, on the placed design
 CHECK_FLOORPLAN = openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl

@@ -1,7 +1,21 @@
 source [file dirname [info script]]/common.tcl
 set ::VIEWS 1
-load_stage 3_place
-estimate_parasitics -placement
+
+# views come from the routed partition with its extracted parasitics, or
+# from an earlier stage while the partition is still being built
+set source_stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set source_stage $::env(VIEW_STAGE)
+}
+if {$source_stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
+load_stage $source_stage
+if {$source_stage eq "final"} {
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
 file mkdir $build/views
 
 # timing view of this corner alone; with several corners loaded the fast
@@ -22,7 +36,8 @@ set die [$block getDieArea]
 proc um {value} {
   return [format %.3f [ord::dbu_to_microns $value]]
 }
-set file [open $build/views/tfb_channel.lef w]
+set lef $build/views/tfb_channel.lef
+set file [open $lef.new w]
 puts $file "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $file "MACRO tfb_channel\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN tfb_channel 0 0 ;"
 puts $file "  SIZE [um [$die dx]] BY [um [$die dy]] ;\n  SYMMETRY X Y ;"
@@ -52,3 +67,11 @@ foreach layer {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5} {
 }
 puts $file "  END\nEND tfb_channel\n\nEND LIBRARY"
 close $file
+
+# the abstract is replaced only when its text changes, so that the top is
+# not rebuilt for a new timing view alone
+if {[file exists $lef] && ![catch {exec cmp -s $lef $lef.new}]} {
+  file delete $lef.new
+} else {
+  file rename -force $lef.new $lef
+}

@@ -3,7 +3,11 @@
 set level $::env(LEVEL)
 set project [file normalize [file dirname [info script]]/..]
 set build $project/build/$level
-read_db $build/3_place.odb
+set database 3_place
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
+read_db $build/$database.odb
 if {[info exists ::env(CASE)]} {
   source $::env(CASE)
 }
@@ -98,7 +102,7 @@ set cells {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [$master isCover]} {
+  if {[$master isBlock] || [$master isPad] || [$master isCover] || [string match sg13g2_fill_* [$master getName]]} {
     continue
   }
   if {![$inst isPlaced]} {
@@ -139,8 +143,8 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {$cell_area / $free}]
-puts [format "utilization: %.1f%% placed" [expr {100 * $placed}]]
-check utilization [expr {$placed <= 0.70}] [format "%.1f%% placed, above 70%%" [expr {100 * $placed}]]
+puts [format "utilization: %.1f%% in %s" [expr {100 * $placed}] $database]
+check utilization [expr {$placed <= 0.70}] [format "%.1f%% in %s, above 70%%" [expr {100 * $placed}] $database]
 
 if {$level eq "tfb_channel"} {
   # starting utilization, from the floorplan's cell area

@@ -1,0 +1,44 @@
+source [file dirname [info script]]/common.tcl
+load_stage 3_place
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set route_layers [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]-[[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+
+# clock tree
+# the liberty fanout limit of 8 binds clock nets too, so leaves take at most
+# eight sinks; clock wires are estimated on Metal4 and Metal5, where the
+# router takes them
+set_wire_rc -clock -layer Metal4
+set_wire_rc -signal -layer Metal3
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {$level eq "tfb_chip"} {
+  source $project/flow/tfb_chip/clock.tcl
+} else {
+  clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+}
+detailed_placement
+
+# constraints again with the tree, so that port budgets count from the mean
+# arrival at the registers
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# timing repair at both corners
+# the sram data and mask pins need about a nanosecond of hold at slow, so hold
+# is repaired with a margin that survives extraction
+repair_design
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
+repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer,clone,split"
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+check_placement -verbose
+save_stage 4_1_cts

@@ -1,0 +1,53 @@
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set_dont_use $dont_use
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+
+# routing resources
+# Metal2 carries most pin access and Metal3 the short horizontal hops, so both
+# are held back more than the upper layers to keep detailed routing short
+set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_global_routing_layer_adjustment $bottom-$top 0.15
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set hook $project/flow/$level/global_route.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+
+pin_access
+global_route -guide_file $build/route.guide -congestion_iterations 50 \
+  -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
+repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# filler before detailed routing; decap cells break Metal1 spacing
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+write_guides $build/route.guide
+save_stage 5_1_grt
+set stage grt
+set skip_congestion 1
+source $project/flow/report.tcl

@@ -1,0 +1,286 @@
+set lanes {0 1 2 3}
+set dbu [$block getDbUnitsPerMicron]
+
+proc um_to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_of {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+}
+
+proc move_to {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc clock_pins_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# core_clk trunk
+# the pad drives a repeater under the north pads, which drives the trunk down
+# the partitions' middle on TopMetal1, through a repeater in the channel
+# between u_ch0 and u_ch1, to the root of the tree at the centre of the band
+set pad_net [[pin_of [find_inst [pad_of core_clk]] p2c] getNet]
+set partition_pins {}
+foreach index {0 1 2 3} {
+  lappend partition_pins [pin_of [find_inst u_ch$index] core_clk]
+}
+set trunk_x [lindex [centre_of [lrange $partition_pins 0 0]] 0]
+set box0 [[find_inst u_ch0] getBBox]
+set box1 [[find_inst u_ch1] getBBox]
+set box2 [[find_inst u_ch2] getBBox]
+set core [$block getCoreArea]
+set pad_x [lindex [centre_of [list [pin_of [find_inst [pad_of core_clk]] p2c]]] 0]
+set top_y [expr {[$core yMax] / $::dbu - 8.0}]
+set channel_y [expr {([$box0 yMin] + [$box1 yMax]) / 2.0 / $::dbu}]
+set band_y [expr {([$box1 yMin] + [$box2 yMax]) / 2.0 / $::dbu}]
+
+# the srams and the test inputs of the clock muxes come off the pad net for
+# the tree's build, so that the builder's macro tree carries only the
+# partitions, whose own insertion it offsets; they join the register tree after
+set sram_pins {}
+set mux_pins {}
+set loads {}
+foreach iterm [$pad_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[$iterm isOutputSignal]} {
+    continue
+  } elseif {[string match RM_IHPSG13_* $master]} {
+    lappend sram_pins $iterm
+  } elseif {[string match *_clk_mux*/u_mux [$inst getName]]} {
+    lappend mux_pins $iterm
+  } else {
+    lappend loads $iterm
+  }
+}
+foreach iterm [concat $sram_pins $mux_pins] {
+  $iterm disconnect
+}
+
+set trunk_0 [new_cell sg13g2_buf_16 clock_trunk_0 $pad_x $top_y]
+set trunk_1 [new_cell sg13g2_buf_16 clock_trunk_1 $trunk_x $channel_y]
+set trunk_2 [new_cell sg13g2_buf_16 clock_trunk_2 $trunk_x $band_y]
+set trunk_net_0 [new_clock_net clock_trunk_0]
+set trunk_net_1 [new_clock_net clock_trunk_1]
+set trunk_net_2 [new_clock_net clock_trunk_2]
+[pin_of $trunk_0 A] connect $pad_net
+[pin_of $trunk_0 X] connect $trunk_net_0
+[pin_of $trunk_1 A] connect $trunk_net_0
+[pin_of $trunk_1 X] connect $trunk_net_1
+[pin_of $trunk_2 A] connect $trunk_net_1
+[pin_of $trunk_2 X] connect $trunk_net_2
+move_to $loads $trunk_net_2
+
+# adc capture leaves
+# each lane's two capture groups hang straight off its clock mux, apart from
+# the tree of the buffer's write side; the falling group keeps its inverter,
+# and the rising group gets a delay cell, since the input pad's fall delay is
+# the longer one. With a plain buffer the rising group was clocked 0.58 to
+# 0.60 ns ahead of the falling one at slow and 0.24 to 0.25 ns at fast; the
+# delay cell below leaves 0.01 to 0.09 ns at both corners
+set capture_leaves {}
+foreach lane $lanes {
+  set mux [find_inst u_adc_clk_mux$lane/u_mux]
+  set lane_net [[pin_of $mux X] getNet]
+  set rising [clock_pins_of u_rx_lane$lane/capture_low*]
+  set falling_net [[lindex [clock_pins_of u_rx_lane$lane/capture_high*] 0] getNet]
+  set inverter [[$falling_net getFirstOutput] getInst]
+  if {[llength $rising] != 8 || [[$inverter getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2}} {
+    error "lane $lane: unexpected capture clocking"
+  }
+  lassign [centre_of $rising] x y
+  set leaf [new_cell sg13g2_dlygate4sd3_1 adc_capture_rise_$lane $x $y]
+  set leaf_net [new_clock_net adc_capture_rise_$lane]
+  [pin_of $leaf X] connect $leaf_net
+  move_to $rising $leaf_net
+  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_2]
+  lappend capture_leaves [pin_of $leaf A] $lane_net [pin_of $inverter A] $lane_net
+  [pin_of $inverter A] disconnect
+}
+
+# trees below the trunk and the lane and host clock muxes
+set roots [list [$trunk_net_2 getName]]
+foreach mux [concat [lmap lane $lanes {set _ u_adc_clk_mux$lane/u_mux}] u_host_clk_mux/u_mux] {
+  lappend roots [[[pin_of [find_inst $mux] X] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $roots] -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+foreach {iterm net} $capture_leaves {
+  $iterm connect $net
+}
+
+# buffers of the register tree below the trunk, with the depth of each
+proc is_buffer {iterm} {
+  return [expr {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]}]
+}
+
+proc tree_below {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[is_buffer $iterm]} {
+      set inst [$iterm getInst]
+      set output [[pin_of $inst X] getNet]
+      lappend found [list $inst $depth]
+      if {$output ne "NULL"} {
+        lappend found {*}[tree_below $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+# leaves are the buffers that drive registers
+proc leaves_of {tree} {
+  set leaves {}
+  foreach entry $tree {
+    set inst [lindex $entry 0]
+    set output [[pin_of $inst X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  return $leaves
+}
+
+proc nearest {leaves iterm} {
+  lassign [centre_of [list $iterm]] x y
+  set best ""
+  set best_distance inf
+  foreach inst $leaves {
+    lassign [centre_of [list [pin_of $inst X]]] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set tree [tree_below $trunk_net_2 1]
+set leaves [leaves_of $tree]
+puts "clock: trunk tree of [llength $tree] buffers, [llength $leaves] leaves"
+
+# srams and test clock inputs
+# each gets a leaf of its own, at the depth of the nearest leaf and fed from
+# the same net, so that it is clocked with the registers around it
+set index 0
+foreach iterm [concat $sram_pins $mux_pins] {
+  set neighbour [nearest $leaves $iterm]
+  lassign [centre_of [list $iterm]] x y
+  set leaf [new_cell [[$neighbour getMaster] getName] clock_leaf_$index $x $y]
+  set leaf_net [new_clock_net clock_leaf_$index]
+  [pin_of $leaf A] connect [[pin_of $neighbour A] getNet]
+  [pin_of $leaf X] connect $leaf_net
+  $iterm connect $leaf_net
+  incr index
+}
+
+# dac leaves
+# the data flops and the toggle flop of a lane are nine sinks, one over the
+# fanout limit, so a local buffer beside the pads drives two leaves; it is fed
+# from the net above the toggle flop's own leaf, so the lane is one level
+# deeper than its neighbours, and data and clock leave through one buffer
+foreach lane $lanes {
+  set toggle [clock_pins_of u_tx_lane$lane/dac_clk*]
+  set data [clock_pins_of u_tx_lane$lane/dac_data*]
+  if {[llength $toggle] != 1 || [llength $data] != 8} {
+    error "lane $lane: expected one toggle flop and eight data flops"
+  }
+  set driver [[[lindex $toggle 0] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "lane $lane: the toggle flop's clock is not driven by the tree"
+  }
+  set feed [[pin_of [$driver getInst] A] getNet]
+  lassign [centre_of [concat $toggle $data]] x y
+  set local [new_cell sg13g2_buf_8 dac_clock_local_$lane $x $y]
+  set local_net [new_clock_net dac_clock_local_$lane]
+  [pin_of $local A] connect $feed
+  [pin_of $local X] connect $local_net
+  foreach half {0 1} pins [list [concat $toggle [lrange $data 0 3]] [lrange $data 4 7]] {
+    lassign [centre_of $pins] x y
+    set leaf [new_cell sg13g2_buf_4 dac_clock_leaf_${lane}_$half $x $y]
+    set leaf_net [new_clock_net dac_clock_leaf_${lane}_$half]
+    [pin_of $leaf A] connect $local_net
+    [pin_of $leaf X] connect $leaf_net
+    move_to $pins $leaf_net
+  }
+}
+
+# tree buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[pin_of $inst X] getNet]
+    if {$output eq "NULL" || ([$output getSigType] eq "CLOCK" && [llength [$output getITerms]] == 1)} {
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+    }
+  }
+}
