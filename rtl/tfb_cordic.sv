@@ -37,6 +37,10 @@ module tfb_cordic (
   logic [8:0]         bunch;
   logic [23:0]        offered_i;
   logic [23:0]        offered_q;
+  logic [23:0]        request_i;
+  logic [23:0]        request_q;
+  logic signed [25:0] request_x;
+  logic signed [25:0] request_y;
   logic signed [25:0] x;
   logic signed [25:0] y;
   logic signed [25:0] x_shifted;
@@ -158,6 +162,8 @@ module tfb_cordic (
   // 1.17 * 2^24 and the first rotation can double a component
   assign offered_i = req_i[24*offered +: 24];
   assign offered_q = req_q[24*offered +: 24];
+  assign request_x = {{2{request_i[23]}}, request_i};
+  assign request_y = {{2{request_q[23]}}, request_q};
   assign x_shifted = x >>> index;
   assign y_shifted = y >>> index;
   assign x_sum = add_select(x, y[25] ? ~y_shifted : y_shifted, y[25]);
@@ -170,17 +176,18 @@ module tfb_cordic (
       y <= y_sum;
       angle <= y[25] ? angle - rotation : angle + rotation;
     end else if (pre_cycle) begin
-      x <= x[25] ? -x : x;
-      y <= x[25] ? -y : y;
-      angle <= x[25] ? 16'h8000 : 16'h0000;
-    end else if (accept) begin
-      x <= {{2{offered_i[23]}}, offered_i};
-      y <= {{2{offered_q[23]}}, offered_q};
+      x <= request_x[25] ? -request_x : request_x;
+      y <= request_x[25] ? -request_y : request_y;
+      angle <= request_x[25] ? 16'h8000 : 16'h0000;
     end
   end
 
+  // the request lands in registers of its own, so that the rotation
+  // registers never load from the four partitions' pins across the chip
   always_ff @(posedge clk) begin
     if (accept) begin
+      request_i <= offered_i;
+      request_q <= offered_q;
       bunch <= req_bunch[9*offered +: 9];
     end
   end

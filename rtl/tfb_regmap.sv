@@ -236,22 +236,13 @@ module tfb_regmap #(
   end
 
   // partition response register
+  // one request is outstanding at a time, so the addressed partition's
+  // response is taken through a select held by the request register, and is
+  // loaded in every cycle; the sequencer reads it only in the cycle after
+  // the response, which keeps the partitions' valid wires off the enable
   logic        cfg_response;
   logic        cfg_response_error;
   logic [63:0] cfg_response_rdata;
-  logic [63:0] cfg_rdata_selected;
-  logic        cfg_error_selected;
-
-  always_comb begin
-    cfg_rdata_selected = '0;
-    cfg_error_selected = 1'b0;
-    for (int channel = 0; channel < 4; channel++) begin
-      if (cfg_rsp_valid[channel]) begin
-        cfg_rdata_selected = cfg_rdata_selected | cfg_rsp_rdata[64*channel +: 64];
-        cfg_error_selected = cfg_error_selected | cfg_rsp_error[channel];
-      end
-    end
-  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -260,10 +251,8 @@ module tfb_regmap #(
       cfg_response_rdata <= '0;
     end else begin
       cfg_response <= cfg_rsp_valid[partition] && state == CFG_WAIT;
-      if (|cfg_rsp_valid) begin
-        cfg_response_error <= cfg_error_selected;
-        cfg_response_rdata <= cfg_rdata_selected;
-      end
+      cfg_response_error <= cfg_rsp_error[partition];
+      cfg_response_rdata <= cfg_rsp_rdata[64*partition +: 64];
     end
   end
 
