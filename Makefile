@@ -2,7 +2,8 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := tfb_channel tfb_chip
 
-.PHONY: ci bench early layout signoff own-checks check-utilization handoff clean
+.PHONY: ci bench early layout signoff own-checks check-utilization check-shift-capture \
+        check-shift-capture-fails handoff clean
 
 # checks of every landing
 ci: bench channel-place early check-floorplan
@@ -30,7 +31,7 @@ signoff: layout
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: check-utilization check-sim check-sta
+own-checks: check-utilization check-shift-capture check-shift-capture-fails check-sim check-sta
 
 # utilization as the plan defines it, on each level's routed database
 check-utilization: build/tfb_channel/final.odb build/tfb_chip/final.odb
@@ -38,7 +39,23 @@ check-utilization: build/tfb_channel/final.odb build/tfb_chip/final.odb
 	  LEVEL=$$level DATABASE=final $(CHECK_FLOORPLAN) || exit 1; \
 	done
 
+# the shift constraints' one false path rests on the adc capture flops taking
+# their scan enable from scan_en; the check must also fail on a tied enable
+check-shift-capture: build/tfb_chip/final.odb
+	DATABASE=build/tfb_chip/final.odb openroad -exit -no_init scripts/check_shift_capture.tcl
+
+check-shift-capture-fails: build/tfb_chip/final.odb
+	mkdir -p build/tfb_chip/reports
+	if DATABASE=build/tfb_chip/final.odb CASE=tests/cases/shift_capture_tied_enable.tcl openroad -exit -no_init \
+	    scripts/check_shift_capture.tcl > build/tfb_chip/reports/shift_capture_fails.txt 2>&1; then \
+	  echo "check_shift_capture passed a capture flop with a tied scan enable"; exit 1; \
+	fi
+	grep -q "takes SCE from case_tie" build/tfb_chip/reports/shift_capture_fails.txt
+	echo "check_shift_capture failed on the tied scan enable as it should"
+
 clean:
 	rm -rf build/*
 
 include flow/flow.mk
+include scripts/sim_checks.mk
+include scripts/sta_checks.mk

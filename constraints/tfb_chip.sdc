@@ -51,8 +51,8 @@ if {$mode eq "func"} {
   set_disable_timing -from A1 -to X $clock_muxes
 } else {
   # the test clock muxes select the core_clk pad and the reset synchronizers
-  # are bypassed; scan_en stays free so that shift and capture are both timed
-  set_case_analysis 1 [get_ports test_mode]
+  # are bypassed; scan_en is held high, so the mode times the chains alone
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
 }
 
 # board load and drive
@@ -66,6 +66,13 @@ if {$mode eq "shift"} {
   set_input_delay -clock core_clk -min 0.0 $inputs
   set_output_delay -clock core_clk -max 10.0 [all_outputs]
   set_output_delay -clock core_clk -min 0.0 [all_outputs]
+
+  # the adc capture flops take their scan input while scan_en is high, so
+  # their d pins are not captured in this mode; the cells' hold arcs carry no
+  # condition on the scan enable, and would ask the zero-hold adc pins for
+  # the whole tree's insertion, more delay than their 3.0 ns window in func
+  # leaves room for
+  set_false_path -hold -from [get_ports adc_data*] -to [get_pins u_rx_lane*/capture_*/D]
 } else {
   # adc lanes
   # each byte is stable 3.0 ns either side of the edge that captures it

@@ -73,10 +73,13 @@ The ADC clocks come from the ring's RF with an unknown phase and ``host_clk``
 is independent, so both are asynchronous to ``core_clk``. There are two modes.
 In ``func``, ``test_mode`` and ``scan_en`` are low. In ``shift``, a static
 test clock mux behind each ``adc_clkN`` and ``host_clk`` selects the
-``core_clk`` pad, the reset synchronizers are bypassed, and every chain shifts
-at 25 MHz. In ``shift`` the ``lane_reset`` bits and the partition reset
-sequencer are bypassed too, so ``rst_n`` alone drives every asynchronous reset
-during shift.
+``core_clk`` pad, the reset synchronizers are bypassed, ``scan_en`` is high,
+and every chain shifts at 25 MHz. In ``shift`` the ``lane_reset`` bits and the
+partition reset sequencer are bypassed too, so ``rst_n`` alone drives every
+asynchronous reset during shift. A capture cycle with ``scan_en`` low in test
+mode is not a timed mode: the ADC pins' zero hold against the ``core_clk`` pin
+would ask more delay of the capture paths than their 3.0 ns window leaves in
+``func``.
 
 Bunch schedule
 --------------
@@ -381,3 +384,70 @@ lockup latch, and on to ``scan_out[N]``. In the top's segment, falling-edge
 flops come first, and a lockup latch sits at every change of clock tree. Clock
 gates use the test-enable cell behind ``tfb_clock_gate``. No chain ends on a
 synchronizer's first stage.
+
+Floorplan
+---------
+
+The partition is a strip of 1700.16 by 646.38 um of core inside a 1704.00 by
+653.94 um outline. The history and coefficient SRAMs lie end to end on its
+south edge, mirrored so that their pins face north, and the estimator SRAM lies
+on the north edge upright, each with a 20 um halo. The height is set so that
+the cells of the first synthesis fill 53% of the core less the SRAMs and their
+halos. Every interface pin but the clock and the kicks is on the west edge, the
+kicks leave on the east edge, and the clock pin is in the middle of the north
+edge. Signals route on Metal2 to Metal5.
+
+The chip's die is 2692 by 4250 um, set by 44 pad sites of 82 um on the west and
+east edges and 25 on the north and south, with 180 um corners, 70 um bond pads
+and a 70 um seal ring offset. The core is 1991.52 by 3545.64 um. From north to
+south it holds a 60.48 um host strip under the north pads, ``u_ch0`` and
+``u_ch1`` placed R0 with a 37.8 um channel between them, a 793.8 um band of
+shared logic, and ``u_ch2`` and ``u_ch3`` placed MX with a 37.8 um channel. The
+partitions are 215.52 um from the core's west edge and 72.00 um from its east
+edge, since the west lane column carries the receive lanes and every bus
+between the band and the partitions' west pins. The ADC capture SRAM lies at
+the band's north-west corner, the kick capture SRAM at its north-east corner,
+and the excitation table at its south-east corner. The top routes up to
+TopMetal2 and passes over the partitions on TopMetal1 and TopMetal2 between the
+partitions' TopMetal1 supply stripes.
+
+Clock tree
+----------
+
+The ``core_clk`` pad drives a repeater under the north pads, which drives the
+trunk down the middle of the partitions to a second repeater in the channel
+between ``u_ch0`` and ``u_ch1`` and on to the root of the tree at the centre
+of the band. Below the root the tree builder makes a tree for the partitions'
+clock pins, which it offsets by each partition's own insertion from its timing
+view, and a register tree for the top's flops. The top's three SRAMs and the
+ADC lanes' test clock inputs each get a leaf of their own beside the nearest
+register leaf and from the same net, so that they are clocked with the
+registers around them. The host link's test clock input is fed from the
+trunk's first repeater, since its mux lies under the north pads beside the
+clock pad. Leaves drive at most eight sinks.
+
+Each ADC lane's two capture groups hang straight off the lane's clock mux. The
+falling-edge group is clocked through an inverter. The rising-edge group is
+clocked through a delay cell and a buffer, sized so that the two groups are
+clocked within 0.1 ns of one another at both corners, because the input pad's
+fall delay is 0.55 ns longer than its rise delay at slow and 0.25 ns at fast.
+The rest of the lane's flops have a tree of their own below the mux.
+
+Each DAC lane's eight data flops and its ``dac_clkN`` toggle flop are nine
+sinks, one over the fanout limit. A local buffer beside the lane's pads, fed
+from the net above the toggle flop's own leaf, drives two leaves: one for the
+toggle flop and four data flops, one for the other four. Data and clock thus
+leave through one buffer, and the lane is one buffer deeper than the flops
+around it.
+
+Power grid
+----------
+
+The partition's rails on Metal1 and straps on Metal5 at a 37.8 um pitch drop
+from TopMetal1 stripes at a 75.6 um pitch, which are its supply pins. Metal5
+straps cross the SRAMs' Metal4 supply pins. The chip has a 10 um core ring on
+TopMetal1 and TopMetal2 and a mesh of 5 um stripes at a 100.8 um pitch on both
+layers, fed from the supply pads on all four edges, and joins the partitions'
+TopMetal1 stripes from TopMetal2. The 3% static IR-drop limit is shared as 2%
+for the top and 1% for each partition.
+

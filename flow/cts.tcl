@@ -30,7 +30,9 @@ estimate_parasitics -placement
 # timing repair at both corners
 # the sram data and mask pins need about a nanosecond of hold at slow, so hold
 # is repaired with a margin that survives extraction
-repair_design
+# the margins cover the wire that extraction finds beyond the estimate, most
+# of all on the srams' outputs, whose limit is 64 fF
+repair_design -cap_margin 40 -slew_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
 repair_timing -hold -hold_margin 0.10 -allow_setup_violations
 detailed_placement

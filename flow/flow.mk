@@ -38,14 +38,16 @@ define stage
 endef
 
 # gds from the routed def and the cells' own layouts; the technology file is
-# written beside the def, since klayout finds the lefs relative to it
+# written beside the def, since klayout finds the lefs relative to it. The
+# sram layouts hold some empty bit-cell kit cells of their own, which the
+# merge would otherwise report as missing
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 define stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output build/$(1)/klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(3) \
-	  --reference-dir $(abspath build/$(1))
-	klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(2)" \
+	  --reference-dir $(abspath build/$(1)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_.*' klayout -zz -rd design_name=$(1) -rd in_def=build/$(1)/final.def -rd in_files="$(2)" \
 	  -rd seal_file="$(4)" -rd out_file=$@ -rd tech_file=build/$(1)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/stream.log 2>&1
 	! grep -q "ERROR" build/$(1)/logs/stream.log

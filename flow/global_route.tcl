@@ -25,7 +25,9 @@ global_route -guide_file $build/route.guide -congestion_iterations 50 \
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+# the margins cover the wire that extraction finds beyond the estimate, most
+# of all on the srams' outputs, whose limit is 64 fF
+repair_design -cap_margin 40 -slew_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

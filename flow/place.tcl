@@ -18,6 +18,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 # scan chains by location, now that the flops have one
 source $project/flow/scan_stitch.tcl
 
+# a buffer at each partition port, so that the top's wire ends on a cell of
+# known drive and load; the top's own ports end on pads
+if {$level eq "tfb_channel"} {
+  buffer_ports -inputs -outputs
+}
+
 # repair and legalize
 # case analysis holds the scan enable and the test inputs in func, which hides
 # their nets from repair; they switch in shift, so their nets are repaired

@@ -279,7 +279,7 @@ proc next_element {net seen} {
         ($pin eq "scan_in" && $master eq "tfb_channel")} {
       return $inst
     }
-    if {$pin eq "A" && [string match sg13g2_buf* $master]} {
+    if {$pin eq "A" && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
       set found [next_element [[$inst findITerm X] getNet] $seen]
       if {$found ne ""} {
         return $found
@@ -329,14 +329,24 @@ proc reaches {net target depth} {
   return 0
 }
 
+# the root of a flop's clock, found by walking up through the tree's
+# buffers and inverters, and the edge that the flop takes from it
 proc branch {inst} {
   set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_inv* [[[$iterm getInst] getMaster] getName]]} {
-      return [list [[[$iterm getInst] findITerm A] getNet] fall]
+  set edge rise
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list $net $edge]
     }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv* $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    } elseif {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} {
+      return [list $net $edge]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  return [list $net rise]
 }
 
 # a change of clock branch needs a lockup latch, and within a branch the

@@ -66,3 +66,13 @@ ports = ["scan_in", "scan_out"]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the scan chain is stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["sample_data[14]", "sample_data[15]"]
+reason = "the receive lane checks the turn marker and parity; the partition takes the whole word and uses the 14-bit position"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or reset synchronizer; the port stands for the plan's scan interface and its abstract"

@@ -12,8 +12,10 @@ proc new_cell {master name x y} {
   return $inst
 }
 
+# a net never takes its driver's name, since a parasitics reader would take
+# the net's nodes for the cell's pins
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -130,6 +132,10 @@ move_to $loads $trunk_net_2
 # the longer one. With a plain buffer the rising group was clocked 0.58 to
 # 0.60 ns ahead of the falling one at slow and 0.24 to 0.25 ns at fast; the
 # delay cell below leaves 0.01 to 0.09 ns at both corners
+set capture_delay sg13g2_dlygate4sd1_1
+if {[info exists ::env(CAPTURE_DELAY)]} {
+  set capture_delay $::env(CAPTURE_DELAY)
+}
 set capture_leaves {}
 foreach lane $lanes {
   set mux [find_inst u_adc_clk_mux$lane/u_mux]
@@ -137,16 +143,20 @@ foreach lane $lanes {
   set rising [clock_pins_of u_rx_lane$lane/capture_low*]
   set falling_net [[lindex [clock_pins_of u_rx_lane$lane/capture_high*] 0] getNet]
   set inverter [[$falling_net getFirstOutput] getInst]
-  if {[llength $rising] != 8 || [[$inverter getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2}} {
+  if {[llength $rising] != 8 || [[$inverter getMaster] getName] ni {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4}} {
     error "lane $lane: unexpected capture clocking"
   }
   lassign [centre_of $rising] x y
-  set leaf [new_cell sg13g2_dlygate4sd3_1 adc_capture_rise_$lane $x $y]
+  set delay [new_cell $capture_delay adc_capture_delay_$lane $x $y]
+  set delay_net [new_clock_net adc_capture_delay_$lane]
+  set leaf [new_cell sg13g2_buf_4 adc_capture_rise_$lane $x $y]
   set leaf_net [new_clock_net adc_capture_rise_$lane]
+  [pin_of $delay X] connect $delay_net
+  [pin_of $leaf A] connect $delay_net
   [pin_of $leaf X] connect $leaf_net
   move_to $rising $leaf_net
-  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_2]
-  lappend capture_leaves [pin_of $leaf A] $lane_net [pin_of $inverter A] $lane_net
+  $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_4]
+  lappend capture_leaves [pin_of $delay A] $lane_net [pin_of $inverter A] $lane_net
   [pin_of $inverter A] disconnect
 }
 
@@ -220,11 +230,20 @@ set tree [tree_below $trunk_net_2 1]
 set leaves [leaves_of $tree]
 puts "clock: trunk tree of [llength $tree] buffers, [llength $leaves] leaves"
 
-# srams and test clock inputs
+# srams and the adc lanes' test clock inputs
 # each gets a leaf of its own, at the depth of the nearest leaf and fed from
 # the same net, so that it is clocked with the registers around it
+set host_mux_pins {}
+set leaf_pins $sram_pins
+foreach iterm $mux_pins {
+  if {[string match u_host_clk_mux* [[$iterm getInst] getName]]} {
+    lappend host_mux_pins $iterm
+  } else {
+    lappend leaf_pins $iterm
+  }
+}
 set index 0
-foreach iterm [concat $sram_pins $mux_pins] {
+foreach iterm $leaf_pins {
   set neighbour [nearest $leaves $iterm]
   lassign [centre_of [list $iterm]] x y
   set leaf [new_cell [[$neighbour getMaster] getName] clock_leaf_$index $x $y]
@@ -233,6 +252,20 @@ foreach iterm [concat $sram_pins $mux_pins] {
   [pin_of $leaf X] connect $leaf_net
   $iterm connect $leaf_net
   incr index
+}
+
+# host link test clock
+# the host link's mux lies under the north pads beside the clock pad, and the
+# host tree below it is about as deep as the trunk, so its test input is fed
+# from the trunk's first repeater; in shift the link is then clocked with the
+# core registers, and the reset pin needs no more delay than they ask for
+foreach iterm $host_mux_pins {
+  lassign [centre_of [list $iterm]] x y
+  set leaf [new_cell sg13g2_buf_8 host_test_clock $x $y]
+  set leaf_net [new_clock_net host_test_clock]
+  [pin_of $leaf A] connect $trunk_net_0
+  [pin_of $leaf X] connect $leaf_net
+  $iterm connect $leaf_net
 }
 
 # dac leaves
