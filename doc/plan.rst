@@ -422,9 +422,10 @@ clock pins, which it offsets by each partition's own insertion from its timing
 view, and a register tree for the top's flops. The top's three SRAMs and the
 ADC lanes' test clock inputs each get a leaf of their own beside the nearest
 register leaf and from the same net, so that they are clocked with the
-registers around them. The host link's test clock input is fed from the
-trunk's first repeater, since its mux lies under the north pads beside the
-clock pad. Leaves drive at most eight sinks.
+registers around them. The host link's test clock input is fed from the root
+through two repeaters of its own, because the host tree below its mux is
+about as deep as the register tree below the root, so that in ``shift`` the
+link is clocked among the core registers. Leaves drive at most eight sinks.
 
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is

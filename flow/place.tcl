@@ -13,16 +13,18 @@ set_routing_layers -signal $route_layers
 set_global_routing_layer_adjustment $route_layers 0.3
 
 # global placement
-global_placement -timing_driven -routability_driven -density $place_density
+# at the top, timing-driven weights on the nets to the four partitions' west
+# pins stretched the CORDIC's rotation datapath and the register map along
+# the west lane column and crowded it; placed for wire length alone they stay
+# in the band, and repair buffers the long nets afterwards
+if {$level eq "tfb_channel"} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -routability_driven -density $place_density
+}
 
 # scan chains by location, now that the flops have one
 source $project/flow/scan_stitch.tcl
-
-# a buffer at each partition port, so that the top's wire ends on a cell of
-# known drive and load; the top's own ports end on pads
-if {$level eq "tfb_channel"} {
-  buffer_ports -inputs -outputs
-}
 
 # repair and legalize
 # case analysis holds the scan enable and the test inputs in func, which hides
@@ -30,6 +32,14 @@ if {$level eq "tfb_channel"} {
 # with it lifted, and the constraints are then read again
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode scan_in*}]
+
+# a buffer at each partition port, so that the top's wire ends on a cell of
+# known drive and load; the top's own ports end on pads. The scan inputs are
+# buffered too, which is why this follows the lifted case analysis
+if {$level eq "tfb_channel"} {
+  buffer_ports -inputs -outputs
+}
+estimate_parasitics -placement
 repair_design
 read_constraints
 forwarded_latency

@@ -128,14 +128,12 @@ move_to $loads $trunk_net_2
 # adc capture leaves
 # each lane's two capture groups hang straight off its clock mux, apart from
 # the tree of the buffer's write side; the falling group keeps its inverter,
-# and the rising group gets a delay cell, since the input pad's fall delay is
-# the longer one. With a plain buffer the rising group was clocked 0.58 to
-# 0.60 ns ahead of the falling one at slow and 0.24 to 0.25 ns at fast; the
-# delay cell below leaves 0.01 to 0.09 ns at both corners
-set capture_delay sg13g2_dlygate4sd1_1
-if {[info exists ::env(CAPTURE_DELAY)]} {
-  set capture_delay $::env(CAPTURE_DELAY)
-}
+# and the rising group gets a delay cell ahead of its buffer, since the input
+# pad's fall delay is the longer one. With a plain buffer there, the rising
+# group was clocked 0.42 to 0.44 ns ahead of the falling one at slow and 0.17
+# to 0.19 ns at fast; with this delay cell it is 0.08 to 0.09 ns behind at
+# slow and 0.04 to 0.05 ns at fast
+set capture_delay sg13g2_dlygate4sd3_1
 set capture_leaves {}
 foreach lane $lanes {
   set mux [find_inst u_adc_clk_mux$lane/u_mux]
@@ -255,15 +253,22 @@ foreach iterm $leaf_pins {
 }
 
 # host link test clock
-# the host link's mux lies under the north pads beside the clock pad, and the
-# host tree below it is about as deep as the trunk, so its test input is fed
-# from the trunk's first repeater; in shift the link is then clocked with the
-# core registers, and the reset pin needs no more delay than they ask for
+# the host link's tree below its mux is about 1.9 ns deep at slow, so its
+# test input is fed from the root at the centre of the band, back north over
+# the partitions through two repeaters; in shift the link's flops then sit
+# among the core registers' arrivals, and the paths between the two need no
+# hold delay that would cost the core side its setup in func. Fed from the
+# trunk's first repeater they were clocked 0.7 ns early, and hold repair in
+# shift took 0.66 ns of the request FIFO's read path in func
 foreach iterm $host_mux_pins {
   lassign [centre_of [list $iterm]] x y
-  set leaf [new_cell sg13g2_buf_8 host_test_clock $x $y]
-  set leaf_net [new_clock_net host_test_clock]
-  [pin_of $leaf A] connect $trunk_net_0
+  set drive [new_cell sg13g2_buf_16 host_test_clock_0 $trunk_x $band_y]
+  set drive_net [new_clock_net host_test_clock_0]
+  [pin_of $drive A] connect $trunk_net_2
+  [pin_of $drive X] connect $drive_net
+  set leaf [new_cell sg13g2_buf_8 host_test_clock_1 $x $y]
+  set leaf_net [new_clock_net host_test_clock_1]
+  [pin_of $leaf A] connect $drive_net
   [pin_of $leaf X] connect $leaf_net
   $iterm connect $leaf_net
 }
