@@ -503,6 +503,54 @@ module tfb_chip_tb;
       if (dac_clk[lane] !== dac_clk[0]) fail($sformatf("dac_clk%0d is not in phase with dac_clk0", lane));
   end
 
+  // dac hold exception
+  // The constraints time the dac data flops one core cycle away from every dac_clk edge, so no
+  // data bit may move on a core_clk edge that moves its clock. The pins are sampled between
+  // rising edges, and a window that saw rst_n low is skipped, because the reset clears clock
+  // and data at once.
+  longint dac_hold_checks [LANES];
+  int dac_hold_failures [LANES];
+  longint dac_falls_judged = 0;
+  logic dac_clk_before [LANES];
+  logic [7:0] dac_data_before [LANES];
+  bit dac_window_reset = 1'b1;
+
+  always @(negedge dac_clk[0]) if (judging) dac_falls_judged++;
+
+  always @(negedge rst_n) dac_window_reset = 1'b1;
+
+  always @(negedge core_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rst_n === 1'b1 && !dac_window_reset && dac_clk[lane] !== dac_clk_before[lane]) begin
+        dac_hold_checks[lane]++;
+        if (dac_data[lane] !== dac_data_before[lane]) dac_hold_failed(lane, dac_data[lane] ^ dac_data_before[lane]);
+      end
+      dac_clk_before[lane] = dac_clk[lane];
+      dac_data_before[lane] = dac_data[lane];
+    end
+    dac_window_reset = rst_n !== 1'b1;
+  end
+
+  function automatic void dac_hold_failed(int lane, logic [7:0] bits);
+    tb_errors++;
+    dac_hold_failures[lane]++;
+    if (dac_hold_failures[lane] <= 4)
+      $display("ERROR %0t: dac hold: dac_data%0d bits %02h changed on the core_clk edge that moved dac_clk%0d",
+               $time, lane, bits, lane);
+  endfunction
+
+  // every run toggles the dac pins, so an assertion that saw fewer clock changes than the
+  // bench saw falling edges was not evaluated
+  function automatic void dac_hold_summary();
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("dac hold: lane %0d checked on %0d dac_clk changes, %0d failed, %0d falling edges judged",
+               lane, dac_hold_checks[lane], dac_hold_failures[lane], dac_falls_judged);
+      if (dac_hold_checks[lane] == 0 || dac_hold_checks[lane] < dac_falls_judged)
+        fail($sformatf("dac hold: lane %0d evaluated on %0d dac_clk changes against %0d falling edges",
+                       lane, dac_hold_checks[lane], dac_falls_judged));
+    end
+  endfunction
+
   function automatic void push_entry(entry_e kind, longint slot, longint t_dac, bit observed,
                                      bit [15:0] kicks [LANES], bit [3:0] measured);
     tfb_observed_slot entry = new();
@@ -1381,6 +1429,7 @@ module tfb_chip_tb;
     else wait_ps(64 * core_ps);
     for (int lane = 0; lane < LANES; lane++) channel_model[lane].flush();
     print_model_statistics();
+    dac_hold_summary();
     errors = tb_errors + tb_bench_errors;
     for (int lane = 0; lane < LANES; lane++) errors = errors + channel_model[lane].errors + channel_model[lane].bench_errors;
     $display("test %s: %0d errors, %0d requests, %0d responses, %0d schedule epochs, %0d discovered",
@@ -2590,6 +2639,8 @@ module tfb_chip_tb;
       adc_stopped[lane] = 1'b1;
       dac_low[lane] = 0;
       dac_change_ps[lane] = 0;
+      dac_hold_checks[lane] = 0;
+      dac_hold_failures[lane] = 0;
       enable_ever[lane] = 1'b0;
       enable_issue_ps[lane] = 0;
       shadow_cfg[lane] = new();
