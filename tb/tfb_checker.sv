@@ -588,6 +588,7 @@ package tfb_checker_pkg;
             slot_outcomes(part[n], options[m], reset_options[m], validity, x, exc_sin, exc_cos, variants);
         foreach (variants[v]) begin
           tfb_bunch survivor [$];
+          bit survivor_failed = 0;
           if (observed && variants[v].kick_known) begin
             any_known = 1;
             expected_kick = variants[v].kick;
@@ -596,9 +597,10 @@ package tfb_checker_pkg;
           any_kick_match = 1;
           survivor.push_back(variants[v].state);
           kick_only.push_back(variants[v].state);
-          for (int n = position; n < overlapping.size() && !read_failed; n++)
-            apply_access(survivor, overlapping[n], read_failed);
-          if (!read_failed) results.push_back(survivor[0]);
+          // each variant meets the later accesses on its own
+          for (int n = position; n < overlapping.size() && !survivor_failed; n++)
+            apply_access(survivor, overlapping[n], survivor_failed);
+          if (!survivor_failed) results.push_back(survivor[0]);
         end
       end
 

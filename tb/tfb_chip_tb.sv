@@ -353,6 +353,7 @@ module tfb_chip_tb;
     longint zone_start = t_dac - 48 * core_ps;
     longint zone_end = t_dac + 8 * core_ps;
     bit overlap = 0;
+    bit release_overlap = 0;
     int bunch = int'(slot % 512);
     bit sent;
     bit good;
@@ -377,9 +378,15 @@ module tfb_chip_tb;
         continue;
       end
       if (lane_event.assert_reset && lane_event.issue_ps <= zone_end) overlap = 1;
+      // a release still in flight may have let the lane go before this slot
+      if (!lane_event.assert_reset && lane_event.issue_ps <= zone_end && lane_in_reset[lane]) begin
+        release_overlap = 1;
+        lane_rejoin_after_ps[lane] = FOREVER_PS;
+        lane_release_issue_ps[lane] = lane_event.issue_ps;
+      end
       break;
     end
-    if (lane_in_reset[lane]) return SLOT_DEAD;
+    if (lane_in_reset[lane] && !release_overlap) return SLOT_DEAD;
 
     sent = record_index[lane][index % RECORDS] == index;
     word = record_word[lane][index % RECORDS];
@@ -1467,16 +1474,18 @@ module tfb_chip_tb;
     host_write_nb(16'h0008, bases);
     for (int address = 0; address < 512; address++)
       host_write_nb(16'h1000 + 16'(address), {32'd0, 16'(cosine_value(address)), 16'(sine_value(address))});
-    // leak fields at and beyond both ends of the 1..9 range
+    // leak fields at and beyond both ends of the 1..9 range; only channel 0 reaches age 2 here
     write_channel(0, 4096, 12000, 0);
     write_channel(1, 3000, -9000, 10);
     write_channel(2, 6000, 12000, 15);
     write_channel(3, -4096, 16000, 9);
+    // every bunch that is not excited updates its taps from a known step, so that a step
+    // written to a bunch that the sweep did not offer shows in its kicks
     for (int channel = 0; channel < LANES; channel++)
       for (int bunch = 0; bunch < 512; bunch++) begin
         bit fb = bunch == 0 || bunch % 16 != 15;
         bit exc = bunch != 0 && bunch % 8 == 3;
-        bit lms = bunch != 0 && bunch % 4 == 1;
+        bit lms = bunch != 0 && !exc;
         bit [63:0] taps_word = bunch == 0 ? pack_taps(16384, 0, 0, 0) :
           pack_taps(random_int(-24000, 24000), random_int(-8000, 8000), random_int(-8000, 8000), random_int(-8000, 8000));
         int step = bunch % 64 == 17 ? bunch / 64 % 3 : (lms ? random_int(13, 20) : random_int(0, 31));
@@ -1512,6 +1521,32 @@ module tfb_chip_tb;
     $display("FIGURE kicks_per_bunch_clock %0.4f", measure_slots == 0 ? 0.0 : real'(worst) / real'(measure_slots));
     $display("FIGURE power_from_ns %0d", power_from / 1000);
     $display("FIGURE power_to_ns %0d", now_ps() / 1000);
+
+    // host reads of channel 0's estimates and flags meet the sweep's reads of the same memories
+    // and move it within the slot; a sweep that then judged one bunch by another's flags would
+    // step a bunch that it never offered
+    fast_host(1);
+    for (int n = 0; n < 64; n++) begin
+      host_read_nb(channel_address(0, 12'h600 + 7 * n));
+      host_read_nb(channel_address(0, 12'h200 + 3 + 8 * n));
+    end
+    fast_host(0);
+    wait_turns(1.5);
+
+    // every channel takes each of the four leak fields in turn; the floor holds off step
+    // writes, because the age of a bunch excited under another leak is not modelled
+    host_write(16'h0006, 64'h1ffffff);
+    for (int turn = 1; turn < 4; turn++) begin
+      int leak_fields [4] = '{0, 10, 15, 9};
+      for (int channel = 0; channel < LANES; channel++)
+        host_write_nb(channel_address(channel, 3), 64'(leak_fields[(channel + turn) % 4]));
+      host_idle();
+      wait_turns(1.5);
+      fast_host(1);
+      for (int channel = 0; channel < LANES; channel++)
+        for (int n = 0; n < 8; n++) host_read_nb(channel_address(channel, 12'h600 + 3 + 64 * n));
+      fast_host(0);
+    end
     finish_run();
   endtask
 
@@ -1698,12 +1733,16 @@ module tfb_chip_tb;
       host_read_nb(channel_address(channel, 12'h5ff));
       host_read_nb(channel_address(channel, 12'h7ff));
     end
-    // registers of an idle channel, written with every bit set
-    host_write_nb(channel_address(3, 1), '1);
-    host_write_nb(channel_address(3, 2), '1);
-    host_write_nb(channel_address(3, 3), '1);
-    for (int offset = 1; offset <= 3; offset++) host_read_nb(channel_address(3, offset));
-    write_channel(3, 4096 - 3 * 1024, 0, 2);
+    // registers of every idle channel, written with every bit set and with a zero leak
+    for (int channel = 0; channel < LANES; channel++) begin
+      host_write_nb(channel_address(channel, 1), '1);
+      host_write_nb(channel_address(channel, 2), '1);
+      host_write_nb(channel_address(channel, 3), '1);
+      for (int offset = 1; offset <= 3; offset++) host_read_nb(channel_address(channel, offset));
+      host_write_nb(channel_address(channel, 3), 64'h0);
+      host_read_nb(channel_address(channel, 3));
+      write_channel(channel, 4096 - 1024 * channel, 0, 2);
+    end
     host_write_nb(16'h1005, 64'hffff_ffff_1234_abcd);
     host_read_nb(16'h1005);
     host_write_nb(16'h11ff, 64'h0000_0000_7fff_8000);
@@ -1929,7 +1968,40 @@ module tfb_chip_tb;
     host_partition_sequence();
     host_collisions();
     host_breaks();
+    host_lane_release();
     finish_run();
+  endtask
+
+  // The four lanes share one adc phase in this run, so a release of every lane reset in one
+  // write must bring all four back in the same turn. The release is stepped by half a word
+  // across the turn marker, which makes the rejoin turn change within the sweep. The channels
+  // are disabled first, so that a rejoin turn left open does not multiply the outcomes.
+  task automatic host_lane_release();
+    tfb_host_request request;
+    bit [63:0] data;
+    bit [7:0] status;
+    int same_turn = 0;
+    int next_turn = 0;
+    for (int channel = 0; channel < LANES; channel++) enable_channel(channel, 0);
+    for (int point = 0; point < 24; point++) begin
+      longint marker;
+      host_idle();
+      wait_stream_bunch(300);
+      host_write(16'h0001, 64'hf);
+      marker = future_index(0, 0);
+      request = make_request(1, 16'h0001, 64'h0);
+      request.label = $sformatf("lane release %0d", point);
+      request.start_ps = grid_rise(0, marker) - 10 * adc_ps + longint'(point) * adc_ps / 2 - 44 * host_ps;
+      host_send(request);
+      host_wait(request);
+      wait_stream_bunch(256);
+      host_read(16'h0003, data, status);
+      if (data[3:0] == 4'hf) same_turn++;
+      else if (data[3:0] == 4'h0) next_turn++;
+      else fail($sformatf("lane release %0d: lane_ready %b, the lanes rejoined in different turns", point, data[3:0]));
+    end
+    $display("lane release: %0d points rejoined at the marker, %0d a turn later", same_turn, next_turn);
+    if (same_turn == 0 || next_turn == 0) bench_fail("lane release sweep did not cross the turn marker");
   endtask
 
   // resets: each alone in mid-traffic, at its minimum length, together, and across transfers
@@ -2552,6 +2624,72 @@ module tfb_chip_tb;
         if (!step_rule(state.i_sum, state.q_sum, channel_model[channel].cfg, 0, value))
           fail($sformatf("ch%0d bunch %0d: estimate below the floor", channel, excited[n]));
         else if (data[63:48] != value)
+          fail($sformatf("ch%0d bunch %0d: step and phase %04h read back, the step rule gives %04h for I %0d Q %0d",
+                         channel, excited[n], data[63:48], value, state.i_sum, state.q_sum));
+      end
+
+    // bunch 0 opens each turn of the partition turn count, so its excitation age must tick in
+    // the same turns as that of bunch 1, excited from the same turn on
+    for (int channel = 0; channel < 2; channel++) begin
+      host_write_nb(channel_address(channel, 12'h400 + 1), pack_taps(0, 0, 0, 0));
+      host_write_nb(channel_address(channel, 12'h600), pack_estimator(0, 0, 16, 0, 0));
+      host_write_nb(channel_address(channel, 12'h600 + 1), pack_estimator(0, 0, 16, 0, 0));
+    end
+    host_idle();
+    wait_stream_bunch(100);
+    for (int channel = 0; channel < 2; channel++) begin
+      host_write_nb(channel_address(channel, 12'h200), {8'h03, 56'd0});
+      host_write_nb(channel_address(channel, 12'h200 + 1), {8'h02, 56'd0});
+    end
+    host_idle();
+    for (int turn = 0; turn < 10; turn++) begin
+      tfb_host_request ages [4];
+      wait_stream_bunch(100);
+      for (int n = 0; n < 4; n++) begin
+        ages[n] = make_request(0, channel_address(n / 2, 12'h200 + n % 2), 0);
+        host_send(ages[n]);
+      end
+      host_idle();
+      for (int channel = 0; channel < 2; channel++)
+        if (ages[2 * channel].rdata[60:59] != ages[2 * channel + 1].rdata[60:59])
+          fail($sformatf("ch%0d: bunch 0 at age %0d and bunch 1 at age %0d, excited from the same turn", channel,
+                         ages[2 * channel].rdata[60:59], ages[2 * channel + 1].rdata[60:59]));
+    end
+
+    // estimates up to full scale, frozen by holding both lanes in reset, so that the cordic
+    // runs with carries across its whole width and each step and phase is exact
+    host_write(16'h0001, 64'h3);
+    wait_turns(0.2);
+    for (int channel = 0; channel < 2; channel++)
+      foreach (excited[n]) begin
+        longint i_value;
+        longint q_value;
+        if (excited[n] == late_bunch && channel == 0) continue;
+        case (n % 4)
+          0: i_value = -8388608;
+          1: i_value = 8388607;
+          default: i_value = random_int(-8388608, 8388607);
+        endcase
+        q_value = n % 8 < 2 ? (n % 2 == 0 ? -8388608 : 8388607) : random_int(-8388608, 8388607);
+        if (n == 2) q_value = 0;
+        if (n == 3) i_value = 0;
+        host_write_nb(channel_address(channel, 12'h600 + excited[n]), pack_estimator(i_value, q_value, 0, 0, 8'h5a));
+      end
+    host_idle();
+    wait_turns(3.0);
+    for (int channel = 0; channel < 2; channel++)
+      foreach (excited[n]) begin
+        tfb_bunch state;
+        bit [15:0] value;
+        if (excited[n] == late_bunch && channel == 0) continue;
+        host_read(channel_address(channel, 12'h600 + excited[n]), data, status);
+        state = channel_model[channel].state(excited[n]);
+        if (!channel_model[channel].single(excited[n]) || !state.iq_known) begin
+          bench_fail($sformatf("ch%0d bunch %0d: frozen estimate not known", channel, excited[n]));
+          continue;
+        end
+        void'(step_rule(state.i_sum, state.q_sum, channel_model[channel].cfg, 0, value));
+        if (data[63:48] != value)
           fail($sformatf("ch%0d bunch %0d: step and phase %04h read back, the step rule gives %04h for I %0d Q %0d",
                          channel, excited[n], data[63:48], value, state.i_sum, state.q_sum));
       end
