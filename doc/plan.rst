@@ -419,13 +419,15 @@ trunk down the middle of the partitions to a second repeater in the channel
 between ``u_ch0`` and ``u_ch1`` and on to the root of the tree at the centre
 of the band. Below the root the tree builder makes a tree for the partitions'
 clock pins, which it offsets by each partition's own insertion from its timing
-view, and a register tree for the top's flops. The top's three SRAMs and the
-ADC lanes' test clock inputs each get a leaf of their own beside the nearest
-register leaf and from the same net, so that they are clocked with the
-registers around them. The host link's test clock input is fed from the root
-through two repeaters of its own, because the host tree below its mux is
-about as deep as the register tree below the root, so that in ``shift`` the
-link is clocked among the core registers. Leaves drive at most eight sinks.
+view, and a register tree for the top's flops. The top's three SRAMs each get
+a leaf of their own beside the nearest register leaf and from the same net, so that they are clocked with the
+registers around them. In ``shift`` the lanes and the host link are clocked
+through their muxes and their own trees, and every path between them and the
+core registers must hold without added delay, since such delay would land on
+logic that the core's own paths share in ``func``. Each mux's test input is
+therefore fed from the register tree at the depth that leaves its own tree,
+the mux and one buffer as many levels above the leaves as the register tree
+has below that point. Leaves drive at most eight sinks.
 
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is

@@ -34,7 +34,7 @@ estimate_parasitics -placement
 # of all on the srams' outputs, whose limit is 64 fF
 repair_design -cap_margin 40 -slew_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
-repair_timing -hold -hold_margin 0.10 -allow_setup_violations
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer,clone,split"

@@ -33,7 +33,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
-repair_timing -hold -hold_margin 0.08 -allow_setup_violations
+repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -228,20 +228,11 @@ set tree [tree_below $trunk_net_2 1]
 set leaves [leaves_of $tree]
 puts "clock: trunk tree of [llength $tree] buffers, [llength $leaves] leaves"
 
-# srams and the adc lanes' test clock inputs
+# srams
 # each gets a leaf of its own, at the depth of the nearest leaf and fed from
 # the same net, so that it is clocked with the registers around it
-set host_mux_pins {}
-set leaf_pins $sram_pins
-foreach iterm $mux_pins {
-  if {[string match u_host_clk_mux* [[$iterm getInst] getName]]} {
-    lappend host_mux_pins $iterm
-  } else {
-    lappend leaf_pins $iterm
-  }
-}
 set index 0
-foreach iterm $leaf_pins {
+foreach iterm $sram_pins {
   set neighbour [nearest $leaves $iterm]
   lassign [centre_of [list $iterm]] x y
   set leaf [new_cell [[$neighbour getMaster] getName] clock_leaf_$index $x $y]
@@ -252,25 +243,46 @@ foreach iterm $leaf_pins {
   incr index
 }
 
-# host link test clock
-# the host link's tree below its mux is about 1.9 ns deep at slow, so its
-# test input is fed from the root at the centre of the band, back north over
-# the partitions through two repeaters; in shift the link's flops then sit
-# among the core registers' arrivals, and the paths between the two need no
-# hold delay that would cost the core side its setup in func. Fed from the
-# trunk's first repeater they were clocked 0.7 ns early, and hold repair in
-# shift took 0.66 ns of the request FIFO's read path in func
-foreach iterm $host_mux_pins {
+# test clock inputs of the lane and host clock muxes
+# in shift the lanes and the host link are clocked through their muxes and
+# their own trees, and every path between them and the core registers must
+# then hold without delay, since delay added on such a path in shift lands on
+# logic that the core's own paths share in func. So each mux is fed from the
+# register tree at the depth that leaves its own tree, the mux and one new
+# buffer as many levels above the leaves as the register tree has below that
+# point, from the tree buffer of that depth nearest to the mux
+set leaf_depth 0
+foreach entry $tree {
+  if {[lindex $entry 0] in $leaves} {
+    set leaf_depth [expr {max($leaf_depth, [lindex $entry 1])}]
+  }
+}
+proc depth_below {net} {
+  set deepest 0
+  foreach entry [tree_below $net 1] {
+    set deepest [expr {max($deepest, [lindex $entry 1])}]
+  }
+  return $deepest
+}
+foreach iterm $mux_pins {
+  set mux [$iterm getInst]
+  set own [depth_below [[pin_of $mux X] getNet]]
+  set depth [expr {max(1, $leaf_depth - $own - 2)}]
+  set candidates {}
+  foreach entry $tree {
+    if {[lindex $entry 1] == $depth} {
+      lappend candidates [lindex $entry 0]
+    }
+  }
+  set feed [nearest $candidates $iterm]
   lassign [centre_of [list $iterm]] x y
-  set drive [new_cell sg13g2_buf_16 host_test_clock_0 $trunk_x $band_y]
-  set drive_net [new_clock_net host_test_clock_0]
-  [pin_of $drive A] connect $trunk_net_2
-  [pin_of $drive X] connect $drive_net
-  set leaf [new_cell sg13g2_buf_8 host_test_clock_1 $x $y]
-  set leaf_net [new_clock_net host_test_clock_1]
-  [pin_of $leaf A] connect $drive_net
+  set name test_clock_[string map {/ _} [$mux getName]]
+  set leaf [new_cell sg13g2_buf_8 $name $x $y]
+  set leaf_net [new_clock_net $name]
+  [pin_of $leaf A] connect [[pin_of $feed X] getNet]
   [pin_of $leaf X] connect $leaf_net
   $iterm connect $leaf_net
+  puts "clock: [$mux getName] fed at depth $depth of $leaf_depth from [$feed getName], its own tree $own deep"
 }
 
 # dac leaves

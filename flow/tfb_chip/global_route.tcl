@@ -38,6 +38,3 @@ puts "antenna: $count diodes at the partitions' edges"
 global_connect
 detailed_placement
 
-# hold buffers from the tree's stage stay, so that setup repair in func cannot
-# take back the delay that shift needs on the adc and host pins
-set_dont_touch [get_cells -quiet hold*]
