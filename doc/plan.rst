@@ -42,6 +42,11 @@ with BIST inputs tied off and ``A_DLY`` tied high. Every SRAM input is driven
 by a register that has no asynchronous reset, so a reset never changes an SRAM
 pin within a cycle.
 
+The RTL is frozen at commit ``e924a8b``, the last change that the first full
+layout called for (the CORDIC's request registers and the register map's
+response select, record ``chip_place_2``). A later RTL change needs a reason
+from a report, a review or a failing test, recorded in runs/.
+
 Clocks and modes
 ----------------
 

@@ -19,3 +19,10 @@ chip-place-6,2026-12-22,tfb_chip,global placement,0.043,0.000,-0.389,10431,,2236
 chip-place-7,2026-12-22,tfb_chip,global placement,0.062,0.000,-0.562,0,,22098,360253
 chip-place-8,2026-12-22,tfb_chip,global placement,0.000,0.000,-0.562,0,,22675,364718
 bench-1,2026-12-23,tfb_chip,RTL testbench,,,,,,,
+ch-route-1,2026-12-23,tfb_channel,detailed route and GDS,0.335,0.000,0.003,0,0,28429,381821
+ch-route-3,2026-12-23,tfb_channel,detailed route and GDS,0.251,0.000,0.031,0,0,28744,384081
+chip-place-10,2026-12-23,tfb_chip,global placement,-3.481,,,,,,
+chip-place-12,2026-12-23,tfb_chip,global placement,-1.335,-5.850,-0.468,9825,,22771,373037
+chip-place-13,2026-12-23,tfb_chip,global placement,0.005,0.000,-0.591,0,,22318,369949
+chip-cts-1,2026-12-23,tfb_chip,clock tree and repair,-0.565,-2.638,0.101,0,,24647,434275
+chip-grt-1,2026-12-23,tfb_chip,global route and repair,0.057,0.000,-0.417,0,,26536,450780

@@ -1,0 +1,18 @@
+name,figure,value
+tfb_channel,bench_kicks_per_bunch_clock,1
+tfb_channel,bench_latency_max_cycles,19.441
+tfb_channel,bench_latency_spread_ns,0
+tfb_channel,bench_power_from_ns,3.10028e+06
+tfb_channel,bench_power_to_ns,3.28876e+06
+tfb_channel,cell_area_um2,384081
+tfb_channel,core_area_um2,1.09895e+06
+tfb_channel,die_area_um2,1.11431e+06
+tfb_channel,excepted_endpoints,0
+tfb_channel,exceptions,2
+tfb_channel,hold_slack_ns,0.046565
+tfb_channel,period_ns,8.5034
+tfb_channel,power_mw,23.7041
+tfb_channel,setup_slack_ns,0.243737
+tfb_channel,synth_cells,24653
+tfb_channel,timed_endpoints,10686
+tfb_channel,wire_length_um,1.22146e+06
