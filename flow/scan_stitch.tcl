@@ -96,8 +96,9 @@ proc scan_groups {} {
   return $ordered
 }
 
-# a chain must not end on the first stage of a synchronizer, which would let
-# a metastable value reach the tester; such a flop moves to the front
+# neither a chain nor a run of one clock branch may end on the first stage
+# of a synchronizer, whose output would then reach the tester or a lockup
+# latch; such a flop moves to the front of its run
 proc safe_end {elements} {
   for {set moved 0} {$moved < [llength $elements]} {incr moved} {
     set last [lindex $elements end]
@@ -213,13 +214,13 @@ if {$level eq "tfb_chip"} {
       if {$previous ne ""} {
         lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_[llength $elements]]
       }
-      lappend elements {*}[dict get $groups $name]
+      lappend elements {*}[safe_end [dict get $groups $name]]
       set previous [lindex [clock_of [lindex $elements end]] 0]
       set slice [lrange $mine 0 [expr {$size - 1}]]
       set mine [lrange $mine $size end]
       if {[llength $slice]} {
         lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_[llength $elements]]
-        lappend elements {*}$slice
+        lappend elements {*}[safe_end $slice]
         set previous $core
       }
     }
@@ -227,7 +228,7 @@ if {$level eq "tfb_chip"} {
       if {$previous ne ""} {
         lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_[llength $elements]]
       }
-      lappend elements {*}$mine
+      lappend elements {*}[safe_end $mine]
       set previous $core
     }
 

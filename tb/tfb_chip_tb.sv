@@ -1332,11 +1332,12 @@ module tfb_chip_tb;
   endtask
 
   // bulk transfers run host_clk at 100 MHz to keep the runs short; the link is asynchronous
-  // to core_clk, and every protocol check runs at its 25 MHz
+  // to core_clk, and every protocol check runs at its 25 MHz. +host_fixed keeps 25 MHz
+  // throughout, for a power run whose clocks must all run at their signed-off periods
   task automatic fast_host(bit on);
     host_idle();
     wait_ps(5 * host_ps);
-    host_ps = on ? 10000 : 40000;
+    host_ps = on && !$test$plusargs("host_fixed") ? 10000 : 40000;
     wait_ps(5 * host_ps);
   endtask
 
