@@ -167,13 +167,8 @@ $(CHIP)/5_1_grt.odb: $(CHIP)/4_cts.odb flow/global_route.tcl flow/tfb_chip/globa
 $(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
 	$(call stage,tfb_chip,$@,flow/route.tcl)
 
-# the last misses of the routed top are repaired by a scripted ECO, with the
-# slow corner alone so that the forwarded dac clocks are timed as sign-off times them
-$(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/tfb_chip/eco.tcl
-	$(call stage,tfb_chip,$@,flow/tfb_chip/eco.tcl,CORNERS=slow)
-
-$(CHIP)/final.odb: $(CHIP)/5_3_eco.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FINAL_FROM=5_3_eco)
+$(CHIP)/final.odb: $(CHIP)/5_2_route.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
@@ -185,17 +180,18 @@ CHIP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io
 $(CHIP)/merged.gds: $(CHIP)/final.odb $(CHANNEL)/final.gds
 	$(call stream,tfb_chip,$(CHIP_GDS),$(CHIP_LEFS),)
 
-# seal ring and metal fill in the top cell, by the kit's own scripts at run
-# time; the kit's Activ and GatPoly fill had not ended on a die of this size
-# within half an hour, so the front-end layers stay unfilled
+# seal ring in the top cell, by the kit's own script at run time. The kit's
+# seal ring cell lays its width along y, so the die's height is passed as
+# width. The stream is not filled: the kit's Activ and GatPoly fill had not
+# ended on a die of this size within half an hour, and its metal fill took 12
+# minutes and leaves the front-end layers under their density limits
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-$(CHIP)/final.gds: $(CHIP)/merged.gds
+$(CHIP)/final.gds: $(CHIP)/merged.gds flow/check_sealring.py
 	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(CHIP)/final.def); \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die% *} -rd height=$${die#* } \
-	  -rd input=$< -rd output=$(CHIP)/sealed.gds > $(CHIP)/logs/sealring.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(CHIP)/sealed.gds \
-	  > $(CHIP)/logs/filler.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
+	  -rd input=$< -rd output=$@ > $(CHIP)/logs/sealring.log 2>&1
+	$(PYTHON_EXE) flow/check_sealring.py $@ $(CHIP)/final.def
 
 # floorplan and scan targets, on the placed design
 CHECK_FLOORPLAN = openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
