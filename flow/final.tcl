@@ -1,11 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-# the top's routed database passes an ECO stage first
-set from 5_2_route
-if {[info exists ::env(FINAL_FROM)]} {
-  set from $::env(FINAL_FROM)
-}
-load_stage $from
+load_stage 5_2_route
 set reports $build/reports
 
 # routed database, its def for streaming, and the netlist

@@ -1,9 +1,10 @@
 Chip clock tree and routing
 ===========================
 
-Runs ``chip-cts-1`` to ``chip-route-1`` took ``tfb_chip`` from the placement of
-``chip-place-13`` to a routed database and GDS on 8 threads, with the
-partition's views from ``ch-route-3``. Slack is the flow's own figure at
+Runs ``chip-cts-1`` to ``chip-route-2`` took ``tfb_chip`` from placement to a
+routed database and GDS on 8 threads, with the partition's views from
+``ch-route-3``. ``chip-route-2`` repeats ``chip-route-1`` from a new placement
+(``chip-place-14``) after a fix to the scan stitching. Slack is the flow's own figure at
 ``slow_1p08V_125C`` for setup and at both corners for hold, in ``func``.
 
 Clock tree
@@ -76,6 +77,34 @@ Stages
      - -0.000
      - 0
      - 26,630
+   * - global placement, new chains
+     - ``chip-place-14``
+     - 0.011
+     - 0.000
+     - -0.591
+     - 0
+     - 22,317
+   * - clock tree, repair in func and hold in shift
+     - ``chip-cts-2``
+     - -0.669
+     - -3.662
+     - 0.101
+     - 0
+     - 24,648
+   * - global route and repair
+     - ``chip-grt-2``
+     - 0.028
+     - 0.000
+     - -0.102
+     - 0
+     - 26,604
+   * - detailed route, extracted
+     - ``chip-route-2``
+     - -0.207
+     - -0.207
+     - -0.034
+     - 0
+     - 26,706
 
 After the tree the worst paths ran from ``u_host_link/link_break`` through two
 hold delay cells that the ``shift`` repair had put on its output, which the
@@ -85,6 +114,27 @@ iterations to reach zero overflow with Metal2 and Metal3 held back by 0.65 and
 rounds of antenna repair left one violation, on ``u_cordic/net4568``.
 1,361 diodes sit beside the partitions' inputs and the gates that their outputs
 drive, since the partition's abstract carries no antenna figures.
+
+The first whole run of ``chip-route-1`` (only its timing, layout and logic
+groups) found two scan chains whose top segment ended on a synchronizer's
+first stage (``u_pointer_sync.stage1[3]`` of lane 2 and
+``u_core_reset_sync.stage1``) just before the lockup latch into a partition,
+which fails the crossing check as review finding R8 foresaw. The stitcher now
+moves such a flop to the front of its run, and ``chip-route-2`` was placed and
+routed again with it. Its detailed route also reached zero violations, and its
+antenna rounds left none.
+
+A scripted ECO on the routed database (clock-net, slew and hold repair with
+incremental routing) stopped in detailed routing with DRT-1010, a
+non-orthogonal wire left on a touched net, and was taken out of the flow
+again. Its targets stand in signoff/pending.
+
+The merged layout gets the kit's seal ring in its top cell. The kit's cell
+lays its width along y, so the first try put the ring across the die at 2692
+by 4250 um turned; flow/check_sealring.py now holds the ring to the die and
+failed on that layout. The stream is not filled: the kit's metal fill took 12
+minutes, and its front-end fill and the project's own tiled fill had not ended
+within half an hour.
 
 Utilization, as the plan defines it, is 21.3% in the routed database by
 ``check-utilization``; the die is set by the pad ring. The chains hold 3,199 of

@@ -26,3 +26,9 @@ chip-place-12,2026-12-23,tfb_chip,global placement,-1.335,-5.850,-0.468,9825,,22
 chip-place-13,2026-12-23,tfb_chip,global placement,0.005,0.000,-0.591,0,,22318,369949
 chip-cts-1,2026-12-23,tfb_chip,clock tree and repair,-0.565,-2.638,0.101,0,,24647,434275
 chip-grt-1,2026-12-23,tfb_chip,global route and repair,0.057,0.000,-0.417,0,,26536,450780
+chip-route-1,2026-12-23,tfb_chip,detailed route and GDS,0.035,0.000,-0.000,0,0,26630,451292
+chip-place-14,2026-12-23,tfb_chip,global placement,0.011,0.000,-0.591,0,,22317,369913
+chip-cts-2,2026-12-23,tfb_chip,clock tree and repair,-0.669,-3.662,0.101,0,,24648,434280
+chip-grt-2,2026-12-23,tfb_chip,global route and repair,0.028,0.000,-0.102,0,,26604,451978
+chip-route-2,2026-12-23,tfb_chip,detailed route and GDS,-0.207,-0.207,-0.034,0,0,26706,452533
+channel-signoff-2,2026-12-23,tfb_channel,whole sign-off (PASS),0.244,0.000,0.047,0,0,28744,384081

@@ -329,6 +329,27 @@ proc reaches {net target depth} {
   return 0
 }
 
+# whether a net reaches a port, directly or through buffers such as the
+# port's own
+proc drives_port {net port depth} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  if {$depth > 0} {
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
+        if {[drives_port [[[$iterm getInst] findITerm X] getNet] $port [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # the root of a flop's clock, found by walking up through the tree's
 # buffers and inverters, and the edge that the flop takes from it
 proc branch {inst} {
@@ -390,7 +411,7 @@ check scan [expr {$plain == 0}] "$plain flops have no scan twin"
 set covered 0
 if {$level eq "tfb_channel"} {
   lassign [trace [[$block findBTerm scan_in] getNet] [[$block findBTerm scan_out] getNet]] chain end
-  check chains [expr {$end eq [[$block findBTerm scan_out] getNet]}] "the chain does not reach scan_out"
+  check chains [drives_port $end scan_out 4] "the chain does not reach scan_out"
   check_chain chain $chain
   incr covered [llength [lsearch -all -inline -glob [lmap inst $chain {[$inst getMaster] getName}] sg13g2_sdf*]]
 } else {

@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, run chip-route-1](runs/chip_route.png)
+![routed chip, run chip-route-2](runs/chip_route.png)
 
 The specification is doc/plan.rst, the pins, ports and register map are in
 doc/interface.rst, and the design review is doc/design_review.rst. The RTL is
@@ -19,7 +19,40 @@ review or a failing test, recorded in runs/.
 
 ## Status
 
-@STATUS@
+The partition `tfb_channel` is signed off: run `channel-signoff-2` gave
+`SIGNOFF PASS` on its routed layout. The chip `tfb_chip` is not signed off.
+Its first whole run, `chip-signoff-1`, on the routed chip of `chip-route-2`,
+ends open with the misses listed in signoff/pending, and the project's own
+checks on its results are in `chip-checks-1`. Run records are in runs/, with
+the table in runs/runs.csv and the figures of the recorded runs in
+runs/signoff.csv.
+
+| target | limit | partition (`channel-signoff-2`) | chip (`chip-signoff-1`, `chip-checks-1`) |
+|---|---|---|---|
+| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | -0.809 ns on 2 endpoints (CORDIC request select); flat -0.912 ns |
+| hold, func, slow and fast | >= 0 | +0.047 ns | -0.062 ns at two DAC pins at slow; flat -0.074 ns, and -0.012 ns into a partition's SRAM at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (hold +0.047 ns) | scan_out setup -0.599 ns; rst_n removal -1.89 ns and host FIFO hold -0.42 ns |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns inside the partition | 3.85 to 6.11 ns at slow, 1.92 to 3.09 ns at fast |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 2.25 ns at slow, 1.17 ns at fast (top flops 1.96 to 6.11 ns; partitions 3.85 to 4.42 ns) |
+| ADC capture spread of a lane | <= 0.6 ns | - | 0.25 ns at most (slow), 0.11 ns (fast) |
+| ADC capture margin, setup and hold | >= 0 | - | 2.76 ns and 1.62 ns at least |
+| DAC pin skew, margin to the 7.0 ns window | >= 0 margin | - | skew -0.89 to +0.58 ns; setup margin 0.18 ns, hold margin -0.074 ns (lanes 2, 3 at slow) |
+| static IR drop | 1% partition, 2% top | 0.14% | in signoff/pending until the run's figure is read |
+| DRC, LVS | clean | clean | in signoff/pending until the run's figure is read |
+| utilization as the plan defines it | 53% starting | 52.9% at the floorplan, 64.9% routed | 21.3% routed (pad-limited die) |
+| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,617, 2,617, 2,617, 2,616 |
+| no control output unknown after reset | none | - | none in 12,288 core cycles (RTL, Icarus) |
+| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 |
+| ADC pin to DAC pin latency | <= 24 core cycles | - | 19.441 cycles at most, spread 0 ns between channels |
+| lines and branches covered | 90% | 98.3%, 95.8% | in the run of `chip-signoff-1` |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, control 100% | in the run of `chip-signoff-1` |
+| power (workload) | - | 23.7 mW | see `chip-signoff-1` |
+
+The chip's misses, their figures and causes are in signoff/pending and in the
+run records runs/chip_route.rst and runs/chip_signoff.rst. The DAC hold
+multicycle of the constraints rests on a testbench assertion, and the one
+false path of the `shift` constraints on `check-shift-capture`.
+
 
 ## Use
 
