@@ -53,6 +53,24 @@ check-shift-capture-fails: build/tfb_chip/final.odb
 	grep -q "takes SCE from case_tie" build/tfb_chip/reports/shift_capture_fails.txt
 	echo "check_shift_capture failed on the tied scan enable as it should"
 
+# the views for chip integration and the board: both layouts, the
+# partition's abstract and timing views, the final netlists, the flow's
+# extracted parasitics, each mode's constraints and the pin list
+HANDOFF := build/handoff
+handoff: layout build/tfb_channel/views/views.done
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef || exit 1; \
+	  for mode in func shift; do \
+	    LEVEL=$$level MODE=$$mode OUT=$(HANDOFF)/$$level.$$mode.sdc CORNERS=slow \
+	      openroad -exit -no_init scripts/write_sdc.tcl > $(HANDOFF)/$$level.$$mode.log 2>&1 || exit 1; \
+	  done; \
+	done
+	cp build/tfb_channel/views/tfb_channel.lef build/tfb_channel/views/tfb_channel_*.lib $(HANDOFF)/
+	DATABASE=build/tfb_chip/final.odb OUT=$(HANDOFF)/pins.csv openroad -exit -no_init scripts/pin_list.tcl
+
 clean:
 	rm -rf build/*
 
