@@ -60,19 +60,25 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 if {$mode eq "shift"} {
-  # every pin against the core_clk pin at 40 ns
-  set inputs [all_inputs -no_clocks]
+  # every pin against the core_clk pin at 40 ns, but for the adc data pins
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match adc_data* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
   set_input_delay -clock core_clk -max 10.0 $inputs
   set_input_delay -clock core_clk -min 0.0 $inputs
   set_output_delay -clock core_clk -max 10.0 [all_outputs]
   set_output_delay -clock core_clk -min 0.0 [all_outputs]
 
-  # the adc capture flops take their scan input while scan_en is high, so
-  # their d pins are not captured in this mode; the cells' hold arcs carry no
-  # condition on the scan enable, and would ask the zero-hold adc pins for
-  # the whole tree's insertion, more delay than their 3.0 ns window in func
-  # leaves room for
-  set_false_path -hold -from [get_ports adc_data*] -to [get_pins u_rx_lane*/capture_*/D]
+  # the adc data pins reach only the capture flops, which take their scan
+  # input while scan_en is high (check_shift_capture), so nothing that shifts
+  # depends on them; they are bounded as asynchronous inputs, since a zero
+  # hold at the pins would ask the whole tree's insertion of delay, more than
+  # their 3.0 ns window in func leaves room for
+  set_max_delay 10.0 -from [get_ports adc_data*]
+  set_false_path -hold -from [get_ports adc_data*]
 } else {
   # adc lanes
   # each byte is stable 3.0 ns either side of the edge that captures it

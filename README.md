@@ -50,8 +50,8 @@ runs/signoff.csv.
 
 The chip's misses, their figures and causes are in signoff/pending and in the
 run records runs/chip_route.rst and runs/chip_signoff.rst. The DAC hold
-multicycle of the constraints rests on a testbench assertion, and the one
-false path of the `shift` constraints on `check-shift-capture`.
+multicycle of the constraints rests on a testbench assertion, and the bound
+on the ADC data pins in `shift` on `check-shift-capture`.
 
 
 ## Use
@@ -63,13 +63,14 @@ false path of the `shift` constraints on `check-shift-capture`.
 | `make layout` | both levels to GDS, the partition first, with its timing views written one corner a session |
 | `make signoff` | `make layout`, the whole sign-off of each level, then the project's own checks |
 | `make own-checks` | the project's own checks on the results of the whole sign-off runs |
+| `make handoff` | build/handoff: both GDS files, the partition's LEF and Liberty views, the final netlists, the flow's extracted SPEF, each level's constraints for both modes, and the chip's pin list (pins.csv, with pad cell, edge and position) |
 
 The project's own checks cover what the sign-off command does not measure:
 
 | target | check |
 |---|---|
 | `check-utilization` | utilization of each level as the plan defines it, chains and floorplan rules on the routed databases |
-| `check-shift-capture` | the proof behind the one false path of the `shift` constraints (the ADC capture flops take their scan enable from `scan_en`) |
+| `check-shift-capture` | the proof behind the `shift` constraints' bound on the ADC data pins (the ADC capture flops take their scan enable from `scan_en`) |
 | `check-sim` | a scan shift simulation through every chain of both final netlists, and a four-state Icarus simulation of the chip RTL in which no output pin is unknown after reset |
 | `check-sta` | flat timing of the chip across the hierarchy in both modes at slow and fast, `core_clk` insertion and skew over every sink, and the per-lane ADC capture and DAC pin table at both corners |
 
