@@ -39,8 +39,9 @@ check-utilization: build/tfb_channel/final.odb build/tfb_chip/final.odb
 	  LEVEL=$$level DATABASE=final $(CHECK_FLOORPLAN) || exit 1; \
 	done
 
-# the shift constraints' one false path rests on the adc capture flops taking
-# their scan enable from scan_en; the check must also fail on a tied enable
+# the shift constraints' bound on the adc data pins rests on the adc capture
+# flops taking their scan enable from scan_en; the check must also fail on a
+# tied enable
 check-shift-capture: build/tfb_chip/final.odb
 	DATABASE=build/tfb_chip/final.odb openroad -exit -no_init scripts/check_shift_capture.tcl
 

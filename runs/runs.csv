@@ -32,3 +32,4 @@ chip-cts-2,2026-12-23,tfb_chip,clock tree and repair,-0.669,-3.662,0.101,0,,2464
 chip-grt-2,2026-12-23,tfb_chip,global route and repair,0.028,0.000,-0.102,0,,26604,451978
 chip-route-2,2026-12-23,tfb_chip,detailed route and GDS,-0.207,-0.207,-0.034,0,0,26706,452533
 channel-signoff-2,2026-12-23,tfb_channel,whole sign-off (PASS),0.244,0.000,0.047,0,0,28744,384081
+chip-signoff-1,2026-12-23,tfb_chip,whole sign-off (FAIL),-0.809,,-1.888,0,157,26706,452530

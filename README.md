@@ -22,8 +22,11 @@ review or a failing test, recorded in runs/.
 The partition `tfb_channel` is signed off: run `channel-signoff-2` gave
 `SIGNOFF PASS` on its routed layout. The chip `tfb_chip` is not signed off.
 Its first whole run, `chip-signoff-1`, on the routed chip of `chip-route-2`,
-ends open with the misses listed in signoff/pending, and the project's own
-checks on its results are in `chip-checks-1`. Run records are in runs/, with
+ended `SIGNOFF FAIL` on gatesim, drc, slack, clocks, electrical and
+constrained; every one of these but constrained now stands in signoff/pending,
+and constrained passes in early runs of the constraints as they were restated
+after that run. The project's own checks on its results are in
+`chip-checks-1`. Run records are in runs/, with
 the table in runs/runs.csv and the figures of the recorded runs in
 runs/signoff.csv.
 
@@ -37,16 +40,16 @@ runs/signoff.csv.
 | ADC capture spread of a lane | <= 0.6 ns | - | 0.25 ns at most (slow), 0.11 ns (fast) |
 | ADC capture margin, setup and hold | >= 0 | - | 2.76 ns and 1.62 ns at least |
 | DAC pin skew, margin to the 7.0 ns window | >= 0 margin | - | skew -0.89 to +0.58 ns; setup margin 0.18 ns, hold margin -0.074 ns (lanes 2, 3 at slow) |
-| static IR drop | 1% partition, 2% top | 0.14% | in signoff/pending until the run's figure is read |
-| DRC, LVS | clean | clean | in signoff/pending until the run's figure is read |
+| static IR drop | 1% partition, 2% top | 0.14% | 0.61% (7.3 mV) |
+| DRC, LVS | clean | clean | LVS clean; DRC fails only the 13 density rules of 863, since the stream is not filled |
 | utilization as the plan defines it | 53% starting | 52.9% at the floorplan, 64.9% routed | 21.3% routed (pad-limited die) |
 | scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,617, 2,617, 2,617, 2,616 |
 | no control output unknown after reset | none | - | none in 12,288 core cycles (RTL, Icarus) |
 | kicks per bunch clock | >= 1.0 | 1.0 | 1.0 |
 | ADC pin to DAC pin latency | <= 24 core cycles | - | 19.441 cycles at most, spread 0 ns between channels |
-| lines and branches covered | 90% | 98.3%, 95.8% | in the run of `chip-signoff-1` |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, control 100% | in the run of `chip-signoff-1` |
-| power (workload) | - | 23.7 mW | see `chip-signoff-1` |
+| lines and branches covered | 90% | 98.3%, 95.8% | 97.9%, 96.0% |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, control 100% | 96.7%, control 100% |
+| power (workload) | - | 23.7 mW | 188.7 mW, the four partitions included |
 
 The chip's misses, their figures and causes are in signoff/pending and in the
 run records runs/chip_route.rst and runs/chip_signoff.rst. The DAC hold
