@@ -2574,6 +2574,14 @@ module tfb_chip_tb;
     host_write_nb(16'h0006, 64'd1);
     host_write_nb(16'h0007, {51'd0, 5'd31, 3'd0, 5'd0});
     host_write_nb(16'h0008, 64'h0c0c0c0c);
+    // rst_n leaves the history words undefined, and a random start that reads
+    // as excited everywhere makes a sweep visit all 512 bunches, ten turns
+    // and more, so the flags of the bunches not excited here are cleared
+    fast_host(1);
+    for (int channel = 0; channel < 2; channel++)
+      for (int bunch = 1; bunch < 512; bunch++)
+        host_write_nb(channel_address(channel, 12'h200 + 12'(bunch)), 64'd0);
+    fast_host(0);
     for (int channel = 0; channel < 2; channel++) begin
       write_channel(channel, 4096, 8192, 2);
       write_bunch(channel, 0, 8'h01, pack_taps(16384, 0, 0, 0), 1, pack_estimator(0, 0, 16, 0, 0));
