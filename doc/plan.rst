@@ -425,14 +425,31 @@ between ``u_ch0`` and ``u_ch1`` and on to the root of the tree at the centre
 of the band. Below the root the tree builder makes a tree for the partitions'
 clock pins, which it offsets by each partition's own insertion from its timing
 view, and a register tree for the top's flops. The top's three SRAMs each get
-a leaf of their own beside the nearest register leaf and from the same net, so that they are clocked with the
-registers around them. In ``shift`` the lanes and the host link are clocked
-through their muxes and their own trees, and every path between them and the
-core registers must hold without added delay, since such delay would land on
-logic that the core's own paths share in ``func``. Each mux's test input is
-therefore fed from the register tree at the depth that leaves its own tree,
-the mux and one buffer as many levels above the leaves as the register tree
-has below that point. Leaves drive at most eight sinks.
+a leaf of their own beside the nearest register leaf and from the same net, so
+that they are clocked with the registers around them. Leaves drive at most
+eight sinks.
+
+The tree builder balances on its own estimate before routing, and on the
+routed chip of run ``chip-route-2`` the top's flops came out between 3.95 and
+6.11 ns at slow against 3.85 to 4.42 ns for the partitions. The same tail read
+about a third as long on placement parasitics and at its full length on global
+routes, so the tree is balanced after global routing. Every group of sinks (a
+leaf's registers, a DAC lane, an SRAM, a partition taken at its clock pin plus
+its own insertion of 1.63 ns) is measured on global-route parasitics against
+one target, the arrival below which nine tenths of the sinks lie and no
+earlier than the latest partition. A group more than 0.1 ns early gets a delay
+cell ahead of its head, and one more than 0.3 ns late is fed from a nearby
+tree net of suitable arrival. Four rounds of this bring the groups within
+about 0.5 ns on the global-route estimate.
+
+In ``shift`` the lanes and the host link are clocked through their muxes and
+their own trees, and every path between them and the core registers must hold
+without added delay, since such delay would land on logic that the core's own
+paths share in ``func``. Each mux's test input is therefore fed, through a
+buffer and delay cells, from the nearest tree net early enough that the
+median register below the mux meets the target, the delay of the mux and its
+own tree being read on its functional input. Hold in ``shift`` is repaired
+once more after this, before detailed routing.
 
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is

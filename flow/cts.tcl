@@ -31,13 +31,21 @@ estimate_parasitics -placement
 # the sram data and mask pins need about a nanosecond of hold at slow, so hold
 # is repaired with a margin that survives extraction
 # the margins cover the wire that extraction finds beyond the estimate, most
-# of all on the srams' outputs, whose limit is 64 fF
-repair_design -cap_margin 40 -slew_margin 20
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
+# of all on the srams' outputs, whose limit is 64 fF. At the top, a weak gate
+# on a long net read 0.6 ns slower at sign-off than in the flow (run
+# chip-signoff-1), so slew is held to half the limit and setup kept 0.3 ns clear
+set slew_margin 20
+set setup_margin 0.05
+if {$level eq "tfb_chip"} {
+  set slew_margin 50
+  set setup_margin 0.3
+}
+repair_design -cap_margin 40 -slew_margin $slew_margin
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone,split" -skip_last_gasp
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer,clone,split"
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,clone,split"
 detailed_placement
 global_connect
 estimate_parasitics -placement

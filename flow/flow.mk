@@ -154,15 +154,23 @@ $(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flo
 	MODE=shift LEVEL=tfb_chip $(OPENROAD_RUN) -log $(CHIP)/logs/3_check_shift.log flow/check_mode.tcl
 
 # the trunk, lane leaves and tree, with the partitions' insertion from their views
-$(CHIP)/4_1_cts.odb: $(CHIP)/3_place.odb flow/cts.tcl flow/tfb_chip/clock.tcl $(CHANNEL)/views/views.done
+$(CHIP)/4_1_cts.odb: $(CHIP)/3_place.odb flow/cts.tcl flow/tfb_chip/clock.tcl flow/tfb_chip/balance.tcl \
+                      $(CHANNEL)/views/views.done
 	$(call stage,tfb_chip,$@,flow/cts.tcl)
 
 $(CHIP)/4_cts.odb: $(CHIP)/4_1_cts.odb flow/shift_hold.tcl
 	$(call stage,tfb_chip,$@,flow/shift_hold.tcl,FROM_STAGE=4_1_cts TO_STAGE=4_cts)
 	$(call stage,tfb_chip,$(CHIP)/report_cts,flow/report_stage.tcl,STAGE=cts DATABASE=4_cts)
 
-$(CHIP)/5_1_grt.odb: $(CHIP)/4_cts.odb flow/global_route.tcl flow/tfb_chip/global_route.tcl
-	$(call stage,tfb_chip,$@,flow/global_route.tcl)
+# the tree is balanced on global routes, which moves the test clock feeds, so
+# hold in shift is repaired once more before detailed routing
+$(CHIP)/4_2_balance.odb: $(CHIP)/4_cts.odb flow/tfb_chip/balance_stage.tcl flow/tfb_chip/balance.tcl
+	$(call stage,tfb_chip,$@,flow/tfb_chip/balance_stage.tcl)
+
+$(CHIP)/5_1_grt.odb: $(CHIP)/4_2_balance.odb flow/global_route.tcl flow/tfb_chip/global_route.tcl \
+                      flow/tfb_chip/shift_hold_grt.tcl
+	$(call stage,tfb_chip,$@,flow/global_route.tcl,FROM_STAGE=4_2_balance)
+	$(call stage,tfb_chip,$(CHIP)/5_1_shift,flow/tfb_chip/shift_hold_grt.tcl)
 
 $(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
 	$(call stage,tfb_chip,$@,flow/route.tcl)
@@ -180,17 +188,13 @@ CHIP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io
 $(CHIP)/merged.gds: $(CHIP)/final.odb $(CHANNEL)/final.gds
 	$(call stream,tfb_chip,$(CHIP_GDS),$(CHIP_LEFS),)
 
-# seal ring in the top cell, by the kit's own script at run time. The kit's
-# seal ring cell lays its width along y, so the die's height is passed as
-# width. The stream is not filled: the kit's Activ and GatPoly fill had not
-# ended on a die of this size within half an hour, and its metal fill took 12
-# minutes and leaves the front-end layers under their density limits
-KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
-$(CHIP)/final.gds: $(CHIP)/merged.gds flow/check_sealring.py
-	die=$$(awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit, $$8 / unit}' $(CHIP)/final.def); \
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${die#* } -rd height=$${die% *} \
-	  -rd input=$< -rd output=$@ > $(CHIP)/logs/sealring.log 2>&1
+# seal ring and fill in the top cell of the merged layout, by flow/fill.py
+# through flow/finish.mk, then the ring held to the die. The run takes about
+# ten minutes, and fill.py refuses a stream that holds a seal ring already,
+# so it always starts from merged.gds
+include flow/finish.mk
+$(CHIP)/final.gds: $(CHIP)/merged.gds flow/fill.py flow/check_sealring.py
+	$(finish_stream)
 	$(PYTHON_EXE) flow/check_sealring.py $@ $(CHIP)/final.def
 
 # floorplan and scan targets, on the placed design

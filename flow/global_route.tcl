@@ -1,6 +1,10 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 4_cts
+set from_stage 4_cts
+if {[info exists ::env(FROM_STAGE)]} {
+  set from_stage $::env(FROM_STAGE)
+}
+load_stage $from_stage
 set_dont_use $dont_use
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
@@ -27,13 +31,27 @@ global_route -guide_file $build/route.guide -congestion_iterations 50 \
 estimate_parasitics -global_routing
 # the margins cover the wire that extraction finds beyond the estimate, most
 # of all on the srams' outputs, whose limit is 64 fF
-repair_design -cap_margin 40 -slew_margin 20
+# at the top, slew and setup keep the clearance of the tree's stage, hold
+# cells are never taken out again, since some of them serve shift alone, and
+# the nets that new hold cells drive are repaired once more
+set slew_margin 20
+set setup_margin 0.05
+set setup_moves "unbuffer,sizeup,swap,buffer"
+if {$level eq "tfb_chip"} {
+  set slew_margin 50
+  set setup_margin 0.3
+  set setup_moves "sizeup,swap,buffer"
+}
+repair_design -cap_margin 40 -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_last_gasp
 repair_timing -hold -hold_margin 0.08
+if {$level eq "tfb_chip"} {
+  repair_design -cap_margin 40 -slew_margin $slew_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -1,73 +1,4 @@
-set lanes {0 1 2 3}
-set dbu [$block getDbUnitsPerMicron]
-
-proc um_to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
-}
-
-proc new_cell {master name x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-# a net never takes its driver's name, since a parasitics reader would take
-# the net's nodes for the cell's pins
-proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $net setSigType CLOCK
-  return $net
-}
-
-proc pin_of {inst name} {
-  set iterm [$inst findITerm $name]
-  if {$iterm eq "NULL"} {
-    error "[$inst getName] has no pin $name"
-  }
-  return $iterm
-}
-
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "no instance $name"
-  }
-  return $inst
-}
-
-proc centre_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-  }
-  set count [llength $iterms]
-  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
-}
-
-proc move_to {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-proc clock_pins_of {pattern} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
-          lappend found $iterm
-        }
-      }
-    }
-  }
-  return $found
-}
+source [file dirname [info script]]/balance.tcl
 
 # core_clk trunk
 # the pad drives a repeater under the north pads, which drives the trunk down
@@ -243,48 +174,6 @@ foreach iterm $sram_pins {
   incr index
 }
 
-# test clock inputs of the lane and host clock muxes
-# in shift the lanes and the host link are clocked through their muxes and
-# their own trees, and every path between them and the core registers must
-# then hold without delay, since delay added on such a path in shift lands on
-# logic that the core's own paths share in func. So each mux is fed from the
-# register tree at the depth that leaves its own tree, the mux and one new
-# buffer as many levels above the leaves as the register tree has below that
-# point, from the tree buffer of that depth nearest to the mux
-set leaf_depth 0
-foreach entry $tree {
-  if {[lindex $entry 0] in $leaves} {
-    set leaf_depth [expr {max($leaf_depth, [lindex $entry 1])}]
-  }
-}
-proc depth_below {net} {
-  set deepest 0
-  foreach entry [tree_below $net 1] {
-    set deepest [expr {max($deepest, [lindex $entry 1])}]
-  }
-  return $deepest
-}
-foreach iterm $mux_pins {
-  set mux [$iterm getInst]
-  set own [depth_below [[pin_of $mux X] getNet]]
-  set depth [expr {max(1, $leaf_depth - $own - 2)}]
-  set candidates {}
-  foreach entry $tree {
-    if {[lindex $entry 1] == $depth} {
-      lappend candidates [lindex $entry 0]
-    }
-  }
-  set feed [nearest $candidates $iterm]
-  lassign [centre_of [list $iterm]] x y
-  set name test_clock_[string map {/ _} [$mux getName]]
-  set leaf [new_cell sg13g2_buf_8 $name $x $y]
-  set leaf_net [new_clock_net $name]
-  [pin_of $leaf A] connect [[pin_of $feed X] getNet]
-  [pin_of $leaf X] connect $leaf_net
-  $iterm connect $leaf_net
-  puts "clock: [$mux getName] fed at depth $depth of $leaf_depth from [$feed getName], its own tree $own deep"
-}
-
 # dac leaves
 # the data flops and the toggle flop of a lane are nine sinks, one over the
 # fanout limit, so a local buffer beside the pads drives two leaves; it is fed
@@ -334,3 +223,16 @@ while {$removed} {
     }
   }
 }
+
+# long leaf wires after legalization, then the test clock feeds
+detailed_placement
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_clock_nets
+set balance_parasitics placement
+update_parasitics
+set groups [balance_groups]
+set target [balance_target $groups]
+report_groups "after the tree, target [format %.3f $target] ns" $groups
+feed_muxes $target

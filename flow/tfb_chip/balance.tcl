@@ -1,0 +1,541 @@
+# core_clk latency balance
+# the tree builder balances on its own estimate before routing, and at the
+# top it left a tail of late branches 0.6 to 1.7 ns behind the mean (run
+# chip-checks-1); the same tail reads about a third as long on placement
+# parasitics, so the tree is balanced on global routes. Each group of sinks
+# (a leaf buffer's registers, a DAC lane, an SRAM, a partition) is moved
+# towards one target: an early group gets a delay cell ahead of its head, and
+# a late one is fed from a nearby tree net whose arrival suits it
+
+set lanes {0 1 2 3}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc um_to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc new_cell {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# a net never takes its driver's name, since a parasitics reader would take
+# the net's nodes for the cell's pins
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_of {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}]]
+}
+
+proc move_to {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc clock_pins_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK GATE_N}} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# a partition's own insertion from its clock pin to its registers at slow,
+# as the flat timing of runs chip-checks-1 measured it (1.58 to 1.68 ns),
+# since the timing view gives only 1.42 to 1.50 ns
+set partition_insertion 1.63
+set balance_tolerance 0.10
+# ns per um of a clock wire from a strong buffer, for choosing feeds
+set wire_delay 0.001
+set balance_rounds 4
+set clock_delays 0
+# delays at slow in place, ahead of a tree buffer on global-route parasitics
+set delay_cells {
+  {sg13g2_dlygate4sd3_1 0.70}
+  {sg13g2_dlygate4sd2_1 0.42}
+  {sg13g2_dlygate4sd1_1 0.30}
+  {sg13g2_buf_2 0.16}
+}
+
+proc is_tree_cell {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])}]
+}
+
+proc is_partition {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getName] eq "tfb_channel"}]
+}
+
+proc is_sink {iterm} {
+  return [expr {[[$iterm getMTerm] getName] in {CLK GATE_N A_CLK} || ([is_partition $iterm] && [$iterm isInputSignal])}]
+}
+
+proc location {iterm} {
+  if {[is_partition $iterm]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
+  return [centre_of [list $iterm]]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc arrival {iterm} {
+  set value [get_property [sta_pin $iterm] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {[is_partition $iterm]} {
+    set value [expr {$value + $::partition_insertion}]
+  }
+  return $value
+}
+
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[is_tree_cell $iterm]} {
+      set output [[pin_of [$iterm getInst] X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[sinks_below $output]
+      }
+    } elseif {[is_sink $iterm]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# every cell of the core tree below the trunk, with the pins that it drives
+proc core_tree {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[is_tree_cell $iterm]} {
+      set inst [$iterm getInst]
+      lappend found $inst
+      set output [[pin_of $inst X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[core_tree $output]
+      }
+    }
+  }
+  return $found
+}
+
+proc feed_candidates {} {
+  return [core_tree $::trunk_net_2]
+}
+
+# heads: the input pin that a group's balance acts on, with its sinks
+proc heads_below {net} {
+  set heads {}
+  foreach inst [core_tree $net] {
+    set name [$inst getName]
+    if {[string match test_clock_* $name] || [string match dac_clock_leaf_* $name] || [string match mux_delay_* $name]} {
+      continue
+    }
+    set output [[pin_of $inst X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    if {[string match dac_clock_local_* $name]} {
+      lappend heads [list [pin_of $inst A] [sinks_below $output]]
+      continue
+    }
+    # partitions are balanced each at its own pin, and registers that share
+    # a net with them follow them
+    set direct {}
+    set partitions {}
+    foreach iterm [$output getITerms] {
+      if {[is_partition $iterm]} {
+        lappend partitions $iterm
+      } elseif {[is_sink $iterm]} {
+        lappend direct $iterm
+      }
+    }
+    foreach iterm $partitions {
+      lappend heads [list $iterm [list $iterm]]
+    }
+    if {[llength $direct] && ![llength $partitions]} {
+      lappend heads [list [pin_of $inst A] $direct]
+    }
+  }
+  return $heads
+}
+
+proc distance {a b} {
+  lassign [location $a] ax ay
+  lassign [location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc insert_ahead {head master name} {
+  lassign [location $head] x y
+  set cell [new_cell $master $name $x $y]
+  set net [new_clock_net $name]
+  set feed [$head getNet]
+  $head disconnect
+  [pin_of $cell A] connect $feed
+  [pin_of $cell X] connect $net
+  $head connect $net
+}
+
+# takes out the delay cell right ahead of a head, if there is one
+proc remove_delay {head} {
+  set driver [[$head getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]] || [load_count [$head getNet]] != 1} {
+    return 0
+  }
+  set cell [$driver getInst]
+  set net [$head getNet]
+  set feed [[pin_of $cell A] getNet]
+  $head disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $head connect $feed
+  return 1
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# a tree net of the right arrival near a pin, or "" if none
+proc feed_for {iterm wanted exclude reach} {
+  set best ""
+  set best_distance inf
+  set fallback ""
+  set fallback_error inf
+  foreach inst [feed_candidates] {
+    if {$inst in $exclude || [string match test_clock_* [$inst getName]] || [string match dac_clock_leaf_* [$inst getName]]} {
+      continue
+    }
+    set output [[pin_of $inst X] getNet]
+    if {$output eq "NULL" || [load_count $output] >= 8} {
+      continue
+    }
+    set gap [distance [pin_of $inst X] $iterm]
+    if {$gap > $reach} {
+      continue
+    }
+    set estimate [expr {[get_property [sta_pin [pin_of $inst X]] arrival_max_rise] + $::wire_delay * $gap}]
+    set error [expr {abs($estimate - $wanted)}]
+    if {$error <= $::balance_tolerance / 2 && $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+    if {$error < $fallback_error} {
+      set fallback $inst
+      set fallback_error $error
+    }
+  }
+  if {$best ne "" || $reach < 1e6} {
+    return $best
+  }
+  return $fallback
+}
+
+
+# the nearest tree net whose arrival, with its wire, is at most the wanted one
+# and at most 1.5 ns before it, and its distance
+proc early_feed {iterm wanted reach {exclude {}}} {
+  set feed ""
+  set best_distance inf
+  foreach candidate [feed_candidates] {
+    set candidate_name [$candidate getName]
+    if {$candidate in $exclude || [string match test_clock_* $candidate_name] || [string match dac_clock_leaf_* $candidate_name] ||
+        [string match clock_delay_* $candidate_name] || [string match mux_delay_* $candidate_name]} {
+      continue
+    }
+    set output [[pin_of $candidate X] getNet]
+    if {$output eq "NULL" || [load_count $output] >= 8} {
+      continue
+    }
+    set gap [distance [pin_of $candidate X] $iterm]
+    set early [expr {[get_property [sta_pin [pin_of $candidate X]] arrival_max_rise] + $::wire_delay * $gap}]
+    if {$early <= $wanted && $early >= $wanted - 1.5 && $gap < $best_distance && $gap <= $reach} {
+      set feed $candidate
+      set best_distance $gap
+    }
+  }
+  return [list $feed $best_distance]
+}
+
+# delay cells ahead of a pin, for about the given delay
+proc pad_ahead {pin need prefix} {
+  foreach entry $::delay_cells {
+    lassign $entry master delay
+    while {$need >= $delay - 0.05} {
+      insert_ahead $pin $master ${prefix}_[incr ::clock_delays]
+      set need [expr {$need - $delay}]
+    }
+  }
+}
+
+# parasitics of the stage, after an edit of the tree
+# on global routes the design is routed afresh for each measure, allowing
+# congestion, since that takes 20 s at the top; an incremental route of these
+# edits stopped with a segmentation fault, and repair after it on an
+# inconsistent parasitics state (EST-0104)
+proc update_parasitics {} {
+  if {$::balance_parasitics eq "global_routing"} {
+    detailed_placement
+    global_route -allow_congestion -congestion_iterations 5
+    estimate_parasitics -global_routing
+  } else {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+proc balance_groups {} {
+  set groups {}
+  foreach head [heads_below $::trunk_net_2] {
+    lassign $head pin sinks
+    lappend groups [list $pin [mean_arrival $sinks] [llength $sinks]]
+  }
+  return $groups
+}
+
+proc report_groups {label groups} {
+  set means [lmap group $groups {lindex $group 1}]
+  set weights [lmap group $groups {lindex $group 2}]
+  set bins [dict create]
+  foreach mean $means weight $weights {
+    dict incr bins [format %.1f [expr {floor($mean * 10) / 10.0}]] $weight
+  }
+  puts [format "balance: %s, %d groups from %.3f to %.3f ns" $label [llength $groups] \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  puts "balance: sinks by arrival [join [lmap bin [lsort -real [dict keys $bins]] {set _ "$bin:[dict get $bins $bin]"}] { }]"
+}
+
+# the target is the arrival below which nine tenths of the sinks lie, and
+# at least the latest partition's
+proc balance_target {groups} {
+  set total 0
+  foreach group $groups {
+    incr total [lindex $group 2]
+  }
+  set count 0
+  set target 0.0
+  foreach group [lsort -real -index 1 $groups] {
+    lassign $group pin mean weight
+    incr count $weight
+    if {$count >= 0.9 * $total} {
+      set target $mean
+      break
+    }
+  }
+  foreach group $groups {
+    lassign $group pin mean
+    if {[is_partition $pin]} {
+      set target [expr {max($target, $mean)}]
+    }
+  }
+  return $target
+}
+
+proc balance_tree {} {
+  set added 0
+  set moved 0
+  update_parasitics
+  set groups [balance_groups]
+  set target [balance_target $groups]
+  report_groups "before, target [format %.3f $target] ns" $groups
+  for {set round 0} {$round < $::balance_rounds} {incr round} {
+    foreach group $groups {
+      lassign $group pin mean
+      set error [expr {$mean - $target}]
+      if {abs($error) <= $::balance_tolerance} {
+        continue
+      }
+      if {$error < 0} {
+        foreach entry $::delay_cells {
+          lassign $entry master delay
+          if {$delay <= -$error + 0.03} {
+            insert_ahead $pin $master clock_delay_[incr ::clock_delays]
+            incr added
+            break
+          }
+        }
+      } elseif {[remove_delay $pin]} {
+        incr added -1
+      } elseif {$error > 0.3} {
+        # the head's own delay to its sinks stays; only its feed changes
+        set own [expr {$mean - [arrival $pin] + ([is_partition $pin] ? $::partition_insertion : 0.0)}]
+        set feed [feed_for $pin [expr {$target - $own}] [list [$pin getInst]] 250]
+        if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
+          $pin disconnect
+          $pin connect [[pin_of $feed X] getNet]
+          incr moved
+        } else {
+          # else an earlier net nearby, with delay cells for the rest
+          lassign [early_feed $pin [expr {$target - $own}] 500 [list [$pin getInst]]] feed gap
+          if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
+            $pin disconnect
+            $pin connect [[pin_of $feed X] getNet]
+            incr moved
+            pad_ahead $pin [expr {$target - $own - [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] - $::wire_delay * $gap}] clock_delay
+          }
+        }
+      }
+    }
+    update_parasitics
+    set groups [balance_groups]
+    report_groups "round $round" $groups
+  }
+  puts "balance: $added delay cells, $moved groups fed anew"
+  return $target
+}
+
+# test clock inputs of the lane and host clock muxes
+# in shift the lanes and the host link are clocked through their muxes and
+# their own trees, so each mux is fed from the core tree at the arrival that
+# brings its registers to the target. The delay of the mux and of its own
+# tree is read on the functional input; the median over its registers
+# leaves out the falling-edge ones
+proc feed_muxes {target} {
+  foreach mux [lmap lane $::lanes {find_inst u_adc_clk_mux$lane/u_mux}] {
+    lappend muxes $mux
+  }
+  lappend muxes [find_inst u_host_clk_mux/u_mux]
+  foreach mux $muxes {
+    set iterm [pin_of $mux A1]
+    set sinks [sinks_below [[pin_of $mux X] getNet]]
+    set own [expr {[median [lmap sink $sinks {arrival $sink}]] - [arrival [pin_of $mux A0]]}]
+    set name test_clock_[string map {/ _} [$mux getName]]
+    set leaf [[ord::get_db_block] findInst $name]
+    if {$leaf eq "NULL"} {
+      lassign [location $iterm] x y
+      set leaf [new_cell sg13g2_buf_8 $name $x $y]
+      set leaf_net [new_clock_net $name]
+      [pin_of $leaf X] connect $leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    # the nearest tree net that is early enough, with delay cells to make up
+    # the rest, since a far feed brings a long wire of unknown delay
+    set wanted [expr {$target - $own - 0.15}]
+    lassign [early_feed $iterm $wanted inf] feed best_distance
+    if {$feed eq ""} {
+      set feed [find_inst clkbuf_regs_0_]
+      set best_distance [distance [pin_of $feed X] $iterm]
+      puts "balance: no tree net early enough for [$mux getName], fed from the root of the register tree"
+    }
+    while {[set net [[pin_of $leaf A] getNet]] ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL" &&
+           [string match mux_delay_* [[$driver getInst] getName]]} {
+      set cell [$driver getInst]
+      [pin_of $leaf A] disconnect
+      [pin_of $leaf A] connect [[pin_of $cell A] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+    }
+    [pin_of $leaf A] disconnect
+    [pin_of $leaf A] connect [[pin_of $feed X] getNet]
+    pad_ahead [pin_of $leaf A] [expr {$wanted - [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] - $::wire_delay * $best_distance}] mux_delay
+    puts [format "balance: %s fed from %s at %.3f ns, its own tree and mux %.3f ns, target %.3f ns" \
+      [$mux getName] [$feed getName] [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] $own $target]
+  }
+}
+
+# dac data pins
+# the data pads of a lane span about 740 um, so the pins nearest the lane's
+# flops lead the farthest by up to 1.4 ns (lane 2 in run chip-checks-1) and
+# eat the hold side of the window; a pin that leads the lane's latest by more
+# than 0.4 ns gets delay cells ahead of its pad, up to 0.2 ns short of it
+proc pad_dac_data {} {
+  set padded 0
+  foreach lane $::lanes {
+    set inputs {}
+    foreach port [get_ports dac_data$lane*] {
+      lappend inputs [pin_of [find_inst [pad_of [get_full_name $port]]] c2p]
+    }
+    set arrivals {}
+    foreach input $inputs {
+      set pin [sta_pin $input]
+      lappend arrivals [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    foreach input $inputs value $arrivals {
+      set need [expr {$latest - 0.2 - $value}]
+      if {$need < 0.2} {
+        continue
+      }
+      foreach entry $::delay_cells {
+        lassign $entry master delay
+        while {$need >= $delay - 0.03} {
+          lassign [location $input] x y
+          set cell [new_cell $master dac_delay_$padded $x $y]
+          set net [odb::dbNet_create [ord::get_db_block] dac_delay_${padded}_net]
+          set feed [$input getNet]
+          $input disconnect
+          [pin_of $cell A] connect $feed
+          [pin_of $cell X] connect $net
+          $input connect $net
+          set need [expr {$need - $delay}]
+          incr padded
+        }
+      }
+    }
+  }
+  puts "balance: $padded delay cells ahead of the dac data pads"
+}

@@ -1,0 +1,30 @@
+source [file dirname [info script]]/../common.tcl
+set ::clock_tree_built 1
+set ::env(MODE) shift
+load_stage 5_1_grt
+set_dont_use $dont_use
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+
+# hold in shift, once more
+# the global-route stage balances the tree and moves the test clock feeds,
+# so the paths that the test muxes join are repaired again in shift; the
+# fill makes room for the new cells, and the design is routed globally again
+# for the router's guides
+remove_fillers
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.10
+detailed_placement
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_global_routing_layer_adjustment $bottom-$top 0.15
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+global_route -guide_file $build/route.guide -congestion_iterations 50 \
+  -congestion_report_file $build/reports/grt_congestion.rpt -verbose
+save_stage 5_1_grt
