@@ -33,3 +33,9 @@ chip-grt-2,2026-12-23,tfb_chip,global route and repair,0.028,0.000,-0.102,0,,266
 chip-route-2,2026-12-23,tfb_chip,detailed route and GDS,-0.207,-0.207,-0.034,0,0,26706,452533
 channel-signoff-2,2026-12-23,tfb_channel,whole sign-off (PASS),0.244,0.000,0.047,0,0,28744,384081
 chip-signoff-1,2026-12-23,tfb_chip,whole sign-off (FAIL),-0.809,,-1.888,0,157,26706,452530
+bench-3,2026-12-23,tfb_chip,RTL testbench,,,,,,,
+chip-cts-3,2026-12-23,tfb_chip,clock tree and repair,0.189,0.000,0.102,0,,24738,439571
+chip-grt-3,2026-12-23,tfb_chip,clock balance and global route,-0.731,-14.680,0.006,0,,27035,463775
+chip-route-3,2026-12-23,tfb_chip,detailed route and GDS,0.165,0.000,-0.557,0,0,27854,472163
+chip-grt-4,2026-12-23,tfb_chip,clock balance and global route,-0.610,-12.664,-0.267,0,,27064,463893
+chip-route-4,2026-12-23,tfb_chip,detailed route (no GDS),0.176,0.000,-0.103,0,0,27700,469347

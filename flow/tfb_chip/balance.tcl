@@ -84,7 +84,7 @@ proc clock_pins_of {pattern} {
 set partition_insertion 1.63
 set balance_tolerance 0.10
 # ns per um of a clock wire from a strong buffer, for choosing feeds
-set wire_delay 0.001
+set wire_delay 0.0003
 set balance_rounds 4
 set clock_delays 0
 # delays at slow in place, ahead of a tree buffer on global-route parasitics
@@ -175,8 +175,10 @@ proc core_tree {net} {
   return $found
 }
 
+# the tree's cells and the trunk's repeaters, which are the only early nets
+# near the sinks under the north pads
 proc feed_candidates {} {
-  return [core_tree $::trunk_net_2]
+  return [concat [lmap name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {find_inst $name}] [core_tree $::trunk_net_2]]
 }
 
 # heads: the input pin that a group's balance acts on, with its sinks
@@ -296,7 +298,7 @@ proc feed_for {iterm wanted exclude reach} {
 
 
 # the nearest tree net whose arrival, with its wire, is at most the wanted one
-# and at most 1.5 ns before it, and its distance
+# and at most 3.5 ns before it, and its distance
 proc early_feed {iterm wanted reach {exclude {}}} {
   set feed ""
   set best_distance inf
@@ -312,7 +314,7 @@ proc early_feed {iterm wanted reach {exclude {}}} {
     }
     set gap [distance [pin_of $candidate X] $iterm]
     set early [expr {[get_property [sta_pin [pin_of $candidate X]] arrival_max_rise] + $::wire_delay * $gap}]
-    if {$early <= $wanted && $early >= $wanted - 1.5 && $gap < $best_distance && $gap <= $reach} {
+    if {$early <= $wanted && $early >= $wanted - 3.5 && $gap < $best_distance && $gap <= $reach} {
       set feed $candidate
       set best_distance $gap
     }
@@ -429,7 +431,7 @@ proc balance_tree {} {
           incr moved
         } else {
           # else an earlier net nearby, with delay cells for the rest
-          lassign [early_feed $pin [expr {$target - $own}] 500 [list [$pin getInst]]] feed gap
+          lassign [early_feed $pin [expr {$target - $own}] 800 [list [$pin getInst]]] feed gap
           if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
             $pin disconnect
             $pin connect [[pin_of $feed X] getNet]
