@@ -96,7 +96,9 @@ check-flat-timing-fails:
 	  { echo "FAIL flat timing did not find the slow register input as the worst setup of every partition"; exit 1; }
 	@echo "PASS flat timing failed on the slow register input, the worst setup endpoint of all four partitions"
 
-# a hundred times the capacitance of the top's clock net into u_ch2
+# a hundred times the capacitance of the top's clock net into u_ch2; its
+# earliest flop must come 0.5 ns after the other partitions' latest, since
+# the top's own flops may hold the latest sink
 check-clock-flat-fails:
 	@mkdir -p $(STA_BAD)/clock
 	tclsh tests/cases/sta_clock_cap.tcl $(STA_CHIP_PARASITICS)/$(STA_SLOW).spef u_ch2:core_clk 100 \
@@ -106,10 +108,11 @@ check-clock-flat-fails:
 	@grep -q "^exit [1-9]" $(STA_BAD)/clock/clock_flat_$(STA_SLOW).log || \
 	  { echo "FAIL core_clk flat passed a clock net with a hundred times its capacitance"; exit 1; }
 	@grep -q "^FAIL core_clk flat $(STA_SLOW): .*skew above" $(STA_BAD)/clock/clock_flat_$(STA_SLOW).log && \
-	  awk '$$1 == "top" && $$2 == "flops" { top = $$5 } $$1 == "u_ch2" && $$2 == "flops" { late = $$5 } \
-	    END { exit !(late > top) }' $(STA_BAD)/clock/clock_flat_$(STA_SLOW).rpt || \
+	  awk '$$1 ~ /^u_ch[013]$$/ && $$2 == "flops" && $$5 > others { others = $$5 } \
+	    $$1 == "u_ch2" && $$2 == "flops" { late = $$4 } END { exit !(late > others + 0.5) }' \
+	    $(STA_BAD)/clock/clock_flat_$(STA_SLOW).rpt || \
 	  { echo "FAIL core_clk flat did not find the flops of u_ch2 late"; exit 1; }
-	@echo "PASS core_clk flat failed on the loaded clock net into u_ch2, with its flops later than every top flop"
+	@echo "PASS core_clk flat failed on the loaded clock net into u_ch2, its earliest flop 0.5 ns after the other partitions' latest"
 
 # two delay cells on the clock of one falling-edge capture flop of lane 1
 check-lanes-fails:
