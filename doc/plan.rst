@@ -476,3 +476,16 @@ layers, fed from the supply pads on all four edges, and joins the partitions'
 TopMetal1 stripes from TopMetal2. The 3% static IR-drop limit is shared as 2%
 for the top and 1% for each partition.
 
+Seal ring and fill
+------------------
+
+The chip's stream gets its seal ring and density fill from flow/fill.py,
+after the routed layout is merged with the cells' and the partitions' own
+layouts. The ring is the kit's, drawn by its own script at run time into the
+top cell. Fill is placed in tiles on every layer from Activ and GatPoly to
+TopMetal2, 5 um inside the ring, with the device layers kept off every cell
+and the SRAMs' metal layers blocked whole. The kit's own front-end fill was
+not used, because it had not ended on a die of this size within half an hour.
+In run ``chip-signoff-2`` the filled stream passed every DRC rule, the
+density rules included.
+
