@@ -145,3 +145,42 @@ counts 0.3 ps of wire delay per um in place of 1 ps when choosing a feed. Its
 layout was not run through sign-off in this session.
 
 .. image:: chip_route_3.png
+
+Partial sign-off of ``chip-route-4``
+------------------------------------
+
+Run ``chip-partial-4`` is ``signoff run signoff/tfb_chip.toml --only
+slack,clocks,electrical -j 4`` on ``chip-route-4`` (no stream, fill, DRC or
+LVS), with the pending rows of ``chip-signoff-1``. Against
+``chip-signoff-2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``chip-signoff-2``
+     - ``chip-partial-4``
+   * - setup, func, slow
+     - -0.255 ns
+     - met
+   * - hold, func
+     - -0.445 ns at fast, 74 endpoints
+     - -0.065 ns at fast, 3 endpoints
+   * - scan_out setup, shift, slow
+     - -0.861 ns
+     - -0.806 ns
+   * - removal, shift
+     - -0.151 ns at fast
+     - -0.671 ns at fast, rst_n to the host reset synchronizer
+   * - hold, shift
+     - -0.445 ns at fast
+     - -0.243 ns at fast
+   * - clock pin slew, typical
+     - 440.5 ps
+     - 478.5 ps
+
+The host link's test clock in ``chip-route-4`` comes from the trunk's repeater
+in the channel, through delay cells, and lands late in ``shift``, which the
+removal figure shows; the feed estimate of 0.3 ps per um does not hold for a
+wire of that length. This run is not a whole run and is not recorded in
+runs/signoff.csv.

@@ -39,3 +39,6 @@ chip-grt-3,2026-12-23,tfb_chip,clock balance and global route,-0.731,-14.680,0.0
 chip-route-3,2026-12-23,tfb_chip,detailed route and GDS,0.165,0.000,-0.557,0,0,27854,472163
 chip-grt-4,2026-12-23,tfb_chip,clock balance and global route,-0.610,-12.664,-0.267,0,,27064,463893
 chip-route-4,2026-12-23,tfb_chip,detailed route (no GDS),0.176,0.000,-0.103,0,0,27700,469347
+chip-signoff-2,2026-12-23,tfb_chip,whole sign-off (FAIL),-0.861,,-0.445,0,0,27854,472163
+chip-checks-2,2026-12-23,tfb_chip,own checks (FAIL: flat timing and core_clk),-0.900,,-0.499,,,,
+chip-partial-4,2026-12-23,tfb_chip,partial sign-off (slack clocks electrical),-0.806,,-0.671,,,27700,469347
