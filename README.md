@@ -25,8 +25,10 @@ Its second whole run, `chip-signoff-2`, on the routed, filled and sealed chip
 of `chip-route-3`, ended `SIGNOFF FAIL`: DRC, LVS, gatesim and every check but
 slack, clocks and electrical pass, and those three fail on the misses listed
 in signoff/pending. The project's own checks on its results are in
-`chip-checks-2`. A later layout, `chip-route-4`, improves the clock feeds but
-has not been through sign-off. `make signoff` has not yet been run end to end
+`chip-checks-2`. A later layout, `chip-route-4`, from the flow as it now stands,
+met setup in `func` and missed hold there by 0.065 ns in a partial run of
+slack, clocks and electrical (`chip-partial-4`), but misses rst_n removal in
+`shift` by 0.671 ns; it has had no whole run. `make signoff` has not yet been run end to end
 from a clean checkout; the stages of these runs were run one by one. Run
 records are in runs/, with the table in runs/runs.csv and the figures of the
 recorded runs in runs/signoff.csv.
