@@ -184,3 +184,17 @@ in the channel, through delay cells, and lands late in ``shift``, which the
 removal figure shows; the feed estimate of 0.3 ps per um does not hold for a
 wire of that length. This run is not a whole run and is not recorded in
 runs/signoff.csv.
+
+Test clock trim
+---------------
+
+The feed of each test clock input is now followed by three rounds that
+measure the arrival at the mux's test input and add or remove delay cells
+ahead of its buffer. Run ``chip-balance-5`` is the balance stage alone on the
+tree of ``chip-route-4``: the test inputs of ADC lanes 0, 1 and 3 came out
+0.270, 0.186 and 0.140 ns early on the first measure and within 0.08 ns of
+their targets after the trim. The host link's input read 0.020 ns early before
+any trim, although ``chip-partial-4`` found the same feed late in ``shift``
+after extraction, so the estimate of that long feed wire, not the trim, is
+what the host link's removal miss comes from. No later stage was run on this
+balance.

@@ -42,3 +42,4 @@ chip-route-4,2026-12-23,tfb_chip,detailed route (no GDS),0.176,0.000,-0.103,0,0,
 chip-signoff-2,2026-12-23,tfb_chip,whole sign-off (FAIL),-0.861,,-0.445,0,0,27854,472163
 chip-checks-2,2026-12-23,tfb_chip,own checks (FAIL: flat timing and core_clk),-0.900,,-0.499,,,,
 chip-partial-4,2026-12-23,tfb_chip,partial sign-off (slack clocks electrical),-0.806,,-0.671,,,27700,469347
+chip-balance-5,2026-12-23,tfb_chip,clock balance stage alone,,,,,,,

@@ -236,9 +236,9 @@ proc insert_ahead {head master name} {
 }
 
 # takes out the delay cell right ahead of a head, if there is one
-proc remove_delay {head} {
+proc remove_delay {head {prefix clock_delay}} {
   set driver [[$head getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]] || [load_count [$head getNet]] != 1} {
+  if {$driver eq "NULL" || ![string match ${prefix}_* [[$driver getInst] getName]] || [load_count [$head getNet]] != 1} {
     return 0
   }
   set cell [$driver getInst]
@@ -460,6 +460,7 @@ proc feed_muxes {target} {
     lappend muxes $mux
   }
   lappend muxes [find_inst u_host_clk_mux/u_mux]
+  set fed {}
   foreach mux $muxes {
     set iterm [pin_of $mux A1]
     set sinks [sinks_below [[pin_of $mux X] getNet]]
@@ -496,6 +497,23 @@ proc feed_muxes {target} {
     pad_ahead [pin_of $leaf A] [expr {$wanted - [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] - $::wire_delay * $best_distance}] mux_delay
     puts [format "balance: %s fed from %s at %.3f ns, its own tree and mux %.3f ns, target %.3f ns" \
       [$mux getName] [$feed getName] [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] $own $target]
+    lappend fed [list $mux $own [pin_of $leaf A]]
+  }
+
+  # the wire to a far feed is only estimated above, so the arrival at each
+  # test input is measured and its delay cells trimmed
+  for {set round 0} {$round < 3} {incr round} {
+    update_parasitics
+    foreach entry $fed {
+      lassign $entry mux own leaf_input
+      set error [expr {[arrival [pin_of $mux A1]] - ($target - $own)}]
+      puts [format "balance: round %d, %s test input %+.3f ns from its target" $round [$mux getName] $error]
+      if {$error < -$::balance_tolerance} {
+        pad_ahead $leaf_input [expr {-$error}] mux_delay
+      } elseif {$error > $::balance_tolerance} {
+        remove_delay $leaf_input mux_delay
+      }
+    }
   }
 }
 
