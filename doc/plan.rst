@@ -448,8 +448,9 @@ without added delay, since such delay would land on logic that the core's own
 paths share in ``func``. Each mux's test input is therefore fed, through a
 buffer and delay cells, from the nearest tree net early enough that the
 median register below the mux meets the target, the delay of the mux and its
-own tree being read on its functional input. Hold in ``shift`` is repaired
-once more after this, before detailed routing.
+own tree being read on its functional input. The arrival at each test input
+is then measured and its delay cells trimmed to it. Hold in ``shift`` is
+repaired once more after this, before detailed routing.
 
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is
