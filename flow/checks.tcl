@@ -11,12 +11,35 @@ foreach clock [all_clocks] {
     lappend sources [get_full_name $source]
   }
 }
+# a flop's functional input is left untimed where the mode's case analysis
+# holds its scan enable high (the adc capture flops in shift); any other open
+# endpoint fails
+proc deselected_input {name} {
+  if {![string match */D $name]} {
+    return 0
+  }
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 end-2]]
+  set enable [sta::find_pin $inst/SCE]
+  if {$enable eq "" || $enable eq "NULL"} {
+    return 0
+  }
+  return [expr {[sta::pin_sim_logic_value $enable] eq "1"}]
+}
 set open {}
+set deselected 0
 foreach line [split $report "\n"] {
   set line [string trim $line]
-  if {$line ne "" && ![string match "Warning: There are*" $line] && $line ni $sources} {
+  if {$line eq "" || [string match "Warning: There are*" $line] || $line in $sources} {
+    continue
+  }
+  if {[deselected_input $line]} {
+    incr deselected
+  } else {
     lappend open $line
   }
+}
+if {$deselected} {
+  puts "checks: $deselected functional inputs untimed behind a scan enable held high in $::MODE"
 }
 if {[llength $open]} {
   puts $report

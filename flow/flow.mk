@@ -219,7 +219,7 @@ check-floorplan-fails: $(CHANNEL)/3_place.odb
 	echo "check_floorplan failed on the faulty partition as it should"
 
 # the place stage's own checks must fail on constraints that name a missing
-# port or hold an exception that matches no path
+# port, hold an exception that matches no path or leave an endpoint open
 check-flow-fails: $(CHANNEL)/3_place.odb flow/check_mode.tcl
 	mkdir -p $(CHANNEL)/reports
 	if LEVEL=tfb_channel SDC=tests/cases/constraints_name_nothing.sdc $(OPENROAD_RUN) \
@@ -232,4 +232,9 @@ check-flow-fails: $(CHANNEL)/3_place.odb flow/check_mode.tcl
 	  echo "the flow accepted an exception that matches no path"; exit 1; \
 	fi
 	grep -q "1 exceptions match no path" $(CHANNEL)/reports/flow_checks_exception.txt
-	echo "the flow's constraint checks failed on both bad inputs as they should"
+	if LEVEL=tfb_channel SDC=tests/cases/constraints_open_endpoint.sdc $(OPENROAD_RUN) \
+	    tests/cases/flow_checks.tcl > $(CHANNEL)/reports/flow_checks_open.txt 2>&1; then \
+	  echo "the flow accepted an endpoint without a check"; exit 1; \
+	fi
+	grep -q "constraints leave 2 endpoints or clocks open" $(CHANNEL)/reports/flow_checks_open.txt
+	echo "the flow's constraint checks failed on all three bad inputs as they should"
