@@ -1,6 +1,10 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_route
+set from_stage 5_2_route
+if {[info exists ::env(FROM_STAGE)]} {
+  set from_stage $::env(FROM_STAGE)
+}
+load_stage $from_stage
 set reports $build/reports
 
 # routed database, its def for streaming, and the netlist

@@ -175,8 +175,13 @@ $(CHIP)/5_1_grt.odb: $(CHIP)/4_2_balance.odb flow/global_route.tcl flow/tfb_chip
 $(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
 	$(call stage,tfb_chip,$@,flow/route.tcl)
 
-$(CHIP)/final.odb: $(CHIP)/5_2_route.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl)
+# repair on the routed and extracted chip, in func and then in shift
+$(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_3_eco_func.odb,flow/eco.tcl,MODE=func FROM_STAGE=5_2_route TO_STAGE=5_3_eco_func)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=shift FROM_STAGE=5_3_eco_func TO_STAGE=5_3_eco)
+
+$(CHIP)/final.odb: $(CHIP)/5_3_eco.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_3_eco)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \

@@ -178,6 +178,9 @@ proc core_tree {net} {
 # the tree's cells and the trunk's repeaters, which are the only early nets
 # near the sinks under the north pads
 proc feed_candidates {} {
+  if {$::balance_root ne $::trunk_net_2} {
+    return [core_tree $::balance_root]
+  }
   return [concat [lmap name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {find_inst $name}] [core_tree $::trunk_net_2]]
 }
 
@@ -351,7 +354,7 @@ proc update_parasitics {} {
 
 proc balance_groups {} {
   set groups {}
-  foreach head [heads_below $::trunk_net_2] {
+  foreach head [heads_below $::balance_root] {
     lassign $head pin sinks
     lappend groups [list $pin [mean_arrival $sinks] [llength $sinks]]
   }
@@ -396,6 +399,18 @@ proc balance_target {groups} {
   return $target
 }
 
+# the scan_out lockup latches launch on the falling edge into the output
+# pad and the 10 pF board load, which leaves less than the shift budget at
+# the tree's mean insertion (-0.806 ns in run chip-partial-4), so their leaf
+# is brought in ahead of the target, within the skew limit of 0.7 ns
+set scan_out_lead 0.35
+proc goal_of {pin target} {
+  if {[[$pin getInst] getName] eq "scan_out_leaf"} {
+    return [expr {$target - $::scan_out_lead}]
+  }
+  return $target
+}
+
 proc balance_tree {} {
   set added 0
   set moved 0
@@ -406,7 +421,7 @@ proc balance_tree {} {
   for {set round 0} {$round < $::balance_rounds} {incr round} {
     foreach group $groups {
       lassign $group pin mean
-      set error [expr {$mean - $target}]
+      set error [expr {$mean - [goal_of $pin $target]}]
       if {abs($error) <= $::balance_tolerance} {
         continue
       }
@@ -424,19 +439,20 @@ proc balance_tree {} {
       } elseif {$error > 0.3} {
         # the head's own delay to its sinks stays; only its feed changes
         set own [expr {$mean - [arrival $pin] + ([is_partition $pin] ? $::partition_insertion : 0.0)}]
-        set feed [feed_for $pin [expr {$target - $own}] [list [$pin getInst]] 250]
+        set target_here [goal_of $pin $target]
+        set feed [feed_for $pin [expr {$target_here - $own}] [list [$pin getInst]] 250]
         if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
           $pin disconnect
           $pin connect [[pin_of $feed X] getNet]
           incr moved
         } else {
           # else an earlier net nearby, with delay cells for the rest
-          lassign [early_feed $pin [expr {$target - $own}] 800 [list [$pin getInst]]] feed gap
+          lassign [early_feed $pin [expr {$target_here - $own}] 800 [list [$pin getInst]]] feed gap
           if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
             $pin disconnect
             $pin connect [[pin_of $feed X] getNet]
             incr moved
-            pad_ahead $pin [expr {$target - $own - [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] - $::wire_delay * $gap}] clock_delay
+            pad_ahead $pin [expr {$target_here - $own - [get_property [sta_pin [pin_of $feed X]] arrival_max_rise] - $::wire_delay * $gap}] clock_delay
           }
         }
       }

@@ -16,7 +16,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 source $project/flow/tfb_chip/balance.tcl
 set trunk_net_2 [$block findNet clock_trunk_2_net]
 set balance_parasitics global_routing
+set balance_root $trunk_net_2
 set target [balance_tree]
+
+# host_clk balance on the same measure: its tree spans the central band and
+# the west channel, and its branches of unequal length left 1.1 ns between
+# its leaves after routing (run chip-partial-4); its own buffers are the
+# only feeds, and the core tree's target is kept for the test clock feeds
+set balance_root [[pin_of [find_inst u_host_clk_mux/u_mux] X] getNet]
+balance_tree
+set balance_root $trunk_net_2
 feed_muxes $target
 pad_dac_data
 detailed_placement

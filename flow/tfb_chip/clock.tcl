@@ -42,6 +42,43 @@ foreach iterm [concat $sram_pins $mux_pins] {
   $iterm disconnect
 }
 
+# the scan_out lockup latches sit beside their pads on the north edge, far
+# from the tree; they come off the tree's build and get a leaf of their own,
+# which the balance brings in ahead of the rest (balance.tcl)
+set scan_out_latches {}
+set kept {}
+foreach iterm $loads {
+  if {[string match lockup_*_out [[$iterm getInst] getName]]} {
+    lappend scan_out_latches $iterm
+  } else {
+    lappend kept $iterm
+  }
+}
+set loads $kept
+if {[llength $scan_out_latches] != 4} {
+  error "expected four scan_out lockup latches on the core clock"
+}
+foreach iterm $scan_out_latches {
+  $iterm disconnect
+}
+
+# host_clk sinks north of the partitions, the receive stages beside the host
+# pads, would stretch the host tree's grid over the whole height of the core
+# and leave its branches 1 to 2 mm long (run chip-partial-4); they come off
+# the tree's build and get a leaf of their own, balanced with the rest
+set host_net [[pin_of [find_inst u_host_clk_mux/u_mux] X] getNet]
+set north_y [$box0 yMax]
+set host_north {}
+foreach iterm [$host_net getITerms] {
+  if {[$iterm isInputSignal] && [[[$iterm getInst] getBBox] yMin] > $north_y} {
+    lappend host_north $iterm
+  }
+}
+foreach iterm $host_north {
+  $iterm disconnect
+}
+puts "clock: [llength $host_north] host_clk sinks north of the partitions on a leaf of their own"
+
 set trunk_0 [new_cell sg13g2_buf_16 clock_trunk_0 $pad_x $top_y]
 set trunk_1 [new_cell sg13g2_buf_16 clock_trunk_1 $trunk_x $channel_y]
 set trunk_2 [new_cell sg13g2_buf_16 clock_trunk_2 $trunk_x $band_y]
@@ -99,6 +136,23 @@ clock_tree_synthesis -clk_nets [join $roots] -buf_list $tree_buffers -root_buf s
   -distance_between_buffers 150 -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 foreach {iterm net} $capture_leaves {
   $iterm connect $net
+}
+
+# leaves of the sinks kept off the build; the balance stage moves and pads
+# their feeds
+proc own_leaf {name sinks feed} {
+  lassign [centre_of $sinks] x y
+  set leaf [new_cell sg13g2_buf_8 $name $x $y]
+  set leaf_net [new_clock_net $name]
+  [pin_of $leaf X] connect $leaf_net
+  [pin_of $leaf A] connect $feed
+  foreach iterm $sinks {
+    $iterm connect $leaf_net
+  }
+}
+# the north host sinks hang on the host mux
+if {[llength $host_north]} {
+  own_leaf host_north_leaf $host_north $host_net
 }
 
 # buffers of the register tree below the trunk, with the depth of each
@@ -174,6 +228,9 @@ foreach iterm $sram_pins {
   incr index
 }
 
+# the scan_out latches hang on the net above the leaf nearest to them
+own_leaf scan_out_leaf $scan_out_latches [[pin_of [nearest $leaves [lindex $scan_out_latches 0]] A] getNet]
+
 # dac leaves
 # the data flops and the toggle flop of a lane are nine sinks, one over the
 # fanout limit, so a local buffer beside the pads drives two leaves; it is fed
@@ -231,6 +288,7 @@ read_constraints
 estimate_parasitics -placement
 repair_clock_nets
 set balance_parasitics placement
+set balance_root $trunk_net_2
 update_parasitics
 set groups [balance_groups]
 set target [balance_target $groups]
