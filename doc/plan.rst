@@ -452,6 +452,37 @@ own tree being read on its functional input. The arrival at each test input
 is then measured and its delay cells trimmed to it. Hold in ``shift`` is
 repaired once more after this, before detailed routing.
 
+Two groups of sinks are kept off the tree builder. The four ``scan_out``
+lockup latches sit beside their pads in the north-east corner; they launch on
+the falling edge into the output pad and the 10 pF board load, which leaves
+less than the 10 ns ``shift`` budget at the tree's mean insertion, so their own
+leaf is brought 0.35 ns ahead of the target, inside the 0.7 ns skew limit. The
+host link's receive stages beside the host pads lie north of the partitions;
+on the host tree they stretched its grid over the core's whole height and left
+branches 1 to 2 mm long, so they hang on leaves of their own, at most eight
+sinks a leaf. The ``host_clk`` tree is then balanced on global routes as the
+core tree is, on its own buffers.
+
+The global-route measure still leaves the routed tree off by up to 0.8 ns at
+single groups (run ``chip-route-5``: the partitions from 4.05 to 4.67 ns, the
+core reset synchronizer's leaf at 5.14 ns, the host test clock 0.81 ns late in
+``shift``). After detailed routing the design is therefore extracted and the
+trees trimmed once more (flow/tfb_chip/trim.tcl): in ``func`` a group more
+than 0.15 ns from the median sink gets delay cells if early, or a nearer or
+earlier feed if more than 0.25 ns late; in ``shift`` each mux's registers are
+brought to the core tree's median by the delay cells ahead of its test clock
+leaf, or by an earlier feed. Every measure is taken before the first edit, and
+the nets that the edits change lose their wires.
+
+The chip is then repaired in ``shift`` on the same extraction (flow/eco.tcl):
+slew and capacitance with margins that cover sign-off's slow-corner
+capacitance, setup and hold, with every standing cell kept in place. Since the
+router refuses to read some of its own wires back at off-grid pad and macro
+pins (DRT-1010), the whole design is routed globally and in detail again
+after the repair. A new route moves weak drivers' long wires by up to 0.6 ns a
+stage, so the repair is made once, in the mode that needs it, and the result
+is judged on sign-off's own extraction.
+
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is
 clocked through a delay cell and a buffer, sized so that the two groups are

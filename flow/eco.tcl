@@ -33,30 +33,46 @@ proc report_eco {label} {
 report_eco "routed"
 
 remove_fillers
-# where each cell stands, and which cell it is, before the repair
+# where each cell stands, and which cell it is, and what each net connects,
+# before the repair
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-global_route -start_incremental
-# cells that stand keep their place; only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend locked [$inst getName]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
-# slew, capacitance and setup in both modes: the scan inputs are held by
+
+# slew, capacitance and setup in both modes; the margins cover sign-off's
+# slow-corner capacitance, 1.12 times the extraction rules' nominal: the scan inputs are held by
 # case analysis in func, so their nets from the pads to the chain heads are
 # repaired in shift alone, and the scan_out pins are timed in shift alone
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 25
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 report_eco "repaired"
 
-set locked [lmap cell $locked {$block findInst $cell}]
-set locked [lsearch -all -inline -not -exact $locked NULL]
+# cells that stand unchanged keep their place; only new and resized cells move
+proc unchanged {inst} {
+  set cell [$inst getName]
+  return [expr {[dict exists $::cells_before $cell] &&
+    [dict get $::cells_before $cell] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]}]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
+    lappend locked $inst
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus LOCKED
 }
@@ -69,25 +85,52 @@ check_placement -verbose
 # cells that the repair added, resized or moved
 set changed 0
 foreach inst [$block getInsts] {
-  set name_of [$inst getName]
-  if {![dict exists $cells_before $name_of] ||
-      [dict get $cells_before $name_of] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {![unchanged $inst]} {
     incr changed
   }
 }
 puts "eco: $changed cells new, resized or moved"
-global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
 
-# every signal net is routed again on the new global routes: the router
-# refuses to read some of its own wires back from a saved database at pins
-# off the track grid (DRT-1010, a known fault in reading a wire that turns
-# where a second path starts), on nets that the repair did not touch
+# with ROUTE=0 the repair is saved unrouted for a repair in the other mode:
+# the nets that it changed lose their wires, and the next stage routes
+set route 1
+if {[info exists ::env(ROUTE)]} {
+  set route $::env(ROUTE)
+}
+if {!$route} {
+  set cleared 0
+  foreach net [$block getNets] {
+    set name_of [$net getName]
+    if {(![dict exists $nets_before $name_of] || [dict get $nets_before $name_of] ne [net_pins $net]) &&
+        [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: $cleared nets changed by the repair lose their wires"
+  save_stage $name
+  return
+}
+
+# the design is routed globally afresh, with the resources of the
+# global-route stage, and every signal net is routed again on those guides.
+# An incremental route of the touched nets alone was tried and failed: the
+# router refuses to read some of its own wires back from a saved database at
+# pins of pads, srams and partitions off the track grid (DRT-1010, a known
+# fault in reading a wire that turns where a second path starts), and with
+# those nets' wires taken out as well it started from 286,000 violations
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_global_routing_layer_adjustment $bottom-$top 0.15
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+global_route -guide_file $build/$name.guide -congestion_iterations 50 \
+  -congestion_report_file $reports/${name}_congestion.rpt -verbose
+read_guides $build/$name.guide
 detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # antennas left after routing get diodes and another routing pass, as after
@@ -100,6 +143,7 @@ check_antennas -report_file $reports/${name}_antennas.txt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 if {![design_is_routed]} {
+  design_is_routed -verbose
   error "the design has unrouted nets"
 }
 report_eco "routed again"

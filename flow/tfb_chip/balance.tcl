@@ -86,7 +86,13 @@ set balance_tolerance 0.10
 # ns per um of a clock wire from a strong buffer, for choosing feeds
 set wire_delay 0.0003
 set balance_rounds 4
+# delay cells are numbered on from any that the design already holds
 set clock_delays 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(clock|mux)_delay_(\d+)$} [$inst getName] -> kind number]} {
+    set clock_delays [expr {max($clock_delays, $number)}]
+  }
+}
 # delays at slow in place, ahead of a tree buffer on global-route parasitics
 set delay_cells {
   {sg13g2_dlygate4sd3_1 0.70}
@@ -264,6 +270,19 @@ proc load_count {net} {
   return $count
 }
 
+# a cell's output arrival; where the trims have measured the tree before
+# their edits, only the measured cells are candidates, since the timer is not
+# queried again on the edited design
+proc out_arrival {inst} {
+  if {[info exists ::arrival_cache]} {
+    if {[dict exists $::arrival_cache [$inst getName]]} {
+      return [dict get $::arrival_cache [$inst getName]]
+    }
+    return ""
+  }
+  return [get_property [sta_pin [pin_of $inst X]] arrival_max_rise]
+}
+
 # a tree net of the right arrival near a pin, or "" if none
 proc feed_for {iterm wanted exclude reach} {
   set best ""
@@ -271,7 +290,8 @@ proc feed_for {iterm wanted exclude reach} {
   set fallback ""
   set fallback_error inf
   foreach inst [feed_candidates] {
-    if {$inst in $exclude || [string match test_clock_* [$inst getName]] || [string match dac_clock_leaf_* [$inst getName]]} {
+    if {$inst in $exclude || [string match test_clock_* [$inst getName]] || [string match dac_clock_leaf_* [$inst getName]] ||
+        ([info exists ::arrival_cache] && [regexp {^(clock|mux)_delay_} [$inst getName]])} {
       continue
     }
     set output [[pin_of $inst X] getNet]
@@ -282,7 +302,11 @@ proc feed_for {iterm wanted exclude reach} {
     if {$gap > $reach} {
       continue
     }
-    set estimate [expr {[get_property [sta_pin [pin_of $inst X]] arrival_max_rise] + $::wire_delay * $gap}]
+    set out [out_arrival $inst]
+    if {$out eq ""} {
+      continue
+    }
+    set estimate [expr {$out + $::wire_delay * $gap}]
     set error [expr {abs($estimate - $wanted)}]
     if {$error <= $::balance_tolerance / 2 && $gap < $best_distance} {
       set best $inst
@@ -301,7 +325,8 @@ proc feed_for {iterm wanted exclude reach} {
 
 
 # the nearest tree net whose arrival, with its wire, is at most the wanted one
-# and at most 3.5 ns before it, and its distance
+# and at most the early window before it, and its distance
+set early_window 3.5
 proc early_feed {iterm wanted reach {exclude {}}} {
   set feed ""
   set best_distance inf
@@ -316,8 +341,12 @@ proc early_feed {iterm wanted reach {exclude {}}} {
       continue
     }
     set gap [distance [pin_of $candidate X] $iterm]
-    set early [expr {[get_property [sta_pin [pin_of $candidate X]] arrival_max_rise] + $::wire_delay * $gap}]
-    if {$early <= $wanted && $early >= $wanted - 3.5 && $gap < $best_distance && $gap <= $reach} {
+    set out [out_arrival $candidate]
+    if {$out eq ""} {
+      continue
+    }
+    set early [expr {$out + $::wire_delay * $gap}]
+    if {$early <= $wanted && $early >= $wanted - $::early_window && $gap < $best_distance && $gap <= $reach} {
       set feed $candidate
       set best_distance $gap
     }
@@ -574,4 +603,227 @@ proc pad_dac_data {} {
     }
   }
   puts "balance: $padded delay cells ahead of the dac data pads"
+}
+
+# trims on extracted parasitics after detailed routing
+# the global-route measure leaves the routed tree off by up to 0.6 ns (the
+# partitions spread over 4.05 to 4.67 ns and one leaf at 5.14 ns at slow in
+# run chip-route-5), so the routed, extracted design gets one round of
+# corrections, with no measure after it: an early group gets delay cells for
+# its error, and a late one a nearer feed; the design is routed again after
+
+# a late head gets a nearby net of the right arrival, or an earlier one with
+# delay cells for the rest
+proc refeed {pin mean goal at_pin} {
+  set own [expr {$mean - $at_pin}]
+  set feed [feed_for $pin [expr {$goal - $own}] [list [$pin getInst]] 250]
+  if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
+    $pin disconnect
+    $pin connect [[pin_of $feed X] getNet]
+    puts [format "balance: %s fed anew from %s nearby" [[$pin getInst] getName] [$feed getName]]
+    return 1
+  }
+  # the scan_out latches' leaf, in the north-east corner, may reach as far as
+  # the trunk for a net early enough
+  set reach [expr {[[$pin getInst] getName] eq "scan_out_leaf" ? inf : 800}]
+  lassign [early_feed $pin [expr {$goal - $own}] $reach [list [$pin getInst]]] feed gap
+  if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
+    set early [expr {[out_arrival $feed] + $::wire_delay * $gap}]
+    $pin disconnect
+    $pin connect [[pin_of $feed X] getNet]
+    pad_ahead $pin [expr {$goal - $own - $early}] clock_delay
+    puts [format "balance: %s fed anew from %s, %.0f um away" [[$pin getInst] getName] [$feed getName] $gap]
+    return 1
+  }
+  puts [format "balance: %s stays late, with no tree net early enough within %s um" [[$pin getInst] getName] $reach]
+  return 0
+}
+
+# tree cells whose output drives nothing, after a refeed, are taken out; the
+# cells are named, since a trim may have taken one out already
+proc remove_unloaded {names} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach cell $names {
+      set inst [[ord::get_db_block] findInst $cell]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set output [[pin_of $inst X] getNet]
+      if {$output eq "NULL" || [load_count $output] == 0} {
+        puts "balance: $cell drives nothing and is taken out"
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+# measure a tree before any edit: its groups, each with its head's own
+# arrival, and the output arrival of each of its cells
+proc measure_tree {} {
+  foreach inst [feed_candidates] {
+    dict set ::arrival_cache [$inst getName] [get_property [sta_pin [pin_of $inst X]] arrival_max_rise]
+  }
+  set groups {}
+  foreach group [balance_groups] {
+    lassign $group pin mean weight
+    set at_pin [arrival $pin]
+    if {[is_partition $pin]} {
+      set at_pin [expr {$at_pin - $::partition_insertion}]
+    }
+    lappend groups [list $pin $mean $weight $at_pin]
+  }
+  return $groups
+}
+
+proc trim_tree {label groups} {
+  set cells [lmap inst [feed_candidates] {$inst getName}]
+  set target [balance_target_trim $groups]
+  report_groups "$label extracted, target [format %.3f $target] ns" $groups
+  set padded 0
+  set moved 0
+  foreach group $groups {
+    lassign $group pin mean weight at_pin
+    set goal [goal_of $pin $target]
+    set error [expr {$mean - $goal}]
+    if {abs($error) > $::trim_tolerance} {
+      puts [format "balance: %s %s %+.3f ns from its goal" $label [[$pin getInst] getName] $error]
+    }
+    if {$error < -$::trim_tolerance} {
+      pad_ahead $pin [expr {-$error}] clock_delay
+      incr padded
+    } elseif {$error > $::trim_tolerance} {
+      if {[remove_delay $pin]} {
+        incr padded -1
+      } elseif {$error > $::refeed_threshold} {
+        incr moved [refeed $pin $mean $goal $at_pin]
+      }
+    }
+  }
+  set removed [remove_unloaded $cells]
+  puts "balance: $label trim, $padded groups padded, $moved fed anew, $removed cells without loads taken out"
+  return $target
+}
+
+# on extracted parasitics the target is the median sink's arrival, and only
+# groups more than the trim tolerance from it are corrected: the bulk of the
+# routed tree lay within 0.3 ns (run chip-route-5), and a late partition is
+# fed anew rather than every other group padded up to it
+set trim_tolerance 0.15
+# a late group is fed anew only beyond this, since a new feed's wire is only
+# estimated
+set refeed_threshold 0.25
+proc balance_target_trim {groups} {
+  set total 0
+  foreach group $groups {
+    incr total [lindex $group 2]
+  }
+  set count 0
+  foreach group [lsort -real -index 1 $groups] {
+    lassign $group pin mean weight
+    incr count $weight
+    if {$count >= 0.5 * $total} {
+      return $mean
+    }
+  }
+  return [lindex [lsort -real -index 1 $groups] end 1]
+}
+
+# test clock inputs in shift: the median arrival over each mux's registers
+# is brought to the core tree's target by the delay cells ahead of its test
+# clock leaf
+proc measure_muxes {target} {
+  set muxes [concat [lmap lane $::lanes {find_inst u_adc_clk_mux$lane/u_mux}] [list [find_inst u_host_clk_mux/u_mux]]]
+  set measured {}
+  foreach mux $muxes {
+    set sinks [sinks_below [[pin_of $mux X] getNet]]
+    set leaf [find_inst test_clock_[string map {/ _} [$mux getName]]]
+    lappend measured [list $mux $leaf [expr {[median [lmap sink $sinks {arrival $sink}]] - $target}] [arrival [pin_of $leaf A]]]
+  }
+  return $measured
+}
+
+proc trim_muxes {measured} {
+  foreach entry $measured {
+    lassign $entry mux leaf error at_leaf
+    puts [format "balance: %s registers %+.3f ns from the target on extracted parasitics" [$mux getName] $error]
+    if {$error < -$::trim_tolerance} {
+      pad_ahead [pin_of $leaf A] [expr {-$error}] mux_delay
+    }
+    # a late feed loses delay cells ahead of its leaf while that brings it
+    # nearer the target
+    while {$error > $::trim_tolerance} {
+      set driver [[[pin_of $leaf A] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match mux_delay_* [[$driver getInst] getName]]} {
+        break
+      }
+      set delay [delay_of [[[$driver getInst] getMaster] getName]]
+      if {$error - $delay < -$::trim_tolerance} {
+        break
+      }
+      remove_delay [pin_of $leaf A] mux_delay
+      set error [expr {$error - $delay}]
+    }
+    # still late: an earlier net of the core tree feeds the leaf, with delay
+    # cells for the rest
+    if {$error > $::trim_tolerance} {
+      set wanted [expr {$at_leaf - $error}]
+      lassign [early_feed [pin_of $leaf A] $wanted inf] feed gap
+      if {$feed ne ""} {
+        [pin_of $leaf A] disconnect
+        [pin_of $leaf A] connect [[pin_of $feed X] getNet]
+        pad_ahead [pin_of $leaf A] [expr {$wanted - [out_arrival $feed] - $::wire_delay * $gap}] mux_delay
+        puts [format "balance: %s test clock fed anew from %s" [$mux getName] [$feed getName]]
+      } else {
+        puts [format "balance: %s stays %+.3f ns late" [$mux getName] $error]
+      }
+    }
+  }
+}
+
+proc delay_of {master} {
+  foreach entry $::delay_cells {
+    if {[lindex $entry 0] eq $master} {
+      return [lindex $entry 1]
+    }
+  }
+  return 0.0
+}
+
+# a leaf over the fanout limit of 8 gets a second leaf beside it, on the same
+# feed, for the half of its sinks farthest from it
+proc split_leaves {} {
+  set split 0
+  foreach inst [feed_candidates] {
+    set output [[pin_of $inst X] getNet]
+    if {$output eq "NULL" || [load_count $output] <= 8} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [list $iterm [distance [pin_of $inst X] $iterm]]
+      }
+    }
+    set sinks [lsort -real -index 1 $sinks]
+    set far [lmap entry [lrange $sinks [expr {[llength $sinks] / 2}] end] {lindex $entry 0}]
+    lassign [centre_of $far] x y
+    set name [$inst getName]_split
+    set leaf [new_cell [[$inst getMaster] getName] $name $x $y]
+    set net [new_clock_net $name]
+    [pin_of $leaf A] connect [[pin_of $inst A] getNet]
+    [pin_of $leaf X] connect $net
+    move_to $far $net
+    puts "balance: [$inst getName] drove [llength $sinks] pins; $name takes [llength $far] of them"
+    incr split
+  }
+  return $split
 }

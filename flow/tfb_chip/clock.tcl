@@ -140,14 +140,24 @@ foreach {iterm net} $capture_leaves {
 
 # leaves of the sinks kept off the build; the balance stage moves and pads
 # their feeds
+# a leaf drives at most 8 pins, the fanout limit, so more sinks share
+# several leaves on one feed, in order along the row
 proc own_leaf {name sinks feed} {
-  lassign [centre_of $sinks] x y
-  set leaf [new_cell sg13g2_buf_8 $name $x $y]
-  set leaf_net [new_clock_net $name]
-  [pin_of $leaf X] connect $leaf_net
-  [pin_of $leaf A] connect $feed
-  foreach iterm $sinks {
-    $iterm connect $leaf_net
+  set sinks [lsort -command {apply {{a b} {
+    expr {[lindex [centre_of [list $a]] 0] < [lindex [centre_of [list $b]] 0] ? -1 : 1}}}} $sinks]
+  set count [expr {([llength $sinks] + 7) / 8}]
+  set size [expr {([llength $sinks] + $count - 1) / $count}]
+  for {set index 0} {$index < $count} {incr index} {
+    set part [lrange $sinks [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set leaf_name [expr {$index == 0 ? $name : "${name}_$index"}]
+    lassign [centre_of $part] x y
+    set leaf [new_cell sg13g2_buf_8 $leaf_name $x $y]
+    set leaf_net [new_clock_net $leaf_name]
+    [pin_of $leaf X] connect $leaf_net
+    [pin_of $leaf A] connect $feed
+    foreach iterm $part {
+      $iterm connect $leaf_net
+    }
   }
 }
 # the north host sinks hang on the host mux
