@@ -109,7 +109,7 @@ if {!$route} {
   }
   puts "eco: $cleared nets changed by the repair lose their wires"
   save_stage $name
-  return
+  exit 0
 }
 
 # the design is routed globally afresh, with the resources of the
