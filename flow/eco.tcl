@@ -52,11 +52,11 @@ foreach net [$block getNets] {
 }
 
 
-# slew, capacitance and setup in both modes; the margins cover sign-off's
-# slow-corner capacitance, 1.12 times the extraction rules' nominal: the scan inputs are held by
-# case analysis in func, so their nets from the pads to the chain heads are
-# repaired in shift alone, and the scan_out pins are timed in shift alone
-repair_design -slew_margin 40 -cap_margin 25
+# setup and hold in the stage's mode; slew and capacitance are left to the
+# global-route stage's repair, since a repair of them here buffered long nets
+# for loads that the extraction does not yet hold (the new nets have no
+# wires), and after the new route such buffers drove up to 1.17 pF against
+# 300 fF (run chip-signoff-4)
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 report_eco "repaired"
