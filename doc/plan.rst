@@ -474,14 +474,16 @@ brought to the core tree's median by the delay cells ahead of its test clock
 leaf, or by an earlier feed. Every measure is taken before the first edit, and
 the nets that the edits change lose their wires.
 
-The chip is then repaired in ``shift`` on the same extraction (flow/eco.tcl):
-slew and capacitance with margins that cover sign-off's slow-corner
-capacitance, setup and hold, with every standing cell kept in place. Since the
-router refuses to read some of its own wires back at off-grid pad and macro
-pins (DRT-1010), the whole design is routed globally and in detail again
-after the repair. A new route moves weak drivers' long wires by up to 0.6 ns a
-stage, so the repair is made once, in the mode that needs it, and the result
-is judged on sign-off's own extraction.
+The chip is then repaired on the same extraction (flow/eco.tcl), for setup
+and hold, first in ``shift`` and then in ``func``, with every standing cell
+kept in place; the ``func`` repair guards ``func`` setup against the
+``shift`` hold cells. Slew and capacitance are left to the global-route
+stage, since a repair of them here sized buffers for new nets that had no
+wires yet. The router refuses to read some of its own wires back at off-grid
+pad and macro pins (DRT-1010), so the whole design is routed globally and in
+detail again after the repair, once. A new route moves weak drivers' long
+wires by up to 0.6 ns a stage, and the result is judged on sign-off's own
+extraction.
 
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is

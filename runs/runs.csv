@@ -43,3 +43,10 @@ chip-signoff-2,2026-12-23,tfb_chip,whole sign-off (FAIL),-0.861,,-0.445,0,0,2785
 chip-checks-2,2026-12-23,tfb_chip,own checks (FAIL: flat timing and core_clk),-0.900,,-0.499,,,,
 chip-partial-4,2026-12-23,tfb_chip,partial sign-off (slack clocks electrical),-0.806,,-0.671,,,27700,469347
 chip-balance-5,2026-12-23,tfb_chip,clock balance stage alone,,,,,,,
+chip-route-5,2026-12-23,tfb_chip,detailed route and GDS (no routed repair),0.165,0.000,0.068,204,0,26997,457392
+chip-signoff-3,2026-12-23,tfb_chip,whole sign-off of chip-route-5 (FAIL; DRC LVS mutants unfinished at landing),-0.867,,-0.775,,,26997,457392
+chip-route-6,2026-12-23,tfb_chip,routed trims and shift repair with slew repair then new route,-0.582,-3.818,0.054,0,0,27268,459321
+chip-signoff-4,2026-12-23,tfb_chip,whole sign-off of chip-route-6 (FAIL; DRC LVS mutants gatesim unfinished at landing),-0.874,,-0.036,,,27268,459321
+chip-route-7,2026-12-23,tfb_chip,routed trims then shift and func repair and new route,0.176,0.000,0.015,0,0,27219,458829
+chip-partial-7,2026-12-23,tfb_chip,partial sign-off (slack clocks electrical; timing and clocks pass),0.249,,0.015,,,27219,458829
+chip-checks-7,2026-12-23,tfb_chip,own checks flat timing and core_clk (FAIL),-0.439,,-0.019,,,,

@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, run chip-route-3](runs/chip_route_3.png)
+![routed chip, run chip-route-7](runs/chip_route_7.png)
 
 The specification is doc/plan.rst, the pins, ports and register map are in
 doc/interface.rst, and the design review is doc/design_review.rst. The RTL is
@@ -21,42 +21,48 @@ review or a failing test, recorded in runs/.
 
 The partition `tfb_channel` is signed off: run `channel-signoff-2` gave
 `SIGNOFF PASS` on its routed layout. The chip `tfb_chip` is not signed off.
-Its second whole run, `chip-signoff-2`, on the routed, filled and sealed chip
-of `chip-route-3`, ended `SIGNOFF FAIL`: DRC, LVS, gatesim and every check but
-slack, clocks and electrical pass, and those three fail on the misses listed
-in signoff/pending. The project's own checks on its results are in
-`chip-checks-2`. A later layout, `chip-route-4`, from the flow as it now stands,
-met setup in `func` and missed hold there by 0.065 ns in a partial run of
-slack, clocks and electrical (`chip-partial-4`), but misses rst_n removal in
-`shift` by 0.671 ns; it has had no whole run. `make signoff` has not yet been run end to end
-from a clean checkout; the stages of these runs were run one by one. Run
-records are in runs/, with the table in runs/runs.csv and the figures of the
-recorded runs in runs/signoff.csv.
+Its last complete whole run, `chip-signoff-2` (layout `chip-route-3`), ended
+`SIGNOFF FAIL` on slack, clocks and electrical, with DRC, LVS, gatesim and
+every other check passing. The layout of the flow as it now stands,
+`chip-route-7`, has had a partial run of slack, clocks and electrical
+(`chip-partial-7`): setup, hold, recovery and removal are met in both modes
+at every corner, and every clock check passes; electrical fails on a few long
+nets (signoff/pending). The project's own checks on it (`chip-checks-7`, flat
+timing and `core_clk`) miss by 0.439 ns of setup on one path, 0.019 ns of hold
+and 0.42 ns of skew. `chip-route-7` has had no whole run, so its DRC, LVS and
+the rest are not yet known from a run of their own; the whole runs of the two
+layouts before it (`chip-signoff-3`, `chip-signoff-4`) are in
+runs/chip_route_5.rst. `make signoff` has not yet been run end to end from a
+clean checkout: a build from an empty folder reached the chip's global route
+(runs/chip_route_5.rst). Run records are in runs/, with the table in
+runs/runs.csv and the figures of the recorded runs in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-2`) | chip (`chip-signoff-2`, `chip-checks-2`) |
-|---|---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | -0.255 ns on 18 endpoints (CORDIC request select); flat -0.796 ns (a lockup latch into a partition's chain) |
-| hold, func, slow and fast | >= 0 | +0.047 ns | -0.248 ns at slow, -0.445 ns at fast, in the host link; DAC pins met |
-| setup and hold, shift, slow and fast | >= 0 | met (hold +0.047 ns) | scan_out setup -0.861 ns; rst_n removal -0.151 ns at fast; hold -0.445 ns |
-| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns inside the partition | 4.28 to 6.14 ns at slow, 2.02 to 3.00 ns at fast |
-| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 1.86 ns at slow, 0.98 ns at fast (partitions and SRAMs 4.32 to 4.60 ns; lockup latches and the core reset synchronizer 5.15 to 6.14 ns) |
-| ADC capture spread of a lane | <= 0.6 ns | - | 0.24 ns at most |
-| ADC capture margin, setup and hold | >= 0 | - | met at both corners |
-| DAC pin skew, margin to the 7.0 ns window | >= 0 margin | - | setup margin 0.107 ns, hold margin 0.427 ns at least (slow) |
-| static IR drop | 1% partition, 2% top | 0.14% | 0.61% (7.3 mV) |
-| DRC, LVS | clean | clean | clean (filled and sealed stream) |
-| utilization as the plan defines it | 53% starting | 52.9% at the floorplan, 65.2% routed | 22.3% routed (pad-limited die) |
-| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,617, 2,617, 2,617, 2,616 |
-| no control output unknown after reset | none | - | none in 12,288 core cycles (RTL, Icarus) |
-| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 |
-| ADC pin to DAC pin latency | <= 24 core cycles | - | 19.441 cycles at most, spread 0 ns between channels |
-| lines and branches covered | 90% | 98.3%, 95.8% | 97.9%, 96.0% |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, control 100% | 96.7%, control 100% |
-| power (workload) | - | 23.7 mW | 189.4 mW, the four partitions included |
+| target | limit | partition (`channel-signoff-2`) | chip, whole run (`chip-signoff-2`, `chip-checks-2`) | chip, latest layout (`chip-partial-7`, `chip-checks-7`) |
+|---|---|---|---|---|
+| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | -0.255 ns on 18 endpoints; flat -0.796 ns | met; flat -0.439 ns on one endpoint inside `u_ch2` |
+| hold, func, slow and fast | >= 0 | +0.047 ns | -0.248 ns at slow, -0.445 ns at fast | met; flat -0.019 ns at fast on 3 endpoints |
+| setup and hold, shift, slow and fast | >= 0 | met (hold +0.047 ns) | scan_out setup -0.861 ns; rst_n removal -0.151 ns; hold -0.445 ns | met; flat hold -0.019 ns at fast on 4 endpoints |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns inside the partition | 4.28 to 6.14 ns at slow | 3.79 to 4.91 ns at slow, 1.61 to 2.23 ns at fast |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 1.86 ns at slow, 0.98 ns at fast | 1.12 ns at slow, 0.62 ns at fast |
+| clock pin slew, port skew | per signoff | pass | 440.5 ps against 150 ps | pass |
+| electrical (slew, capacitance, fanout) | per signoff | pass | slew 3.90 ns against 2.51 ns | slew 4.18 ns on the `scan_in[2]` net, 946 fF on its pad pin |
+| ADC capture spread of a lane | <= 0.6 ns | - | 0.24 ns at most | not run |
+| ADC capture margin, setup and hold | >= 0 | - | met at both corners | not run |
+| DAC pin skew, margin to the 7.0 ns window | >= 0 margin | - | setup 0.107 ns, hold 0.427 ns at least (slow) | not run |
+| static IR drop | 1% partition, 2% top | 0.14% | 0.61% (7.3 mV) | not run |
+| DRC, LVS | clean | clean | clean (filled and sealed stream) | not run |
+| utilization as the plan defines it | 53% starting | 52.9% at the floorplan, 65.2% routed | 22.3% routed (pad-limited die) | not run |
+| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,617, 2,617, 2,617, 2,616 | not run |
+| no control output unknown after reset | none | - | none in 12,288 core cycles (RTL, Icarus) | (RTL unchanged) |
+| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 | (RTL unchanged) |
+| ADC pin to DAC pin latency | <= 24 core cycles | - | 19.441 cycles at most | not run |
+| lines and branches covered | 90% | 98.3%, 95.8% | 97.9%, 96.0% | (RTL unchanged) |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, control 100% | 96.7%, control 100% | (RTL unchanged) |
+| power (workload) | - | 23.7 mW | 189.4 mW, the four partitions included | not run |
 
 The chip's misses, their figures and causes are in signoff/pending and in the
-run records runs/chip_balance.rst, runs/chip_signoff_2.rst and
-runs/chip_checks_2.rst. The DAC hold multicycle of the constraints rests on a
+run records runs/chip_balance.rst, runs/chip_signoff_2.rst,
+runs/chip_checks_2.rst and runs/chip_route_5.rst. The DAC hold multicycle of the constraints rests on a
 testbench assertion, and the bound on the ADC data pins in `shift` on
 `check-shift-capture`. The testbench's weaknesses found so far are listed in
 runs/bench_3.rst.
