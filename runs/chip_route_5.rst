@@ -183,7 +183,10 @@ run ``chip-route-7`` takes the trims of ``chip-route-6`` through that repair
   hold met.
 
 ``chip-route-7`` has had no whole run: DRC, LVS, IR, power and the netlist
-checks (gatesim, equivalence, scan shift) are not yet known for it.
+checks (gatesim, equivalence, scan shift) are not yet known for it. Its tree
+stages ran with the scripts of ``a0bc320``; since ``b416a9b`` the tree stage
+itself splits a leaf of more than eight sinks (the north host leaf, which the
+trim split in ``chip-route-7``), and that tree stage has not yet run.
 
 Open
 ----

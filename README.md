@@ -23,8 +23,9 @@ The partition `tfb_channel` is signed off: run `channel-signoff-2` gave
 `SIGNOFF PASS` on its routed layout. The chip `tfb_chip` is not signed off.
 Its last complete whole run, `chip-signoff-2` (layout `chip-route-3`), ended
 `SIGNOFF FAIL` on slack, clocks and electrical, with DRC, LVS, gatesim and
-every other check passing. The layout of the flow as it now stands,
-`chip-route-7`, has had a partial run of slack, clocks and electrical
+every other check passing. The latest layout, `chip-route-7` (its tree and
+routing stages from the scripts of commit `a0bc320`, its routed trims and
+repair from those of `ac5b9a3`), has had a partial run of slack, clocks and electrical
 (`chip-partial-7`): setup, hold, recovery and removal are met in both modes
 at every corner, and every clock check passes; electrical fails on a few long
 nets (signoff/pending). The project's own checks on it (`chip-checks-7`, flat
