@@ -180,7 +180,11 @@ run ``chip-route-7`` takes the trims of ``chip-route-6`` through that repair
   rather than late; the latest is a lockup latch. Flat timing: ``func`` setup
   -0.439 ns at one endpoint inside ``u_ch2``, hold -0.019 ns at fast on three
   data pins of the kick capture SRAM in both modes; ``shift`` setup and slow
-  hold met.
+  hold met. ``check-lanes`` passed: ADC capture spread 0.222 ns at most, DAC
+  setup margin 0.105 ns and hold margin 0.449 ns at least, at slow.
+  ``scan-shift-chip`` passed: the four chains shift exactly, lengths 2617,
+  2617, 2617 and 2616. The utilization, shift-capture and reset checks were
+  not run on this layout.
 
 ``chip-route-7`` has had no whole run: DRC, LVS, IR, power and the netlist
 checks (gatesim, equivalence, scan shift) are not yet known for it. Its tree

@@ -28,9 +28,10 @@ routing stages from the scripts of commit `a0bc320`, its routed trims and
 repair from those of `ac5b9a3`), has had a partial run of slack, clocks and electrical
 (`chip-partial-7`): setup, hold, recovery and removal are met in both modes
 at every corner, and every clock check passes; electrical fails on a few long
-nets (signoff/pending). The project's own checks on it (`chip-checks-7`, flat
-timing and `core_clk`) miss by 0.439 ns of setup on one path, 0.019 ns of hold
-and 0.42 ns of skew. `chip-route-7` has had no whole run, so its DRC, LVS and
+nets (signoff/pending). The project's own checks on it (`chip-checks-7`) pass
+the lane table and the scan shift of every chain, and miss flat timing by
+0.439 ns of setup on one path and 0.019 ns of hold, and `core_clk` skew by
+0.42 ns. `chip-route-7` has had no whole run, so its DRC, LVS and
 the rest are not yet known from a run of their own; the whole runs of the two
 layouts before it (`chip-signoff-3`, `chip-signoff-4`) are in
 runs/chip_route_5.rst. `make signoff` has not yet been run end to end from a
@@ -47,13 +48,13 @@ runs/runs.csv and the figures of the recorded runs in runs/signoff.csv.
 | core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 1.86 ns at slow, 0.98 ns at fast | 1.12 ns at slow, 0.62 ns at fast |
 | clock pin slew, port skew | per signoff | pass | 440.5 ps against 150 ps | pass |
 | electrical (slew, capacitance, fanout) | per signoff | pass | slew 3.90 ns against 2.51 ns | slew 4.18 ns on the `scan_in[2]` net, 946 fF on its pad pin |
-| ADC capture spread of a lane | <= 0.6 ns | - | 0.24 ns at most | not run |
-| ADC capture margin, setup and hold | >= 0 | - | met at both corners | not run |
-| DAC pin skew, margin to the 7.0 ns window | >= 0 margin | - | setup 0.107 ns, hold 0.427 ns at least (slow) | not run |
+| ADC capture spread of a lane | <= 0.6 ns | - | 0.24 ns at most | 0.222 ns at most |
+| ADC capture margin, setup and hold | >= 0 | - | met at both corners | met at both corners (hold 1.283 ns at least) |
+| DAC pin skew, margin to the 7.0 ns window | >= 0 margin | - | setup 0.107 ns, hold 0.427 ns at least (slow) | setup 0.105 ns, hold 0.449 ns at least (slow) |
 | static IR drop | 1% partition, 2% top | 0.14% | 0.61% (7.3 mV) | not run |
 | DRC, LVS | clean | clean | clean (filled and sealed stream) | not run |
 | utilization as the plan defines it | 53% starting | 52.9% at the floorplan, 65.2% routed | 22.3% routed (pad-limited die) | not run |
-| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,617, 2,617, 2,617, 2,616 | not run |
+| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,617, 2,617, 2,617, 2,616 | 4 chains of 2,617, 2,617, 2,617, 2,616 |
 | no control output unknown after reset | none | - | none in 12,288 core cycles (RTL, Icarus) | (RTL unchanged) |
 | kicks per bunch clock | >= 1.0 | 1.0 | 1.0 | (RTL unchanged) |
 | ADC pin to DAC pin latency | <= 24 core cycles | - | 19.441 cycles at most | not run |
