@@ -57,9 +57,19 @@ foreach net [$block getNets] {
 # for loads that the extraction does not yet hold (the new nets have no
 # wires), and after the new route such buffers drove up to 1.17 pF against
 # 300 fF (run chip-signoff-4)
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-report_eco "repaired"
+# with REPAIR=0 the stage only routes the design anew, after the clock
+# trims, whose new clock nets have no wires until then: a repair on that
+# extraction saw those nets without wire and left hold misses that only the
+# new route showed (run chip-route-8)
+set repair 1
+if {[info exists ::env(REPAIR)]} {
+  set repair $::env(REPAIR)
+}
+if {$repair} {
+  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  report_eco "repaired"
+}
 
 # cells that stand unchanged keep their place; only new and resized cells move
 proc unchanged {inst} {
@@ -128,8 +138,20 @@ set_routing_layers -signal $bottom-$top -clock Metal3-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-global_route -guide_file $build/$name.guide -congestion_iterations 50 \
+global_route -congestion_iterations 50 \
   -congestion_report_file $reports/${name}_congestion.rpt -verbose
+
+# slew, capacitance and fanout on the new global routes, where every net has
+# a wire again: after the new route a hold buffer of the repair above drove
+# 353.6 fF against 300 fF (run chip-partial-9); setup is repaired after it
+estimate_parasitics -global_routing
+repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+write_guides $build/$name.guide
 read_guides $build/$name.guide
 detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 

@@ -175,13 +175,15 @@ $(CHIP)/5_1_grt.odb: $(CHIP)/4_2_balance.odb flow/global_route.tcl flow/tfb_chip
 $(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
 	$(call stage,tfb_chip,$@,flow/route.tcl)
 
-# on the routed and extracted chip: the clock trims of func and of shift,
-# repair in shift, left unrouted, then repair in func, which guards func
-# setup against shift's hold cells, and a new route of the whole design
+# on the routed and extracted chip: the clock trims of func and of shift, a
+# new route of the whole design so that the repair sees the trimmed clock
+# nets' wires, repair in shift, left unrouted, then repair in func, which
+# guards func setup against shift's hold cells, and a new route once more
 $(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_2_route TO_STAGE=5_3_trim_func)
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_trim_func TO_STAGE=5_3_trim)
-	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_trim TO_STAGE=5_3_eco_shift)
+	$(call stage,tfb_chip,$(CHIP)/5_3_trim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 FROM_STAGE=5_3_trim TO_STAGE=5_3_trim_route)
+	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_trim_route TO_STAGE=5_3_eco_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
 
 $(CHIP)/final.odb: $(CHIP)/5_3_eco.odb flow/final.tcl

@@ -37,12 +37,20 @@ estimate_parasitics -global_routing
 set slew_margin 20
 set setup_margin 0.05
 set setup_moves "unbuffer,sizeup,swap,buffer"
+set design_limits {-cap_margin 40}
 if {$level eq "tfb_chip"} {
   set slew_margin 50
   set setup_margin 0.3
   set setup_moves "sizeup,swap,buffer"
+  # at the top, nets of 1.5 to 2 mm from the oscillator to two partitions
+  # each, on a buf_8, reached 3.29 ns of slew against 2.51 ns after routing,
+  # which the estimate did not show (run chip-partial-9), and one net's
+  # extracted capacitance came out at 2.2 times its estimate (run
+  # chip-route-9): wires are split at 1 mm, and the capacitance margin is
+  # wider
+  set design_limits {-cap_margin 50 -max_wire_length 1000}
 }
-repair_design -cap_margin 40 -slew_margin $slew_margin
+repair_design {*}$design_limits -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -50,7 +58,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_last_gasp
 repair_timing -hold -hold_margin 0.08
 if {$level eq "tfb_chip"} {
-  repair_design -cap_margin 40 -slew_margin $slew_margin
+  repair_design {*}$design_limits -slew_margin $slew_margin
 }
 global_route -start_incremental
 detailed_placement

@@ -19,6 +19,60 @@ set top_y [expr {[$core yMax] / $::dbu - 8.0}]
 set channel_y [expr {([$box0 yMin] + [$box1 yMax]) / 2.0 / $::dbu}]
 set band_y [expr {([$box1 yMin] + [$box2 yMax]) / 2.0 / $::dbu}]
 
+# the core reset synchronizer
+# placement leaves it beside the rst_n pad under the north pads, 1.6 mm from
+# the tree's root. There its leaf came 1.2 ns late on extracted parasitics,
+# and a feed from the trunk's first repeater with 2.6 ns of delay cells
+# brought it 0.5 ns early at slow and 1.0 ns early at fast, since delay cells
+# scale between the corners unlike buffers and wire (run chip-route-8,
+# func hold -0.135 ns at fast). Its cells move beside the tree's root ahead
+# of the tree's build, which clusters it with its neighbours, and the core
+# reset spreads from the middle of the chip
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync/* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setLocation [um_to_dbu [expr {$trunk_x + 30.0}]] [um_to_dbu [expr {$band_y + 10.0}]]
+    incr moved
+  }
+}
+if {$moved < 2} {
+  error "expected the core reset synchronizer's cells, found $moved"
+}
+# the buffers that placement put on the core reset's spread, from the old
+# place, go as well: kept, they led the reset from the middle to the north
+# edge and back through 13 repeaters, and setup missed by 1.124 ns (run
+# chip-route-10). The global-route stage's repair spreads it anew
+proc spread_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName]
+      set output [[pin_of $inst X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[spread_buffers $output]
+      }
+    }
+  }
+  return $found
+}
+set spread {}
+foreach inst [$block getInsts] {
+  if {[string match u_core_reset_sync/* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend spread {*}[spread_buffers [$iterm getNet]]
+      }
+    }
+  }
+}
+set spread [lsort -unique $spread]
+if {[llength $spread]} {
+  remove_buffers [get_cells $spread]
+}
+detailed_placement
+puts "clock: $moved cells of the core reset synchronizer beside the tree's root, [llength $spread] buffers of its spread taken out"
+
 # the srams and the test inputs of the clock muxes come off the pad net for
 # the tree's build, so that the builder's macro tree carries only the
 # partitions, whose own insertion it offsets; they join the register tree after
@@ -160,9 +214,16 @@ proc own_leaf {name sinks feed} {
     }
   }
 }
-# the north host sinks hang on the host mux
+# the north host sinks hang on a repeater beside the host mux, which would
+# otherwise drive their wire of about 1 mm itself: 607.5 fF against its
+# 600 fF (run chip-partial-7)
 if {[llength $host_north]} {
-  own_leaf host_north_leaf $host_north $host_net
+  lassign [centre_of [list [pin_of [find_inst u_host_clk_mux/u_mux] X]]] x y
+  set host_feed [new_cell sg13g2_buf_16 host_north_feed $x $y]
+  set host_feed_net [new_clock_net host_north_feed]
+  [pin_of $host_feed A] connect $host_net
+  [pin_of $host_feed X] connect $host_feed_net
+  own_leaf host_north_leaf $host_north $host_feed_net
 }
 
 # buffers of the register tree below the trunk, with the depth of each
