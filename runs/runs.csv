@@ -50,3 +50,11 @@ chip-signoff-4,2026-12-23,tfb_chip,whole sign-off of chip-route-6 (FAIL; DRC LVS
 chip-route-7,2026-12-23,tfb_chip,routed trims then shift and func repair and new route,0.176,0.000,0.015,0,0,27219,458829
 chip-partial-7,2026-12-23,tfb_chip,partial sign-off (slack clocks electrical; timing and clocks pass),0.249,,0.015,,,27219,458829
 chip-checks-7,2026-12-23,tfb_chip,own checks flat timing and core_clk (FAIL),-0.439,,-0.019,,,,
+ch-route-4,2026-12-24,tfb_channel,make signoff from an empty build at 57000bd on 8 threads (figures of ch-route-3),0.251,0.000,0.031,0,0,28744,384081
+channel-signoff-3,2026-12-24,tfb_channel,whole sign-off of ch-route-4 in make signoff (PASS),0.244,,0.047,,0,28744,384081
+chip-route-8,2026-12-24,tfb_chip,make signoff from an empty build at 57000bd on 8 threads,0.000,0.000,-0.135,229,0,27429,462251
+chip-signoff-5,2026-12-24,tfb_chip,whole sign-off of chip-route-8 in make signoff (FAIL: slack clocks record; electrical open),0.000,,-0.100,,0,27429,462251
+chip-checks-8,2026-12-24,tfb_chip,own checks in make signoff (FAIL: flat timing; core_clk flat and its bad-input test),-0.315,,-0.128,,,,
+chip-route-9,2026-12-24,tfb_chip,host north feed; slew repair in shift without case analysis (from chip-route-8's tree stage input on 6 threads),0.059,0.000,0.086,118,0,27310,461188
+chip-partial-9,2026-12-24,tfb_chip,partial sign-off of chip-route-9 (slack clocks electrical; clocks pass),-0.053,,0.071,,,27310,461188
+chip-route-10,2026-12-24,tfb_chip,core reset synchronizer moved; 1 mm wire limit; trims routed before repair (6 threads),-1.124,-42.709,0.054,237,0,28818,497354
