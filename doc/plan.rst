@@ -460,8 +460,18 @@ leaf is brought 0.35 ns ahead of the target, inside the 0.7 ns skew limit. The
 host link's receive stages beside the host pads lie north of the partitions;
 on the host tree they stretched its grid over the core's whole height and left
 branches 1 to 2 mm long, so they hang on leaves of their own, at most eight
-sinks a leaf. The ``host_clk`` tree is then balanced on global routes as the
-core tree is, on its own buffers.
+sinks a leaf, fed through a repeater beside the host clock mux, whose own
+output would otherwise drive their wire of about 1 mm. The ``host_clk`` tree
+is then balanced on global routes as the core tree is, on its own buffers.
+
+Placement leaves the core reset synchronizer beside the ``rst_n`` pad under
+the north pads, 1.6 mm from the tree's root, where no tree net of its
+arrival lies near: a feed from the trunk's first repeater needed 2.6 ns of
+delay cells, which scale between the corners unlike buffers and wire, and
+left it 1.0 ns early at fast (run ``chip-route-8``). Ahead of the tree's
+build its cells therefore move beside the tree's root, and the buffers of
+the core reset's spread are taken out, so that the global-route stage
+spreads the reset anew from the middle of the chip.
 
 The global-route measure still leaves the routed tree off by up to 0.8 ns at
 single groups (run ``chip-route-5``: the partitions from 4.05 to 4.67 ns, the
@@ -474,16 +484,26 @@ brought to the core tree's median by the delay cells ahead of its test clock
 leaf, or by an earlier feed. Every measure is taken before the first edit, and
 the nets that the edits change lose their wires.
 
-The chip is then repaired on the same extraction (flow/eco.tcl), for setup
-and hold, first in ``shift`` and then in ``func``, with every standing cell
-kept in place; the ``func`` repair guards ``func`` setup against the
-``shift`` hold cells. Slew and capacitance are left to the global-route
-stage, since a repair of them here sized buffers for new nets that had no
-wires yet. The router refuses to read some of its own wires back at off-grid
-pad and macro pins (DRT-1010), so the whole design is routed globally and in
-detail again after the repair, once. A new route moves weak drivers' long
-wires by up to 0.6 ns a stage, and the result is judged on sign-off's own
-extraction.
+The trimmed design is routed again, globally and in detail, so that the
+repair sees the trimmed clock nets' wires (without them it saw those nets
+with no wire at all). The chip is then repaired on its extraction
+(flow/eco.tcl), for setup and hold, first in ``shift`` and then in ``func``,
+with every standing cell kept in place; the ``func`` repair guards ``func``
+setup against the ``shift`` hold cells. The router refuses to read some of
+its own wires back at off-grid pad and macro pins (DRT-1010), so the whole
+design is routed globally and in detail again after the repair. Slew,
+capacitance, fanout and wire length are repaired on that last global route,
+where every net has a wire again, and setup after them, before detailed
+routing; a repair of them on the extraction had sized buffers for new nets
+that had no wires yet. The result is judged on sign-off's own extraction.
+
+Slew and capacitance are repaired at global route in ``func``, and in
+``shift`` with the case analysis on ``test_mode`` and ``scan_en`` lifted,
+since the repair passes over nets that case analysis holds, and ``func``
+holds the scan inputs and both test controls. At the top, wires are split
+at 1 mm: nets of 1.5 to 2 mm from one buf_8 to two partitions read
+3.29 ns of slew against 2.51 ns after routing where the estimate had shown
+no miss (run ``chip-partial-9``).
 
 Each ADC lane's two capture groups hang straight off the lane's clock mux. The
 falling-edge group is clocked through an inverter. The rising-edge group is

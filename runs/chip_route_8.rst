@@ -124,3 +124,76 @@ But the final stage showed setup at -1.124 ns (TNS -42.7 ns): the buffers
 that placement had put on the core reset's spread stayed at the old place,
 and the reset ran from the middle of the chip to the north edge and back
 through 13 repeaters to its flops. The run was not signed off.
+
+The reset's spread taken out (``chip-route-11``)
+-------------------------------------------------
+
+Run ``chip-route-11`` reruns ``chip-route-10`` from its tree stage on 8
+threads, with the scripts of commit ``6a439b4`` (its global-route script
+differed from the commit's only in a comment), after one more change: the
+tree stage takes out the 214 buffers that placement had put on the core
+reset's spread, and the global-route stage's repair spreads it anew from the
+synchronizer's new place. The final route's global routes also get a setup
+repair after their design repair.
+
+- Global route: setup -0.083 ns, hold +0.027 ns, overflow 182,
+  27,647 cells (``chip-route-8``: -0.001 ns, -0.081 ns, 229).
+- Routed, flow's extraction before the trims: core tree 3.249 to 3.731 ns
+  against a median of 3.534 ns (``chip-route-8``: 3.492 to 4.935 ns); the
+  trim padded five groups and gave the ``scan_out`` latches' leaf a new
+  feed; ``u_ch0`` and ``u_ch1`` stayed 0.17 to 0.18 ns late, under the
+  threshold for a new feed. Host tree 1.828 to 2.054 ns, with no trim.
+- Final stage, flow's extraction: setup -0.001 ns (TNS -0.002 ns, on the
+  oscillator table's and the kick capture memory's read data), hold
+  +0.076 ns, 29,218 cells, 506,448 um2 (runs/chip_route_11.png).
+
+Whole run ``chip-signoff-6`` and own checks ``chip-checks-11``
+--------------------------------------------------------------
+
+``chip-signoff-6`` is the whole sign-off of ``chip-route-11`` (filled and
+sealed stream, 8 jobs, figures recorded in runs/signoff.csv), with the
+partition's results of ``channel-signoff-3``. It ended ``SIGNOFF FAIL`` on clocks, and on electrical only because its pending row covered nothing (the row is removed).
+
+- slack: every setup, hold, recovery and removal item is met in both modes
+  at every corner.
+- electrical: every slew, capacitance and fanout item passes; the pending
+  row for electrical now covered nothing and is removed.
+- clocks: clock pin slew 159.53 ps against 150 ps at typical on
+  ``u_capture/kick_wdata[14]``, in both modes; every other clock item passes.
+- pass: DRC (3,774 s) and LVS on the filled and sealed stream, gatesim, equivalence, antenna, IR drop (0.61%, 7.3 mV), power (189.3 mW), placement, routing, grid, macros, crossings, constraints, bench, coverage (97.9% of lines, 96.0% of branches) and mutants (96.7%, control 95.0%).
+
+``chip-checks-11`` (``make own-checks`` on these results):
+
+- pass: utilization (chip 23.9% routed; partition 52.9% at the floorplan
+  and 65.2% routed); ``check-shift-capture``; scan shift of both levels
+  (1 chain of 1,817; 4 chains of 2,617, 2,617, 2,617 and 2,616); reset-x;
+  lane table (ADC spread 0.420 ns at most, least margin 0.118 ns); flat
+  timing in ``func`` at fast and in ``shift`` at both corners (hold
+  +0.020 ns at fast, +0.065 ns at slow); ``core_clk`` at fast (insertion
+  1.368 to 2.013 ns, skew 0.644 ns). Every bad-input test failed its check as
+  it should, that of ``check-clock-flat`` included.
+- fail: flat ``func`` setup at slow, -0.246 ns on 5 endpoints: the scan
+  input of ``u_ch2``'s chain head from ``lockup_2_in``, a half-cycle path,
+  and the read data of the kick capture memory (-0.028 ns) and of the
+  oscillator table (-0.020 ns), which the flow's extraction showed at
+  -0.001 ns.
+- fail: ``core_clk`` skew at slow, 1.295 ns (insertion 3.282 to 4.577 ns).
+  The four ``scan_out`` lockup latches come first at 3.282 ns, their leaf fed
+  from the trunk's first repeater 862 um away through delay cells, and the
+  partitions' input lockup latches and two more come last at 4.357 to
+  4.577 ns. Every other sink lies within 3.529 to 3.998 ns: the top's flops
+  and SRAMs, and the partitions at 3.618 to 3.919 ns.
+
+Open
+----
+
+- The lockup latches' clock: the partitions' input latches are clocked 0.6
+  to 0.8 ns after the chip's mean, which sets both the flat setup miss and
+  the skew at slow; the trims measure a leaf's mean arrival, not a far sink
+  on it. The ``scan_out`` latches' early leaf is set by the ``shift`` output
+  budget and the 0.7 ns skew limit together.
+- Clock pin slew at one flop at typical, 9.5 ps over.
+- Flat setup on two memories' read data, 0.02 to 0.03 ns, which the flow's
+  repair margin does not cover on sign-off's extraction.
+- ``make signoff`` on commit ``6a439b4`` or later has not run end to end;
+  ``chip-route-11`` was built stage by stage from ``chip-route-8``'s placement.

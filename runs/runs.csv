@@ -58,3 +58,6 @@ chip-checks-8,2026-12-24,tfb_chip,own checks in make signoff (FAIL: flat timing;
 chip-route-9,2026-12-24,tfb_chip,host north feed; slew repair in shift without case analysis (from chip-route-8's tree stage input on 6 threads),0.059,0.000,0.086,118,0,27310,461188
 chip-partial-9,2026-12-24,tfb_chip,partial sign-off of chip-route-9 (slack clocks electrical; clocks pass),-0.053,,0.071,,,27310,461188
 chip-route-10,2026-12-24,tfb_chip,core reset synchronizer moved; 1 mm wire limit; trims routed before repair (6 threads),-1.124,-42.709,0.054,237,0,28818,497354
+chip-route-11,2026-12-24,tfb_chip,reset spread taken out and reset spread anew from the middle (6a439b4 scripts; 8 threads; from chip-route-8's placement),-0.001,-0.002,0.076,182,0,29218,506448
+chip-signoff-6,2026-12-24,tfb_chip,whole sign-off of chip-route-11 (FAIL: clock pin slew at typical on one pin; all slack items met; electrical items pass),0.000,,0.060,,0,29218,506448
+chip-checks-11,2026-12-24,tfb_chip,own checks on chip-signoff-6 (FAIL: flat func setup; core_clk skew at slow),-0.246,,0.020,,,,
