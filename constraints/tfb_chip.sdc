@@ -81,12 +81,15 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports adc_data*]
 } else {
   # adc lanes
-  # each byte is stable 3.0 ns either side of the edge that captures it
+  # each byte is stable 3.0 ns either side of the edge that captures it, and
+  # edges come half a period apart, so the latest arrival is 3.0 ns before
+  # the next edge
+  set adc_latest [expr {34.0136 / 2 - 3.0}]
   foreach lane $lanes {
     set pins [get_ports adc_data$lane*]
-    set_input_delay -clock adc_clk$lane -max 14.0 $pins
+    set_input_delay -clock adc_clk$lane -max $adc_latest $pins
     set_input_delay -clock adc_clk$lane -min 3.0 $pins
-    set_input_delay -clock adc_clk$lane -clock_fall -max 14.0 -add_delay $pins
+    set_input_delay -clock adc_clk$lane -clock_fall -max $adc_latest -add_delay $pins
     set_input_delay -clock adc_clk$lane -clock_fall -min 3.0 -add_delay $pins
   }
 

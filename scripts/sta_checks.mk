@@ -96,23 +96,23 @@ check-flat-timing-fails:
 	  { echo "FAIL flat timing did not find the slow register input as the worst setup of every partition"; exit 1; }
 	@echo "PASS flat timing failed on the slow register input, the worst setup endpoint of all four partitions"
 
-# a hundred times the capacitance of the top's clock net into u_ch2; its
-# earliest flop must come 0.5 ns after the other partitions' latest, since
-# the top's own flops may hold the latest sink
+# six delay cells, about 4 ns at slow, in front of the clock pin of u_ch2;
+# every layout must fail, and the flops of u_ch2 must be found at least
+# 2.0 ns after every other sink group's latest
 check-clock-flat-fails:
 	@mkdir -p $(STA_BAD)/clock
-	tclsh tests/cases/sta_clock_cap.tcl $(STA_CHIP_PARASITICS)/$(STA_SLOW).spef u_ch2:core_clk 100 \
-	  $(STA_BAD)/clock/$(STA_SLOW).spef
-	@if $(STA_SUBMAKE) STA_OUT=$(STA_BAD)/clock STA_CHIP_PARASITICS=$(STA_BAD)/clock \
-	    $(STA_BAD)/clock/clock_flat_$(STA_SLOW).log; then :; fi
+	tclsh tests/cases/sta_insert_delay.tcl $(STA_CHIP_NETLIST) $(STA_CHIP_PARASITICS)/$(STA_SLOW).spef \
+	  u_ch2 core_clk sg13g2_dlygate4sd3_1 6 $(STA_BAD)/clock/final.v $(STA_BAD)/clock/$(STA_SLOW).spef
+	@if $(STA_SUBMAKE) STA_OUT=$(STA_BAD)/clock STA_CHIP_NETLIST=$(STA_BAD)/clock/final.v \
+	    STA_CHIP_PARASITICS=$(STA_BAD)/clock $(STA_BAD)/clock/clock_flat_$(STA_SLOW).log; then :; fi
 	@grep -q "^exit [1-9]" $(STA_BAD)/clock/clock_flat_$(STA_SLOW).log || \
-	  { echo "FAIL core_clk flat passed a clock net with a hundred times its capacitance"; exit 1; }
+	  { echo "FAIL core_clk flat passed a partition clock behind six delay cells"; exit 1; }
 	@grep -q "^FAIL core_clk flat $(STA_SLOW): .*skew above" $(STA_BAD)/clock/clock_flat_$(STA_SLOW).log && \
-	  awk '$$1 ~ /^u_ch[013]$$/ && $$2 == "flops" && $$5 > others { others = $$5 } \
-	    $$1 == "u_ch2" && $$2 == "flops" { late = $$4 } END { exit !(late > others + 0.5) }' \
+	  awk '$$2 ~ /^(flops|SRAMs)$$/ && $$1 != "u_ch2" && $$5 > others { others = $$5 } \
+	    $$1 == "u_ch2" && $$2 == "flops" { late = $$4 } END { exit !(late > others + 2.0) }' \
 	    $(STA_BAD)/clock/clock_flat_$(STA_SLOW).rpt || \
 	  { echo "FAIL core_clk flat did not find the flops of u_ch2 late"; exit 1; }
-	@echo "PASS core_clk flat failed on the loaded clock net into u_ch2, its earliest flop 0.5 ns after the other partitions' latest"
+	@echo "PASS core_clk flat failed on the delayed clock of u_ch2, its earliest flop 2.0 ns after every other sink"
 
 # two delay cells on the clock of one falling-edge capture flop of lane 1
 check-lanes-fails:

@@ -37,3 +37,8 @@ period_ns = 40.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 53% starting utilization of the core less the three SRAMs and their halos
+[[goal]]
+figure = "die_area_um2"
+max = 1114400

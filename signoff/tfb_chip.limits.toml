@@ -59,7 +59,7 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.port]]
 name = ["adc_data*"]
 modes = ["func"]
-input_ns = [3.0, 14.0]
+input_ns = [3.0, 14.0068]
 against = "pin"
 both_edges = true
 
@@ -105,3 +105,8 @@ max = 24.0
 [[goal]]
 figure = "bench_latency_spread_ns"
 max = 0.0
+
+# pad-limited outline: 44 pad sites on the west and east edges, 25 on the north
+[[goal]]
+figure = "die_area_um2"
+max = 11441000
