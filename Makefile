@@ -2,17 +2,21 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := tfb_channel tfb_chip
 
-.PHONY: ci bench early layout signoff own-checks check-utilization check-shift-capture \
+.PHONY: ci bench $(LEVELS:%=bench-%) early layout signoff $(LEVELS:%=signoff-%) own-checks check-utilization check-shift-capture \
         check-shift-capture-fails handoff clean
 
-# checks of every landing
-ci: bench channel-place early check-floorplan
+# checks of every landing; the two levels' bench runs and the partition's
+# placement go side by side, then the checks on the placement
+CI_JOBS ?= 7
+ci:
+	$(MAKE) -j3 bench build/tfb_channel/3_place.odb build/tfb_chip/synth.v JOBS=$(CI_JOBS)
+	$(MAKE) early check-floorplan
 
-bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --only lock,design,bench,mutants,coverage \
-	    --out build/signoff/$$level.bench || exit 1; \
-	done
+# the levels' runs may go side by side (make -j)
+bench: $(LEVELS:%=bench-%)
+
+$(LEVELS:%=bench-%): bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.bench
 
 early: build/tfb_channel/3_place.odb build/tfb_chip/synth.v
 	$(SIGNOFF) run signoff/tfb_channel.toml -j $(JOBS) --early build/tfb_channel/3_place.odb --out build/signoff/tfb_channel.early
@@ -21,15 +25,21 @@ early: build/tfb_channel/3_place.odb build/tfb_chip/synth.v
 # both levels to gds
 layout: build/tfb_channel/final.gds build/tfb_chip/final.gds
 
-# the whole sign-off of each level, the partition first, then the project's
-# own checks on their results; every part runs, and any failure fails the target
-signoff: layout
+# the whole sign-off of each level, then the project's own checks on their
+# results; the partition's run goes beside the top's layout, every part
+# runs, and any failure fails the target
+signoff:
+	$(MAKE) -j2 $(LEVELS:%=signoff-%)
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level || status=1; \
+	  grep -qx 0 build/signoff/$$level.status || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+$(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --out build/signoff/$*; echo $$? > build/signoff/$*.status
 
 own-checks: check-utilization check-shift-capture check-shift-capture-fails check-sim check-sta
 
