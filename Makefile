@@ -64,23 +64,40 @@ check-shift-capture-fails: build/tfb_chip/final.odb
 	grep -q "takes SCE from case_tie" build/tfb_chip/reports/shift_capture_fails.txt
 	echo "check_shift_capture failed on the tied scan enable as it should"
 
-# the views for chip integration and the board: both layouts, the
-# partition's abstract and timing views, the final netlists, the flow's
-# extracted parasitics, each mode's constraints and the pin list
-HANDOFF := build/handoff
+# the views for chip integration and the board: both layouts (the chip's
+# sealed and filled), the final netlists and the flow's extracted
+# parasitics, each level's constraints of both modes, the partition's
+# abstract and timing views, the chip's abstract, the pin list, and the lane
+# table on the whole sign-off run's extraction. HANDOFF_RUN names the layout
+# run whose build is handed over. A lane table that misses a limit is handed
+# over with its verdict, and one that could not be made stops the hand-off
+HANDOFF ?= build/handoff
+HANDOFF_RUN ?=
 handoff: layout build/tfb_channel/views/views.done
-	mkdir -p $(HANDOFF)
+	@test -n "$(HANDOFF_RUN)" || { echo "name the layout run that is handed over: make handoff HANDOFF_RUN=..."; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
 	for level in $(LEVELS); do \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
 	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
 	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef || exit 1; \
 	  for mode in func shift; do \
 	    LEVEL=$$level MODE=$$mode OUT=$(HANDOFF)/$$level.$$mode.sdc CORNERS=slow \
-	      openroad -exit -no_init scripts/write_sdc.tcl > $(HANDOFF)/$$level.$$mode.log 2>&1 || exit 1; \
+	      openroad -exit -no_init scripts/write_sdc.tcl > $(HANDOFF)/logs/$$level.$$mode.sdc.log 2>&1 || exit 1; \
 	  done; \
 	done
-	cp build/tfb_channel/views/tfb_channel.lef build/tfb_channel/views/tfb_channel_*.lib $(HANDOFF)/
-	DATABASE=build/tfb_chip/final.odb OUT=$(HANDOFF)/pins.csv openroad -exit -no_init scripts/pin_list.tcl
+	cp build/tfb_channel/views/tfb_channel.lef $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  cp build/tfb_channel/views/tfb_channel_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	DATABASE=build/tfb_chip/final.odb OUT=$(HANDOFF)/tfb_chip.lef \
+	  openroad -exit -no_init scripts/handoff_lef.tcl > $(HANDOFF)/logs/tfb_chip.lef.log 2>&1
+	DATABASE=build/tfb_chip/final.odb OUT=$(HANDOFF)/pins.csv \
+	  FUNC_SDC=$(HANDOFF)/tfb_chip.func.sdc SHIFT_SDC=$(HANDOFF)/tfb_chip.shift.sdc \
+	  openroad -exit -no_init scripts/pin_list.tcl > $(HANDOFF)/logs/pins.log 2>&1
+	$(MAKE) --no-print-directory check-lanes STA_OUT=$(abspath $(HANDOFF))/logs/lanes > $(HANDOFF)/logs/lanes.log 2>&1 || \
+	  grep -q "^FAIL lane table: [0-9]* limits missed" $(HANDOFF)/logs/lanes/lane_table.txt
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes
 
 clean:
 	rm -rf build/*

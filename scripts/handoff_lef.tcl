@@ -1,0 +1,2 @@
+read_db $::env(DATABASE)
+write_abstract_lef -bloat_occupied_layers $::env(OUT)
