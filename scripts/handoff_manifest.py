@@ -32,6 +32,7 @@ if not verdict.startswith(("PASS lane table", "FAIL lane table")):
     sys.exit(f"handoff: no verdict in {lanes / 'lane_table.txt'}")
 named = [
     f"Layout run {run}, timed on its sign-off extraction with the constraints of checkout {checkout}.",
+    "",
     f"Verdict: {verdict}",
     "",
 ]
