@@ -1,0 +1,692 @@
+Genesee-TFB integration
+=======================
+
+Genesee-TFB is a four-channel bunch-by-bunch transverse feedback processor in
+IHP SG13G2. The chip ``tfb_chip`` holds four copies of the channel partition
+``tfb_channel`` (``u_ch0`` to ``u_ch3``) and the shared top logic inside a
+ring of 125 bond pads. Each channel takes one ADC word per bunch on its lane
+of the west edge and returns one kick per bunch on its lane of the east edge,
+and ``core_clk`` runs at 117.6 MHz. Pins, packets and registers are specified
+in Genesee-TFB interface, and the design in Genesee-TFB plan.
+
+The chip is not signed off. The figures here come from the latest complete
+results: layout run ``chip-route-11``, its whole sign-off run
+``chip-signoff-6`` (``SIGNOFF FAIL``), the project's own checks
+``chip-checks-11`` (two checks fail), the partition's sign-off run
+``channel-signoff-3`` (``SIGNOFF PASS``), and the hand-off run ``handoff-1``
+and latency run ``latency-1`` made on them. Each table names its run, and a
+later run replaces its figures table by table. The open items are listed at
+the end.
+
+Supplies and pad ring
+---------------------
+
+The core and the pad ring have separate supplies. The core supply feeds a
+core ring and mesh from pads on all four edges (Genesee-TFB plan, Power
+grid). The plan gives no order in which the two supplies must come up.
+
+.. list-table:: Supply pads (run ``chip-route-11``, voltages of the corners of ``chip-signoff-6``)
+   :header-rows: 1
+
+   * - net
+     - use
+     - pad cell
+     - west
+     - east
+     - north
+     - south
+     - slow, typical, fast
+   * - ``VDD``
+     - core supply
+     - ``sg13g2_IOPadVdd``
+     - 2
+     - 2
+     - 2
+     - 4
+     - 1.08, 1.20, 1.32 V
+   * - ``VSS``
+     - core ground
+     - ``sg13g2_IOPadVss``
+     - 2
+     - 2
+     - 2
+     - 4
+     - 0 V
+   * - ``IOVDD``
+     - pad ring supply
+     - ``sg13g2_IOPadIOVdd``
+     - 2
+     - 2
+     - 1
+     - 2
+     - 3.0, 3.3, 3.6 V
+   * - ``IOVSS``
+     - pad ring ground
+     - ``sg13g2_IOPadIOVss``
+     - 2
+     - 2
+     - 1
+     - 2
+     - 0 V
+
+.. list-table:: Pad ring (run ``chip-route-11``)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2692 by 4250 um, core 1991.52 by 3545.64 um
+   * - bond pads
+     - 125, each 70 by 70 um, centred 105 um inside the die edge
+   * - pad sites
+     - 82 um
+   * - signal pads
+     - 36 west, 36 east, 19 north, none south
+   * - supply pads
+     - 8 west, 8 east, 6 north, 12 south
+   * - pad cells
+     - ``sg13g2_IOPadIn`` (48 inputs), ``sg13g2_IOPadOut16mA`` (43
+       outputs), the four supply pads, ``sg13g2_Corner`` at the corners
+   * - seal ring
+     - the kit's, drawn into the stream with the density fill
+
+The pin list of the hand-off (``pins.csv``) gives every bond pad's centre,
+supply pads included.
+
+.. list-table:: Power and static IR drop
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power in the workload testbench run, four partitions included
+     - 189.3 mW, of which 63.0 mW in the pads
+     - ``chip-signoff-6``
+   * - static IR drop, top (limit 2%)
+     - 0.61% (7.3 mV)
+     - ``chip-signoff-6``
+   * - static IR drop, partition (limit 1%)
+     - 0.14%
+     - ``channel-signoff-3``
+
+Power-up and reset
+------------------
+
+Every reset, its effect and its minimum length are those of the plan
+(Genesee-TFB plan, Resets). The lengths count cycles of a running clock, so
+the clock named must run while the reset is held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - raised by
+     - clears
+     - keeps
+     - minimum length
+   * - ``rst_n``
+     - pin, low
+     - every domain; SRAM contents become undefined
+     - nothing
+     - 4 ``host_clk`` cycles (160 ns)
+   * - ``lane_reset`` N
+     - ``CONTROL`` bit N
+     - lane N, both clock sides
+     - other lanes, the schedule
+     - 4 ``adc_clkN`` cycles
+   * - ``partition_reset`` N
+     - ``CONTROL`` bit 8 + N
+     - partition N's pipeline, registers and turn count
+     - SRAM contents, other partitions
+     - 4 ``core_clk`` cycles
+   * - break
+     - ``host_rx_frame`` high
+     - packet decoder, both halves of both host FIFOs
+     - register map
+     - 128 ``host_clk`` cycles
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in
+each clock domain. The power-up sequence is:
+
+1. Bring up the supplies with ``rst_n``, ``test_mode`` and ``scan_en`` low.
+2. Start ``core_clk``, ``host_clk`` and the four ADC clocks, and hold
+   ``rst_n`` low for at least 160 ns with the clocks running.
+3. Release ``rst_n``. The bunch schedule then aligns to the receive lanes.
+   Until it has, ``slot_valid`` is low, every kick is zero and the DAC
+   clocks hold their level. ``STATUS.aligned`` (bit 12) is set at the end.
+4. The SRAM contents are undefined after ``rst_n``, so load the history
+   flags, coefficients, estimator words and excitation table, and the
+   channel registers, before setting ``CH_CONTROL.enable`` of each channel.
+   A channel warms up until the fifth bunch-0 slot after its enable rises,
+   and ``CH_STATUS.running`` is then set.
+
+A host frame whose first cycle is sampled more than three ``host_clk``
+cycles before ``rst_n`` rises is ignored, so the host starts its first
+request after the release. In the four-state reset simulation of
+``chip-checks-11`` (RTL, four lanes delivering words), ``slot_valid`` rose
+6,133 core cycles after a 160 ns ``rst_n``.
+
+While any logic behind a port is in reset, that port accepts no transfer. A
+lane in reset is not ready, and its channel sends zero kicks on a running
+``dac_clkN``. A request to a partition in reset is answered with status
+``0x02``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pins
+     - frequency
+     - rule at the pins
+   * - ``core_clk``
+     - north, input
+     - 117.6 MHz (8.5034 ns); 25 MHz (40 ns) in scan shift
+     - four times the bunch clock; the constraints allow 0.25 ns of
+       uncertainty for setup and 0.05 ns for hold
+   * - ``adc_clk0`` .. ``adc_clk3``
+     - west, inputs
+     - 29.4 MHz (34.0136 ns), data on both edges
+     - forwarded by ADC N with its data; any phase against ``core_clk``;
+       the four ADC clocks within one core cycle (8.5034 ns) of one another
+   * - ``dac_clk0`` .. ``dac_clk3``
+     - east, outputs
+     - 29.4 MHz, ``core_clk`` divided by four
+     - all four in phase; data changes midway between their edges
+   * - ``host_clk``
+     - north, input
+     - 25 MHz (40 ns)
+     - asynchronous to every other clock
+
+The ADC clocks come from the ring's RF but their phase is unknown, so the
+receive lanes cross into ``core_clk`` through elastic buffers. The
+constraints place each ADC clock's falling edge half a period after its
+rising edge. Because every lane is read in the same slot, the latency is
+equal on all channels when their ADC clocks are in phase, and a lane that is
+up to one core cycle earlier than the latest waits for it.
+
+Each DAC clock is the output of a toggle flop clocked by ``core_clk``. It
+toggles in every scheduled slot, whatever the partition's state. While the
+schedule is not running (after reset and during an alignment) each DAC
+clock holds its level and its data pins are zero.
+
+.. list-table:: Clock figures
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - slow
+     - fast
+     - run
+   * - ``core_clk`` insertion from the pad, every sink, flat
+     - 6.0 ns
+     - 3.282 to 4.577 ns
+     - 1.368 to 2.013 ns
+     - ``chip-checks-11``
+   * - ``core_clk`` skew over every sink, flat
+     - 0.7 ns
+     - 1.295 ns (missed)
+     - 0.644 ns
+     - ``chip-checks-11``
+   * - ADC pin to DAC pin latency, ADC clocks in phase
+     - 24 core cycles
+     - 18.000 to 18.972 core cycles, equal on all channels
+     - (no delays)
+     - ``latency-1``
+   * - the same, lanes up to one core cycle apart
+     - 24 core cycles
+     - 19.441 core cycles at most
+     - (no delays)
+     - ``latency-1``
+
+The latencies come from simulations without cell or wire delays, of the RTL
+and of both final netlists, which gave the same figures to the picosecond.
+The plan estimates that the pads add about half a core cycle at the pins.
+
+Timing at the pins
+------------------
+
+The constraints hold each pin to the budgets below, as the pin list gives
+them. For an input, data may change from the minimum to the maximum delay
+after the clock edge. For an output, the data is valid from the maximum
+delay before the clock edge until minus the minimum delay after it.
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - pins
+     - mode
+     - clock and edges
+     - budget (ns)
+   * - ``adc_dataN[7:0]``
+     - func
+     - ``adc_clkN``, rising (low byte) and falling (high byte)
+     - input delay 3.0 to 14.0068, so stable 3.0 either side of each edge
+   * - ``dac_dataN[7:0]``
+     - func
+     - ``dac_clkN``, rising (low byte) and falling (high byte)
+     - output delay -7.0 to 7.0, so stable 7.0 either side of each edge
+   * - ``host_rx_frame``, ``host_rxd[1:0]``
+     - func
+     - ``host_clk``, rising
+     - input delay 0 to 18.0
+   * - ``host_tx_frame``, ``host_txd[1:0]``
+     - func
+     - ``host_clk``, rising
+     - output delay 0 to 16.0
+   * - ``rst_n``
+     - func
+     - none (asynchronous)
+     - at most 8.5034 from the pin, no hold check
+   * - ``test_mode``, ``scan_en``, ``scan_in[3:0]``
+     - func
+     - none
+     - held low
+   * - ``scan_out[3:0]``
+     - func
+     - none
+     - low while ``test_mode`` is low
+   * - every input but ``core_clk`` and ``adc_data*``
+     - shift
+     - ``core_clk``, rising
+     - input delay 0 to 10.0
+   * - ``adc_data*``
+     - shift
+     - none
+     - at most 10.0 from the pin, no hold check; not used in shift
+   * - every output
+     - shift
+     - ``core_clk``, rising
+     - output delay 0 to 10.0
+
+.. list-table:: Margins at the pins (ns; run ``chip-signoff-6``, ADC rows from ``handoff-1``)
+   :header-rows: 1
+
+   * - pins
+     - mode
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``adc_data*``
+     - func
+     - 2.663
+     - 1.647
+     - 2.720
+     - 2.418
+   * - ``dac_data*``
+     - func
+     - 0.129
+     - 0.441
+     - 0.594
+     - 0.822
+   * - ``host_rx*``
+     - func
+     - 14.139
+     - 5.278
+     - 18.625
+     - 2.241
+   * - ``host_tx*``
+     - func
+     - 14.936
+     - 7.351
+     - 19.995
+     - 2.918
+   * - ``rst_n``
+     - func
+     - 1.575
+     - not checked
+     - 5.644
+     - not checked
+   * - ``scan_in*``
+     - shift
+     - 11.224
+     - 1.489
+     - 10.399
+     - 0.334
+   * - ``scan_out*``
+     - shift
+     - 1.145
+     - 27.221
+     - 6.121
+     - 22.799
+
+``chip-signoff-6`` timed the ADC pins with a latest arrival of 14.0 ns, before
+the constraints moved it to 14.0068 ns, so the ADC rows come from the lane
+table made again on its extraction in ``handoff-1``.
+
+Lane table
+~~~~~~~~~~
+
+The lane table times the flat chip, partitions included, on the extraction
+of ``chip-signoff-6`` with the constraints of commit ``4cc94b4`` (run
+``handoff-1``). Margins are the timer's slack against the windows above,
+with clock uncertainty and 5% OCV taken off. The ADC spread is the range of
+data arrival less clock arrival over the 16 capture flops of a lane (limit
+0.6 ns). The DAC pin skew is the range of data arrival less ``dac_clkN``
+arrival at the pins, over the 8 data pins and both clock edges, and the DAC
+margins are those to the 7.0 ns window.
+
+.. list-table:: Lane timing (ns; run ``handoff-1`` on ``chip-route-11``)
+   :header-rows: 1
+
+   * - lane
+     - corner
+     - ADC setup margin
+     - ADC hold margin
+     - ADC spread
+     - DAC pin skew
+     - DAC setup margin
+     - DAC hold margin
+   * - 0
+     - slow
+     - 2.897
+     - 1.679
+     - 0.152
+     - -0.356 to 0.607
+     - 0.134
+     - 0.536
+   * - 0
+     - fast
+     - 2.795
+     - 2.441
+     - 0.076
+     - -0.359 to 0.462
+     - 0.591
+     - 0.854
+   * - 1
+     - slow
+     - 2.789
+     - 1.670
+     - 0.287
+     - -0.437 to 0.531
+     - 0.226
+     - 0.430
+   * - 1
+     - fast
+     - 2.754
+     - 2.435
+     - 0.124
+     - -0.388 to 0.441
+     - 0.620
+     - 0.815
+   * - 2
+     - slow
+     - 2.951
+     - 1.649
+     - 0.124
+     - -0.417 to 0.639
+     - 0.118
+     - 0.488
+   * - 2
+     - fast
+     - 2.823
+     - 2.426
+     - 0.060
+     - -0.378 to 0.476
+     - 0.588
+     - 0.841
+   * - 3
+     - slow
+     - 2.663
+     - 1.647
+     - 0.420
+     - -0.429 to 0.551
+     - 0.206
+     - 0.476
+   * - 3
+     - fast
+     - 2.720
+     - 2.418
+     - 0.170
+     - -0.382 to 0.450
+     - 0.613
+     - 0.837
+
+Every lane meets its limits at both corners. The least margin is the DAC
+setup margin of lane 2 at slow, 0.118 ns, and the widest ADC spread is lane
+3's at slow, 0.420 ns.
+
+Loads and drive
+---------------
+
+Every output pin (``dac_clkN``, ``dac_dataN``, ``host_tx*``, ``scan_out``)
+is an ``sg13g2_IOPadOut16mA`` and is timed into 10 pF in both modes, so the
+DAC and host margins above include the pad driving that load. The 10 pF
+load is above the pad's own capacitance limit, so the sign-off holds each of
+these pad pins to the range of the pad's delay tables instead (15 pF), and
+does not judge their slew. Every input is timed as driven by the output of
+an ``sg13g2_buf_8`` cell.
+
+.. list-table:: Load figures (run ``chip-signoff-6``)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - load on every output pad pin, every corner and mode
+     - 10,000 fF against 15,000 fF
+   * - slew at the output pad pins
+     - not judged
+
+Scan access
+-----------
+
+Scan flops replace every flop, and there are four chip chains (Genesee-TFB
+plan, Test). Chain N runs from ``scan_in[N]`` through a quarter of the top's
+flops, a lockup latch, partition N's own chain and another lockup latch, to
+``scan_out[N]``. In the top's segment the falling-edge flops come first, and
+a lockup latch sits at every change of clock tree.
+
+In shift, ``test_mode`` and ``scan_en`` are held high and ``core_clk`` runs
+at 25 MHz. A static test clock mux behind each ``adc_clkN`` and ``host_clk``
+then selects the ``core_clk`` pad, so those clock pins are not used. The
+reset synchronizers, the ``lane_reset`` bits and the partition reset
+sequencer are bypassed, and ``rst_n`` alone drives every asynchronous reset,
+so it must be held high while the chains shift. ``scan_out`` is low while
+``test_mode`` is low. A capture cycle, with ``scan_en`` low in test mode, is
+not a timed mode, so only shift is timed.
+
+.. list-table:: Chains (run ``chip-checks-11``, scan shift simulation of the final netlists of ``chip-signoff-6``)
+   :header-rows: 1
+
+   * - chain
+     - in
+     - out
+     - scan flops
+     - of them in the partition
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2,617
+     - 1,817
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2,617
+     - 1,817
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2,617
+     - 1,817
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2,616
+     - 1,817
+
+The simulation in ``chip-checks-11`` shifted 3,129 cycles of 40 ns, forcing
+``scan_in`` at 0 ns, strobing ``scan_out`` at 5 ns and holding ``core_clk``
+high from 10 to 30 ns of each cycle, with ``test_mode``, ``scan_en`` and
+``rst_n`` high. Every chain shifted exactly.
+
+Host link
+---------
+
+The host link is a two-bit serial link in each direction on ``host_clk``,
+sampled and launched on its rising edge. Its packets are given in
+Genesee-TFB interface, Host link. The rules that the host must keep are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+   * - bit order
+     - most significant first, ``host_rxd[1]`` and ``host_txd[1]`` carry the
+       more significant bit of each pair
+   * - frames
+     - sent while the frame signal is high, separated by at least one cycle
+       with it low; a request may start in the first cycle after the frame
+       returns low
+   * - request length
+     - read 12 cycles, write 44 cycles; a frame of 45 to 127 cycles is a
+       malformed request
+   * - response
+     - exactly one per request, in request order, 36 cycles; a write is
+       answered once it has landed
+   * - unanswered requests
+     - at most four; a request counts from the end of its frame to the last
+       cycle of its response, malformed requests included
+   * - a fifth request
+     - dropped without a response, and ``request_overflow`` is set
+   * - break
+     - ``host_rx_frame`` high for 128 cycles or more; discards the requests
+       not yet answered and keeps the register map
+   * - around ``rst_n``
+     - a frame whose first cycle is sampled more than three cycles before
+       ``rst_n`` rises is ignored; ``rst_n`` ends a response in progress at
+       once
+
+Hand-off files
+--------------
+
+``make handoff HANDOFF_RUN=chip-route-11`` writes these files into
+``build/handoff`` from the build folder, after ``make signoff``, with
+``manifest.txt`` giving each file's size and SHA-256, the run and the
+checkout. Run ``handoff-1`` made them at commit ``4cc94b4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made by
+   * - ``tfb_chip.gds``
+     - the chip's stream, with the partitions' layouts, seal ring and fill
+     - ``chip-route-11``, flow of commit ``6a439b4`` from the placement of
+       ``chip-route-8`` (commit ``57000bd``); the stream that
+       ``chip-signoff-6`` checked
+   * - ``tfb_chip.v``, ``tfb_chip.spef``
+     - the chip's final netlist and the flow's nominal extraction
+     - ``chip-route-11``
+   * - ``tfb_chip.lef``
+     - the chip's abstract: bond pads as pins on TopMetal2, every metal
+       layer obstructed over the pad ring and core
+     - ``handoff-1``, from the final database of ``chip-route-11``
+   * - ``tfb_channel.gds``, ``tfb_channel.v``, ``tfb_channel.spef``
+     - the partition's stream, final netlist and nominal extraction
+     - ``ch-route-4`` (commit ``57000bd``), signed off in
+       ``channel-signoff-3``
+   * - ``tfb_channel.lef``
+     - the partition's abstract
+     - ``ch-route-4``
+   * - ``tfb_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - the partition's timing views at the three corners
+     - ``ch-route-4``
+   * - ``tfb_chip.func.sdc``, ``tfb_chip.shift.sdc``,
+       ``tfb_channel.func.sdc``, ``tfb_channel.shift.sdc``
+     - each level's constraints in each mode, as the timer reads them on the
+       final database
+     - ``handoff-1``, with the constraints of commit ``4cc94b4``
+   * - ``pins.csv``
+     - every bond pad with its pin, direction, pad cell, edge, centre, load,
+       and for each mode the kind of budget, clock, edges, period, delays
+       and constant value
+     - ``handoff-1``
+   * - ``lane_table.rst``, ``lane_table.txt``
+     - the lane table above and its verdict
+     - ``handoff-1``, on the extraction of ``chip-signoff-6``
+
+The SPEF files are the flow's nominal extraction, while the sign-off
+extracts its own and scales capacitance by 1.12 at slow and 0.88 at fast.
+The chip's netlist holds the bond pads, corners and pad fillers, which have
+no Liberty view. The written constraints carry no comments, and the reasons
+of the timing exceptions stand in the project's constraint files. Each view
+was read back once into its tool in ``handoff-1``.
+
+.. list-table:: Pin list columns
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - ``pin``, ``direction``
+     - the chip pin, or the supply net for a supply pad (``power``,
+       ``ground``)
+   * - ``pad_cell``, ``pad``
+     - the pad cell and its instance
+   * - ``edge``, ``x_um``, ``y_um``
+     - the die edge and the bond pad's centre from the die's lower left
+       corner
+   * - ``load_pf``
+     - the load that the constraints put on an output
+   * - ``MODE_kind``
+     - ``clock``, ``generated_clock``, ``input_delay``, ``output_delay``,
+       ``max_delay`` (asynchronous, no hold check) or ``untimed``
+   * - ``MODE_clock``, ``MODE_edges``, ``MODE_period_ns``
+     - the clock of the budget, the edges that it is checked at, and that
+       clock's period
+   * - ``MODE_min_ns``, ``MODE_max_ns``
+     - the budget's delays
+   * - ``MODE_case``
+     - the constant that the mode holds the pin at
+
+Open items
+----------
+
+The chip is not signed off. These items are open on the results above, and
+stand in signoff/pending with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - clock pin slew
+     - 159.53 ps against 150 ps at typical on one clock pin
+       (``u_capture/kick_wdata[14]``), in both modes; the one clock item
+       that failed
+     - ``chip-signoff-6``
+   * - flat ``func`` setup at slow
+     - -0.246 ns on 5 endpoints (TNS -0.321 ns), at ``u_ch2``'s chain head
+       behind its lockup latch and at the read data of the kick capture and
+       oscillator table memories
+     - ``chip-checks-11``
+   * - ``core_clk`` skew at slow, flat
+     - 1.295 ns against 0.7 ns, set by the ten lockup latches; the other
+       sinks lie within 0.469 ns
+     - ``chip-checks-11``
+   * - the layout's build
+     - ``chip-route-11`` was built stage by stage from an earlier placement;
+       ``make signoff`` has not run end to end on its scripts
+     - ``chip-route-11``
+
+The sign-off command passed these items with parts left out, which the chip
+integration should know:
+
+- the slew at the 43 board-facing output pad pins is not judged;
+- the static IR drop leaves out the pads' own current, and ``IOVDD`` and
+  ``IOVSS`` are not analysed;
+- antennas are not checked at the inputs of ``tfb_channel``,
+  ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate
+  area;
+- DRC and LVS of the chip take the kit's cells and the partition as black
+  boxes, the partition being checked in its own run;
+- equivalence compares the netlist with ``scan_en``, ``test_mode`` and the
+  partitions' scan inputs at 0, and not at ``scan_out``;
+- the top is timed with each partition's Liberty view, not flat, which the
+  project's own flat check covers;
+- the ADC pins were timed with the earlier latest arrival of 14.0 ns.
