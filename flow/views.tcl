@@ -27,6 +27,31 @@ if {$corner ne "slow"} {
   exit
 }
 
+# own insertion at slow
+# from the clock pin to every register, for the top's tree balance, with
+# the pin driven as the top drives it, by a buffer of its own
+set_driving_cell -lib_cell sg13g2_buf_16 -pin X [get_ports core_clk]
+set at_pin [get_property [sta::find_pin core_clk] arrival_max_rise]
+if {![string is double -strict $at_pin] || abs($at_pin) > 1e6} {
+  error "no clock arrival at the partition's clock pin"
+}
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set value [get_property $pin arrival_max_rise]
+  if {[string is double -strict $value] && abs($value) < 1e6} {
+    lappend arrivals [expr {$value - $at_pin}]
+  }
+}
+if {![llength $arrivals]} {
+  error "no clock arrival at any register of the partition"
+}
+set insertion [format "%.3f %.3f %.3f" [tcl::mathfunc::min {*}$arrivals] \
+                 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+puts "clock insertion at slow over [llength $arrivals] registers, min mean max: $insertion ns"
+set file [open $build/views/tfb_channel_insertion.txt w]
+puts $file $insertion
+close $file
+
 # abstract
 # Metal1 to Metal5 are the partition's own, so they are obstructed whole;
 # TopMetal1 carries only the supply stripes, which are pins, so the top may

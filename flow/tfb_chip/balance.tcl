@@ -78,10 +78,19 @@ proc clock_pins_of {pattern} {
   return $found
 }
 
-# a partition's own insertion from its clock pin to its registers at slow,
-# as the flat timing of runs chip-checks-1 measured it (1.58 to 1.68 ns),
-# since the timing view gives only 1.42 to 1.50 ns
-set partition_insertion 1.63
+# a partition's own mean insertion from its clock pin to its registers at
+# slow, as the partition's routed timing gave it when its views were written
+set insertion_file $::project/build/tfb_channel/views/tfb_channel_insertion.txt
+if {![file readable $insertion_file]} {
+  error "no partition insertion in $insertion_file"
+}
+set file [open $insertion_file]
+lassign [read $file] insertion_min partition_insertion insertion_max
+close $file
+if {![string is double -strict $partition_insertion] || $partition_insertion <= 0.0} {
+  error "unreadable partition insertion in $insertion_file"
+}
+puts "partition insertion at slow: $insertion_min to $insertion_max ns, mean $partition_insertion ns"
 set balance_tolerance 0.10
 # ns per um of a clock wire from a strong buffer, for choosing feeds
 set wire_delay 0.0003
@@ -126,11 +135,38 @@ proc sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc arrival {iterm} {
+# a lockup latch opens on the falling edge, which reaches it about 0.8 ns
+# after the rising edge at slow, since the clock pad and the tree's buffers
+# fall slower than they rise (lockup_2_in in run chip-checks-11), so a latch
+# is timed on its own edge and balanced apart from the flops beside it
+proc is_latch_enable {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "GATE_N"}]
+}
+
+# the rising edge's arrival at a pin
+proc tree_arrival {iterm} {
   set value [get_property [sta_pin $iterm] arrival_max_rise]
   if {![string is double -strict $value] || abs($value) > 1e6} {
     error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  return $value
+}
+
+# a sink's arrival on the edge that clocks it, counted from that edge at
+# the source; a partition's is taken on to its registers
+proc arrival {iterm} {
+  if {[is_latch_enable $iterm]} {
+    set value [get_property [sta_pin $iterm] arrival_max_fall]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      error "no clock arrival at [[$iterm getInst] getName]/GATE_N"
+    }
+    set clocks [get_property [sta_pin $iterm] clocks]
+    if {![llength $clocks]} {
+      error "no clock at [[$iterm getInst] getName]/GATE_N"
+    }
+    return [expr {$value - [get_property [lindex $clocks 0] period] / 2.0}]
+  }
+  set value [tree_arrival $iterm]
   if {[is_partition $iterm]} {
     set value [expr {$value + $::partition_insertion}]
   }
@@ -202,22 +238,30 @@ proc heads_below {net} {
     if {$output eq "NULL"} {
       continue
     }
-    if {[string match dac_clock_local_* $name]} {
+    if {[string match dac_clock_local_* $name] || [string match partition_clock_* $name]} {
       lappend heads [list [pin_of $inst A] [sinks_below $output]]
       continue
     }
     # partitions are balanced each at its own pin, and registers that share
-    # a net with them follow them
+    # a net with them follow them; a latch among flops is balanced at its own
+    # pin too
     set direct {}
     set partitions {}
+    set latches {}
     foreach iterm [$output getITerms] {
       if {[is_partition $iterm]} {
         lappend partitions $iterm
+      } elseif {[is_sink $iterm] && [is_latch_enable $iterm]} {
+        lappend latches $iterm
       } elseif {[is_sink $iterm]} {
         lappend direct $iterm
       }
     }
-    foreach iterm $partitions {
+    if {![llength $direct] && ![llength $partitions]} {
+      set direct $latches
+      set latches {}
+    }
+    foreach iterm [concat $partitions $latches] {
       lappend heads [list $iterm [list $iterm]]
     }
     if {[llength $direct] && ![llength $partitions]} {
@@ -291,6 +335,7 @@ proc feed_for {iterm wanted exclude reach} {
   set fallback_error inf
   foreach inst [feed_candidates] {
     if {$inst in $exclude || [string match test_clock_* [$inst getName]] || [string match dac_clock_leaf_* [$inst getName]] ||
+        [string match partition_clock_* [$inst getName]] ||
         ([info exists ::arrival_cache] && [regexp {^(clock|mux)_delay_} [$inst getName]])} {
       continue
     }
@@ -333,6 +378,7 @@ proc early_feed {iterm wanted reach {exclude {}}} {
   foreach candidate [feed_candidates] {
     set candidate_name [$candidate getName]
     if {$candidate in $exclude || [string match test_clock_* $candidate_name] || [string match dac_clock_leaf_* $candidate_name] ||
+        [string match partition_clock_* $candidate_name] ||
         [string match clock_delay_* $candidate_name] || [string match mux_delay_* $candidate_name]} {
       continue
     }
@@ -429,10 +475,11 @@ proc balance_target {groups} {
 }
 
 # the scan_out lockup latches launch on the falling edge into the output
-# pad and the 10 pF board load, which leaves less than the shift budget at
-# the tree's mean insertion (-0.806 ns in run chip-partial-4), so their leaf
-# is brought in ahead of the target, within the skew limit of 0.7 ns
-set scan_out_lead 0.35
+# pad and the 10 pF board load; with the latches 0.5 ns ahead of the mean,
+# the shift budget at slow left 1.13 ns (run chip-checks-11), so their leaf
+# is brought in a little ahead of the target and stays within the spread of
+# the other sinks
+set scan_out_lead 0.15
 proc goal_of {pin target} {
   if {[[$pin getInst] getName] eq "scan_out_leaf"} {
     return [expr {$target - $::scan_out_lead}]
@@ -467,7 +514,7 @@ proc balance_tree {} {
         incr added -1
       } elseif {$error > 0.3} {
         # the head's own delay to its sinks stays; only its feed changes
-        set own [expr {$mean - [arrival $pin] + ([is_partition $pin] ? $::partition_insertion : 0.0)}]
+        set own [expr {$mean - [tree_arrival $pin]}]
         set target_here [goal_of $pin $target]
         set feed [feed_for $pin [expr {$target_here - $own}] [list [$pin getInst]] 250]
         if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
@@ -476,7 +523,8 @@ proc balance_tree {} {
           incr moved
         } else {
           # else an earlier net nearby, with delay cells for the rest
-          lassign [early_feed $pin [expr {$target_here - $own}] 800 [list [$pin getInst]]] feed gap
+          set reach [expr {[[$pin getInst] getName] eq "scan_out_leaf" ? inf : 800}]
+          lassign [early_feed $pin [expr {$target_here - $own}] $reach [list [$pin getInst]]] feed gap
           if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
             $pin disconnect
             $pin connect [[pin_of $feed X] getNet]
@@ -490,7 +538,10 @@ proc balance_tree {} {
     set groups [balance_groups]
     report_groups "round $round" $groups
   }
-  puts "balance: $added delay cells, $moved groups fed anew"
+  # a repeater left without loads by a new feed is taken out, since the
+  # router stops on a net that has a driver and no guide (DRT-0222)
+  set removed [remove_unloaded [lmap inst [feed_candidates] {$inst getName}]]
+  puts "balance: $added delay cells, $moved groups fed anew, $removed cells without loads taken out"
   return $target
 }
 
@@ -675,11 +726,7 @@ proc measure_tree {} {
   set groups {}
   foreach group [balance_groups] {
     lassign $group pin mean weight
-    set at_pin [arrival $pin]
-    if {[is_partition $pin]} {
-      set at_pin [expr {$at_pin - $::partition_insertion}]
-    }
-    lappend groups [list $pin $mean $weight $at_pin]
+    lappend groups [list $pin $mean $weight [tree_arrival $pin]]
   }
   return $groups
 }

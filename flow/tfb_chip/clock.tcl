@@ -333,6 +333,61 @@ foreach lane $lanes {
   }
 }
 
+# far sinks and lockup latches
+# the builder hangs some registers straight on upper tree nets far from
+# their driver, and one of them saw a 160 ps clock slew at typical at the
+# end of an 816 um wire (u_capture/kick_wdata[14], run chip-signoff-6). A
+# register more than 200 um from its driver gets a leaf of its own beside
+# it, and so does a lockup latch among flops, which balance times on its
+# own edge
+set own_leaves 0
+foreach inst [core_tree $trunk_net_2] {
+  set output [[pin_of $inst X] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set flops 0
+  foreach iterm [$output getITerms] {
+    if {[is_sink $iterm] && ![is_partition $iterm] && [[$iterm getMTerm] getName] ne "A_CLK"} {
+      lappend sinks $iterm
+      if {![is_latch_enable $iterm]} {
+        incr flops
+      }
+    }
+  }
+  foreach iterm $sinks {
+    if {([is_latch_enable $iterm] && $flops) || [distance [pin_of $inst X] $iterm] > 200.0} {
+      set leaf_name sink_leaf_[incr own_leaves]
+      lassign [location $iterm] x y
+      set leaf [new_cell sg13g2_buf_4 $leaf_name $x $y]
+      set leaf_net [new_clock_net $leaf_name]
+      [pin_of $leaf A] connect $output
+      [pin_of $leaf X] connect $leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+      puts "clock: [[$iterm getInst] getName] on a leaf of its own"
+    }
+  }
+}
+
+# partition clock pins
+# a delay cell that balance puts right ahead of a partition drove its pin
+# with a 0.55 ns slew at slow, which put 0.23 ns into the partition's own
+# insertion that its timing view does not show (run chip-checks-11), so each
+# pin gets a strong buffer of its own beside it, and any delay goes ahead of
+# that buffer
+foreach iterm $partition_pins {
+  set index [string range [[$iterm getInst] getName] end end]
+  lassign [location $iterm] x y
+  set buffer [new_cell sg13g2_buf_16 partition_clock_$index $x $y]
+  set buffer_net [new_clock_net partition_clock_$index]
+  [pin_of $buffer A] connect [$iterm getNet]
+  [pin_of $buffer X] connect $buffer_net
+  $iterm disconnect
+  $iterm connect $buffer_net
+}
+
 # tree buffers left without loads
 set removed 1
 while {$removed} {
