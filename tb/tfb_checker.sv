@@ -244,6 +244,17 @@ package tfb_checker_pkg;
     int trace_bunch;
     longint accesses_in_flight;
 
+    // step writes that the sweep may still land on a bunch's word, taken from the I and Q
+    // that the word held at and since the bunch's last slot; bits 55:53 are left zero,
+    // because a step write keeps the spare bits of the word that it lands on
+    bit [15:0] sweep_steps [BUNCHES][$];
+    bit sweep_unknown [BUNCHES];
+    bit [15:0] slot_steps [$];
+    bit slot_unknown;
+    int slot_bunch;
+    bit [15:0] late_steps [BUNCHES][$];
+    longint late_reads;
+
     function new(int channel_in, int taps_in, longint core_period_ps);
       channel = channel_in;
       taps = taps_in;
@@ -262,9 +273,13 @@ package tfb_checker_pkg;
       running_slots = 0;
       trace_bunch = -1;
       accesses_in_flight = 0;
+      late_reads = 0;
+      slot_bunch = -1;
+      slot_unknown = 0;
       for (int b = 0; b < BUNCHES; b++) begin
         tfb_bunch unknown = new();
         outcomes[b].push_back(unknown);
+        sweep_unknown[b] = 0;
       end
     endfunction
 
@@ -280,6 +295,16 @@ package tfb_checker_pkg;
         outcomes[b].delete();
         outcomes[b].push_back(unknown);
         pending[b].delete();
+      end
+      forget_sweep();
+    endfunction
+
+    // a chip or partition reset clears the sweep and any step that it had in flight
+    function void forget_sweep();
+      for (int b = 0; b < BUNCHES; b++) begin
+        sweep_steps[b].delete();
+        sweep_unknown[b] = 0;
+        late_steps[b].delete();
       end
     endfunction
 
@@ -329,6 +354,7 @@ package tfb_checker_pkg;
         fresh.step_max = cfg.step_max;
         cfg = fresh;
         warm_count = 0;
+        forget_sweep();
       end else begin
         if (channel_event.cfg.enable && !cfg.enable) warm_count = 0;
         cfg = channel_event.cfg.copy();
@@ -354,7 +380,7 @@ package tfb_checker_pkg;
           case (access.region)
             WORD_HISTORY: set[n].write_history(access.wdata);
             WORD_COEFFICIENT: set[n].write_coefficient(access.wdata);
-            default: set[n].write_estimator(access.wdata);
+            default: write_estimator(set[n], access);
           endcase
         end
         return;
@@ -391,23 +417,92 @@ package tfb_checker_pkg;
       foreach (set[n]) before_set.push_back(set[n]);
       apply_access(set, access, read_failed);
       if (!access.write && !access.void_access) reads_checked++;
+      if (!access.write && !access.void_access && !read_failed && access.region == WORD_ESTIMATOR)
+        foreach (late_steps[access.bunch][n])
+          if (late_steps[access.bunch][n] == access.rdata[63:48]) late_reads++;
       if (read_failed)
         fail($sformatf("read of bunch %0d word %0d returned %016h, allowed%s", access.bunch,
                        int'(access.region), access.rdata, expected_text(before_set, access.region)));
     endfunction
 
+    // the step and phase that the sweep may write from this outcome's I and Q, spare bits zero;
+    // returns 0 when the bunch is not offered or is below the floor
+    function bit sweep_step(tfb_bunch state, tfb_config option, output bit [15:0] value, output bit unknown);
+      value = 0;
+      unknown = 0;
+      if (!option.enable || !state.flags_known || !state.exc_enable()) return 0;
+      if (state.age_high(option.leak()) < 2) return 0;
+      if (!state.iq_known) begin
+        unknown = 1;
+        return 1;
+      end
+      return step_rule(state.i_sum, state.q_sum, option, 0, value);
+    endfunction
+
+    function void note_step(ref bit [15:0] steps [$], input bit [15:0] value);
+      foreach (steps[n])
+        if (steps[n] == value) return;
+      steps.push_back(value);
+    endfunction
+
     // the step writes that the sweep may make from this outcome's I and Q
     function void add_step_writes(tfb_bunch state, tfb_config option);
       bit [15:0] value;
-      if (!option.enable || !state.flags_known || !state.exc_enable()) return;
+      bit unknown;
+      if (!sweep_step(state, option, value, unknown)) return;
+      if (unknown) slot_unknown = 1;
+      else note_step(slot_steps, value);
       if (!state.est_high_known || state.est_high.size() == 0) return;
-      if (state.age_high(option.leak()) < 2) return;
-      if (!state.iq_known) begin
-        state.est_high_known = 0;
-        return;
+      if (unknown) state.est_high_known = 0;
+      else state.add_est_high(value | {8'd0, state.est_high[0][7:5], 5'd0});
+    endfunction
+
+    // A host write to an estimator word may land between the sweep's read of that word and
+    // its step write, and the step then lands on the host value with the spare bits that the
+    // host wrote. The sweep may also read the host value at once and step it before the
+    // bunch's next slot.
+    function void write_estimator(tfb_bunch state, tfb_access access);
+      int bunch = access.bunch;
+      bit [15:0] spare = {8'd0, access.wdata[55:53], 5'd0};
+      bit [15:0] written [$];
+      bit written_unknown = 0;
+      tfb_config option = cfg;
+      state.write_estimator(access.wdata);
+
+      // steps from the written word, under the registers now and those in flight
+      for (int n = -1; n < events.size(); n++) begin
+        bit [15:0] value;
+        bit unknown;
+        if (n >= 0) begin
+          if (events[n].kind != EVENT_CONFIG) continue;
+          option = events[n].cfg;
+        end
+        if (!sweep_step(state, option, value, unknown)) continue;
+        if (unknown) written_unknown = 1;
+        else note_step(written, value);
       end
-      if (step_rule(state.i_sum, state.q_sum, option, int'(state.est_high[0][7:5]), value))
-        state.add_est_high(value);
+
+      // steps from the word before the write
+      late_steps[bunch].delete();
+      foreach (sweep_steps[bunch][n]) begin
+        bit [15:0] late = sweep_steps[bunch][n] | spare;
+        bit also_written = 0;
+        foreach (written[m])
+          if (written[m] == sweep_steps[bunch][n]) also_written = 1;
+        state.add_est_high(late);
+        if (late != access.wdata[63:48] && !also_written) note_step(late_steps[bunch], late);
+      end
+      if (sweep_unknown[bunch] || written_unknown) state.est_high_known = 0;
+
+      foreach (written[n]) begin
+        state.add_est_high(written[n] | spare);
+        note_step(sweep_steps[bunch], written[n]);
+        if (slot_bunch == bunch) note_step(slot_steps, written[n]);
+      end
+      if (written_unknown) begin
+        sweep_unknown[bunch] = 1;
+        if (slot_bunch == bunch) slot_unknown = 1;
+      end
     endfunction
 
     // every outcome of one slot for one starting outcome
@@ -534,6 +629,9 @@ package tfb_checker_pkg;
         end
       end
       if (running_with(cfg)) running_slots++;
+      slot_bunch = bunch;
+      slot_steps.delete();
+      slot_unknown = 0;
 
       // host accesses that landed before the slot
       foreach (outcomes[bunch][n]) current.push_back(outcomes[bunch][n]);
@@ -565,6 +663,7 @@ package tfb_checker_pkg;
           end
         end
         outcomes[bunch] = current;
+        close_slot();
         if (bunch == trace_bunch)
           $display("TRACE %0t ch%0d slot %0d bunch %0d valid %0d x %0d kick %0d/%0d running %0d taps %016h hist %016h",
                    $time, channel, slot, bunch, validity, x, kick_seen, kick, running_with(cfg),
@@ -639,11 +738,18 @@ package tfb_checker_pkg;
         while (results.size() > max_outcomes) void'(results.pop_back());
       end
       outcomes[bunch] = results;
+      close_slot();
       if (bunch == trace_bunch)
         $display("TRACE %0t ch%0d slot %0d bunch %0d valid %0d x %0d kick %0d/%0d running %0d accesses %0d outcomes %0d taps %016h hist %016h",
                  $time, channel, slot, bunch, validity, x, kick_seen, expected_kick, running_with(cfg), overlapping.size(),
                  results.size(), results[0].coefficient_word(), results[0].history_word());
       return verdict;
+    endfunction
+
+    function void close_slot();
+      sweep_steps[slot_bunch] = slot_steps;
+      sweep_unknown[slot_bunch] = slot_unknown;
+      slot_bunch = -1;
     endfunction
 
     // history written in slots that were never seen

@@ -1424,10 +1424,10 @@ module tfb_chip_tb;
 
   function automatic void print_model_statistics();
     for (int lane = 0; lane < LANES; lane++)
-      $display("model ch%0d: %0d kicks checked (%0d nonzero), %0d not predicted, %0d reads checked, %0d accesses next to their slot, %0d running slots, at most %0d outcomes",
+      $display("model ch%0d: %0d kicks checked (%0d nonzero), %0d not predicted, %0d reads checked, %0d accesses next to their slot, %0d running slots, at most %0d outcomes, %0d late steps read",
                lane, channel_model[lane].kicks_checked, channel_model[lane].kicks_nonzero, channel_model[lane].kicks_unchecked,
                channel_model[lane].reads_checked, channel_model[lane].accesses_in_flight, channel_model[lane].running_slots,
-               channel_model[lane].widest);
+               channel_model[lane].widest, channel_model[lane].late_reads);
   endfunction
 
   task automatic finish_run();
@@ -1834,6 +1834,59 @@ module tfb_chip_tb;
     check_status(32'h8000, 32'h8000, "request_overflow after a fifth request");
     host_write(16'h0002, 64'h4);
     check_status(32'h0, 32'h8000, "request_overflow after clear_status");
+
+    // eight one-cycle frames, the shortest requests at the shortest spacing: four are
+    // answered with status 01 and the last four are lost
+    begin
+      tfb_host_request burst [8];
+      for (int n = 0; n < 8; n++) begin
+        burst[n] = make_cut_frame(0, 1, 1, $sformatf("one-cycle frame %0d", n));
+        burst[n].obey_limit = 1'b0;
+        if (n >= 4) burst[n].response_expected = 1'b0;
+        host_send(burst[n]);
+      end
+      host_idle();
+      if (burst[7].issue_ps - burst[0].issue_ps != 14 * host_ps)
+        bench_fail($sformatf("one-cycle frames spread over %0d ps", burst[7].issue_ps - burst[0].issue_ps));
+      if (!(burst[7].issue_ps + 3 * host_ps < burst[0].answer_ps + 35 * host_ps))
+        bench_fail("eighth one-cycle frame did not arrive before the first answer ended");
+      check_status(32'h8000, 32'h8000, "request_overflow after four lost one-cycle frames");
+      host_write(16'h0002, 64'h4);
+      check_status(32'h0, 32'h8000, "request_overflow cleared after the one-cycle frames");
+    end
+
+    // four one-cycle frames, then a fifth whose only cycle is sampled 2 cycles after the
+    // last cycle of the first answer (answered, nothing set) or 6 cycles before it (lost);
+    // the margins cover the input registers
+    for (int late = 1; late >= 0; late--) begin
+      tfb_host_request first [4];
+      tfb_host_request fifth;
+      longint last_cycle_ps;
+      longint offset = late ? 2 : -6;
+      host_idle();
+      for (int n = 0; n < 4; n++) begin
+        first[n] = make_cut_frame(0, 1, 1, $sformatf("one-cycle frame %0d before a fifth", n));
+        first[n].obey_limit = 1'b0;
+        host_send(first[n]);
+      end
+      wait (host_tx_frame === 1'b1);
+      last_cycle_ps = now_ps() + 35 * host_ps;
+      fifth = make_cut_frame(0, 1, 1, $sformatf("fifth frame %0d cycles from the last answer cycle", offset));
+      fifth.obey_limit = 1'b0;
+      fifth.response_expected = late;
+      fifth.start_ps = last_cycle_ps + offset * host_ps - host_ps / 2;
+      host_send(fifth);
+      host_idle();
+      if (fifth.issue_ps != last_cycle_ps + offset * host_ps || first[0].answer_ps + 35 * host_ps != last_cycle_ps)
+        bench_fail($sformatf("fifth frame sampled at %0d ps, aimed at %0d ps", fifth.issue_ps, last_cycle_ps + offset * host_ps));
+      if (late) begin
+        check_status(32'h0, 32'h8000, "request_overflow after a fifth request answered");
+      end else begin
+        check_status(32'h8000, 32'h8000, "request_overflow after a fifth request lost");
+        host_write(16'h0002, 64'h4);
+        check_status(32'h0, 32'h8000, "request_overflow cleared after the lost fifth");
+      end
+    end
   endtask
 
   // reset partition 2, read one of its coefficient words, release it: three answers, no hang
@@ -2702,6 +2755,16 @@ module tfb_chip_tb;
           fail($sformatf("ch%0d bunch %0d: step and phase %04h read back, the step rule gives %04h for I %0d Q %0d",
                          channel, excited[n], data[63:48], value, state.i_sum, state.q_sum));
       end
+
+    // one frozen estimate rewritten with two values in turn while the sweep steps it, each
+    // write read back at once; a step from the word before a write may land after it
+    fast_host(1);
+    for (int round = 0; round < 128; round++) begin
+      host_write_nb(channel_address(0, 12'h600 + excited[6]), round % 2 == 0 ?
+                    pack_estimator(6000000, 0, 0, 3, 8'h11) : pack_estimator(-3000000, 3000000, 0, 5, 8'h22));
+      host_read_nb(channel_address(0, 12'h600 + excited[6]));
+    end
+    fast_host(0);
     finish_run();
   endtask
 
