@@ -429,15 +429,39 @@ a leaf of their own beside the nearest register leaf and from the same net, so
 that they are clocked with the registers around them. Leaves drive at most
 eight sinks.
 
+Each partition's clock pin is driven by a ``sg13g2_buf_16`` of its own
+beside the pin. A delay cell that balance had put right ahead of a pin gave
+it a 0.55 ns slew at slow, which added 0.23 ns inside the partition that its
+timing view does not show (run ``chip-checks-11``). The partition's own
+insertion, from its clock pin to its registers with the pin driven by that
+buffer, is measured on its routed timing when its views are written (mean
+1.485 ns at slow), and the top's balance reads it from there.
+
+The tree builder hangs some registers straight on upper tree nets, far from
+their driver. One of them, at the end of 816 um of wire, had a clock slew of
+160 ps at typical against the 150 ps limit (run ``chip-signoff-6``). Every
+register more than 200 um from its tree driver therefore gets a leaf of its
+own beside it.
+
+A lockup latch opens on the falling edge of ``core_clk``, which reaches it
+0.78 ns after the rising edge at slow and 0.30 ns at fast (``lockup_2_in`` in
+run ``chip-checks-11``), since the clock pad and the tree's buffers fall
+slower than they rise. On a leaf shared with flops a latch came 0.6 to 0.8 ns
+after the chip's mean, which set the skew and took the margin of its
+half-cycle path into the next chain head's scan input, a check that the scan
+flop keeps whatever its scan enable. Each lockup latch on the core tree
+therefore hangs on a leaf of its own, and the balance and the trims time it
+on the falling edge, counted from that edge at the pad.
+
 The tree builder balances on its own estimate before routing, and on the
 routed chip of run ``chip-route-2`` the top's flops came out between 3.95 and
 6.11 ns at slow against 3.85 to 4.42 ns for the partitions. The same tail read
 about a third as long on placement parasitics and at its full length on global
 routes, so the tree is balanced after global routing. Every group of sinks (a
-leaf's registers, a DAC lane, an SRAM, a partition taken at its clock pin plus
-its own insertion of 1.63 ns) is measured on global-route parasitics against
-one target, the arrival below which nine tenths of the sinks lie and no
-earlier than the latest partition. A group more than 0.1 ns early gets a delay
+leaf's registers, a DAC lane, an SRAM, a lockup latch, a partition taken at
+its clock pin plus its own insertion) is measured on global-route parasitics
+against one target, the arrival below which nine tenths of the sinks lie and
+no earlier than the latest partition. A group more than 0.1 ns early gets a delay
 cell ahead of its head, and one more than 0.3 ns late is fed from a nearby
 tree net of suitable arrival. Four rounds of this bring the groups within
 about 0.5 ns on the global-route estimate.
@@ -453,10 +477,12 @@ is then measured and its delay cells trimmed to it. Hold in ``shift`` is
 repaired once more after this, before detailed routing.
 
 Two groups of sinks are kept off the tree builder. The four ``scan_out``
-lockup latches sit beside their pads in the north-east corner; they launch on
-the falling edge into the output pad and the 10 pF board load, which leaves
-less than the 10 ns ``shift`` budget at the tree's mean insertion, so their own
-leaf is brought 0.35 ns ahead of the target, inside the 0.7 ns skew limit. The
+lockup latches sit beside their pads in the north-east corner and launch on
+the falling edge into the output pad and the 10 pF board load. With their
+leaf 0.5 ns ahead of the chip's mean, the ``shift`` output budget at slow
+left 1.13 ns (run ``chip-checks-11``), so the latches are kept and their
+leaf is brought only 0.15 ns ahead of the target, within the spread of the
+other sinks. The
 host link's receive stages beside the host pads lie north of the partitions;
 on the host tree they stretched its grid over the core's whole height and left
 branches 1 to 2 mm long, so they hang on leaves of their own, at most eight
