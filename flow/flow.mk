@@ -186,16 +186,8 @@ $(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl f
 	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_trim_route TO_STAGE=5_3_eco_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
 
-# a second repair on the routed extraction, in shift and then in func: the
-# last detailed route of the first left -0.506 ns on one path, from the
-# schedule to a receive lane's flag, that its global route had shown at
-# -0.103 ns (run chip-route-14), and every repair routes the whole design again
-$(CHIP)/5_4_eco.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_4_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_eco TO_STAGE=5_4_eco_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func FROM_STAGE=5_4_eco_shift TO_STAGE=5_4_eco)
-
-$(CHIP)/final.odb: $(CHIP)/5_4_eco.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_4_eco)
+$(CHIP)/final.odb: $(CHIP)/5_3_eco.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_3_eco)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
