@@ -435,7 +435,8 @@ it a 0.55 ns slew at slow, which added 0.23 ns inside the partition that its
 timing view does not show (run ``chip-checks-11``). The partition's own
 insertion, from its clock pin to its registers with the pin driven by that
 buffer, is measured on its routed timing when its views are written (mean
-1.485 ns at slow), and the top's balance reads it from there.
+1.485 ns at slow in run ``chip-route-14``), and the top's balance reads it
+from there.
 
 The tree builder hangs some registers straight on upper tree nets, far from
 their driver. One of them, at the end of 816 um of wire, had a clock slew of

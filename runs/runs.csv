@@ -61,3 +61,13 @@ chip-route-10,2026-12-24,tfb_chip,core reset synchronizer moved; 1 mm wire limit
 chip-route-11,2026-12-24,tfb_chip,reset spread taken out and reset spread anew from the middle (6a439b4 scripts; 8 threads; from chip-route-8's placement),-0.001,-0.002,0.076,182,0,29218,506448
 chip-signoff-6,2026-12-24,tfb_chip,whole sign-off of chip-route-11 (FAIL: clock pin slew at typical on one pin; all slack items met; electrical items pass),0.000,,0.060,,0,29218,506448
 chip-checks-11,2026-12-24,tfb_chip,own checks on chip-signoff-6 (FAIL: flat func setup; core_clk skew at slow),-0.246,,0.020,,,,
+chip-route-12,2026-12-24,tfb_chip,global route with the flow's estimates and extraction scaled to the sign-off's RC corners (placement redone; stopped after 45 min in the stage's repairs),-0.207,,,,,,
+chip-route-13,2026-12-24,tfb_chip,latch; far-sink and partition-buffer tree at nominal RC (5 threads; first attempt stopped at detailed route on DRT-0222; final identical to chip-route-14),-0.506,-0.518,0.057,146,0,29473,511345
+channel-signoff-4,2026-12-24,tfb_channel,whole sign-off in make signoff from empty at f77e223 (PASS),0.244,,0.047,,0,28744,384081
+chip-route-14,2026-12-24,tfb_chip,make signoff from empty at f77e223 (8 threads; global route -0.116/-0.979 hold -0.199),-0.506,-0.518,0.057,146,0,29473,511345
+chip-signoff-7,2026-12-24,tfb_chip,whole sign-off of chip-route-14 (FAIL: setup on one endpoint; record; clocks only for an empty pending row; clock pin slew 128.7 ps),-0.840,,0.058,,0,29473,511345
+chip-checks-12,2026-12-24,tfb_chip,own checks on chip-signoff-7 (FAIL: flat func setup; core_clk skew at both corners),-0.984,,0.029,,,,
+chip-route-15,2026-12-24,tfb_chip,second repair pass on chip-route-14 (stopped: signal 11 at the first resize),,,,,,,
+bench-4,2026-12-24,both,RTL testbench with bench; coverage and mutants at both levels (every checked group passes),,,,,,,
+latency-1,2026-12-24,tfb_chip,latency sweep on the RTL and on the netlists of chip-route-11 (pass),,,,,,,
+handoff-1,2026-12-24,tfb_chip,hand-off of chip-route-11 with every view read back,,,,,,,
