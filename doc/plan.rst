@@ -431,8 +431,8 @@ eight sinks.
 
 Each partition's clock pin is driven by a ``sg13g2_buf_16`` of its own
 beside the pin. A delay cell that balance had put right ahead of a pin gave
-it a 0.55 ns slew at slow, which added 0.23 ns inside the partition that its
-timing view does not show (run ``chip-checks-11``). The partition's own
+it a 0.55 ns slew at slow, which made the partition's own insertion 0.19 ns
+longer than with a strong driver (run ``chip-checks-11``). The partition's own
 insertion, from its clock pin to its registers with the pin driven by that
 buffer, is measured on its routed timing when its views are written (mean
 1.485 ns at slow in run ``chip-route-14``), and the top's balance reads it
