@@ -60,6 +60,31 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
+# the sign-off reads the flow's extraction with its capacitance unit scaled
+# by corner, 12% more at slow and 12% less at fast; on the flow's nominal
+# reading the routed top missed a setup path by 0.334 ns less, and the
+# latches on delay-cell feeds lay 0.2 ns closer to the rest of the tree, than
+# the sign-off found (runs chip-signoff-7 and chip-checks-12). The top's
+# trims, repair and final reports read the extraction as the sign-off does;
+# the estimates ahead of routing stay nominal, since scaled estimates slowed
+# the global-route stage's repair past 45 minutes (run chip-route-12)
+array set rc_scale {slow 1.12 typ 1.0 fast 0.88}
+proc read_corner_spef {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach corner $::corners {
+    set scaled [file rootname $path]_$corner.spef
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::rc_scale($corner) PF" corner_text]} {
+      error "no capacitance unit of 1 PF in $path"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $corner_text
+    close $file
+    read_spef -corner $corner $scaled
+  }
+}
+
 proc read_constraints {} {
   global project level
   set ::MODE func

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-# repair on the routed database, on the flow's own extraction
+# repair on the routed database, on the flow's own extraction read at the
+# sign-off's capacitance units (common.tcl)
 # global-route parasitics left slew, capacitance and hold misses that only
 # the routed wires show (run chip-partial-4): the routed design is extracted
 # and repaired in one mode (MODE), standing cells keep their places, and the
@@ -17,7 +18,7 @@ set name $::env(TO_STAGE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/$name.spef
-read_spef $build/$name.spef
+read_corner_spef $build/$name.spef
 
 proc violations {kind} {
   if {[catch {sta::max_${kind}_violation_count} count]} {

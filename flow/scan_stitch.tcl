@@ -57,6 +57,22 @@ proc lockup {location clock name} {
   return $latch
 }
 
+# a location 5 um outside a macro's edge, level with the named pin
+proc beside_pin {inst pin} {
+  set pin_box [[$inst findITerm $pin] getBBox]
+  set box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set gap [ord::microns_to_dbu 5.0]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [ord::microns_to_dbu 10.0]}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [ord::microns_to_dbu 4.0]}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] offset px py
+  return [list $px $py]
+}
+
 # join the elements from a start net; returns the net of the last output
 proc stitch {net elements} {
   foreach inst $elements {
@@ -232,8 +248,13 @@ if {$level eq "tfb_chip"} {
       set previous $core
     }
 
-    # into the partition and out again, with a lockup latch at each side
-    lappend elements [lockup [[lindex $elements end] getLocation] $previous lockup_${n}_in]
+    # into the partition and out again, with a lockup latch at each side.
+    # The input latch opens half a cycle before the partition's chain head
+    # captures, so it stands just outside the partition's scan_in pin and
+    # the long way from the last top flop has the whole cycle; beside that
+    # flop, 1.7 mm from the pin, its half cycle failed by 0.391 ns at slow
+    # (run chip-checks-12)
+    lappend elements [lockup [beside_pin $partition scan_in] $previous lockup_${n}_in]
     [$partition findITerm scan_in] connect [stitch $net $elements]
     # the output latch and the gate behind it go beside the scan_out pad, so
     # that the long way from the partition has the whole cycle and the half

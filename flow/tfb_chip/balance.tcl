@@ -226,10 +226,35 @@ proc feed_candidates {} {
   return [concat [lmap name {clock_trunk_0 clock_trunk_1 clock_trunk_2} {find_inst $name}] [core_tree $::trunk_net_2]]
 }
 
+# groups that the balance fed from the trunk above the core tree, through
+# delay cells: the scan_out latches' leaf and a lockup latch's leaf. Left
+# out of the measure below the tree, they were never trimmed on the routed
+# design and lay 0.8 ns ahead of the other sinks at slow (run chip-checks-12)
+proc early_fed {net} {
+  if {![info exists ::trunk_net_2] || $net ne $::trunk_net_2} {
+    return {}
+  }
+  set found {}
+  foreach name {clock_trunk_0 clock_trunk_1} {
+    set trunk [find_inst $name]
+    foreach iterm [[[pin_of $trunk X] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[is_tree_cell $iterm] && ![string match clock_trunk_* [$inst getName]]} {
+        lappend found $inst
+        set output [[pin_of $inst X] getNet]
+        if {$output ne "NULL"} {
+          lappend found {*}[core_tree $output]
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # heads: the input pin that a group's balance acts on, with its sinks
 proc heads_below {net} {
   set heads {}
-  foreach inst [core_tree $net] {
+  foreach inst [concat [core_tree $net] [early_fed $net]] {
     set name [$inst getName]
     if {[string match test_clock_* $name] || [string match dac_clock_leaf_* $name] || [string match mux_delay_* $name]} {
       continue

@@ -14,7 +14,7 @@ set name $::env(TO_STAGE)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/$name.spef
-read_spef $build/$name.spef
+read_corner_spef $build/$name.spef
 puts [format "trim: mode %s, setup %.3f ns, hold %.3f ns at slow, %.3f ns at fast, before the trims" $::MODE \
   [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
 
