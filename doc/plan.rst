@@ -390,6 +390,14 @@ flops come first, and a lockup latch sits at every change of clock tree. Clock
 gates use the test-enable cell behind ``tfb_clock_gate``. No chain ends on a
 synchronizer's first stage.
 
+The lockup latch ahead of partition N, ``lockup_N_in``, stands 5 um outside
+the partition, level with its ``scan_in`` pin. The latch opens half a cycle
+before the partition's chain head captures, so the long way across the core
+belongs ahead of it, where the last top flop has the whole cycle. Placed
+beside that flop instead, ``lockup_2_in`` stood 1.7 mm from the pin, and its
+half cycle failed by 0.391 ns at slow over the flat chip (run
+``chip-checks-12``).
+
 Floorplan
 ---------
 
@@ -415,6 +423,18 @@ the band's north-west corner, the kick capture SRAM at its north-east corner,
 and the excitation table at its south-east corner. The top routes up to
 TopMetal2 and passes over the partitions on TopMetal1 and TopMetal2 between the
 partitions' TopMetal1 supply stripes.
+
+The top is placed for wire length alone, since timing-driven weights on the
+nets to the partitions' west pins stretched the CORDIC and the register map
+along the lane column. One register is then moved by rule: each lane's late
+flag goes beside the gate that computes it. The flag is set from the lane's
+state, in the lane column, and from the schedule's count, in the band, and
+its only load is a sticky bit of the register map. Placed for wire length,
+the four flags stood 588 to 1650 um from that gate (run ``chip-route-16``),
+and lane 0's path from the count went out to the lane column and back
+through 3.4 mm of wire and 26 cells, 0.840 ns short of setup at sign-off
+(run ``chip-signoff-7``). Beside the gate, each way crosses the core once,
+in a cycle of its own.
 
 Clock tree
 ----------
@@ -464,7 +484,12 @@ its clock pin plus its own insertion) is measured on global-route parasitics
 against one target, the arrival below which nine tenths of the sinks lie and
 no earlier than the latest partition. A group more than 0.1 ns early gets a delay
 cell ahead of its head, and one more than 0.3 ns late is fed from a nearby
-tree net of suitable arrival. Four rounds of this bring the groups within
+tree net of suitable arrival. A leaf of one sink (a far register or a lockup
+latch, on a ``sg13g2_buf_4``) feeds nothing else: on the balance of run
+``chip-route-16`` seven heads were hung on ``lockup_1_in``'s leaf, which then
+drove 142 fF, gave the latch 156 ps of clock slew at typical (run
+``chip-route-18``) and left those heads' arrivals swinging by up to 1.2 ns from
+one trim to the next. Four rounds of this bring the groups within
 about 0.5 ns on the global-route estimate.
 
 In ``shift`` the lanes and the host link are clocked through their muxes and
@@ -509,7 +534,33 @@ than 0.15 ns from the median sink gets delay cells if early, or a nearer or
 earlier feed if more than 0.25 ns late; in ``shift`` each mux's registers are
 brought to the core tree's median by the delay cells ahead of its test clock
 leaf, or by an earlier feed. Every measure is taken before the first edit, and
-the nets that the edits change lose their wires.
+the nets that the edits change lose their wires. The trims measure every group
+on the core tree and also the groups that the balance fed from the trunk above
+it, through delay cells: the ``scan_out`` latches' leaf and any lockup latch
+leaf moved there. Left out of the measure, those latches lay 0.8 ns ahead of
+the other sinks at slow over the flat chip (run ``chip-checks-12``).
+
+The trims run twice, each pass on the route of the one before, since they are
+not timed after their edits: after one pass the routed tree's sinks still lay
+from 0.41 ns before the target to 0.93 ns after it (run ``chip-route-16``).
+A latch's leaf may take its feed from as far off as the trunk, since the
+falling edge reaches a latch 0.7 ns after the rising edge and no tree net near
+a partition's ``scan_in`` pin is early enough (``lockup_0_in`` 0.80 ns late
+after the first pass, run ``chip-route-18``). The top's three SRAMs are
+trimmed to 0.3 ns ahead of the target: a read takes 6.76 ns of the 8.50 ns
+cycle at slow, and with the SRAMs' leaves on the target the excitation
+table's read paths to registers up to 1 mm away missed setup by up to
+0.108 ns, while every SRAM input had 4.66 ns or more to spare (run
+``chip-route-16``). At fast a read still takes 2.3 ns, so the earlier clock
+costs no hold margin.
+
+From the trims on, the top reads its extraction as the sign-off does, with
+the capacitance unit scaled to 1.12 at slow and 0.88 at fast. On the nominal
+reading the routed chip's worst setup path was 0.334 ns better than at
+sign-off (runs ``chip-route-14`` and ``chip-signoff-7``). The trims, the
+repair on the routed chip and the flow's final report read it scaled; the
+estimates ahead of routing stay nominal, since scaled estimates held the
+global-route stage's repair past 45 minutes (run ``chip-route-12``).
 
 The trimmed design is routed again, globally and in detail, so that the
 repair sees the trimmed clock nets' wires (without them it saw those nets

@@ -177,13 +177,21 @@ $(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
 
 # on the routed and extracted chip: the clock trims of func and of shift, a
 # new route of the whole design so that the repair sees the trimmed clock
-# nets' wires, repair in shift, left unrouted, then repair in func, which
-# guards func setup against shift's hold cells, and a new route once more
+# nets' wires, the same trims and route once more, repair in shift, left
+# unrouted, then repair in func, which guards func setup against shift's
+# hold cells, and a new route once more. The trims measure before they edit
+# and are not timed after it, and after one pass the routed tree's sinks
+# still lay from 0.41 ns before the target to 0.93 ns after it (run
+# chip-route-16), so a second pass measures the first one's result on its
+# new route
 $(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_2_route TO_STAGE=5_3_trim_func)
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_trim_func TO_STAGE=5_3_trim)
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 FROM_STAGE=5_3_trim TO_STAGE=5_3_trim_route)
-	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_trim_route TO_STAGE=5_3_eco_shift)
+	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_3_trim_route TO_STAGE=5_3_retrim_func)
+	$(call stage,tfb_chip,$(CHIP)/5_3_retrim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_retrim_func TO_STAGE=5_3_retrim)
+	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 FROM_STAGE=5_3_retrim TO_STAGE=5_3_retrim_route)
+	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_retrim_route TO_STAGE=5_3_eco_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
 
 $(CHIP)/final.odb: $(CHIP)/5_3_eco.odb flow/final.tcl

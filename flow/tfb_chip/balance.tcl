@@ -352,7 +352,11 @@ proc out_arrival {inst} {
   return [get_property [sta_pin [pin_of $inst X]] arrival_max_rise]
 }
 
-# a tree net of the right arrival near a pin, or "" if none
+# a tree net of the right arrival near a pin, or "" if none. A leaf of one
+# sink (sink_leaf_*, a buf_4) feeds nothing else: the balance on global
+# routes hung seven heads on lockup_1_in's leaf (run chip-route-16), which
+# then drove 142 fF and gave the latch a clock slew of 156 ps at typical
+# against 150 ps (run chip-route-18)
 proc feed_for {iterm wanted exclude reach} {
   set best ""
   set best_distance inf
@@ -360,7 +364,7 @@ proc feed_for {iterm wanted exclude reach} {
   set fallback_error inf
   foreach inst [feed_candidates] {
     if {$inst in $exclude || [string match test_clock_* [$inst getName]] || [string match dac_clock_leaf_* [$inst getName]] ||
-        [string match partition_clock_* [$inst getName]] ||
+        [string match partition_clock_* [$inst getName]] || [string match sink_leaf_* [$inst getName]] ||
         ([info exists ::arrival_cache] && [regexp {^(clock|mux)_delay_} [$inst getName]])} {
       continue
     }
@@ -403,7 +407,7 @@ proc early_feed {iterm wanted reach {exclude {}}} {
   foreach candidate [feed_candidates] {
     set candidate_name [$candidate getName]
     if {$candidate in $exclude || [string match test_clock_* $candidate_name] || [string match dac_clock_leaf_* $candidate_name] ||
-        [string match partition_clock_* $candidate_name] ||
+        [string match partition_clock_* $candidate_name] || [string match sink_leaf_* $candidate_name] ||
         [string match clock_delay_* $candidate_name] || [string match mux_delay_* $candidate_name]} {
       continue
     }
@@ -548,7 +552,7 @@ proc balance_tree {} {
           incr moved
         } else {
           # else an earlier net nearby, with delay cells for the rest
-          set reach [expr {[[$pin getInst] getName] eq "scan_out_leaf" ? inf : 800}]
+          set reach [expr {[feeds_latch $pin] ? inf : 800}]
           lassign [early_feed $pin [expr {$target_here - $own}] $reach [list [$pin getInst]]] feed gap
           if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
             $pin disconnect
@@ -690,6 +694,28 @@ proc pad_dac_data {} {
 
 # a late head gets a nearby net of the right arrival, or an earlier one with
 # delay cells for the rest
+# a latch opens on the falling edge, which reaches it 0.7 ns after the rising
+# edge at slow, so its leaf needs a net that much earlier than the flops
+# around it, and may take one as far off as the trunk: the scan_out latches'
+# leaf in the north-east corner, and each partition's input latch beside
+# its scan_in pin, where lockup_0_in stood 0.80 ns late after the first trims
+# with no net early enough within 800 um (run chip-route-18)
+proc feeds_latch {pin} {
+  if {[is_latch_enable $pin]} {
+    return 1
+  }
+  set output [[[$pin getInst] findITerm X] getNet]
+  if {[[$pin getMTerm] getName] ne "A" || $output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[is_latch_enable $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc refeed {pin mean goal at_pin} {
   set own [expr {$mean - $at_pin}]
   set feed [feed_for $pin [expr {$goal - $own}] [list [$pin getInst]] 250]
@@ -699,9 +725,8 @@ proc refeed {pin mean goal at_pin} {
     puts [format "balance: %s fed anew from %s nearby" [[$pin getInst] getName] [$feed getName]]
     return 1
   }
-  # the scan_out latches' leaf, in the north-east corner, may reach as far as
-  # the trunk for a net early enough
-  set reach [expr {[[$pin getInst] getName] eq "scan_out_leaf" ? inf : 800}]
+  # a latch's leaf may reach as far as the trunk for a net early enough
+  set reach [expr {[feeds_latch $pin] ? inf : 800}]
   lassign [early_feed $pin [expr {$goal - $own}] $reach [list [$pin getInst]]] feed gap
   if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
     set early [expr {[out_arrival $feed] + $::wire_delay * $gap}]
@@ -756,6 +781,33 @@ proc measure_tree {} {
   return $groups
 }
 
+# the top's SRAMs are clocked ahead of the target on the routed chip. Their
+# read takes 6.76 ns of the 8.50 ns cycle at slow, and the registers that
+# take the excitation table's word stand up to 1 mm away, so the read paths
+# missed setup by up to 0.108 ns with the SRAM's leaf on the target; every
+# input of the three SRAMs had 4.66 ns or more to spare (run chip-route-16).
+# An earlier clock at an SRAM eases hold at its inputs, and its word reaches
+# the next registers no sooner than 2 ns after the edge even at fast
+set sram_lead 0.3
+proc drives_sram {pin} {
+  if {[[$pin getMTerm] getName] eq "A_CLK"} {
+    return 1
+  }
+  if {[[$pin getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set output [[[$pin getInst] findITerm X] getNet]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "A_CLK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc trim_tree {label groups} {
   set cells [lmap inst [feed_candidates] {$inst getName}]
   set target [balance_target_trim $groups]
@@ -764,7 +816,7 @@ proc trim_tree {label groups} {
   set moved 0
   foreach group $groups {
     lassign $group pin mean weight at_pin
-    set goal [goal_of $pin $target]
+    set goal [expr {[goal_of $pin $target] - ([drives_sram $pin] ? $::sram_lead : 0.0)}]
     set error [expr {$mean - $goal}]
     if {abs($error) > $::trim_tolerance} {
       puts [format "balance: %s %s %+.3f ns from its goal" $label [[$pin getInst] getName] $error]
