@@ -71,3 +71,9 @@ chip-route-15,2026-12-24,tfb_chip,second repair pass on chip-route-14 (stopped: 
 bench-4,2026-12-24,both,RTL testbench with bench; coverage and mutants at both levels (every checked group passes),,,,,,,
 latency-1,2026-12-24,tfb_chip,latency sweep on the RTL and on the netlists of chip-route-11 (pass),,,,,,,
 handoff-1,2026-12-24,tfb_chip,hand-off of chip-route-11 with every view read back,,,,,,,
+chip-route-16,2026-12-24,tfb_chip,flow of b1e72d1 from the floorplan and partition views of chip-route-14 (8 threads; late flags beside their gates; input latches beside the partitions' scan_in pins; extraction read at the sign-off's units; global route -0.211/-3.016 hold -0.196 overflow 153),-0.108,-0.846,-0.036,153,0,29398,508977
+channel-signoff-5,2026-12-24,tfb_channel,whole sign-off in make signoff from empty at b1e72d1 (PASS),0.244,,0.047,,0,28744,384081
+chip-route-17,2026-12-24,tfb_chip,make signoff from empty at b1e72d1 (7 threads; equal to chip-route-16 at every stage),-0.108,-0.846,-0.036,153,0,29398,508977
+chip-signoff-8,2026-12-24,tfb_chip,whole sign-off of chip-route-17 (FAIL: clocks on lockup_1_in slew 277.0 ps at typical; record; slack open: setup -0.060 ns on 11 SRAM read endpoints),-0.060,,0.001,,0,29398,508977
+chip-checks-13,2026-12-24,tfb_chip,own checks on chip-signoff-8 (FAIL: flat func setup at slow and hold at fast; core_clk skew at slow; fast passes),-0.108,,-0.036,,,,
+chip-route-18,2026-12-24,tfb_chip,two trim passes with the SRAM lead and latch feeds on the routed database of chip-route-16 (first pass without the latch feeds); sign-off slack met and clocks failed on lockup_1_in 156.25 ps in a run of slack clocks electrical and parasitics,0.000,0.000,0.021,0,0,29504,510055
