@@ -198,3 +198,47 @@ was stopped for that change.
   (``lockup_0_in``, now early) to 4.149 ns; the SRAMs at 3.393 to 3.522 ns.
   This reading is not the project's flat check, which needs the whole run's
   netlists and parasitics.
+
+Run chip-route-19
+-----------------
+
+The chip flow of ``3d22ba9`` from the placed chip of ``chip-route-16`` (its
+placement stage is unchanged by that commit), with its partition views, on 8
+threads (runs/chip_route_19.png).
+
+- Clock tree: the figures of ``chip-route-16`` (wns -0.111 ns, hold +0.101 ns).
+- Balance on global routes: 3.065 to 4.472 ns after the fourth round, 47 delay
+  cells and 258 groups fed anew, 40 cells left without loads taken out.
+- Global route: wns -0.028 ns, tns -0.028 ns, hold +0.036 ns, overflow 99.
+- Trims: the first pass measured 3.100 to 4.582 ns (target 3.945 ns) and
+  padded 88 groups; the second measured 3.758 to 5.278 ns (target 4.551 ns),
+  so the first pass's delay cells gave more than their table values, and the
+  second pass moved groups from -0.793 to +0.727 ns off their goal.
+- Repair in ``shift`` left hold at -0.085 ns on its global-route estimate;
+  the ``func`` repair and route that follow it ended with the final figures.
+- Final, at the sign-off's units: wns 0.000 ns, tns 0, hold -0.002 ns,
+  overflow 99, 30,039 cells, 516,434 um2.
+- ``signoff run signoff/tfb_chip.toml --only
+  slack,clocks,electrical,parasitics`` on it: clocks (clock pin slew and port
+  skew included), electrical and parasitics pass; every slack item met (func
+  setup 0.000 ns at slow, hold +0.017 ns), the item failing only on its
+  pending row, which then covered nothing. The other checks were not run on
+  this layout.
+- ``core_clk`` arrivals at slow, read as for ``chip-route-18`` (not the
+  project's flat check): 4.009 ns (the sample capture SRAM, with its lead) to
+  5.087 ns (register map leaves); without the SRAMs, 4.145 ns (``u_ch2``'s
+  earliest register) to 5.087 ns. The flat skew limit of 0.7 ns is therefore
+  still missed by this flow.
+
+What is left
+------------
+
+- ``core_clk`` skew. The balance on global routes and the trims rest on a
+  table of delay-cell values, and on this placement the cells gave more than
+  the table, so each pass overshoots; two passes did not converge. The next
+  step is to measure each inserted cell's effect and correct the table per
+  stage, or to balance by moving feeds alone, before another whole run.
+- A whole run of the flow of ``3d22ba9`` from an empty folder, with the own
+  checks, has not been made.
+- The flat hold misses at the kick capture SRAM's inputs (-0.036 ns at fast
+  in ``chip-checks-13``) were not read on ``chip-route-19``.

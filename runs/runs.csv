@@ -77,3 +77,4 @@ chip-route-17,2026-12-24,tfb_chip,make signoff from empty at b1e72d1 (7 threads;
 chip-signoff-8,2026-12-24,tfb_chip,whole sign-off of chip-route-17 (FAIL: clocks on lockup_1_in slew 277.0 ps at typical; record; slack open: setup -0.060 ns on 11 SRAM read endpoints),-0.060,,0.001,,0,29398,508977
 chip-checks-13,2026-12-24,tfb_chip,own checks on chip-signoff-8 (FAIL: flat func setup at slow and hold at fast; core_clk skew at slow; fast passes),-0.108,,-0.036,,,,
 chip-route-18,2026-12-24,tfb_chip,two trim passes with the SRAM lead and latch feeds on the routed database of chip-route-16 (first pass without the latch feeds); sign-off slack met and clocks failed on lockup_1_in 156.25 ps in a run of slack clocks electrical and parasitics,0.000,0.000,0.021,0,0,29504,510055
+chip-route-19,2026-12-24,tfb_chip,flow of 3d22ba9 from the placed chip of chip-route-16 (8 threads; 122 min; global route -0.028/-0.028 hold 0.036 overflow 99); sign-off slack and clocks and electrical met in a run of those items; core_clk arrivals at slow 4.009 to 5.087 ns,0.000,0.000,-0.002,99,0,30039,516434

@@ -42,8 +42,11 @@ lead, latch feeds from the trunk and no feeds from one-sink leaves. It has
 not had a whole run from an empty folder. Run `chip-route-18` (its trims from
 the routed stage of `chip-route-16`, without the last change) met every setup
 and hold check of the sign-off's slack item, and failed its clocks item on
-the one latch; run `chip-route-19` is the flow of `3d22ba9` from the placed
-chip of `chip-route-16` (RESULT19). Every miss, with its cause, is in
+the one latch. Run `chip-route-19`, the flow of `3d22ba9` from the placed
+chip of `chip-route-16`, met the sign-off's slack, clocks and electrical items
+in a run of those items alone (setup 0.000 ns, hold +0.017 ns), but its
+`core_clk` arrivals at slow still spread over about 1.08 ns, read outside the
+project's flat check, so the skew limit is still missed. Every miss, with its cause, is in
 signoff/pending. Run records are in runs/, with the table in runs/runs.csv
 and the recorded figures in runs/signoff.csv.
 
