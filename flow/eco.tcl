@@ -135,7 +135,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

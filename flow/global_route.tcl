@@ -14,7 +14,7 @@ set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 # routing resources
 # Metal2 carries most pin access and Metal3 the short horizontal hops, so both
 # are held back more than the upper layers to keep detailed routing short
-set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 read_guides $build/route.guide
-set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 
 # detailed routing
 set reports $build/reports

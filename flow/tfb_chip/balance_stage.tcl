@@ -6,7 +6,7 @@ set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
-set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

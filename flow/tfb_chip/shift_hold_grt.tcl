@@ -29,7 +29,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal $bottom-$top -clock Metal3-$top
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
