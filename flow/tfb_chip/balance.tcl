@@ -123,6 +123,15 @@ proc is_sink {iterm} {
   return [expr {[[$iterm getMTerm] getName] in {CLK GATE_N A_CLK} || ([is_partition $iterm] && [$iterm isInputSignal])}]
 }
 
+proc drives_sinks {net} {
+  foreach iterm [$net getITerms] {
+    if {[is_sink $iterm]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc location {iterm} {
   if {[is_partition $iterm]} {
     set box [$iterm getBBox]
@@ -372,6 +381,12 @@ proc feed_for {iterm wanted exclude reach} {
     if {$output eq "NULL" || [load_count $output] >= 8} {
       continue
     }
+    # in the trims a leaf that clocks registers feeds no other group: two
+    # leaves hung on clkbuf_leaf_64's net landed 0.64 ns after their goal
+    # (second trim pass of run chip-route-19)
+    if {[info exists ::arrival_cache] && [drives_sinks $output]} {
+      continue
+    }
     set gap [distance [pin_of $inst X] $iterm]
     if {$gap > $reach} {
       continue
@@ -412,7 +427,7 @@ proc early_feed {iterm wanted reach {exclude {}}} {
       continue
     }
     set output [[pin_of $candidate X] getNet]
-    if {$output eq "NULL" || [load_count $output] >= 8} {
+    if {$output eq "NULL" || [load_count $output] >= 8 || ([info exists ::arrival_cache] && [drives_sinks $output])} {
       continue
     }
     set gap [distance [pin_of $candidate X] $iterm]
@@ -787,8 +802,11 @@ proc measure_tree {} {
 # missed setup by up to 0.108 ns with the SRAM's leaf on the target; every
 # input of the three SRAMs had 4.66 ns or more to spare (run chip-route-16).
 # An earlier clock at an SRAM eases hold at its inputs, and its word reaches
-# the next registers no sooner than 2 ns after the edge even at fast
-set sram_lead 0.3
+# the next registers no sooner than 2 ns after the edge even at fast. The
+# lead counts against the core_clk skew limit of 0.7 ns, and with 0.3 ns the
+# capture SRAM's clock was the chip's earliest sink (run chip-route-19), so
+# the lead covers the table's miss and no more
+set sram_lead 0.15
 proc drives_sram {pin} {
   if {[[$pin getMTerm] getName] eq "A_CLK"} {
     return 1
@@ -825,7 +843,7 @@ proc trim_tree {label groups} {
       pad_ahead $pin [expr {-$error}] clock_delay
       incr padded
     } elseif {$error > $::trim_tolerance} {
-      if {[remove_delay $pin]} {
+      if {[shorten_delay $pin $error]} {
         incr padded -1
       } elseif {$error > $::refeed_threshold} {
         incr moved [refeed $pin $mean $goal $at_pin]
@@ -837,11 +855,15 @@ proc trim_tree {label groups} {
   return $target
 }
 
-# on extracted parasitics the target is the median sink's arrival, and only
-# groups more than the trim tolerance from it are corrected: the bulk of the
-# routed tree lay within 0.3 ns (run chip-route-5), and a late partition is
-# fed anew rather than every other group padded up to it
+# on extracted parasitics the target is the arrival below which nine tenths
+# of the sinks lie, and only groups more than the trim tolerance from it are
+# corrected. With the median as the target, the late groups were fed anew:
+# those landed up to 0.38 ns from their goal, and moved the groups that
+# shared their old or new feed by as much, while groups padded with delay
+# cells mostly landed within 0.06 ns (second trim pass of run chip-route-19).
+# Most corrections are therefore delay cells
 set trim_tolerance 0.15
+set trim_quantile 0.9
 # a late group is fed anew only beyond this, since a new feed's wire is only
 # estimated
 set refeed_threshold 0.25
@@ -854,11 +876,29 @@ proc balance_target_trim {groups} {
   foreach group [lsort -real -index 1 $groups] {
     lassign $group pin mean weight
     incr count $weight
-    if {$count >= 0.5 * $total} {
+    if {$count >= $::trim_quantile * $total} {
       return $mean
     }
   }
   return [lindex [lsort -real -index 1 $groups] end 1]
+}
+
+# a late head loses the delay cell right ahead of it; where that cell gave
+# more than the head is late, a smaller one takes its place, since a whole
+# cell of up to 0.7 ns would leave the head early by more than it was late
+proc shorten_delay {pin error} {
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set delay [delay_of [[[$driver getInst] getMaster] getName]]
+  if {![remove_delay $pin]} {
+    return 0
+  }
+  if {$delay - $error > $::trim_tolerance} {
+    pad_ahead $pin [expr {$delay - $error}] clock_delay
+  }
+  return 1
 }
 
 # test clock inputs in shift: the median arrival over each mux's registers
