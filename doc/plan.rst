@@ -492,6 +492,19 @@ drove 142 fF, gave the latch 156 ps of clock slew at typical (run
 one trim to the next. Four rounds of this bring the groups within
 about 0.5 ns on the global-route estimate.
 
+Clock nets above the leaves are given the layers from TopMetal1 up at the
+top, in every global route from the balance on. Left free from Metal3 up,
+the trunk's span into the central band lay on TopMetal1 after the first
+detailed route of run ``chip-route-19`` and on Metal3 and Metal4 after the
+route that followed the first trims, at 1,860 ohm against 707, so the whole
+core tree came about 0.4 ns later and its slew at the third trunk repeater
+rose from 0.16 to 0.72 ns. The global router does not hold these nets to
+that range (in a global route of that run's balanced chip, 43% of their
+length lay on TopMetal1 and TopMetal2, 35% on Metal5 and 21% on Metal2 to
+Metal4), but the balance on global routes
+now ends with the groups between 3.068 and 3.595 ns, after 13 new feeds,
+where it ended between 3.065 and 4.472 ns after 258 (run ``chip-route-20``).
+
 In ``shift`` the lanes and the host link are clocked through their muxes and
 their own trees, and every path between them and the core registers must hold
 without added delay, since such delay would land on logic that the core's own
@@ -529,11 +542,19 @@ The global-route measure still leaves the routed tree off by up to 0.8 ns at
 single groups (run ``chip-route-5``: the partitions from 4.05 to 4.67 ns, the
 core reset synchronizer's leaf at 5.14 ns, the host test clock 0.81 ns late in
 ``shift``). After detailed routing the design is therefore extracted and the
-trees trimmed once more (flow/tfb_chip/trim.tcl): in ``func`` a group more
-than 0.15 ns from the median sink gets delay cells if early, or a nearer or
-earlier feed if more than 0.25 ns late; in ``shift`` each mux's registers are
-brought to the core tree's median by the delay cells ahead of its test clock
-leaf, or by an earlier feed. Every measure is taken before the first edit, and
+trees trimmed once more (flow/tfb_chip/trim.tcl). The target is the arrival
+below which nine tenths of the sinks lie. In ``func`` a group more than
+0.15 ns early gets delay cells. A group more than 0.15 ns late loses the
+delay cell ahead of it, replaced by a smaller one where the cell gave more
+than the group was late, or, beyond 0.25 ns, gets a nearer or earlier feed.
+In ``shift`` each mux's registers are brought to the core tree's target by
+the delay cells ahead of its test clock leaf, or by an earlier feed. Until
+run ``chip-route-19`` the target was the median sink. The late half was then
+fed anew, and those groups landed up to 0.38 ns from their goal and moved
+the groups that shared their old or new feed by as much, while groups padded
+with delay cells mostly landed within 0.06 ns. In the trims a leaf that
+clocks registers feeds no other group, since two leaves hung on such a leaf
+landed 0.64 ns after their goal. Every measure is taken before the first edit, and
 the nets that the edits change lose their wires. The trims measure every group
 on the core tree and also the groups that the balance fed from the trunk above
 it, through delay cells: the ``scan_out`` latches' leaf and any lockup latch
@@ -547,12 +568,14 @@ A latch's leaf may take its feed from as far off as the trunk, since the
 falling edge reaches a latch 0.7 ns after the rising edge and no tree net near
 a partition's ``scan_in`` pin is early enough (``lockup_0_in`` 0.80 ns late
 after the first pass, run ``chip-route-18``). The top's three SRAMs are
-trimmed to 0.3 ns ahead of the target: a read takes 6.76 ns of the 8.50 ns
+trimmed to 0.15 ns ahead of the target: a read takes 6.76 ns of the 8.50 ns
 cycle at slow, and with the SRAMs' leaves on the target the excitation
 table's read paths to registers up to 1 mm away missed setup by up to
 0.108 ns, while every SRAM input had 4.66 ns or more to spare (run
 ``chip-route-16``). At fast a read still takes 2.3 ns, so the earlier clock
-costs no hold margin.
+costs no hold margin. The lead counts against the skew limit, and at 0.3 ns
+the capture SRAM's clock was the chip's earliest sink (run
+``chip-route-19``).
 
 From the trims on, the top reads its extraction as the sign-off does, with
 the capacitance unit scaled to 1.12 at slow and 0.88 at fast. On the nominal

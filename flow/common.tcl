@@ -60,11 +60,12 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
-# clock nets above the leaves route on TopMetal1 and TopMetal2 at the top.
+# clock nets above the leaves are given TopMetal1 and TopMetal2 at the top.
 # Left free from Metal3 up, the trunk's span into the central band took
 # TopMetal1 in the first route and Metal3 and Metal4 in the route after the
 # trims, at 1,860 ohm against 707, so every core_clk sink came 0.4 ns later
-# and the trims, measured on one route, missed on the next (run chip-route-19)
+# and the trims, measured on one route, missed on the next (run chip-route-19).
+# The global router lays only part of them there (Genesee-TFB plan, Clock tree)
 set clock_bottom Metal3
 if {$level eq "tfb_chip"} {
   set clock_bottom TopMetal1
