@@ -78,3 +78,9 @@ chip-signoff-8,2026-12-24,tfb_chip,whole sign-off of chip-route-17 (FAIL: clocks
 chip-checks-13,2026-12-24,tfb_chip,own checks on chip-signoff-8 (FAIL: flat func setup at slow and hold at fast; core_clk skew at slow; fast passes),-0.108,,-0.036,,,,
 chip-route-18,2026-12-24,tfb_chip,two trim passes with the SRAM lead and latch feeds on the routed database of chip-route-16 (first pass without the latch feeds); sign-off slack met and clocks failed on lockup_1_in 156.25 ps in a run of slack clocks electrical and parasitics,0.000,0.000,0.021,0,0,29504,510055
 chip-route-19,2026-12-24,tfb_chip,flow of 3d22ba9 from the placed chip of chip-route-16 (8 threads; 122 min; global route -0.028/-0.028 hold 0.036 overflow 99); sign-off slack and clocks and electrical met in a run of those items; core_clk arrivals at slow 4.009 to 5.087 ns,0.000,0.000,-0.002,99,0,30039,516434
+channel-signoff-6,2026-12-25,tfb_channel,whole sign-off in make signoff from empty at abec483 (PASS),0.244,,0.047,,0,28744,384081
+chip-route-20,2026-12-25,tfb_chip,make signoff from empty at abec483 (7 threads; clock nets above the leaves given TopMetal1 and TopMetal2; trims to the ninth decile; balance 3.068 to 3.595 ns with 13 groups fed anew; global route -0.036/-0.040 hold 0.057 overflow 168),0.000,0.000,0.036,168,0,29109,504746
+chip-signoff-9,2026-12-25,tfb_chip,whole sign-off of chip-route-20 (FAIL: drc TM2.bR 1 marker; slack and clocks only on pending rows that covered nothing; record excepted_endpoints 916 against 912),0.000,,0.053,,1,29109,504746
+chip-checks-14,2026-12-25,tfb_chip,own checks on chip-signoff-9 (PASS: flat timing met in both modes at both corners; core_clk skew 0.597 ns at slow and 0.385 ns at fast; lane table spread 0.303 ns margin 0.096 ns),0.000,,0.029,,,,
+chip-record-9,2026-12-25,tfb_chip,signoff --only slack exceptions --record on chip-route-20 with the two empty pending rows removed (PARTIAL: both pass; slack 42 of 42),0.000,,0.053,,,,
+chip-clocks-9,2026-12-25,tfb_chip,signoff --only clocks on chip-route-20 with the empty pending rows removed (PARTIAL: clocks pass),,,,,,,
