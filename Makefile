@@ -3,7 +3,7 @@ JOBS ?= 8
 LEVELS := tfb_channel tfb_chip
 
 .PHONY: ci bench $(LEVELS:%=bench-%) early layout signoff $(LEVELS:%=signoff-%) own-checks check-utilization check-shift-capture \
-        check-shift-capture-fails handoff clean
+        check-shift-capture-fails handoff latency check-latency-fails clean
 
 # checks of every landing; the two levels' bench runs and the partition's
 # placement go side by side, then the checks on the placement
@@ -98,6 +98,30 @@ handoff: layout build/tfb_channel/views/views.done
 	$(MAKE) --no-print-directory check-lanes STA_OUT=$(abspath $(HANDOFF))/logs/lanes > $(HANDOFF)/logs/lanes.log 2>&1 || \
 	  grep -q "^FAIL lane table: [0-9]* limits missed" $(HANDOFF)/logs/lanes/lane_table.txt
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes
+
+# latency run: the testbench's latency test over a bunch period of ADC clock
+# phases on the chip RTL and on both levels' final netlists, from the whole
+# sign-off runs' exports (scripts/latency_run.sh). The -fails target gives its
+# table two bad inputs, a netlist latency 1 ps off the RTL's and a log
+# without its closing verdict, and each must fail
+LATENCY ?= build/latency
+latency:
+	scripts/latency_run.sh build/signoff $(LATENCY)
+
+check-latency-fails:
+	test -f $(LATENCY)/netlist.seed2.log || { echo "FAIL latency-fails: run make latency first"; exit 1; }
+	rm -rf $(LATENCY)_fails && mkdir -p $(LATENCY)_fails/a $(LATENCY)_fails/b
+	cp $(LATENCY)/*.log $(LATENCY)_fails/a/ && cp $(LATENCY)/*.log $(LATENCY)_fails/b/
+	perl -pi -e 's/^(latency phase 0 ps skew 0\/0\/0\/0 rep \d+: )(\d+)/$$1.($$2+1)/e' \
+	  $(LATENCY)_fails/a/netlist.seed2.log
+	sed -i '/^BENCH PASS/d' $(LATENCY)_fails/b/netlist.ones.log
+	if $(PYTHON_EXE) scripts/latency_table.py $(LATENCY)_fails/a; then \
+	  echo "FAIL latency-fails: the table passed a netlist latency off the RTL's"; exit 1; fi
+	grep -q "netlist.seed2: latencies differ from the RTL's" $(LATENCY)_fails/a/latency_table.txt
+	if $(PYTHON_EXE) scripts/latency_table.py $(LATENCY)_fails/b; then \
+	  echo "FAIL latency-fails: the table passed a log without BENCH PASS"; exit 1; fi
+	grep -q "netlist.ones: no BENCH PASS" $(LATENCY)_fails/b/latency_table.txt
+	echo "PASS latency-fails: the table failed a netlist latency off the RTL's and a log without BENCH PASS"
 
 clean:
 	rm -rf build/*
