@@ -71,6 +71,51 @@ if {$level eq "tfb_chip"} {
   set clock_bottom TopMetal1
 }
 
+# TopMetal2 lines wider than 5.0 um, the chip's core ring and the straps to
+# its supply pads, want 5.0 um of any line beside them over a parallel run of
+# more than 50 um (the kit's rule TM2.bR), which the technology LEF does not
+# carry: a clock trunk ran 775 um at 2.68 um from the ring (run
+# chip-signoff-9). Obstructions 3.1 um wide around each such line, with the
+# 2.0 um spacing that the detailed router keeps from them, hold its wires
+# 5.1 um off. They stand only while the detailed router runs, because the
+# global router, given them, moved the core_clk trunk and the host_clk feeds
+# from TopMetal1 and TopMetal2 to Metal4 and Metal5
+proc keep_off_wide_lines {} {
+  global level
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer TopMetal2]
+  set dbu [$block getDbUnitsPerMicron]
+  set keep [expr {round(3.1 * $dbu)}]
+  set wide [expr {round(5.0 * $dbu)}]
+  set obstructions {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
+          continue
+        }
+        if {min([$wire xMax] - [$wire xMin], [$wire yMax] - [$wire yMin]) <= $wide} {
+          continue
+        }
+        lappend obstructions [odb::dbObstruction_create $block $layer \
+          [expr {[$wire xMin] - $keep}] [expr {[$wire yMin] - $keep}] \
+          [expr {[$wire xMax] + $keep}] [expr {[$wire yMax] + $keep}]]
+      }
+    }
+  }
+  if {$level eq "tfb_chip" && [llength $obstructions] == 0} {
+    error "no TopMetal2 line wider than 5.0 um was found to keep wires off"
+  }
+  puts "keep-outs beside wide TopMetal2 lines: [llength $obstructions]"
+  return $obstructions
+}
+
+proc release_wide_lines {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # the sign-off reads the flow's extraction with its capacitance unit scaled
 # by corner, 12% more at slow and 12% less at fast; on the flow's nominal
 # reading the routed top missed a setup path by 0.334 ns less, and the

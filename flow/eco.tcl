@@ -154,6 +154,7 @@ global_route -end_incremental
 check_placement -verbose
 write_guides $build/$name.guide
 read_guides $build/$name.guide
+set keep_outs [keep_off_wide_lines]
 detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 
 # antennas left after routing get diodes and another routing pass, as after
@@ -163,6 +164,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 }
 check_antennas -report_file $reports/${name}_antennas.txt
+release_wide_lines $keep_outs
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 if {![design_is_routed]} {

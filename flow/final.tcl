@@ -12,19 +12,6 @@ if {![design_is_routed]} {
   error "the design has unrouted nets"
 }
 check_placement -verbose
-# the routing keep-outs beside the chip's wide TopMetal2 lines (pdn.tcl) are
-# no part of the layout
-if {$level eq "tfb_chip"} {
-  set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-  set removed 0
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $tm2} {
-      odb::dbObstruction_destroy $obstruction
-      incr removed
-    }
-  }
-  puts "TopMetal2 keep-outs removed: $removed"
-}
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v

@@ -10,6 +10,7 @@ set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 
 # detailed routing
 set reports $build/reports
+set keep_outs [keep_off_wide_lines]
 detailed_route -output_drc $reports/route_drc.rpt \
   -droute_end_iter 64 -or_seed 42 -verbose 1
 
@@ -24,6 +25,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     -droute_end_iter 64 -or_seed 42 -verbose 1
 }
 check_antennas -report_file $reports/route_antennas.txt
+release_wide_lines $keep_outs
 global_connect
 
 save_stage 5_2_route

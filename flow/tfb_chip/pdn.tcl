@@ -55,44 +55,4 @@ foreach obstruction $held {
   odb::dbObstruction_destroy $obstruction
 }
 
-# TopMetal2 lines wider than 5.0 um, the ring's north and south sides and the
-# straps to the supply pads, want 5.0 um of any line beside them over a
-# parallel run of more than 50 um (the kit's rule TM2.bR). The technology LEF
-# gives TopMetal2 one spacing of 2.0 um, so the routers do not apply the rule,
-# and a clock trunk ran 775 um at 2.68 um from the ring (run chip-signoff-9).
-# A routing obstruction 3.1 um wide around each such line, with the 2.0 um
-# spacing that the routers keep from it, holds every routed wire 5.1 um off.
-# The obstructions stay through every route and ECO stage; final.tcl removes
-# them before the layout is written
-set tm2 [[ord::get_db_tech] findLayer TopMetal2]
-set dbu [$block getDbUnitsPerMicron]
-set keep [expr {round(3.1 * $dbu)}]
-set wide [expr {round(5.0 * $dbu)}]
-set keepouts 0
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire isVia] || [$wire getTechLayer] ne $tm2} {
-        continue
-      }
-      set dx [expr {[$wire xMax] - [$wire xMin]}]
-      set dy [expr {[$wire yMax] - [$wire yMin]}]
-      if {min($dx, $dy) <= $wide} {
-        continue
-      }
-      odb::dbObstruction_create $block $tm2 \
-        [expr {[$wire xMin] - $keep}] [expr {[$wire yMin] - $keep}] \
-        [expr {[$wire xMax] + $keep}] [expr {[$wire yMax] + $keep}]
-      incr keepouts
-    }
-  }
-}
-if {$keepouts == 0} {
-  error "no TopMetal2 line wider than 5.0 um was found to keep routing off"
-}
-puts "TopMetal2 keep-outs beside wide lines: $keepouts"
-
 save_stage 2_5_pdn
