@@ -631,6 +631,18 @@ layers, fed from the supply pads on all four edges, and joins the partitions'
 TopMetal1 stripes from TopMetal2. The 3% static IR-drop limit is shared as 2%
 for the top and 1% for each partition.
 
+The kit asks 5.0 um between a TopMetal2 line wider than 5.0 um and any line
+beside it over a parallel run of more than 50 um (TM2.bR), a rule that the
+technology LEF does not give the routers. The chip's ring and the straps to
+its supply pads are such lines, and in run ``chip-signoff-9`` a clock trunk
+ran 775 um along the ring at 2.68 um. While the detailed router runs, each
+of these lines carries a TopMetal2 obstruction 3.1 um wider on every side,
+which with the router's own 2.0 um spacing holds routed wires 5.1 um off.
+The global router does not see them. Given them from the power grid on (run
+``chip-grt-21``), it moved the ``core_clk`` trunk and the ``host_clk`` feeds
+from TopMetal1 and TopMetal2 to Metal4 and Metal5 with long detours, and the
+worst hold at global route fell from +0.057 ns to -0.320 ns.
+
 Seal ring and fill
 ------------------
 
