@@ -68,9 +68,10 @@ check-shift-capture-fails: build/tfb_chip/final.odb
 # sealed and filled), the final netlists and the flow's extracted
 # parasitics, each level's constraints of both modes, the partition's
 # abstract and timing views, the chip's abstract, the pin list, and the lane
-# table on the whole sign-off run's extraction. HANDOFF_RUN names the layout
-# run whose build is handed over. A lane table that misses a limit is handed
-# over with its verdict, and one that could not be made stops the hand-off
+# table and pin margins on the whole sign-off run's extraction. HANDOFF_RUN names the layout
+# run whose build is handed over. A lane table or margin table that misses a
+# limit is handed over with its verdict, and one that could not be made stops
+# the hand-off
 HANDOFF ?= build/handoff
 HANDOFF_RUN ?=
 handoff: layout build/tfb_channel/views/views.done
@@ -97,7 +98,9 @@ handoff: layout build/tfb_channel/views/views.done
 	  openroad -exit -no_init scripts/pin_list.tcl > $(HANDOFF)/logs/pins.log 2>&1
 	$(MAKE) --no-print-directory check-lanes STA_OUT=$(abspath $(HANDOFF))/logs/lanes > $(HANDOFF)/logs/lanes.log 2>&1 || \
 	  grep -q "^FAIL lane table: [0-9]* limits missed" $(HANDOFF)/logs/lanes/lane_table.txt
-	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes
+	$(MAKE) --no-print-directory check-pins STA_OUT=$(abspath $(HANDOFF))/logs/pins > $(HANDOFF)/logs/pins.log 2>&1 || \
+	  grep -q "^FAIL pin margins: [0-9]* margins missed" $(HANDOFF)/logs/pins/pin_margins.txt
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes $(HANDOFF)/logs/pins
 
 # latency run: the testbench's latency test over a bunch period of ADC clock
 # phases on the chip RTL and on both levels' final netlists, from the whole
@@ -129,3 +132,4 @@ clean:
 include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/sta_checks.mk
+include scripts/pin_checks.mk

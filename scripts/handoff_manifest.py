@@ -7,6 +7,7 @@ import sys
 folder = pathlib.Path(sys.argv[1])
 run = sys.argv[2]
 lanes = pathlib.Path(sys.argv[3])
+pins = pathlib.Path(sys.argv[4])
 
 
 def git(*arguments):
@@ -25,19 +26,21 @@ else:
     checkout = commit + (" with uncommitted changes" if changed else "")
 build = pathlib.Path("build/tfb_chip").resolve().parent
 
-# lane table, with the run named under its title
-table = (lanes / "lane_table.rst").read_text().splitlines()
-verdict = (lanes / "lane_table.txt").read_text().strip().splitlines()[-1]
-if not verdict.startswith(("PASS lane table", "FAIL lane table")):
-    sys.exit(f"handoff: no verdict in {lanes / 'lane_table.txt'}")
-named = [
-    f"Layout run {run}, timed on its sign-off extraction with the constraints of checkout {checkout}.",
-    "",
-    f"Verdict: {verdict}",
-    "",
-]
-(folder / "lane_table.rst").write_text("\n".join(table[:3] + named + table[3:]) + "\n")
-(folder / "lane_table.txt").write_text((lanes / "lane_table.txt").read_text())
+# lane table and pin margins, with the run named under each title
+for source, name, verdicts in ((lanes, "lane_table", ("PASS lane table", "FAIL lane table")),
+                               (pins, "pin_margins", ("PASS pin margins", "FAIL pin margins"))):
+    table = (source / f"{name}.rst").read_text().splitlines()
+    verdict = (source / f"{name}.txt").read_text().strip().splitlines()[-1]
+    if not verdict.startswith(verdicts):
+        sys.exit(f"handoff: no verdict in {source / (name + '.txt')}")
+    named = [
+        f"Layout run {run}, timed on its sign-off extraction with the constraints of checkout {checkout}.",
+        "",
+        f"Verdict: {verdict}",
+        "",
+    ]
+    (folder / f"{name}.rst").write_text("\n".join(table[:3] + named + table[3:]) + "\n")
+    (folder / f"{name}.txt").write_text((source / f"{name}.txt").read_text())
 
 # manifest
 lines = [
