@@ -84,3 +84,5 @@ chip-signoff-9,2026-12-25,tfb_chip,whole sign-off of chip-route-20 (FAIL: drc TM
 chip-checks-14,2026-12-25,tfb_chip,own checks on chip-signoff-9 (PASS: flat timing met in both modes at both corners; core_clk skew 0.597 ns at slow and 0.385 ns at fast; lane table spread 0.303 ns margin 0.096 ns),0.000,,0.029,,,,
 chip-record-9,2026-12-25,tfb_chip,signoff --only slack exceptions --record on chip-route-20 with the two empty pending rows removed (PARTIAL: both pass; slack 42 of 42),0.000,,0.053,,,,
 chip-clocks-9,2026-12-25,tfb_chip,signoff --only clocks on chip-route-20 with the empty pending rows removed (PARTIAL: clocks pass),,,,,,,
+chip-grt-21,2026-12-25,tfb_chip,global route of chip-route-20's balanced chip with TopMetal2 keep-outs beside the ring from the power grid on (416f6d5; 4 threads); core_clk trunk and host_clk feeds moved to Metal4 and Metal5; stopped,-0.121,-0.677,-0.320,168,,27454,486876
+chip-route-21,2026-12-25,tfb_chip,detailed route of chip-route-20's global routes with the keep-outs only while the detailed router runs (aa510c3; 5 threads); 0 violations; no TopMetal2 segment within 5.0 um of a wide line by probe,,,,,0,,
