@@ -133,3 +133,4 @@ include flow/flow.mk
 include scripts/sim_checks.mk
 include scripts/sta_checks.mk
 include scripts/pin_checks.mk
+include scripts/handoff_checks.mk
