@@ -86,3 +86,12 @@ chip-record-9,2026-12-25,tfb_chip,signoff --only slack exceptions --record on ch
 chip-clocks-9,2026-12-25,tfb_chip,signoff --only clocks on chip-route-20 with the empty pending rows removed (PARTIAL: clocks pass),,,,,,,
 chip-grt-21,2026-12-25,tfb_chip,global route of chip-route-20's balanced chip with TopMetal2 keep-outs beside the ring from the power grid on (416f6d5; 4 threads); core_clk trunk and host_clk feeds moved to Metal4 and Metal5; stopped,-0.121,-0.677,-0.320,168,,27454,486876
 chip-route-21,2026-12-25,tfb_chip,detailed route of chip-route-20's global routes with the keep-outs only while the detailed router runs (aa510c3; 5 threads); 0 violations; no TopMetal2 segment within 5.0 um of a wide line by probe,,,,,0,,
+channel-signoff-7,2026-12-25,tfb_channel,whole sign-off in make signoff from empty at 6379abb (PASS),0.244,,0.047,,0,28744,384081
+chip-route-22,2026-12-25,tfb_chip,make signoff from empty at 6379abb (9 threads; 209 min; TopMetal2 keep-outs in detailed routing; global route -0.036/-0.040 hold 0.057 overflow 168; trims to 3.577 and 3.636 ns),0.000,0.000,0.034,168,0,29112,504753
+chip-signoff-10,2026-12-25,tfb_chip,whole sign-off of chip-route-22 (PASS: 30 passed; DRC clean),0.000,,0.051,,0,29112,504753
+chip-checks-15,2026-12-25,tfb_chip,own checks on chip-signoff-10 (PASS: flat timing met; core_clk skew 0.600 ns at slow and 0.387 ns at fast; lane table spread 0.308 ns margin 0.096 ns),0.000,,0.029,,,,
+channel-release-1,2026-12-25,tfb_channel,signoff run --release on the build of channel-signoff-7 (PASS: 30 passed; lock compared),0.244,,0.047,,0,28744,384081
+chip-release-1,2026-12-25,tfb_chip,signoff run --release on the build of chip-route-22 (PASS: 31 passed; lock compared),0.000,,0.051,,0,29112,504753
+chip-record-10,2026-12-25,tfb_chip,signoff --only size placement routing power slack exceptions bench --record on chip-route-22 (PARTIAL: 7 passed),0.000,,0.051,,,,
+chip-record-11,2026-12-25,tfb_chip,signoff --only constrained --record on chip-route-22 (PARTIAL: 1 passed),,,,,,,
+latency-2,2026-12-25,tfb_chip,make latency on chip-signoff-10 and channel-signoff-7 (PASS: 46 points; latency 18.000 to 19.441 core cycles; netlists equal the RTL),,,,,,,

@@ -68,7 +68,12 @@ dict for {group expected} $groups {
   set row [list "``$group``" $mode]
   foreach corner $corners {
     lassign [dict get $figures $group $corner] setup hold setup_start setup_end hold_start hold_end
-    lappend row [format %.3f $setup] [expr {$hold eq "none" ? "not checked" : [format %.3f $hold]}]
+    # expr would read the formatted hold back as a number and drop its zeros
+    set hold_text "not checked"
+    if {$hold ne "none"} {
+      set hold_text [format %.3f $hold]
+    }
+    lappend row [format %.3f $setup] $hold_text
     lappend lines [format "%-10s %-5s %-16s setup %8.3f from %s to %s" $group $mode $corner $setup $setup_start $setup_end]
     if {$setup < 0} {
       lappend misses [format "miss %s %s %s setup %.3f ns from %s to %s" $group $mode $corner $setup $setup_start $setup_end]
