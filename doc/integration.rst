@@ -9,14 +9,12 @@ of the west edge and returns one kick per bunch on its lane of the east edge,
 and ``core_clk`` runs at 117.6 MHz. Pins, packets and registers are specified
 in Genesee-TFB interface, and the design in Genesee-TFB plan.
 
-The chip is not signed off. The figures here come from the latest complete
-results: layout run ``chip-route-11``, its whole sign-off run
-``chip-signoff-6`` (``SIGNOFF FAIL``), the project's own checks
-``chip-checks-11`` (two checks fail), the partition's sign-off run
-``channel-signoff-3`` (``SIGNOFF PASS``), and the hand-off run ``handoff-1``
-and latency run ``latency-1`` made on them. Each table names its run, and a
-later run replaces its figures table by table. The open items are listed at
-the end.
+The chip and its partition are signed off. The figures here come from
+release 1.0, the clean ``make signoff`` of commit ``6379abb``: layout run
+``chip-route-22``, its whole sign-off run ``chip-signoff-10``, the project's
+own checks ``chip-checks-15``, the partition's sign-off run ``channel-
+signoff-7``, and the hand-off run ``handoff-2`` and latency run
+``latency-2`` made on them. Each table names its run.
 
 Supplies and pad ring
 ---------------------
@@ -25,7 +23,7 @@ The core and the pad ring have separate supplies. The core supply feeds a
 core ring and mesh from pads on all four edges (Genesee-TFB plan, Power
 grid). The plan gives no order in which the two supplies must come up.
 
-.. list-table:: Supply pads (run ``chip-route-11``, voltages of the corners of ``chip-signoff-6``)
+.. list-table:: Supply pads (run ``chip-route-22``, voltages of the corners of ``chip-signoff-10``)
    :header-rows: 1
 
    * - net
@@ -69,7 +67,7 @@ grid). The plan gives no order in which the two supplies must come up.
      - 2
      - 0 V
 
-.. list-table:: Pad ring (run ``chip-route-11``)
+.. list-table:: Pad ring (run ``chip-route-22``)
    :header-rows: 1
 
    * - item
@@ -100,14 +98,14 @@ supply pads included.
      - value
      - run
    * - power in the workload testbench run, four partitions included
-     - 189.3 mW, of which 63.0 mW in the pads
-     - ``chip-signoff-6``
+     - 188.3 mW, of which 63.0 mW in the pads
+     - ``chip-signoff-10``
    * - static IR drop, top (limit 2%)
-     - 0.61% (7.3 mV)
-     - ``chip-signoff-6``
+     - 0.61% (7.27 mV)
+     - ``chip-signoff-10``
    * - static IR drop, partition (limit 1%)
-     - 0.14%
-     - ``channel-signoff-3``
+     - 0.14% (1.71 mV)
+     - ``channel-signoff-7``
 
 Power-up and reset
 ------------------
@@ -163,7 +161,7 @@ each clock domain. The power-up sequence is:
 A host frame whose first cycle is sampled more than three ``host_clk``
 cycles before ``rst_n`` rises is ignored, so the host starts its first
 request after the release. In the four-state reset simulation of
-``chip-checks-11`` (RTL, four lanes delivering words), ``slot_valid`` rose
+``chip-checks-15`` (RTL, four lanes delivering words), ``slot_valid`` rose
 6,133 core cycles after a 160 ns ``rst_n``.
 
 While any logic behind a port is in reset, that port accepts no transfer. A
@@ -222,24 +220,24 @@ clock holds its level and its data pins are zero.
      - run
    * - ``core_clk`` insertion from the pad, every sink, flat
      - 6.0 ns
-     - 3.282 to 4.577 ns
-     - 1.368 to 2.013 ns
-     - ``chip-checks-11``
+     - 3.339 to 3.939 ns
+     - 1.402 to 1.789 ns
+     - ``chip-checks-15``
    * - ``core_clk`` skew over every sink, flat
      - 0.7 ns
-     - 1.295 ns (missed)
-     - 0.644 ns
-     - ``chip-checks-11``
+     - 0.600 ns
+     - 0.387 ns
+     - ``chip-checks-15``
    * - ADC pin to DAC pin latency, ADC clocks in phase
      - 24 core cycles
      - 18.000 to 18.972 core cycles, equal on all channels
      - (no delays)
-     - ``latency-1``
+     - ``latency-2``
    * - the same, lanes up to one core cycle apart
      - 24 core cycles
      - 19.441 core cycles at most
      - (no delays)
-     - ``latency-1``
+     - ``latency-2``
 
 The latencies come from simulations without cell or wire delays, of the RTL
 and of both final netlists, which gave the same figures to the picosecond.
@@ -301,7 +299,7 @@ delay before the clock edge until minus the minimum delay after it.
      - ``core_clk``, rising
      - output delay 0 to 10.0
 
-.. list-table:: Margins at the pins (ns; run ``chip-signoff-6``, ADC rows from ``handoff-1``)
+.. list-table:: Margins at the pins (ns; run ``handoff-2``, on the extraction of ``chip-signoff-10``)
    :header-rows: 1
 
    * - pins
@@ -312,142 +310,147 @@ delay before the clock edge until minus the minimum delay after it.
      - hold, fast
    * - ``adc_data*``
      - func
-     - 2.663
-     - 1.647
-     - 2.720
-     - 2.418
+     - 2.775
+     - 1.610
+     - 2.760
+     - 2.413
    * - ``dac_data*``
      - func
-     - 0.129
-     - 0.441
-     - 0.594
-     - 0.822
+     - 0.096
+     - 0.419
+     - 0.581
+     - 0.812
    * - ``host_rx*``
      - func
-     - 14.139
-     - 5.278
-     - 18.625
-     - 2.241
+     - 15.853
+     - 3.843
+     - 19.288
+     - 1.660
    * - ``host_tx*``
      - func
-     - 14.936
-     - 7.351
-     - 19.995
-     - 2.918
+     - 15.091
+     - 7.115
+     - 20.064
+     - 2.796
    * - ``rst_n``
      - func
-     - 1.575
+     - 1.398
      - not checked
-     - 5.644
+     - 5.636
      - not checked
    * - ``scan_in*``
      - shift
-     - 11.224
-     - 1.489
-     - 10.399
-     - 0.334
+     - 11.044
+     - 1.452
+     - 10.273
+     - 0.326
    * - ``scan_out*``
      - shift
-     - 1.145
-     - 27.221
-     - 6.121
-     - 22.799
+     - 1.049
+     - 27.276
+     - 6.077
+     - 22.820
 
-``chip-signoff-6`` timed the ADC pins with a latest arrival of 14.0 ns, before
-the constraints moved it to 14.0068 ns, so the ADC rows come from the lane
-table made again on its extraction in ``handoff-1``.
+Each margin is the worst over the group's pins, flat with the partitions,
+with clock uncertainty and 5% OCV taken off. The ``rst_n`` figure is the
+worst path from the pin, which ends at the test bypass input of a reset
+synchronizer that case analysis holds off in ``func``, so it is lower than
+the margin of any flop's reset pin (2.502 ns at slow on ``chip-route-20``;
+not measured on ``chip-route-22``). The sign-off's own output items in
+``chip-signoff-10``, which read the partitions through their timing views,
+came out 0.006 to 0.018 ns above these flat figures on the same pins.
 
 Lane table
 ~~~~~~~~~~
 
 The lane table times the flat chip, partitions included, on the extraction
-of ``chip-signoff-6`` with the constraints of commit ``4cc94b4`` (run
-``handoff-1``). Margins are the timer's slack against the windows above,
-with clock uncertainty and 5% OCV taken off. The ADC spread is the range of
-data arrival less clock arrival over the 16 capture flops of a lane (limit
-0.6 ns). The DAC pin skew is the range of data arrival less ``dac_clkN``
-arrival at the pins, over the 8 data pins and both clock edges, and the DAC
-margins are those to the 7.0 ns window.
+of ``chip-signoff-10`` (run ``handoff-2``). Margins are the timer's slack
+against the windows above, with clock uncertainty and 5% OCV taken off. The
+ADC spread is the range of data arrival less clock arrival over the 16
+capture flops of a lane (limit 0.6 ns). The DAC pin skew is the range of
+data arrival less ``dac_clkN`` arrival at the pins, over the 8 data pins and
+both clock edges, and the DAC margins are those to the 7.0 ns window.
 
-.. list-table:: Lane timing (ns; run ``handoff-1`` on ``chip-route-11``)
+.. list-table:: Lane timing (ns; run ``handoff-2`` on ``chip-route-22``)
    :header-rows: 1
 
    * - lane
      - corner
-     - ADC setup margin
-     - ADC hold margin
-     - ADC spread
-     - DAC pin skew
-     - DAC setup margin
-     - DAC hold margin
+     - ADC setup margin (ns)
+     - ADC hold margin (ns)
+     - ADC spread (ns)
+     - DAC pin skew (ns)
+     - DAC setup margin (ns)
+     - DAC hold margin (ns)
    * - 0
-     - slow
-     - 2.897
-     - 1.679
+     - slow_1p08V_125C
+     - 2.838
+     - 1.768
+     - 0.130
+     - -0.348 to 0.590
      - 0.152
-     - -0.356 to 0.607
-     - 0.134
-     - 0.536
+     - 0.545
    * - 0
-     - fast
-     - 2.795
-     - 2.441
-     - 0.076
-     - -0.359 to 0.462
-     - 0.591
+     - fast_1p32V_m40C
+     - 2.773
+     - 2.470
+     - 0.070
+     - -0.359 to 0.454
+     - 0.599
      - 0.854
    * - 1
-     - slow
-     - 2.789
-     - 1.670
-     - 0.287
-     - -0.437 to 0.531
-     - 0.226
-     - 0.430
+     - slow_1p08V_125C
+     - 2.775
+     - 1.610
+     - 0.308
+     - -0.447 to 0.530
+     - 0.227
+     - 0.419
    * - 1
-     - fast
-     - 2.754
-     - 2.435
+     - fast_1p32V_m40C
+     - 2.760
+     - 2.413
      - 0.124
-     - -0.388 to 0.441
-     - 0.620
-     - 0.815
+     - -0.391 to 0.441
+     - 0.621
+     - 0.812
    * - 2
-     - slow
-     - 2.951
-     - 1.649
-     - 0.124
-     - -0.417 to 0.639
-     - 0.118
+     - slow_1p08V_125C
+     - 2.944
+     - 1.628
+     - 0.144
+     - -0.422 to 0.662
+     - 0.096
+     - 0.484
+   * - 2
+     - fast_1p32V_m40C
+     - 2.822
+     - 2.420
+     - 0.065
+     - -0.380 to 0.483
+     - 0.581
+     - 0.839
+   * - 3
+     - slow_1p08V_125C
+     - 2.826
+     - 1.641
+     - 0.216
+     - -0.419 to 0.482
+     - 0.276
      - 0.488
-   * - 2
-     - fast
-     - 2.823
-     - 2.426
-     - 0.060
-     - -0.378 to 0.476
-     - 0.588
-     - 0.841
    * - 3
-     - slow
-     - 2.663
-     - 1.647
-     - 0.420
-     - -0.429 to 0.551
-     - 0.206
-     - 0.476
-   * - 3
-     - fast
-     - 2.720
-     - 2.418
-     - 0.170
-     - -0.382 to 0.450
-     - 0.613
-     - 0.837
+     - fast_1p32V_m40C
+     - 2.784
+     - 2.417
+     - 0.094
+     - -0.380 to 0.431
+     - 0.633
+     - 0.840
 
 Every lane meets its limits at both corners. The least margin is the DAC
-setup margin of lane 2 at slow, 0.118 ns, and the widest ADC spread is lane
-3's at slow, 0.420 ns.
+setup margin of lane 2 at slow, 0.096 ns, and the widest ADC spread is lane
+1's at slow, 0.308 ns. The own checks' lane table of ``chip-checks-15``,
+made on the same extraction, gave the same figures.
 
 Loads and drive
 ---------------
@@ -460,7 +463,7 @@ these pad pins to the range of the pad's delay tables instead (15 pF), and
 does not judge their slew. Every input is timed as driven by the output of
 an ``sg13g2_buf_8`` cell.
 
-.. list-table:: Load figures (run ``chip-signoff-6``)
+.. list-table:: Load figures (run ``chip-signoff-10``)
    :header-rows: 1
 
    * - figure
@@ -488,7 +491,7 @@ so it must be held high while the chains shift. ``scan_out`` is low while
 ``test_mode`` is low. A capture cycle, with ``scan_en`` low in test mode, is
 not a timed mode, so only shift is timed.
 
-.. list-table:: Chains (run ``chip-checks-11``, scan shift simulation of the final netlists of ``chip-signoff-6``)
+.. list-table:: Chains (run ``chip-checks-15``, scan shift simulation of the final netlists of ``chip-signoff-10``)
    :header-rows: 1
 
    * - chain
@@ -517,7 +520,7 @@ not a timed mode, so only shift is timed.
      - 2,616
      - 1,817
 
-The simulation in ``chip-checks-11`` shifted 3,129 cycles of 40 ns, forcing
+The simulation in ``chip-checks-15`` shifted 3,129 cycles of 40 ns, forcing
 ``scan_in`` at 0 ns, strobing ``scan_out`` at 5 ns and holding ``core_clk``
 high from 10 to 30 ns of each cycle, with ``test_mode``, ``scan_en`` and
 ``rst_n`` high. Every chain shifted exactly.
@@ -563,10 +566,11 @@ Genesee-TFB interface, Host link. The rules that the host must keep are:
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=chip-route-11`` writes these files into
-``build/handoff`` from the build folder, after ``make signoff``, with
-``manifest.txt`` giving each file's size and SHA-256, the run and the
-checkout. Run ``handoff-1`` made them at commit ``4cc94b4``.
+``make handoff HANDOFF_RUN=chip-route-22`` writes these files into ``build/handoff``
+from the build folder, after ``make signoff``, with ``manifest.txt`` giving
+each file's size and SHA-256, the run and the checkout. Run ``handoff-2``
+made them at commit ``6b56e50`` from the build of the release's clean
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -576,46 +580,58 @@ checkout. Run ``handoff-1`` made them at commit ``4cc94b4``.
      - made by
    * - ``tfb_chip.gds``
      - the chip's stream, with the partitions' layouts, seal ring and fill
-     - ``chip-route-11``, flow of commit ``6a439b4`` from the placement of
-       ``chip-route-8`` (commit ``57000bd``); the stream that
-       ``chip-signoff-6`` checked
+     - ``chip-route-22``, the stream that ``chip-signoff-10`` checked
    * - ``tfb_chip.v``, ``tfb_chip.spef``
      - the chip's final netlist and the flow's nominal extraction
-     - ``chip-route-11``
+     - ``chip-route-22``
    * - ``tfb_chip.lef``
      - the chip's abstract: bond pads as pins on TopMetal2, every metal
        layer obstructed over the pad ring and core
-     - ``handoff-1``, from the final database of ``chip-route-11``
+     - ``handoff-2``, from the final database of ``chip-route-22``
    * - ``tfb_channel.gds``, ``tfb_channel.v``, ``tfb_channel.spef``
      - the partition's stream, final netlist and nominal extraction
-     - ``ch-route-4`` (commit ``57000bd``), signed off in
-       ``channel-signoff-3``
+     - the same ``make signoff``, signed off in ``channel-signoff-7``
    * - ``tfb_channel.lef``
      - the partition's abstract
-     - ``ch-route-4``
+     - the same ``make signoff``
    * - ``tfb_channel_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - the partition's timing views at the three corners
-     - ``ch-route-4``
+     - the partition's timing views at the three corners, each written in a
+       session of its own
+     - the same ``make signoff``
    * - ``tfb_chip.func.sdc``, ``tfb_chip.shift.sdc``,
        ``tfb_channel.func.sdc``, ``tfb_channel.shift.sdc``
      - each level's constraints in each mode, as the timer reads them on the
        final database
-     - ``handoff-1``, with the constraints of commit ``4cc94b4``
+     - ``handoff-2``
    * - ``pins.csv``
      - every bond pad with its pin, direction, pad cell, edge, centre, load,
        and for each mode the kind of budget, clock, edges, period, delays
        and constant value
-     - ``handoff-1``
+     - ``handoff-2``
    * - ``lane_table.rst``, ``lane_table.txt``
      - the lane table above and its verdict
-     - ``handoff-1``, on the extraction of ``chip-signoff-6``
+     - ``handoff-2``, on the extraction of ``chip-signoff-10``
+   * - ``pin_margins.rst``, ``pin_margins.txt``
+     - the margins at the pins above and their verdict
+     - ``handoff-2``, on the extraction of ``chip-signoff-10``
 
 The SPEF files are the flow's nominal extraction, while the sign-off
 extracts its own and scales capacitance by 1.12 at slow and 0.88 at fast.
 The chip's netlist holds the bond pads, corners and pad fillers, which have
 no Liberty view. The written constraints carry no comments, and the reasons
-of the timing exceptions stand in the project's constraint files. Each view
-was read back once into its tool in ``handoff-1``.
+of the timing exceptions stand in the project's constraint files.
+
+``make check-handoff`` reads each view back into the tool that would use it:
+both streams in KLayout (the chip's four partition instances compared with
+the partition's own stream), both abstracts and the three timing views in
+OpenROAD, the netlists, SPEF and constraints in six OpenSTA sessions at the
+slow corner, and the pin list against the chip's netlist and abstract. It
+also checks every file against the manifest. In ``handoff-2`` it gave
+``PASS`` on all 17 views and the manifest, and the streams and the
+partition's views had the SHA-256 that ``chip-signoff-10`` recorded for its
+inputs. The read-back reports slack but does not judge it, times only
+the slow corner on the nominal SPEF, and runs no DRC or LVS on the streams,
+which the sign-off runs did.
 
 .. list-table:: Pin list columns
    :header-rows: 1
@@ -643,50 +659,34 @@ was read back once into its tool in ``handoff-1``.
    * - ``MODE_case``
      - the constant that the mode holds the pin at
 
-Open items
-----------
+Limits of the sign-off
+----------------------
 
-The chip is not signed off. These items are open on the results above, and
-stand in signoff/pending with their figures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - run
-   * - clock pin slew
-     - 159.53 ps against 150 ps at typical on one clock pin
-       (``u_capture/kick_wdata[14]``), in both modes; the one clock item
-       that failed
-     - ``chip-signoff-6``
-   * - flat ``func`` setup at slow
-     - -0.246 ns on 5 endpoints (TNS -0.321 ns), at ``u_ch2``'s chain head
-       behind its lockup latch and at the read data of the kick capture and
-       oscillator table memories
-     - ``chip-checks-11``
-   * - ``core_clk`` skew at slow, flat
-     - 1.295 ns against 0.7 ns, set by the ten lockup latches; the other
-       sinks lie within 0.469 ns
-     - ``chip-checks-11``
-   * - the layout's build
-     - ``chip-route-11`` was built stage by stage from an earlier placement;
-       ``make signoff`` has not run end to end on its scripts
-     - ``chip-route-11``
+Nothing is open: ``chip-signoff-10`` and ``channel-signoff-7`` gave
+``SIGNOFF PASS``, every own check of ``chip-checks-15`` passed, and
+signoff/pending is empty.
 
 The sign-off command passed these items with parts left out, which the chip
-integration should know:
+integration should know (notes of ``chip-signoff-10``):
 
-- the slew at the 43 board-facing output pad pins is not judged;
+- the slew at the 43 board-facing output pad pins is not judged, and their
+  load is held to the range of the pads' delay tables;
 - the static IR drop leaves out the pads' own current, and ``IOVDD`` and
   ``IOVSS`` are not analysed;
 - antennas are not checked at the inputs of ``tfb_channel``,
   ``sg13g2_IOPadOut16mA`` and ``bondpad_70x70``, whose LEF gives no gate
   area;
-- DRC and LVS of the chip take the kit's cells and the partition as black
-  boxes, the partition being checked in its own run;
+- DRC and LVS of the chip take the kit's cells, the SRAMs, the pads and the
+  partition as black boxes, the partition being checked in its own run, and
+  DRC does not count 1,554 markers inside black boxes where a bond pad
+  meets its I/O cell (Pad.fR rules);
 - equivalence compares the netlist with ``scan_en``, ``test_mode`` and the
-  partitions' scan inputs at 0, and not at ``scan_out``;
+  partitions' scan inputs at 0, and not at ``scan_out``; 30 of its 11,050
+  compare points (response FIFO read data) rest on 20,000 random cycles
+  rather than a proof;
+- power comes from activity without cell delays, so glitch power is left
+  out, and each partition counts with the 23.7 mW of its own run;
 - the top is timed with each partition's Liberty view, not flat, which the
   project's own flat check covers;
-- the ADC pins were timed with the earlier latest arrival of 14.0 ns.
+- the multicycle hold path from ``core_clk`` to the DAC clocks rests on a
+  testbench assertion, not a proof.

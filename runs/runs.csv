@@ -95,3 +95,4 @@ chip-release-1,2026-12-25,tfb_chip,signoff run --release on the build of chip-ro
 chip-record-10,2026-12-25,tfb_chip,signoff --only size placement routing power slack exceptions bench --record on chip-route-22 (PARTIAL: 7 passed),0.000,,0.051,,,,
 chip-record-11,2026-12-25,tfb_chip,signoff --only constrained --record on chip-route-22 (PARTIAL: 1 passed),,,,,,,
 latency-2,2026-12-25,tfb_chip,make latency on chip-signoff-10 and channel-signoff-7 (PASS: 46 points; latency 18.000 to 19.441 core cycles; netlists equal the RTL),,,,,,,
+handoff-2,2026-12-25,tfb_chip,make handoff of chip-route-22 at 6b56e50 and make check-handoff (PASS: 17 views read back; streams and partition views equal chip-signoff-10's inputs),,,,,,,
