@@ -12,8 +12,8 @@ in Genesee-TFB interface, and the design in Genesee-TFB plan.
 The chip and its partition are signed off. The figures here come from
 release 1.0, the clean ``make signoff`` of commit ``6379abb``: layout run
 ``chip-route-22``, its whole sign-off run ``chip-signoff-10``, the project's
-own checks ``chip-checks-15``, the partition's sign-off run ``channel-
-signoff-7``, and the hand-off run ``handoff-2`` and latency run
+own checks ``chip-checks-15``, the partition's sign-off run
+``channel-signoff-7``, and the hand-off run ``handoff-2`` and latency run
 ``latency-2`` made on them. Each table names its run.
 
 Supplies and pad ring
