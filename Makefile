@@ -74,8 +74,18 @@ check-shift-capture-fails: build/tfb_chip/final.odb
 # the hand-off
 HANDOFF ?= build/handoff
 HANDOFF_RUN ?=
-handoff: layout build/tfb_channel/views/views.done
+# the build is handed over as it stands, with no layout prerequisite: the
+# partition's abstract is rewritten only when its text changes, so make would
+# take it for out of date after views.done and plan the whole chip again
+HANDOFF_NEEDS := build/tfb_chip/final.gds build/tfb_chip/final.odb build/tfb_chip/final.v \
+                 build/tfb_chip/final.spef build/tfb_channel/final.gds build/tfb_channel/final.v \
+                 build/tfb_channel/final.spef build/tfb_channel/views/views.done \
+                 build/signoff/tfb_chip/report.json build/signoff/tfb_channel/report.json
+handoff:
 	@test -n "$(HANDOFF_RUN)" || { echo "name the layout run that is handed over: make handoff HANDOFF_RUN=..."; exit 1; }
+	@for file in $(HANDOFF_NEEDS); do \
+	  test -f $$file || { echo "handoff: $$file is missing; run make signoff first"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 	for level in $(LEVELS); do \
