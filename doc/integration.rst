@@ -566,11 +566,11 @@ Genesee-TFB interface, Host link. The rules that the host must keep are:
 Hand-off files
 --------------
 
-``make handoff HANDOFF_RUN=chip-route-22`` writes these files into ``build/handoff``
-from the build folder, after ``make signoff``, with ``manifest.txt`` giving
-each file's size and SHA-256, the run and the checkout. Run ``handoff-2``
-made them at commit ``6b56e50`` from the build of the release's clean
-``make signoff``.
+``make handoff HANDOFF_RUN=chip-route-22`` writes these files into
+``build/handoff`` from the build folder as it stands, after ``make
+signoff``, with ``manifest.txt`` giving each file's size and SHA-256, the
+run and the checkout. Run ``handoff-2`` made them at commit ``6b56e50`` from
+the build of the release's clean ``make signoff``.
 
 .. list-table::
    :header-rows: 1

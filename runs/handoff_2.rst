@@ -11,8 +11,12 @@ files and a manifest at 06:04 UTC in about two minutes.
 A dry run of the target listed the whole chip flow again, because the
 partition's abstract is rewritten only when its text changes and so stays
 older than ``views.done``; the target was therefore run with ``-o layout -o
-build/tfb_channel/views/views.done``, and no layout file changed. Whether a
-real run without those options would rebuild was not tried.
+build/tfb_channel/views/views.done``, and no layout file changed. Commit
+``d76db29`` then took the layout prerequisite off the target, which now
+only checks that the layout and sign-off results are there (it stops on an
+empty build folder). Run again at that commit into a folder of its own, the
+target wrote the same 20 files with the same SHA-256, except the lane table
+and margin tables' text, which names the checkout.
 
 The hand-off's streams and the partition's LEF and three Liberty views have
 the SHA-256 that ``chip-signoff-10`` recorded for its inputs, so they are

@@ -45,7 +45,7 @@ runs/runs.csv and the recorded figures in runs/signoff.csv.
 | setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | 0.000 ns; flat 0.000 ns |
 | hold, func, slow and fast | >= 0 | +0.047 ns | +0.051 ns at fast; flat +0.029 ns at fast |
 | setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
-| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns mean from its pin | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
 | core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
 | port skew at the port registers | per signoff | 0.140 ns | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
 | clock pin slew at typical | <= 150 ps | 38.5 ps | 111.3 ps |
