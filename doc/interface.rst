@@ -203,9 +203,9 @@ as zero, and writes to them are ignored.
      - channel N (N = 0..3), offset ``addr[11:0]``
      - see below
 
-Any other address, including the unlisted top registers ``0x09`` to ``0xff``,
-and a write to a read-only target (``ID``, ``STATUS``, the captures) is
-answered with status ``0x01`` and changes nothing. ``COMMAND`` reads as zero
+Any other address, including the unlisted top registers ``0x0a`` to ``0xff``,
+and a write to a read-only target (``ID``, ``STATUS``, ``LANE_ERRORS``, the
+captures) is answered with status ``0x01`` and changes nothing. ``COMMAND`` reads as zero
 with status ``0x00``.
 
 Top registers
@@ -233,7 +233,8 @@ Top registers
    * - ``0x02``
      - ``COMMAND``
      - write, reads 0
-     - 0 ``realign``, 1 ``capture_arm``, 2 ``clear_status``
+     - 0 ``realign``, 1 ``capture_arm``, 2 ``clear_status``, 3
+       ``clear_counts`` (release 1.1)
      - 0
    * - ``0x03``
      - ``STATUS``
@@ -267,10 +268,40 @@ Top registers
      - read, write
      - 4:0 channel 0, 12:8 channel 1, 20:16 channel 2, 28:24 channel 3
      - 0
+   * - ``0x09``
+     - ``LANE_ERRORS`` (release 1.1)
+     - read
+     - 16N+15:16N count of bad words of lane N (N = 0..3), saturating at
+       65,535
+     - 0
 
 ``clear_status`` clears every sticky bit. ``realign`` starts an alignment of
 the bunch schedule. ``capture_arm`` starts a capture at the next bunch-0 slot,
 and ``capture_busy`` stays set until both capture memories hold the whole turn.
+
+Lane error counts
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``LANE_ERRORS`` and ``clear_counts``, so that a link can be
+judged over a whole fill. The count of lane N rises by one in every
+``core_clk`` cycle in which the lane sets its ``lane_error`` bit, that is for
+each word that is missing at its read, has a parity error or has a turn
+marker error while the lane is ready. A count stops at 65,535 and never
+wraps. The four counts are independent, so two lanes in error in one cycle
+each count once.
+
+Only ``clear_counts`` and ``rst_n`` clear the counts. ``clear_status``, a lane
+reset (``CONTROL`` bits 3:0), a partition reset (``CONTROL`` bits 11:8), a
+``realign`` and a break on the host link leave them as they stand. A bad word
+in the same cycle as the clear is counted after it, so that lane's count
+reads 1. The clear takes effect in the cycle in which the ``COMMAND`` write is
+decoded, before its response is sent, so a read of ``LANE_ERRORS`` that
+follows the write in request order sees only words that went bad after the
+clear. The host is expected to read the counts at the start and at the end of
+a fill and take the difference, so no clear is needed between fills.
+
+A write to ``LANE_ERRORS`` is answered with status ``0x01`` and changes
+nothing.
 
 Channel offsets
 ~~~~~~~~~~~~~~~
