@@ -228,20 +228,143 @@ clock holds its level and its data pins are zero.
      - 0.600 ns
      - 0.387 ns
      - ``chip-checks-15``
-   * - ADC pin to DAC pin latency, ADC clocks in phase
-     - 24 core cycles
-     - 18.000 to 18.972 core cycles, equal on all channels
-     - (no delays)
-     - ``latency-2``
-   * - the same, lanes up to one core cycle apart
-     - 24 core cycles
-     - 19.441 core cycles at most
-     - (no delays)
-     - ``latency-2``
 
-The latencies come from simulations without cell or wire delays, of the RTL
-and of both final netlists, which gave the same figures to the picosecond.
-The plan estimates that the pads add about half a core cycle at the pins.
+Latency
+-------
+
+The latency of a channel runs from the ``adc_clkN`` falling edge at the pin
+that captures a word's high byte to the ``dac_clkN`` falling edge at the pin
+that captures the kick's high byte. The limit is 24 core cycles for any ADC
+clock phase, and the kicks of one bunch leave all four lanes on the same
+``dac_clkN`` edge.
+
+The testbench measures the latency without cell or wire delays, on the RTL
+and on both final netlists. There the latest lane's word reaches the DAC
+pins 18 core cycles plus d after its falling edge, where d is the wait from
+the buffer write to the next ``core_clk`` edge (more than zero, at most one
+core cycle). A lane that is up to one core cycle earlier than the latest
+waits for it. On the chip a word is seen in ``core_clk`` at the first edge
+that its write pointer bit reaches a setup time ahead, and the kick leaves
+when the ``dac_clkN`` toggle flop's output reaches its pin. Two delays of the
+extracted chip are therefore added to the simulated latency at every phase:
+
+.. list-table:: Delays added at the pins
+   :header-rows: 1
+
+   * - term
+     - made of
+   * - receive
+     - ``adc_clkN`` pin to the data pin of the first synchronizer stage,
+       through the write pointer flop, plus that stage's setup time, less
+       the ``core_clk`` insertion at that stage. Every lane is read in the
+       slot of the latest word, so the latest pointer bit of the latest lane
+       counts for all four.
+   * - transmit
+     - ``core_clk`` insertion at the lane's toggle flop, then the toggle
+       flop and the output pad into 10 pF to the ``dac_clkN`` pin (falling
+       edge).
+
+The ``core_clk`` insertion thus enters twice, added at the toggle flop and
+subtracted at the synchronizer, and the receive term is negative because
+that insertion (3.01 to 3.51 ns at slow) is longer than the path from the
+ADC clock pin. Every delay counts from the clock's edge at its pad cell, so
+the board driver's delay that the clock figures above include (0.11 to
+0.15 ns at slow) is left out. The delays from the ADC pins to the capture flops (clock and
+data) and from ``core_clk`` to the DAC data pins are not added. They decide
+which byte an edge carries, not when the word moves on, and they hold while
+the window margins of the lane table are met, which the latency table checks
+again. The early figure takes the early arrivals of the added delays, the late
+arrivals of the subtracted ones, and the synchronizer's hold time in place of
+its setup time. The late figure takes the reverse. Both include 5% OCV.
+
+.. list-table:: Latency at the pins (run ``latency-3``, on the extraction of ``chip-signoff-10``; delays in ns, early/late; latencies in core cycles of 8.5034 ns)
+   :header-rows: 1
+
+   * - lane
+     - corner
+     - receive
+     - transmit
+     - at the testbench's phases, ADC clocks in phase
+     - any phase, ADC clocks in phase
+     - any phase, lanes up to one core cycle apart
+   * - 0
+     - slow_1p08V_125C
+     - -1.322/-0.529
+     - 7.722/8.637
+     - 18.784 to 19.959
+     - 19.986
+     - 20.986
+   * - 0
+     - fast_1p32V_m40C
+     - -0.667/-0.314
+     - 3.139/3.537
+     - 18.306 to 19.366
+     - 19.394
+     - 20.394
+   * - 1
+     - slow_1p08V_125C
+     - -1.182/-0.369
+     - 7.606/8.503
+     - 18.771 to 19.943
+     - 19.971
+     - 20.971
+   * - 1
+     - fast_1p32V_m40C
+     - -0.630/-0.275
+     - 3.083/3.472
+     - 18.300 to 19.359
+     - 19.386
+     - 20.386
+   * - 2
+     - slow_1p08V_125C
+     - -1.053/-0.250
+     - 7.649/8.539
+     - 18.776 to 19.947
+     - 19.975
+     - 20.975
+   * - 2
+     - fast_1p32V_m40C
+     - -0.537/-0.188
+     - 3.054/3.433
+     - 18.296 to 19.354
+     - 19.382
+     - 20.382
+   * - 3
+     - slow_1p08V_125C
+     - -1.187/-0.385
+     - 7.667/8.557
+     - 18.778 to 19.949
+     - 19.977
+     - 20.977
+   * - 3
+     - fast_1p32V_m40C
+     - -0.602/-0.250
+     - 3.061/3.440
+     - 18.297 to 19.355
+     - 19.382
+     - 20.382
+
+The receive column is the lane's own, while the latencies take the latest
+lane's (lane 2). The pads and trees add 0.77 to 0.99 core cycles at slow and
+0.30 to 0.39 at fast, more than the half cycle of the plan's estimate, most
+of it in the toggle flop and output pad into 10 pF (4.36 to 5.04 ns at
+slow). The longest latency is 20.986 core cycles, lane 0 at slow with the
+lanes a core cycle apart, against 24. With the ADC clocks in phase the four
+channels leave on one ``dac_clkN`` edge and differ at the pins only by their
+transmit delays, at most 0.134 ns at slow.
+
+The testbench checks at each of its 46 points that the latest lane's
+latency is exactly 18 core cycles plus d, so the figures for any phase are
+19 core cycles (20 with lanes up to one core cycle apart) plus the late
+delays. They are derived, not simulated at every phase. The simulations of
+``latency-3`` printed the latencies of ``latency-2`` to the picosecond, with
+the testbench's core period of 8.504 ns (8.5034 ns rounded to an even
+picosecond). A pointer bit that lands inside the synchronizer's setup and hold
+window may be seen one edge later, which the setup time in the late figure
+and the alignment's guard cycle cover, and no simulation shows it. Clock
+uncertainty and jitter are not added. The late figure takes no credit for
+the ``core_clk`` path that the synchronizer and the toggle flop share, so it
+is high by the derate on that path.
 
 Timing at the pins
 ------------------
