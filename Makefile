@@ -3,7 +3,7 @@ JOBS ?= 8
 LEVELS := tfb_channel tfb_chip
 
 .PHONY: ci bench $(LEVELS:%=bench-%) early layout signoff $(LEVELS:%=signoff-%) own-checks check-utilization check-shift-capture \
-        check-shift-capture-fails handoff latency check-latency-fails clean
+        check-shift-capture-fails handoff clean
 
 # checks of every landing; the two levels' bench runs and the partition's
 # placement go side by side, then the checks on the placement
@@ -12,8 +12,8 @@ ci:
 	$(MAKE) -j3 bench build/tfb_channel/3_place.odb build/tfb_chip/synth.v JOBS=$(CI_JOBS)
 	$(MAKE) early check-floorplan
 
-# the levels' runs may go side by side (make -j)
-bench: $(LEVELS:%=bench-%)
+# the levels' runs and the ECO's may go side by side (make -j)
+bench: $(LEVELS:%=bench-%) bench-tfb_chip_eco
 
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.bench
@@ -25,16 +25,18 @@ early: build/tfb_channel/3_place.odb build/tfb_chip/synth.v
 # both levels to gds
 layout: build/tfb_channel/final.gds build/tfb_chip/final.gds
 
-# the whole sign-off of each level, then the project's own checks on their
-# results; the partition's run goes beside the top's layout, every part
-# runs, and any failure fails the target
+# the whole sign-off of each level and of release 1.1's ECO, then the
+# project's own checks on the release's and the ECO's results; the
+# partition's run goes beside the top's layout, the ECO's layout beside the
+# top's run, every part runs, and any failure fails the target
 signoff:
-	$(MAKE) -j2 $(LEVELS:%=signoff-%)
+	$(MAKE) -j3 $(LEVELS:%=signoff-%) signoff-tfb_chip_eco
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) tfb_chip_eco; do \
 	  grep -qx 0 build/signoff/$$level.status || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 $(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
@@ -112,30 +114,6 @@ handoff:
 	  grep -q "^FAIL pin margins: [0-9]* margins missed" $(HANDOFF)/logs/pins/pin_margins.txt
 	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes $(HANDOFF)/logs/pins
 
-# latency run: the testbench's latency test over a bunch period of ADC clock
-# phases on the chip RTL and on both levels' final netlists, from the whole
-# sign-off runs' exports (scripts/latency_run.sh). The -fails target gives its
-# table two bad inputs, a netlist latency 1 ps off the RTL's and a log
-# without its closing verdict, and each must fail
-LATENCY ?= build/latency
-latency:
-	scripts/latency_run.sh build/signoff $(LATENCY)
-
-check-latency-fails:
-	test -f $(LATENCY)/netlist.seed2.log || { echo "FAIL latency-fails: run make latency first"; exit 1; }
-	rm -rf $(LATENCY)_fails && mkdir -p $(LATENCY)_fails/a $(LATENCY)_fails/b
-	cp $(LATENCY)/*.log $(LATENCY)_fails/a/ && cp $(LATENCY)/*.log $(LATENCY)_fails/b/
-	perl -pi -e 's/^(latency phase 0 ps skew 0\/0\/0\/0 rep \d+: )(\d+)/$$1.($$2+1)/e' \
-	  $(LATENCY)_fails/a/netlist.seed2.log
-	sed -i '/^BENCH PASS/d' $(LATENCY)_fails/b/netlist.ones.log
-	if $(PYTHON_EXE) scripts/latency_table.py $(LATENCY)_fails/a; then \
-	  echo "FAIL latency-fails: the table passed a netlist latency off the RTL's"; exit 1; fi
-	grep -q "netlist.seed2: latencies differ from the RTL's" $(LATENCY)_fails/a/latency_table.txt
-	if $(PYTHON_EXE) scripts/latency_table.py $(LATENCY)_fails/b; then \
-	  echo "FAIL latency-fails: the table passed a log without BENCH PASS"; exit 1; fi
-	grep -q "netlist.ones: no BENCH PASS" $(LATENCY)_fails/b/latency_table.txt
-	echo "PASS latency-fails: the table failed a netlist latency off the RTL's and a log without BENCH PASS"
-
 clean:
 	rm -rf build/*
 
@@ -144,3 +122,6 @@ include scripts/sim_checks.mk
 include scripts/sta_checks.mk
 include scripts/pin_checks.mk
 include scripts/handoff_checks.mk
+include scripts/latency.mk
+include scripts/eco_checks.mk
+include eco/eco.mk

@@ -656,3 +656,70 @@ not used, because it had not ended on a die of this size within half an hour.
 In run ``chip-signoff-2`` the filled stream passed every DRC rule, the
 density rules included.
 
+
+Release 1.1: lane error counters
+--------------------------------
+
+Release 1.1 adds the register ``LANE_ERRORS`` and the command bit
+``clear_counts`` (interface manual, Lane error counts) to the released layout
+of 1.0 by a functional ECO. The RTL of 1.0 in rtl/ stays as released, and
+make still builds the 1.0 database before the ECO. The change is one patch,
+eco/lane_errors.patch, which make applies to a copy in the build folder
+together with the testbench's new runs. It lies inside ``tfb_regmap``: 64
+count flops with their increment and saturation, the decode of
+``clear_counts``, and the read decode of ``0x09``. The clear is decoded from
+the request register in the cycle that the ``COMMAND`` write is decoded,
+rather than registered like ``clear_status``, so that the counts are the only
+new flops.
+
+The ECO runs in stages on the released database, each saving its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it does
+   * - synthesis
+     - the patched RTL through the chip's synthesis script and settings,
+       unchanged; this netlist is the ECO's reference for equivalence
+   * - cones
+     - the fan-in cones of the new registers and of the registers whose next
+       state changed (``rsp_rdata``, which the read mux feeds, and
+       ``rsp_status[0]``, which a read of ``0x09`` now clears) are copied from
+       the new netlist, and the gates that fed only the old versions are
+       removed with their antenna diodes
+   * - scan
+     - the new flops become scan flops of the cell of their neighbours, lane
+       N's 16 counts in chain N, between two ``core_clk`` flops of one leaf of
+       the chain's top segment nearest the response registers
+   * - place
+     - the filler cells are removed, every released cell is locked, and the
+       new cells are placed from the mean position of the cells that they
+       connect to
+   * - clock
+     - eight new leaf buffers of eight flops, each fed from the nearest tree
+       net with a load to spare that is early enough, with delay cells to the
+       median arrival of the response registers at slow
+   * - repair
+     - slew, capacitance, setup and hold on the ECO's own nets in ``func``,
+       then hold in ``shift``; no released net is buffered, and any size that
+       the repair changes on a released cell is put back
+   * - route
+     - the nets that the ECO made or whose pins it changed lose their wires,
+       the design is routed globally, and the detailed router routes those
+       nets on their guides while every other wire stands; then antennas,
+       fill and the final reports
+   * - stream
+     - merge, seal ring and density fill as for release 1.0
+
+Only the count flops keep the names of the resynthesized netlist. Every other
+new gate and net has the ``eco_`` prefix under ``u_regmap``, and the cone stage
+fails if a new name is already in the database.
+
+The detailed router cannot read some wires of the released database back: a
+wire at an off-grid pin of a pad, an SRAM or a partition whose path turns into
+a point with an extension comes back as a diagonal segment, and the router
+stops with DRT-1010 in any region where it has work. The route stage then
+takes the wire out of each net that it names and routes that net again as
+well, until the router runs through. These nets are listed with the rerouted
+nets in the stage's report.
