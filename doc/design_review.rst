@@ -5,7 +5,7 @@ The plan was reviewed before design work by reading concrete cases through it.
 Each row gives the failing case, its severity, the fix in the specification,
 and the test or run that covers it. Runs named ``test=...`` are runs of the
 chip testbench. The second table holds the cases of a second reading of the
-plan.
+plan, and the third those of the release 1.1 ECO.
 
 First review
 ------------
@@ -186,3 +186,77 @@ Second review
      - Two history flag bits hold an age, advanced on tick turns and cleared by
        a host flag write. A step is written only at age 2.
      - ``test=identification``
+
+Review of the release 1.1 ECO
+-----------------------------
+
+The plan of the lane error counters' ECO was reviewed the same way before its
+scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The released database is filled, so with every released cell locked
+       the first new cell finds no legal site, and removing the fillers then
+       breaks a placement table that excepts only the removed gates.
+     - serious
+     - The ECO removes the filler cells, locks the rest, places, routes and
+       fills again. The fillers are excepted in the ``[frozen]`` table with
+       the reason.
+     - the place stage's report (new cells placed, released cells moved 0)
+       and the sign-off's ``frozen`` check
+   * - E2
+     - A new clock pin on a released leaf delays every released flop on it,
+       while the release has 0.000 ns of setup at a borrowing lockup latch,
+       +0.055 ns at its least flop and +0.029 ns of flat hold, and locked
+       cells cannot be repaired.
+     - serious
+     - The new flops hang only on new leaf buffers fed from tree nets with a
+       load to spare, their arrival set by new delay cells. Every released
+       sink's arrival at slow and fast is held to its own slack against the
+       release, and each released endpoint's slack and latch borrowing is
+       reported as the ECO's budget.
+     - run ``eco-budget-1`` (the budget), the own check
+       ``eco-checks-arrivals``, and the sign-off's ``slack`` and ``clocks``
+       checks and the flat timing and skew checks on the ECO's layout
+   * - E3
+     - Eight-bit counts saturate in 8.7 us of burst, or after 2.4 hours at one
+       error in 10^9, and a count shared with ``clear_status`` ends with any
+       clear of the sticky bits.
+     - serious
+     - Four 16-bit saturating counts, cleared only by the chip reset and
+       ``clear_counts``; ``clear_status`` leaves them.
+     - ``test=lane_errors``
+   * - E4
+     - An ``eco_`` prefix on the new registers leaves them unpaired with the
+       resynthesized netlist's registers in equivalence.
+     - minor
+     - The new registers keep the resynthesized names, and only new gates and
+       nets take the prefix. The cone stage fails on a name that the
+       database holds already.
+     - the sign-off's ``equiv`` check of the ECO against the resynthesized
+       netlist
+   * - E5
+     - All new flops in one chain make it 32 flops longer than the others,
+       where 1.0 kept the chains within one flop.
+     - minor
+     - Lane N's 16 counts go into chain N, between two ``core_clk`` flops of
+       one leaf in the chain's top segment nearest the response registers.
+     - the scan shift simulation through every chain of the ECO's netlist
+       and the floorplan and scan check on the ECO's layout
+   * - E6
+     - The plan quoted only the clock pin slew at typical, while a new leaf
+       slews more at slow with the same load.
+     - minor, fixed in part
+     - The sign-off judges clock pin slew at typical and every corner's slew
+       against the electrical limits. Each new leaf drives eight flops from
+       the cell of the response registers' own leaves.
+     - the sign-off's ``clocks`` and ``electrical`` checks on the ECO's
+       layout

@@ -61,7 +61,9 @@
       "+test=identification",
       "+test=capture",
       "+test=warmup",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=counts",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

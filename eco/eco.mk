@@ -3,21 +3,31 @@
 ECO := build/tfb_chip_eco
 ECO_SRC := $(ECO)/src
 ECO_PATCH := eco/lane_errors.patch
+ECO_TEST_PATCH := eco/lane_errors_tests.patch
 
-.PHONY: eco eco-src eco-synth signoff-tfb_chip_eco bench-tfb_chip_eco
+.PHONY: eco eco-src eco-synth signoff-tfb_chip_eco bench-tfb_chip_eco eco-frozen-list
 
-eco-src: $(ECO_SRC)/patched
+# the RTL and the testbench are patched apart, so that a new test does not
+# call for a new synthesis and layout
+eco-src: $(ECO_SRC)/rtl/patched $(ECO_SRC)/tb/patched
 eco-synth: $(ECO)/synth.v
 
-$(ECO_SRC)/patched: $(ECO_PATCH) $(FLOW_RTL) $(wildcard tb/*.sv) $(wildcard model/*.sv)
-	rm -rf $(ECO_SRC)
+$(ECO_SRC)/rtl/patched: $(ECO_PATCH) $(FLOW_RTL)
+	rm -rf $(ECO_SRC)/rtl
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
+	cp -r rtl $(ECO_SRC)/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	touch $@
 
+$(ECO_SRC)/tb/patched: $(ECO_TEST_PATCH) $(wildcard tb/*.sv) $(wildcard model/*.sv)
+	rm -rf $(ECO_SRC)/tb $(ECO_SRC)/model
+	mkdir -p $(ECO_SRC)
+	cp -r tb model $(ECO_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_TEST_PATCH)
+	touch $@
+
 # the chip's synthesis script and settings, on the patched copy
-$(ECO)/synth.v: $(ECO_SRC)/patched flow/tfb_chip/config.mk constraints/tfb_chip.sdc
+$(ECO)/synth.v: $(ECO_SRC)/rtl/patched flow/tfb_chip/config.mk constraints/tfb_chip.sdc
 	mkdir -p $(ECO)/reports build/flow_tfb_chip_eco
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT)/flow/tfb_chip/config.mk PROJECT=$(PROJECT) \
 	  WORK_HOME=$(PROJECT)/build/flow_tfb_chip_eco NUM_CORES=$(FLOW_THREADS) TAPS=$(TAPS) \
@@ -58,10 +68,8 @@ $(ECO)/5_repair.odb: $(ECO)/4_clock.odb eco/repair.tcl
 	MODE=func FROM_STAGE=4_clock TO_STAGE=5_repair_func $(ECO_RUN) -log $(ECO)/logs/5_repair_func.log eco/repair.tcl
 	MODE=shift FROM_STAGE=5_repair_func TO_STAGE=5_repair $(ECO_RUN) -log $(ECO)/logs/5_repair.log eco/repair.tcl
 
-$(ECO)/6_route.odb: $(ECO)/5_repair.odb eco/route.tcl eco/unreadable_nets.txt
-	rm -f $(ECO)/logs/6_route.log $(ECO)/logs/6_route.out
-	ROUTE_LOG=$(ECO)/logs/6_route.out $(ECO_RUN) -log $(ECO)/logs/6_route.log eco/route.tcl > $(ECO)/logs/6_route.out 2>&1 || \
-	  { tail -n 5 $(ECO)/logs/6_route.out; exit 1; }
+$(ECO)/6_route.odb: $(ECO)/5_repair.odb eco/route.tcl
+	$(ECO_RUN) -log $(ECO)/logs/6_route.log eco/route.tcl
 
 $(ECO)/final.odb: $(ECO)/6_route.odb eco/final.tcl
 	$(ECO_RUN) -log $(ECO)/logs/final.log eco/final.tcl
@@ -86,7 +94,7 @@ eco: $(ECO)/final.gds
 
 # the ECO's whole sign-off run, beside the release's own
 ECO_SIGNOFF := build/signoff/tfb_chip_eco
-signoff-tfb_chip_eco: $(ECO)/final.gds
+signoff-tfb_chip_eco: $(ECO)/final.gds $(ECO_SRC)/tb/patched
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/tfb_chip_eco.toml -j $(JOBS) --out $(ECO_SIGNOFF); echo $$? > $(ECO_SIGNOFF).status
 
@@ -113,7 +121,7 @@ eco-checks-utilization: $(ECO)/final.odb
 eco-checks-shift-capture: $(ECO)/final.odb
 	DATABASE=$(ECO)/final.odb openroad -exit -no_init scripts/check_shift_capture.tcl
 
-eco-checks-sim: $(ECO_SRC)/patched
+eco-checks-sim: $(ECO_SRC)/rtl/patched
 	$(MAKE) --no-print-directory check-scan-shift check-scan-shift-fails SIM_DIR=$(ECO_CHECKS)/sim \
 	  SCAN_CHIP_NETLIST=$(ECO_SIGNOFF)/layout/final.v
 	$(MAKE) --no-print-directory $(ECO_CHECKS)/sim/models/cells.v SIM_DIR=$(ECO_CHECKS)/sim
@@ -137,6 +145,11 @@ eco-checks-arrivals:
 	  ECO_BEFORE=$(ECO_CHECKS)/budget_release ECO_AFTER=$(ECO_CHECKS)/budget_eco
 
 # the patched design's bench, mutants and coverage, in every landing's checks
-bench-tfb_chip_eco: $(ECO_SRC)/patched
+bench-tfb_chip_eco: $(ECO_SRC)/rtl/patched $(ECO_SRC)/tb/patched
 	$(SIGNOFF) run signoff/tfb_chip_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/tfb_chip_eco.bench
+
+# the except list of the sign-off's [frozen] table, renewed from the cone
+# stage's report and committed
+eco-frozen-list: $(ECO)/1_cones.odb
+	$(PYTHON_EXE) eco/frozen_removed.py $(ECO)/reports/removed_cells.txt eco/frozen_removed.toml

@@ -1,4 +1,4 @@
-include = "signoff/tfb_chip.limits.toml"
+include = ["signoff/tfb_chip.limits.toml", "eco/frozen_removed.toml"]
 name = "tfb_chip-eco1"
 design = "eco/design.json"
 
@@ -8,13 +8,12 @@ synth = "build/tfb_chip_eco/synth.v"
 odb = "build/tfb_chip_eco/final.odb"
 gds = "build/tfb_chip_eco/final.gds"
 
-# the released layout stands, less the gates that fed only the old response
-# and status logic and the filler cells, which the ECO takes out and places again
+# the released layout stands; the cells that the ECO removes are listed in
+# eco/frozen_removed.toml
 [frozen]
 start = "build/tfb_chip/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "the filler cells are removed so that the new cells find sites, and placed again after routing"
+reason = "the gates that fed only the old response and status registers, with their antenna diodes, are removed by the cone stage; the filler cells are removed so that the new cells find sites, and placed again after routing"
 
 # the patch's synthesized cones hold 1,167 gates and 64 registers; the clock
 # leaves and delay cells, the reset, scan enable and tap buffers, the repair's

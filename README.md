@@ -96,7 +96,18 @@ The project's own checks cover what the sign-off command does not measure:
 Each of these is also run on a bad input that it must fail (the `-fails`
 targets and tests/cases).
 
-The project needs the tools of the `chip` machine: OpenROAD, OpenROAD-flow-scripts
-in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK in
-`$PDK_ROOT`, and the `signoff` command, which is the project's sign-off. Only
-`SIGNOFF PASS` is signed off.
+The project needs these tools, at the versions that the releases were built
+and signed off with:
+
+| tool | version |
+|---|---|
+| `signoff`, the project's sign-off (only `SIGNOFF PASS` is signed off) | 1.6d |
+| OpenROAD, with OpenSTA | 26Q2, OpenSTA 3.1.0 |
+| OpenROAD-flow-scripts, in `$FLOW_HOME` | the copy in /opt/orfs, which records no version of its own, with its ihp-sg13g2 platform |
+| IHP SG13G2 PDK, in `$PDK_ROOT` | 0.3.0 |
+| Yosys, with read_slang | 0.69 |
+| Verilator | 5.046 |
+| Icarus Verilog | 13.0 |
+| KLayout | 0.30.8 |
+| Python | 3.11, with the klayout module in `$PYTHON_EXE` |
+| GNU Make, Tcl, tcllib | 4.4.1, 8.6, 2.0 |
