@@ -702,13 +702,15 @@ The ECO runs in stages on the released database, each saving its own:
        median arrival of the response registers at slow
    * - repair
      - slew, capacitance, setup and hold on the ECO's own nets in ``func``,
-       then hold in ``shift``; no released net is buffered, and any size that
-       the repair changes on a released cell is put back
+       then hold in ``shift``, on the placement's estimate; no released net
+       is buffered, and any size that the repair changes on a released cell
+       is put back
    * - route
-     - the nets that the ECO made or whose pins it changed lose their wires,
-       the design is routed globally, and the detailed router routes those
-       nets on their guides while every other wire stands; then antennas,
-       fill and the final reports
+     - every signal and clock net is routed again, as in the release's last
+       stage; the ECO's own nets are repaired once more on the global routes
+       with a setup margin of 0.1 ns, and antenna diodes are placed by the
+       stage and their nets routed again in the same session; then fill and
+       the final reports
    * - stream
      - merge, seal ring and density fill as for release 1.0
 
@@ -716,10 +718,18 @@ Only the count flops keep the names of the resynthesized netlist. Every other
 new gate and net has the ``eco_`` prefix under ``u_regmap``, and the cone stage
 fails if a new name is already in the database.
 
-The detailed router cannot read some wires of the released database back: a
-wire at an off-grid pin of a pad, an SRAM or a partition whose path turns into
-a point with an extension comes back as a diagonal segment, and the router
-stops with DRT-1010 in any region where it has work. The route stage then
-takes the wire out of each net that it names and routes that net again as
-well, until the router runs through. These nets are listed with the rerouted
-nets in the stage's report.
+The route of the changed nets alone, with every released wire standing, was
+the plan and could not be made. The detailed router cannot read some wires of
+the released database back: a wire at an off-grid pin of the top's SRAMs, its
+pads or its partitions whose path turns into a point with an extension comes
+back as a diagonal segment, and the router stops with DRT-1010 in any region
+where it has work. Routing those nets again as well opened new regions with
+more of them, 108 nets over four runs (run ``eco-route-1``). The route stage
+therefore routes every net again, which the release's own last stage also did
+after its repair, and the ECO's goal on rerouted nets is missed. A released
+net's wire can then differ from 1.0, so the budget check compares every
+released sink's clock arrival and every released endpoint's slack with 1.0 on
+the sign-off's extraction of the routed ECO, flat at both corners, rather than
+ahead of the route. The global router's own antenna repair stopped with
+signal 11 on this database (run ``eco-route-2``), so the stage places its own
+diodes.
