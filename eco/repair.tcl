@@ -33,12 +33,15 @@ report_repair "after"
 set restored 0
 foreach inst [$block getInsts] {
   set cell [$inst getName]
-  if {[dict exists $released_cells $cell] && [[$inst getMaster] getName] ne [lindex [dict get $released_cells $cell] 0]} {
-    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $released_cells $cell] 0]]
+  if {[dict exists $released_cells $cell] &&
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $released_cells $cell]} {
+    lassign [dict get $released_cells $cell] master x y
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
     incr restored
   }
 }
-puts "repair: $restored released cells put back to their own size"
+puts "repair: $restored released cells put back to their own size and place"
 report_repair "restored"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end -corner fast

@@ -50,6 +50,45 @@ set_global_routing_layer_adjustment Metal3 0.5
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_route_congestion.rpt -verbose
 
+# repair of the ECO's own nets on the global routes. On the placement's
+# estimate the new cones looked met, and once routed their first gates, left at the synthesized size, drove up to 50 fF
+# with 1 ns of slew: setup -0.386 ns from the request register into the
+# counts (run eco-route-2). No released net is buffered, and a released
+# cell that the repair resizes is put back
+foreach net [$block getNets] {
+  if {[dict exists $released_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -global_routing
+proc report_route {label} {
+  puts [format "route: %s: setup %.3f ns at slow, hold %.3f ns at fast" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+report_route "global route"
+# setup is repaired by sizing only, since a buffer or a pin swap would touch
+# a released net (ODB-0372), and with a margin that reaches the cones
+repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
+repair_timing -setup -setup_margin 0.3 -sequence "sizeup" -skip_last_gasp
+# hold is repaired to a small margin only, since a released endpoint within a
+# larger one would ask for a buffer on a released net
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+set restored 0
+foreach inst [$block getInsts] {
+  set cell [$inst getName]
+  if {[dict exists $released_cells $cell] &&
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $released_cells $cell]} {
+    lassign [dict get $released_cells $cell] master x y
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    incr restored
+  }
+}
+puts "route: $restored released cells put back to their own size and place"
+report_route "repaired"
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_cells [$inst getName]]} {
@@ -57,6 +96,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 write_guides $eco/6_route.guide
 read_guides $eco/6_route.guide
 write_db $eco/5_grt.odb
