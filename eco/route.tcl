@@ -178,6 +178,74 @@ for {set round 0} {[check_antennas -report_file $reports/6_route_antennas_$round
   detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 }
 check_antennas -report_file $reports/6_route_antennas.txt
+
+# the ECO's own cells sized once more on the routed wires, read at the
+# sign-off's capacitance units, and the nets of every cell that changed routed
+# again in the same session
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $eco/6_route_repair.spef
+read_corner_spef $eco/6_route_repair.spef
+report_route "routed"
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [$block getNets] {
+  if {[dict exists $released_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp
+repair_timing -hold -hold_margin 0.0 -setup_margin 0.0
+foreach inst [$block getInsts] {
+  set cell [$inst getName]
+  if {[dict exists $released_cells $cell] &&
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $released_cells $cell]} {
+    lassign [dict get $released_cells $cell] master x y
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] ||
+      [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed_cells $inst
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set rerouted [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] 1
+    }
+  }
+}
+global_route -end_incremental
+puts "route: [llength $changed_cells] cells of the ECO sized on the routed wires, [dict size $rerouted] nets routed again"
+if {[llength $changed_cells]} {
+  detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+}
 release_wide_lines $keep_outs
 foreach inst $locked {
   $inst setPlacementStatus PLACED
