@@ -15,16 +15,24 @@ The design holds 15 SRAMs.
 The specification is Genesee-TFB plan, the pins, ports and register map are
 in Genesee-TFB interface, and the faults found in the plan are in
 Genesee-TFB design review, all under doc/. The board and chip integration
-reference is Genesee-TFB integration. The RTL is frozen at commit `e924a8b`;
-a later RTL change needs a reason from a report, a review or a failing test,
-recorded in runs/.
+reference is Genesee-TFB integration. rtl/ holds the RTL of release 1.0 as
+released and is not edited; release 1.1's change is the patch
+eco/lane_errors.patch, with its testbench runs in eco/lane_errors_tests.patch,
+which make applies to a copy in the build folder.
+
+## Releases
+
+| release | commit | tag | what it holds | state |
+|---|---|---|---|---|
+| 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
+| 1.1 | RELEASE_1_1_COMMIT | `v1.1` | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | RELEASE_1_1_STATE |
 
 ## Status
 
-Both levels are signed off. Release 1.0 is tagged `v1.0`; its figures come
-from one `make signoff` from an empty build folder on a clean checkout of
-commit `6379abb` (FLOW_THREADS=9, JOBS=5, 02:31 to 06:00 UTC), whose layout
-flow and sign-off configuration the release commit carries unchanged
+Both levels of release 1.0 are signed off. Its figures come from one `make
+signoff` from an empty build folder on a clean checkout of commit `6379abb`
+(FLOW_THREADS=9, JOBS=5, 02:31 to 06:00 UTC), whose layout flow and
+sign-off configuration the release commit carries unchanged
 (runs/chip_route_22.rst).
 
 - `channel-signoff-7`: `SIGNOFF PASS`.
@@ -33,9 +41,12 @@ flow and sign-off configuration the release commit carries unchanged
   as it must.
 - `signoff run --release` on the same build: `SIGNOFF PASS` at both levels
   (`channel-release-1`, `chip-release-1`).
-- Hand-off `handoff-2` and latency run `latency-2` were made on that build.
+- Hand-off `handoff-2` and latency runs `latency-2` and `latency-3` were
+  made on that build.
 
-Nothing is pending (signoff/pending is empty). The known limits of the
+RELEASE_1_1_STATUS
+
+The open rows of release 1.1 are in signoff/pending. The known limits of the
 checks are listed at the end of the integration manual and in
 runs/chip_route_22.rst. Run records are in runs/, with the table in
 runs/runs.csv and the recorded figures in runs/signoff.csv.
@@ -73,14 +84,16 @@ listed in runs/bench_4.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of design, testbench, mutants and coverage at both levels, the partition flow through global placement, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off of design, testbench, mutants and coverage at both levels and of the ECO's patched design, the partition flow through global placement, early sign-off of both levels and the floorplan check |
 | `make channel-place`, `make chip-place` | synthesis and the flow through global placement of one level |
 | `make layout` | both levels to GDS, the partition first, with its timing views written one corner a session; the chip's stream gets the project's seal ring and density fill (flow/fill.py) |
-| `make signoff` | `make layout`, the whole sign-off of each level, then the project's own checks |
+| `make signoff` | `make layout`, the ECO of release 1.1, the whole sign-off of each level and of the ECO, then the project's own checks on both layouts |
 | `make own-checks` | the project's own checks on the results of the whole sign-off runs |
 | `make handoff HANDOFF_RUN=NAME` | after `make signoff`, build/handoff: both GDS files, the partition's LEF and Liberty views, the final netlists, the flow's extracted SPEF, each level's constraints for both modes, the chip's LEF and pin list (pins.csv, with pad cell, edge and position), the lane table and the margins at the pins |
 | `make check-handoff` | reads every hand-off view back into the tool that would use it (KLayout, OpenROAD, OpenSTA) and checks the pin list and manifest |
-| `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists together |
+| `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
+| `make eco` | release 1.1's ECO alone on an existing 1.0 build: synthesis of the patched copy, cones, scan, placement, clock, repair, route and the sealed, filled stream in build/tfb_chip_eco |
+| `make own-checks-eco` | the project's own checks again on the ECO's layout and sign-off exports, and every released sink's clock arrival held to its own slack against 1.0 (`eco-budget`, `eco-compare`) |
 
 The project's own checks cover what the sign-off command does not measure:
 
