@@ -96,3 +96,8 @@ chip-record-10,2026-12-25,tfb_chip,signoff --only size placement routing power s
 chip-record-11,2026-12-25,tfb_chip,signoff --only constrained --record on chip-route-22 (PARTIAL: 1 passed),,,,,,,
 latency-2,2026-12-25,tfb_chip,make latency on chip-signoff-10 and channel-signoff-7 (PASS: 46 points; latency 18.000 to 19.441 core cycles; netlists equal the RTL),,,,,,,
 handoff-2,2026-12-25,tfb_chip,make handoff of chip-route-22 at 6b56e50 and make check-handoff (PASS: 17 views read back; streams and partition views equal chip-signoff-10's inputs),,,,,,,
+latency-3,2026-12-25,tfb_chip,make latency on chip-signoff-10 and channel-signoff-7 with the delays at the pins (PASS: at most 20.986 core cycles pin to pin at any ADC phase with lanes one core cycle apart),,,,,,,
+eco-budget-1,2026-12-25,tfb_chip,make eco-budget on chip-signoff-10 and channel-signoff-7 (func setup 0.000 at lockup_3_out borrowing 0.076 ns; least flop +0.055 ns; flat hold +0.029 ns),0.000,,0.029,,,,
+bench-5,2026-12-25,tfb_chip,signoff --only design bench mutants coverage on the patched RTL (PASS: 11 runs; mutants 29 of 30),,,,,,,
+eco-route-1,2026-12-25,tfb_chip,ECO route of the changed nets alone on the 1.0 database (stopped: DRT-1010 on 108 released nets over four runs),,,,,,,
+eco-route-2,2026-12-25,tfb_chip,ECO with every net routed again (final: antennas cleared in two rounds; setup missed on the new cones),-0.386,-2.792,-0.004,0,0,29871,515324
