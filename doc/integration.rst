@@ -9,12 +9,14 @@ of the west edge and returns one kick per bunch on its lane of the east edge,
 and ``core_clk`` runs at 117.6 MHz. Pins, packets and registers are specified
 in Genesee-TFB interface, and the design in Genesee-TFB plan.
 
-The chip and its partition are signed off. The figures here come from
-release 1.0, the clean ``make signoff`` of commit ``6379abb``: layout run
-``chip-route-22``, its whole sign-off run ``chip-signoff-10``, the project's
-own checks ``chip-checks-15``, the partition's sign-off run
-``channel-signoff-7``, and the hand-off run ``handoff-2`` and latency run
-``latency-2`` made on them. Each table names its run.
+Release 1.0 of the chip and its partition is signed off. The figures here
+come from release 1.0, the clean ``make signoff`` of commit ``6379abb``:
+layout run ``chip-route-22``, its whole sign-off run ``chip-signoff-10``,
+the project's own checks ``chip-checks-15``, the partition's sign-off run
+``channel-signoff-7``, and the hand-off run ``handoff-2`` and latency runs
+``latency-2`` and ``latency-3`` made on them. Each table names its run.
+Release 1.1 changes only the register map, by an ECO on the layout of 1.0,
+and is described at the end of this manual.
 
 Supplies and pad ring
 ---------------------
@@ -813,3 +815,26 @@ integration should know (notes of ``chip-signoff-10``):
   project's own flat check covers;
 - the multicycle hold path from ``core_clk`` to the DAC clocks rests on a
   testbench assertion, not a proof.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only top register ``LANE_ERRORS`` (``0x09``) with a
+saturating 16-bit count of bad words for each lane, and ``COMMAND`` bit 3
+``clear_counts`` (Genesee-TFB interface, Lane error counts). Nothing else
+changes at the pins: the pad ring, pin list, clocks, budgets at the pins and
+the reset sequence are those of 1.0. A host that reads ``0x09`` on a 1.0
+chip gets status ``0x01``.
+
+The change is made by a functional ECO on the released layout (Genesee-TFB
+plan, Release 1.1: lane error counters). The partition is not touched, so its
+layout, abstract and timing views are those of 1.0. The top's cells keep
+their places. The ECO adds 64 count flops, and lane N's sixteen join scan
+chain N, so each chain is 16 flops longer than in 1.0 (2,633, 2,633, 2,633
+and 2,632). Every signal and clock net of the top was
+routed again, so the top's stream, netlist and parasitics of 1.1 replace
+those of 1.0 whole.
+
+The sign-off state of release 1.1 and its figures are in the README and in
+the run records ``eco-route-3`` and ``eco-signoff-1``. The hand-off files of
+1.1 have not been made yet: the files listed above are those of 1.0.

@@ -136,9 +136,12 @@ eco-checks-finish: $(ECO)/final.gds
 	$(MAKE) --no-print-directory check-finish-fails FINISH_IN=$(ECO)/merged.gds FINISH_OUT=$(ECO)/final.gds \
 	  FINISH_DEF=$(ECO)/final.def FINISH_WORK=$(ECO)/finish
 
+# the release's tables come from its whole sign-off run, in this build or,
+# with ECO_RELEASE_SIGNOFF, in the build of the release
+ECO_RELEASE_SIGNOFF ?= build/signoff
 eco-checks-arrivals:
 	$(MAKE) --no-print-directory -j4 -f scripts/sta_checks.mk -f scripts/eco_checks.mk eco-budget \
-	  ECO_BUDGET_OUT=$(ECO_CHECKS)/budget_release
+	  ECO_BUDGET_OUT=$(ECO_CHECKS)/budget_release STA_SIGNOFF=$(ECO_RELEASE_SIGNOFF)
 	$(MAKE) --no-print-directory -j4 -f scripts/sta_checks.mk -f scripts/eco_checks.mk eco-budget \
 	  ECO_BUDGET_OUT=$(ECO_CHECKS)/budget_eco $(ECO_STA)
 	$(MAKE) --no-print-directory -f scripts/sta_checks.mk -f scripts/eco_checks.mk eco-compare \
