@@ -208,8 +208,9 @@ scripts were written.
        breaks a placement table that excepts only the removed gates.
      - serious
      - The ECO removes the filler cells, locks the rest, places, routes and
-       fills again. The fillers are excepted in the ``[frozen]`` table with
-       the reason.
+       fills again. The sign-off's ``frozen`` check takes no note of filler
+       cells, and the removed gates are excepted in its table with the
+       reason.
      - the place stage's report (new cells placed, released cells moved 0)
        and the sign-off's ``frozen`` check
    * - E2

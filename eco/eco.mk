@@ -92,9 +92,11 @@ $(ECO)/final.gds: $(ECO)/merged.gds flow/fill.py flow/check_sealring.py
 
 eco: $(ECO)/final.gds
 
-# the ECO's whole sign-off run, beside the release's own
+# the ECO's whole sign-off run, after the release's own: the chip's DRC
+# took 31 GiB, and beside the ECO's route and other runs the release's
+# sign-off was stopped by the kernel for want of memory (run eco-signoff-1)
 ECO_SIGNOFF := build/signoff/tfb_chip_eco
-signoff-tfb_chip_eco: $(ECO)/final.gds $(ECO_SRC)/tb/patched
+signoff-tfb_chip_eco: $(ECO)/final.gds $(ECO_SRC)/tb/patched | signoff-tfb_chip
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/tfb_chip_eco.toml -j $(JOBS) --out $(ECO_SIGNOFF); echo $$? > $(ECO_SIGNOFF).status
 

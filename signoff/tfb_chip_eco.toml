@@ -13,7 +13,7 @@ gds = "build/tfb_chip_eco/final.gds"
 [frozen]
 start = "build/tfb_chip/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the gates that fed only the old response and status registers, with their antenna diodes, are removed by the cone stage; the filler cells are removed so that the new cells find sites, and placed again after routing"
+reason = "the gates that fed only the old response and status registers are removed by the cone stage; the check takes no note of the antenna diodes removed with them or of the filler cells, which the ECO removes and places again"
 
 # the patch's synthesized cones hold 1,167 gates and 64 registers; the clock
 # leaves and delay cells, the reset, scan enable and tap buffers, the repair's

@@ -25,7 +25,7 @@ which make applies to a copy in the build folder.
 | release | commit | tag | what it holds | state |
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
-| 1.1 | RELEASE_1_1_COMMIT | `v1.1` | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | RELEASE_1_1_STATE |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | ECO built and its sign-off run; not signed off (see below) |
 
 ## Status
 
