@@ -101,3 +101,9 @@ eco-budget-1,2026-12-25,tfb_chip,make eco-budget on chip-signoff-10 and channel-
 bench-5,2026-12-25,tfb_chip,signoff --only design bench mutants coverage on the patched RTL (PASS: 11 runs; mutants 29 of 30),,,,,,,
 eco-route-1,2026-12-25,tfb_chip,ECO route of the changed nets alone on the 1.0 database (stopped: DRT-1010 on 108 released nets over four runs),,,,,,,
 eco-route-2,2026-12-25,tfb_chip,ECO with every net routed again (final: antennas cleared in two rounds; setup missed on the new cones),-0.386,-2.792,-0.004,0,0,29871,515324
+channel-signoff-8,2026-12-25,tfb_channel,signoff run of the partition from make layout on an empty build at cb2fa41 (PASS: 29 passed),,,,,,,
+chip-signoff-11,2026-12-25,tfb_chip,signoff run of the chip from the same build (stopped: killed by the kernel for want of memory during DRC),,,,,,,
+eco-route-3,2026-12-25,tfb_chip,make signoff-tfb_chip_eco at b5bceb1 on that build: ECO layout (final),0.009,0.000,-0.000,0,0,29872,515351
+eco-signoff-1,2026-12-25,tfb_chip,signoff run of tfb_chip-eco1 on eco-route-3 (FAIL: 27 passed; frozen drc record; goals open),0.043,,0.037,,1,29872,515351
+eco-frozen-1,2026-12-25,tfb_chip,signoff --only frozen on eco-route-3 with the except list of removed gates (PASS: added 1341 removed 628 moved 0 rerouted 18663),,,,,,,
+eco-checks-1,2026-12-25,tfb_chip,own checks on eco-route-3 and eco-signoff-1 (FAIL: flat hold -0.000 at one scan input; 2 SRAM arrivals past budget with the kit Liberty),0.000,,-0.000,,,,

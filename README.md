@@ -44,7 +44,31 @@ sign-off configuration the release commit carries unchanged
 - Hand-off `handoff-2` and latency runs `latency-2` and `latency-3` were
   made on that build.
 
-RELEASE_1_1_STATUS
+Release 1.1 is not signed off. Its ECO was built on a 1.0 database made
+from an empty build folder on a clean checkout of `cb2fa41` on
+2026-12-25 (`make layout`, 09:29 to 11:40 UTC; its partition's
+sign-off `channel-signoff-8` gave `SIGNOFF PASS`), then the ECO and its
+sign-off with `make signoff-tfb_chip_eco` at commit `b5bceb1`
+(runs/eco_route_3.rst, runs/eco_signoff_1.rst, runs/eco_checks_1.rst).
+The release's own chip sign-off of that build was stopped by the kernel for
+want of memory beside the ECO's route, so this build has no whole 1.0 chip
+run; the ECO's sign-off now waits for it.
+
+- `eco-route-3`: the ECO's layout, 29,872 cells, final setup +0.009 ns on
+  the flow's extraction.
+- `eco-signoff-1`: `SIGNOFF FAIL`, 27 checks passed. Equivalence with the
+  resynthesized netlist, bench and gate-level bench, LVS, slack (setup
+  +0.043 ns, hold +0.037 ns), clocks, electrical, IR and power passed.
+  Failed: `frozen` (an except list that named diodes and fillers, which the
+  check ignores; `--only frozen` passed on the same build once they were
+  taken out), `drc` (one TM2.bR marker at the `core_clk` trunk beside the
+  core ring) and `record` (no recorded figures yet). Open: the goal on
+  rerouted nets, since every net was routed again.
+- `eco-checks-1`: scan chains 2,633, 2,633, 2,633, 2,632, lane table and
+  clock skew pass; flat hold -0.000 ns at one new scan input and two SRAM
+  clock arrivals past their budget with the kit's Liberty fail.
+- Not yet run for 1.1: a whole `make signoff` from an empty build folder,
+  `signoff run --release`, `make handoff`, and the latency run.
 
 The open rows of release 1.1 are in signoff/pending. The known limits of the
 checks are listed at the end of the integration manual and in
@@ -74,6 +98,22 @@ runs/runs.csv and the recorded figures in runs/signoff.csv.
 | lines and branches covered | 90% | 98.3%, 95.8% | 97.9%, 96.0% |
 | mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 100% |
 | power (workload) | - | 23.7 mW | 188.3 mW, the four partitions included |
+
+Release 1.1's ECO against the same targets (chip level; the partition is that
+of 1.0):
+
+| target | limit | ECO (`eco-signoff-1`, `eco-checks-1`) |
+|---|---|---|
+| setup, func, slow_1p08V_125C | >= 0 | +0.043 ns; flat 0.000 ns (the borrowing latch) |
+| hold, func, slow and fast | >= 0 | +0.037 ns; flat -0.000 ns at fast, missed at one new scan input (pending) |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.654 ns at slow, 0.411 ns at fast, over 9,323 sinks |
+| clocks, electrical, IR, LVS, equivalence | per signoff | pass |
+| DRC | clean | one TM2.bR marker (pending) |
+| ADC capture spread and margins, DAC pin skew | <= 0.6 ns, >= 0 | spread 0.307 ns, least margin 0.122 ns |
+| scan chains | every chain shifts | 4 chains of 2,633, 2,633, 2,633, 2,632 |
+| cells added, moved | goals 1,420, 0 | 1,341, 0 (628 removed, 0 resized) |
+| nets rerouted | goal 1,900 | 18,663, every net (pending) |
+| power (workload) | - | 188.9 mW |
 
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
