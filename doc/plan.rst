@@ -727,9 +727,9 @@ where it has work. Routing those nets again as well opened new regions with
 more of them, 108 nets over four runs (run ``eco-route-1``). The route stage
 therefore routes every net again, which the release's own last stage also did
 after its repair, and the ECO's goal on rerouted nets is missed. A released
-net's wire can then differ from 1.0, so the budget check compares every
-released sink's clock arrival and every released endpoint's slack with 1.0 on
-the sign-off's extraction of the routed ECO, flat at both corners, rather than
-ahead of the route. The global router's own antenna repair stopped with
+net's wire can then differ from 1.0, so every released sink's clock arrival
+is compared with 1.0 against that sink's own slack on the sign-off's
+extraction of the routed ECO, flat at both corners (``eco-compare``), rather
+than ahead of the route. The global router's own antenna repair stopped with
 signal 11 on this database (run ``eco-route-2``), so the stage places its own
 diodes.
