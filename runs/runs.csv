@@ -107,3 +107,4 @@ eco-route-3,2026-12-25,tfb_chip,make signoff-tfb_chip_eco at b5bceb1 on that bui
 eco-signoff-1,2026-12-25,tfb_chip,signoff run of tfb_chip-eco1 on eco-route-3 (FAIL: 27 passed; frozen drc record; goals open),0.043,,0.037,,1,29872,515351
 eco-frozen-1,2026-12-25,tfb_chip,signoff --only frozen on eco-route-3 with the except list of removed gates (PASS: added 1341 removed 628 moved 0 rerouted 18663),,,,,,,
 eco-checks-1,2026-12-25,tfb_chip,own checks on eco-route-3 and eco-signoff-1 (FAIL: flat hold -0.000 at one scan input; 2 SRAM arrivals past budget with the kit Liberty),0.000,,-0.000,,,,
+eco-route-4,2026-12-25,tfb_chip,ECO trial from the scan stage with a delay cell ahead of each chain's first new scan input (final: hold met; setup missed on the counts; not kept),-0.410,-0.920,0.048,0,0,29892,515555
