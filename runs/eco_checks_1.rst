@@ -54,6 +54,5 @@ The hold miss is at the first new flop of chain 2, whose scan input follows
 the released flop ``u_schedule/state[3]`` directly. At fast the released
 flop's clock arrives at 1.355 ns and the new leaf's at 1.692 ns, so the data
 at 1.568 ns meets the hold requirement of 1.568 ns with no margin. The route
-stage's hold repair on the routed wires saw it at zero and left it. A delay
-cell ahead of each chain's first new scan input, placed by the scan stage, is the fix for the next run. Both misses are in
+stage's hold repair on the routed wires saw it at zero and left it. A delay cell ahead of each chain's first new scan input met it in run ``eco-route-4``, at the cost of setup elsewhere, and was not kept. Both misses are in
 signoff/pending.
