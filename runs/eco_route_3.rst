@@ -4,9 +4,10 @@ ECO layout of release 1.1 on the clean 1.0 build
 Run ``eco-route-3`` is the ECO flow of commit ``b5bceb1`` (``make
 signoff-tfb_chip_eco``, FLOW_THREADS=10) on the 1.0 database that this
 session's ``make layout`` built from an empty build folder on a clean
-checkout of ``cb2fa41``. Every stage gave the same figures as the runs on the
-1.0 build of ``6379abb`` (the same removed cells, insertion points and
-feeds), as the release's own rebuild gives the same layout.
+checkout of ``cb2fa41``. The cone, scan, placement and clock stages gave the
+same figures as the trials on the 1.0 build of ``6379abb`` (the same removed
+cells, insertion points and feeds), as the release's own rebuild gives the
+same layout.
 
 .. image:: eco_route_3.png
 
