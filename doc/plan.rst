@@ -702,15 +702,16 @@ The ECO runs in stages on the released database, each saving its own:
        median arrival of the response registers at slow
    * - repair
      - slew, capacitance, setup and hold on the ECO's own nets in ``func``,
-       then hold in ``shift``, on the placement's estimate; no released net
-       is buffered, and any size that the repair changes on a released cell
-       is put back
+       then hold in ``shift``, on the placement's estimate; only the new nets
+       and the released nets whose pins the ECO changed are buffered, and
+       any size that the repair changes on a released cell is put back
    * - route
-     - every signal and clock net is routed again, as in the release's last
-       stage; the ECO's own nets are repaired once more on the global routes
-       with a setup margin of 0.1 ns, and antenna diodes are placed by the
-       stage and their nets routed again in the same session; then fill and
-       the final reports
+     - the nets that the ECO made or whose pins it changed lose their wires
+       and are routed, globally and in detail, with every released wire
+       standing; a released net whose wire stands where a new cell's pins
+       need their access is routed again as well; antenna diodes are placed
+       by the stage; the ECO's own cells are repaired on the routed wires
+       and their nets routed again; then fill and the final reports
    * - stream
      - merge, seal ring and density fill as for release 1.0
 
@@ -718,18 +719,35 @@ Only the count flops keep the names of the resynthesized netlist. Every other
 new gate and net has the ``eco_`` prefix under ``u_regmap``, and the cone stage
 fails if a new name is already in the database.
 
-The route of the changed nets alone, with every released wire standing, was
-the plan and could not be made. The detailed router cannot read some wires of
-the released database back: a wire at an off-grid pin of the top's SRAMs, its
+The route of the changed nets alone, with every released wire standing,
+could not at first be made. The detailed router cannot read some wires of the
+released database back: a wire at an off-grid pin of the top's SRAMs, its
 pads or its partitions whose path turns into a point with an extension comes
 back as a diagonal segment, and the router stops with DRT-1010 in any region
-where it has work. Routing those nets again as well opened new regions with
-more of them, 108 nets over four runs (run ``eco-route-1``). The route stage
-therefore routes every net again, which the release's own last stage also did
-after its repair, and the ECO's goal on rerouted nets is missed. A released
-net's wire can then differ from 1.0, so every released sink's clock arrival
-is compared with 1.0 against that sink's own slack on the sign-off's
-extraction of the routed ECO, flat at both corners (``eco-compare``), rather
-than ahead of the route. The global router's own antenna repair stopped with
-signal 11 on this database (run ``eco-route-2``), so the stage places its own
+where it has work (run ``eco-route-1``). Release 1.1's first layout
+(``eco-route-3``) therefore routed every net again, which moved the
+``core_clk`` trunk into the core ring's TopMetal2 spacing and two SRAM clock
+arrivals past their budgets.
+
+The route stage now holds the released wires instead. The design goes out as
+DEF with the changed nets' wires taken away, and is read back from DEF. For
+each route, every net that has wires is made special for its length, with
+copies of its own shapes as special wires: both routers take special wires as
+obstructions and route no special net, so the router never reads a released
+wire back. Its own wire is detached from the net meanwhile, since the detailed
+router destroys every net's wires at its end, and attached again afterwards.
+Read from the released .odb, the detailed router stopped with a corrupted
+heap, after its last pass or at its pin query (run ``eco-route-5``); read
+from DEF, every one of 26,738 held wires came back unchanged (run
+``eco-route-6``). A released wire can stand over a new cell where its pins
+need their access, which the router cannot mend; the first pass of the
+route stops after eight iterations, every held net named in a violation then
+left is freed, and each pass routes every new, changed and freed net afresh
+(a net routed in one pass and held in the next left pins without an access
+point, run ``eco-route-7``). The
+stage fails if any held net's wire differs from the released one. Every
+released sink's clock arrival is still compared with 1.0 against that sink's
+own slack on the sign-off's extraction, flat at both corners
+(``eco-compare``). The global router's own antenna repair stopped with signal
+11 on this database (run ``eco-route-2``), so the stage places its own
 diodes.

@@ -87,17 +87,13 @@ foreach group $groups {
 }
 
 # the leaves and delay cells find places among the standing cells
-set locked {}
+set movable [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match u_regmap/eco_clock_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[string match u_regmap/eco_clock_* [$inst getName]]} {
+    dict set movable [$inst getName] 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $movable
 check_placement -verbose
 
 write_db $eco/4_clock.odb

@@ -61,3 +61,62 @@ proc rename_new {} {
   }
   return $renamed
 }
+
+# the pins of a net, as the released database's list names them
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# the released nets whose pins the ECO left as they were: their wires stand
+# as released, and no repair may buffer them
+proc held_nets {} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && [dict exists $::released_nets $name] &&
+        [dict get $::released_nets $name] eq [net_pins $net]} {
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# a released cell that a repair resized or moved takes its own master and
+# place again
+proc restore_released {} {
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set cell [$inst getName]
+    if {[dict exists $::released_cells $cell] &&
+        [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $::released_cells $cell]} {
+      lassign [dict get $::released_cells $cell] master x y
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      incr restored
+    }
+  }
+  return $restored
+}
+
+# detailed placement that moves only the named cells: every other placed
+# cell is locked around it
+proc legalize_only {movable} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -68,7 +68,10 @@ $(ECO)/5_repair.odb: $(ECO)/4_clock.odb eco/repair.tcl
 	MODE=func FROM_STAGE=4_clock TO_STAGE=5_repair_func $(ECO_RUN) -log $(ECO)/logs/5_repair_func.log eco/repair.tcl
 	MODE=shift FROM_STAGE=5_repair_func TO_STAGE=5_repair $(ECO_RUN) -log $(ECO)/logs/5_repair.log eco/repair.tcl
 
-$(ECO)/6_route.odb: $(ECO)/5_repair.odb eco/route.tcl
+# the changed nets lose their wires and the design goes out as DEF, which the
+# route reads (hold_wires in eco/common.tcl says why)
+$(ECO)/6_route.odb: $(ECO)/5_repair.odb eco/route_export.tcl eco/route.tcl eco/held.tcl
+	$(ECO_RUN) -log $(ECO)/logs/6_route_export.log eco/route_export.tcl
 	$(ECO_RUN) -log $(ECO)/logs/6_route.log eco/route.tcl
 
 $(ECO)/final.odb: $(ECO)/6_route.odb eco/final.tcl

@@ -76,17 +76,11 @@ foreach inst $new_cells {
 }
 
 # only the new cells move
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+set movable [dict create]
+foreach inst $new_cells {
+  dict set movable [$inst getName] 1
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $movable
 check_placement -verbose
 
 set moved 0

@@ -6,14 +6,16 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set name $::env(TO_STAGE)
 
-# only the ECO's nets may be buffered. A released cell is left free, since
-# the resizer cannot move a pin of a dont_touch cell onto a new net (RSZ-3009),
-# and any size that the repair changes on a released cell is put back after it
+# only the ECO's nets may be buffered: the new ones and the released ones
+# whose pins it changed, whose wires the route stage lays again. The first
+# new flop of each chain takes its scan input from a released net, which held
+# whole left that input at -0.000 ns of hold (run eco-checks-1). A released
+# cell is left free, since the resizer cannot move a pin of a dont_touch cell
+# onto a new net (RSZ-3009), and any size that the repair changes on a
+# released cell is put back after it
 read_released
-foreach net [$block getNets] {
-  if {[dict exists $released_nets [$net getName]]} {
-    $net setDoNotTouch 1
-  }
+foreach net [held_nets] {
+  $net setDoNotTouch 1
 }
 
 estimate_parasitics -placement
@@ -30,33 +32,19 @@ if {$::MODE eq "func"} {
 }
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 report_repair "after"
-set restored 0
-foreach inst [$block getInsts] {
-  set cell [$inst getName]
-  if {[dict exists $released_cells $cell] &&
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $released_cells $cell]} {
-    lassign [dict get $released_cells $cell] master x y
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
-    incr restored
-  }
-}
+set restored [restore_released]
 puts "repair: $restored released cells put back to their own size and place"
 report_repair "restored"
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 
-set locked {}
+set movable [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $released_cells [$inst getName]]} {
+    dict set movable [$inst getName] 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_only $movable
 check_placement -verbose
 foreach net [$block getNets] {
   $net setDoNotTouch 0

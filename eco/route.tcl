@@ -1,117 +1,129 @@
 source $::env(PROJECT)/flow/common.tcl
 source $project/eco/common.tcl
+source $project/eco/held.tcl
 set ::clock_tree_built 1
-load_eco_stage 5_repair
+# the design as the export wrote it: every held net with its released wires,
+# every other net without wires (hold_wires says why DEF)
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $eco/5_repair.def
+read_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set reports $eco/reports
 read_released
+set released_wires [dict create]
+set file [open $eco/held_wires.txt]
+while {[gets $file line] >= 0} {
+  dict set released_wires [lindex $line 0] [lindex $line 1]
+}
+close $file
 
-# nets that the ECO made or whose pins it changed
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set changed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ni {POWER GROUND} &&
-      (![dict exists $released_nets $name] || [dict get $released_nets $name] ne [net_pins $net])} {
-    incr changed
-  }
-}
-puts "route: $changed nets new or changed"
-
-# every signal and clock net is routed again, as in the release's last stage.
-# A route of the changed nets alone, with every other wire standing, stopped
-# in each round: the detailed router cannot read back the released wires at
-# the off-grid pins of the top's SRAMs, pads and partitions (DRT-1010, a path
-# whose turn ends in a point with an extension comes back diagonal), and each
-# round that took such nets out as well found others, 108 nets over four runs
-# without an end in sight (run eco-route-1)
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
-set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set file [open $eco/route_layers.txt]
+lassign [gets $file] bottom top
+close $file
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_route_congestion.rpt -verbose
 
-# repair of the ECO's own nets on the global routes. On the placement's
-# estimate the new cones looked met, and once routed their first gates, left at the synthesized size, drove up to 50 fF
-# with 1 ns of slew: setup -0.386 ns from the request register into the
-# counts (run eco-route-2). No released net is buffered, and a released
-# cell that the repair resizes is put back
-foreach net [$block getNets] {
-  if {[dict exists $released_nets [$net getName]]} {
-    $net setDoNotTouch 1
+# The route holds the released wires of every net whose pins the ECO left
+# (hold_wires): the routers see them only as obstructions. Every other net,
+# new, changed, or freed by an earlier pass, loses its wires and is routed
+# afresh in each route, since a pin whose net was routed in an earlier pass
+# and then held had no access point left (DRT-0300, run eco-route-7). A held
+# wire can stand where a new cell's pins need their access, which the router
+# cannot mend: the first pass stops after eight iterations, and every held
+# net named in a violation that it leaves is freed for the next pass
+set route_round 0
+set freed_held [dict create]
+proc violation_nets {report} {
+  set nets [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set nets $name 1
+        }
+      }
+    }
+  }
+  close $file
+  return [dict keys $nets]
+}
+proc route_free {label first_iterations} {
+  global block reports route_round freed_held
+  for {set pass 0} {1} {incr pass} {
+    set held {}
+    foreach net [held_nets] {
+      if {![dict exists $freed_held [$net getName]]} {
+        lappend held $net
+      }
+    }
+    set held_set [dict create]
+    foreach net $held {
+      dict set held_set [$net getName] 1
+    }
+    set wired {}
+    set free 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+      }
+      if {[dict exists $held_set [$net getName]]} {
+        if {[$net getWire] ne "NULL"} {
+          lappend wired $net
+        }
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr free
+      }
+    }
+    puts "route: $label, pass $pass: $free nets to route, [llength $wired] held, [dict size $freed_held] of them freed"
+    set keep_outs [keep_off_wide_lines]
+    hold_wires $wired
+    pin_access
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/6_route_congestion_$route_round.rpt
+    set report $reports/6_route_drc_$route_round.rpt
+    set iterations [expr {$pass == 0 ? $first_iterations : 64}]
+    detailed_route -output_drc $report -droute_end_iter $iterations -or_seed 42 -verbose 1
+    release_held $wired
+    release_wide_lines $keep_outs
+    incr route_round
+    set nets [violation_nets $report]
+    if {![llength $nets]} {
+      puts "route: $label, pass $pass: no violation left"
+      return
+    }
+    set newly 0
+    foreach name $nets {
+      if {[$block findNet $name] eq "NULL"} {
+        error "the route's report names $name, which the database does not hold"
+      }
+      if {[dict exists $held_set $name]} {
+        dict set freed_held $name 1
+        incr newly
+      }
+    }
+    puts "route: $label, pass $pass: [llength $nets] nets named in violations, $newly of them held and now freed"
+    if {$pass == 3 || ($newly == 0 && $iterations == 64)} {
+      error "violations remain after the route's pass $pass ($label), see $report"
+    }
   }
 }
-estimate_parasitics -global_routing
-proc report_route {label} {
-  puts [format "route: %s: setup %.3f ns at slow, hold %.3f ns at fast" $label \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-}
-report_route "global route"
-# setup is repaired by sizing only, since a buffer or a pin swap would touch
-# a released net (ODB-0372), and with a margin that reaches the cones
-repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
-repair_timing -setup -setup_margin 0.3 -sequence "sizeup" -skip_last_gasp
-# hold is repaired to a small margin only, since a released endpoint within a
-# larger one would ask for a buffer on a released net
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-set restored 0
-foreach inst [$block getInsts] {
-  set cell [$inst getName]
-  if {[dict exists $released_cells $cell] &&
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $released_cells $cell]} {
-    lassign [dict get $released_cells $cell] master x y
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
-    incr restored
-  }
-}
-puts "route: $restored released cells put back to their own size and place"
-report_route "repaired"
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $released_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
-write_guides $eco/6_route.guide
-read_guides $eco/6_route.guide
-write_db $eco/5_grt.odb
-
-set keep_outs [keep_off_wide_lines]
-detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+route_free "changed nets" 8
 
 # antennas: a diode beside each gate pin that breaks a ratio, and its net
-# routed again in the same session. The global router's own repair stopped
-# with signal 11 in placing a diode on this database, after the detailed
-# route and on the global routes alike (run eco-route-2), and a detailed
-# route in a later session cannot read the wires back (run eco-route-1)
+# routed again. The global router's own repair stopped with signal 11 in
+# placing a diode on this database (run eco-route-2)
 proc violating_pins {report} {
   set pins {}
   set file [open $report]
@@ -132,124 +144,136 @@ proc violating_pins {report} {
   close $file
   return $pins
 }
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-for {set round 0} {[check_antennas -report_file $reports/6_route_antennas_$round.txt] && $round < 3} {incr round} {
-  set pins [violating_pins $reports/6_route_antennas_$round.txt]
-  if {![llength $pins]} {
-    error "antenna violations were found but no violating pin could be read from the report"
-  }
-  global_route -start_incremental
-  set touched [dict create]
-  set diodes {}
-  foreach entry $pins {
-    lassign $entry net_name inst_name term
-    set net [$block findNet $net_name]
-    set inst [$block findInst $inst_name]
-    if {$net eq "NULL" || $inst eq "NULL"} {
-      error "antenna report names $net_name at $inst_name, which the database does not hold"
+proc repair_antennas_by_diodes {label} {
+  global block reports
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  for {set round 0} {[check_antennas -report_file $reports/6_route_antennas_${label}_$round.txt]} {incr round} {
+    if {$round == 3} {
+      error "antenna violations remain after three rounds of diodes ($label)"
     }
-    set cell [odb::dbInst_create $block $diode [eco_name antenna]]
-    lassign [$inst getLocation] x y
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    lappend diodes $cell
-    [$cell findITerm A] connect $net
-    dict set touched $net_name $net
-  }
-  # only the new diodes move: every routed cell keeps its place
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+    set pins [violating_pins $reports/6_route_antennas_${label}_$round.txt]
+    if {![llength $pins]} {
+      error "antenna violations were found but no violating pin could be read from the report"
     }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set touched [dict create]
+    set diodes [dict create]
+    foreach entry $pins {
+      lassign $entry net_name inst_name term
+      set net [$block findNet $net_name]
+      set inst [$block findInst $inst_name]
+      if {$net eq "NULL" || $inst eq "NULL"} {
+        error "antenna report names $net_name at $inst_name, which the database does not hold"
+      }
+      set cell [odb::dbInst_create $block $diode [eco_name antenna]]
+      lassign [$inst getLocation] x y
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      dict set diodes [$cell getName] 1
+      [$cell findITerm A] connect $net
+      dict set touched $net_name $net
     }
-  }
-  global_route -end_incremental
-  puts "route: round $round, [llength $pins] diodes on [dict size $touched] nets"
-  detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
-}
-check_antennas -report_file $reports/6_route_antennas.txt
-
-# the ECO's own cells sized once more on the routed wires, read at the
-# sign-off's capacitance units, and the nets of every cell that changed routed
-# again in the same session
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $eco/6_route_repair.spef
-read_corner_spef $eco/6_route_repair.spef
-report_route "routed"
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-foreach net [$block getNets] {
-  if {[dict exists $released_nets [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp
-repair_timing -hold -hold_margin 0.0 -setup_margin 0.0
-foreach inst [$block getInsts] {
-  set cell [$inst getName]
-  if {[dict exists $released_cells $cell] &&
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]] ne [dict get $released_cells $cell]} {
-    lassign [dict get $released_cells $cell] master x y
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
-  }
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-set changed_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] ||
-      [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend changed_cells $inst
-  }
-}
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set rerouted [dict create]
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    legalize_only $diodes
+    dict for {name net} $touched {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      dict set rerouted [$net getName] 1
     }
+    puts "route: $label round $round, [llength $pins] diodes on [dict size $touched] nets"
+    route_free "antenna diodes, $label round $round" 64
   }
 }
-global_route -end_incremental
-puts "route: [llength $changed_cells] cells of the ECO sized on the routed wires, [dict size $rerouted] nets routed again"
-if {[llength $changed_cells]} {
-  detailed_route -output_drc $reports/6_route_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
+repair_antennas_by_diodes first
+
+# the ECO's own cells repaired on the routed wires, read at the sign-off's
+# capacitance units: setup by sizing only, hold at the margin of the repair
+# stage, held nets untouched and released cells put back; the nets of every
+# cell that changed or came new are routed again, and the repair is judged
+# again on a fresh extraction, up to three times
+define_process_corner -ext_model_index 0 X
+proc report_route {label} {
+  puts [format "route: %s: setup %.3f ns at slow, hold %.3f ns at fast" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
-release_wide_lines $keep_outs
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+proc extract_routed {} {
+  global eco platform
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $eco/6_route_repair.spef
+  read_corner_spef $eco/6_route_repair.spef
 }
+for {set round 0} {1} {incr round} {
+  extract_routed
+  report_route "routed, repair round $round"
+  report_checks -path_delay max -group_path_count 3 -format end -corner slow
+  report_checks -path_delay min -group_path_count 3 -format end -corner fast
+  # the release's own least setup slack is 0.000 ns (a latch that borrows),
+  # and hold is asked to keep a little margin at fast
+  if {[worst_slack -max -corner slow] >= -0.0005 && [worst_slack -min -corner fast] >= 0.02} {
+    break
+  }
+  if {$round == 3} {
+    puts "route: slack still missed after three rounds of repair on the routed wires"
+    break
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [held_nets] {
+    $net setDoNotTouch 1
+  }
+  repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  set restored [restore_released]
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set moved [dict create]
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] ||
+        [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      dict set moved [$inst getName] $inst
+    }
+  }
+  if {![dict size $moved]} {
+    puts "route: repair round $round changed no cell"
+    break
+  }
+  legalize_only $moved
+  set rerouted 0
+  dict for {name inst} $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  puts "route: repair round $round: [dict size $moved] cells sized or added ($restored released put back), $rerouted nets to route again"
+  route_free "repair round $round" 64
+  repair_antennas_by_diodes "repair_$round"
+}
+
+# the wires of every net still held must stand as released, but for those
+# that a pass of the route freed
+set kept 0
+set altered {}
+foreach net [held_nets] {
+  set name [$net getName]
+  if {![dict exists $released_wires $name] || [dict exists $freed_held $name]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL" && [wire_print [$net getWire]] eq [dict get $released_wires $name]} {
+    incr kept
+  } else {
+    lappend altered $name
+  }
+}
+puts "route: $kept released nets kept their wires, [dict size $freed_held] released nets routed again where they stood in the way"
+if {[llength $altered]} {
+  error "held nets lost or changed their released wires: [lrange $altered 0 9]"
+}
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 puts "route: [rename_new] new cells and nets take the eco_ prefix"
