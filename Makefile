@@ -79,10 +79,17 @@ HANDOFF_RUN ?=
 # the build is handed over as it stands, with no layout prerequisite: the
 # partition's abstract is rewritten only when its text changes, so make would
 # take it for out of date after views.done and plan the whole chip again
-HANDOFF_NEEDS := build/tfb_chip/final.gds build/tfb_chip/final.odb build/tfb_chip/final.v \
-                 build/tfb_chip/final.spef build/tfb_channel/final.gds build/tfb_channel/final.v \
+# HANDOFF_CHIP names the chip's build folder: build/tfb_chip for release
+# 1.0, build/tfb_chip_eco for release 1.1 (make handoff-eco), whose
+# partition is that of 1.0; HANDOFF_STA_VARS points the lane table and
+# the pin margins at that layout's whole sign-off run
+HANDOFF_CHIP ?= build/tfb_chip
+HANDOFF_CHIP_SIGNOFF ?= build/signoff/tfb_chip
+HANDOFF_STA_VARS ?=
+HANDOFF_NEEDS = $(HANDOFF_CHIP)/final.gds $(HANDOFF_CHIP)/final.odb $(HANDOFF_CHIP)/final.v \
+                 $(HANDOFF_CHIP)/final.spef build/tfb_channel/final.gds build/tfb_channel/final.v \
                  build/tfb_channel/final.spef build/tfb_channel/views/views.done \
-                 build/signoff/tfb_chip/report.json build/signoff/tfb_channel/report.json
+                 $(HANDOFF_CHIP_SIGNOFF)/report.json build/signoff/tfb_channel/report.json
 handoff:
 	@test -n "$(HANDOFF_RUN)" || { echo "name the layout run that is handed over: make handoff HANDOFF_RUN=..."; exit 1; }
 	@for file in $(HANDOFF_NEEDS); do \
@@ -91,11 +98,12 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
 	for level in $(LEVELS); do \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
-	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef || exit 1; \
+	  dir=build/$$level; [ $$level = tfb_chip ] && dir=$(HANDOFF_CHIP); \
+	  cp $$dir/final.gds $(HANDOFF)/$$level.gds && \
+	  cp $$dir/final.v $(HANDOFF)/$$level.v && \
+	  cp $$dir/final.spef $(HANDOFF)/$$level.spef || exit 1; \
 	  for mode in func shift; do \
-	    LEVEL=$$level MODE=$$mode OUT=$(HANDOFF)/$$level.$$mode.sdc CORNERS=slow \
+	    LEVEL=$$level MODE=$$mode OUT=$(HANDOFF)/$$level.$$mode.sdc CORNERS=slow DATABASE=$$dir/final.odb \
 	      openroad -exit -no_init scripts/write_sdc.tcl > $(HANDOFF)/logs/$$level.$$mode.sdc.log 2>&1 || exit 1; \
 	  done; \
 	done
@@ -103,16 +111,16 @@ handoff:
 	for corner in slow typ fast; do \
 	  cp build/tfb_channel/views/tfb_channel_$$corner.lib $(HANDOFF)/ || exit 1; \
 	done
-	DATABASE=build/tfb_chip/final.odb OUT=$(HANDOFF)/tfb_chip.lef \
+	DATABASE=$(HANDOFF_CHIP)/final.odb OUT=$(HANDOFF)/tfb_chip.lef \
 	  openroad -exit -no_init scripts/handoff_lef.tcl > $(HANDOFF)/logs/tfb_chip.lef.log 2>&1
-	DATABASE=build/tfb_chip/final.odb OUT=$(HANDOFF)/pins.csv \
+	DATABASE=$(HANDOFF_CHIP)/final.odb OUT=$(HANDOFF)/pins.csv \
 	  FUNC_SDC=$(HANDOFF)/tfb_chip.func.sdc SHIFT_SDC=$(HANDOFF)/tfb_chip.shift.sdc \
 	  openroad -exit -no_init scripts/pin_list.tcl > $(HANDOFF)/logs/pins.log 2>&1
-	$(MAKE) --no-print-directory check-lanes STA_OUT=$(abspath $(HANDOFF))/logs/lanes > $(HANDOFF)/logs/lanes.log 2>&1 || \
+	$(MAKE) --no-print-directory check-lanes STA_OUT=$(abspath $(HANDOFF))/logs/lanes $(HANDOFF_STA_VARS) > $(HANDOFF)/logs/lanes.log 2>&1 || \
 	  grep -q "^FAIL lane table: [0-9]* limits missed" $(HANDOFF)/logs/lanes/lane_table.txt
-	$(MAKE) --no-print-directory check-pins STA_OUT=$(abspath $(HANDOFF))/logs/pins > $(HANDOFF)/logs/pins.log 2>&1 || \
+	$(MAKE) --no-print-directory check-pins STA_OUT=$(abspath $(HANDOFF))/logs/pins $(HANDOFF_STA_VARS) > $(HANDOFF)/logs/pins.log 2>&1 || \
 	  grep -q "^FAIL pin margins: [0-9]* margins missed" $(HANDOFF)/logs/pins/pin_margins.txt
-	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes $(HANDOFF)/logs/pins
+	$(PYTHON_EXE) scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_RUN) $(HANDOFF)/logs/lanes $(HANDOFF)/logs/pins $(HANDOFF_CHIP)
 
 clean:
 	rm -rf build/*

@@ -161,3 +161,11 @@ bench-tfb_chip_eco: $(ECO_SRC)/rtl/patched $(ECO_SRC)/tb/patched
 # stage's report and committed
 eco-frozen-list: $(ECO)/1_cones.odb
 	$(PYTHON_EXE) eco/frozen_removed.py $(ECO)/reports/removed_cells.txt eco/frozen_removed.toml
+
+# release 1.1's hand-off: the ECO's layout, netlist, extraction and
+# constraints with the partition of 1.0, read back by
+# make check-handoff HANDOFF=build/handoff_eco
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF=build/handoff_eco HANDOFF_CHIP=$(ECO) \
+	  HANDOFF_CHIP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_STA_VARS="$(ECO_STA)"

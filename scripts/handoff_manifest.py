@@ -24,7 +24,7 @@ if commit is None:
 else:
     changed = git("status", "--porcelain", "--untracked-files=no")
     checkout = commit + (" with uncommitted changes" if changed else "")
-build = pathlib.Path("build/tfb_chip").resolve().parent
+build = pathlib.Path(sys.argv[5] if len(sys.argv) > 5 else "build/tfb_chip").resolve()
 
 # lane table and pin margins, with the run named under each title
 for source, name, verdicts in ((lanes, "lane_table", ("PASS lane table", "FAIL lane table")),
