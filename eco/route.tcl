@@ -121,6 +121,51 @@ proc route_free {label first_iterations} {
 }
 route_free "changed nets" 8
 
+# A route of only the nets that have no wires, every other wire held, the
+# ECO's own included. Each fresh route of every free net broke the antenna
+# rule on other nets, round after round (6, 1 and 2 nets, run eco-route-8),
+# so diodes and repairs route only the nets that they touch. Should the
+# router find a pin without access among the held wires (DRT-0300, run
+# eco-route-7), the route of every free net stands in
+proc route_touched {label} {
+  global block reports route_round
+  set wired {}
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend wired $net
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "route: $label: $unrouted nets to route, [llength $wired] held"
+  set keep_outs [keep_off_wide_lines]
+  hold_wires $wired
+  set report $reports/6_route_drc_$route_round.rpt
+  set failed [catch {
+    pin_access
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/6_route_congestion_$route_round.rpt
+    detailed_route -output_drc $report -droute_end_iter 64 -or_seed 42 -verbose 1
+  } message]
+  release_held $wired
+  release_wide_lines $keep_outs
+  incr route_round
+  if {!$failed && ![llength [violation_nets $report]]} {
+    puts "route: $label: no violation left"
+    return
+  }
+  if {$failed} {
+    puts "route: $label: the route of the touched nets alone stopped ($message)"
+  } else {
+    puts "route: $label: violations left, see $report"
+  }
+  route_free "$label, every free net" 64
+}
+
 # antennas: a diode beside each gate pin that breaks a ratio, and its net
 # routed again. The global router's own repair stopped with signal 11 in
 # placing a diode on this database (run eco-route-2)
@@ -148,8 +193,8 @@ proc repair_antennas_by_diodes {label} {
   global block reports
   set diode [[ord::get_db] findMaster sg13g2_antennanp]
   for {set round 0} {[check_antennas -report_file $reports/6_route_antennas_${label}_$round.txt]} {incr round} {
-    if {$round == 3} {
-      error "antenna violations remain after three rounds of diodes ($label)"
+    if {$round == 5} {
+      error "antenna violations remain after five rounds of diodes ($label)"
     }
     set pins [violating_pins $reports/6_route_antennas_${label}_$round.txt]
     if {![llength $pins]} {
@@ -179,7 +224,7 @@ proc repair_antennas_by_diodes {label} {
       }
     }
     puts "route: $label round $round, [llength $pins] diodes on [dict size $touched] nets"
-    route_free "antenna diodes, $label round $round" 64
+    route_touched "antenna diodes, $label round $round"
   }
 }
 repair_antennas_by_diodes first
@@ -250,7 +295,7 @@ for {set round 0} {1} {incr round} {
     }
   }
   puts "route: repair round $round: [dict size $moved] cells sized or added ($restored released put back), $rerouted nets to route again"
-  route_free "repair round $round" 64
+  route_touched "repair round $round"
   repair_antennas_by_diodes "repair_$round"
 }
 
