@@ -831,10 +831,14 @@ plan, Release 1.1: lane error counters). The partition is not touched, so its
 layout, abstract and timing views are those of 1.0. The top's cells keep
 their places. The ECO adds 64 count flops, and lane N's sixteen join scan
 chain N, so each chain is 16 flops longer than in 1.0 (2,633, 2,633, 2,633
-and 2,632). Every signal and clock net of the top was
-routed again, so the top's stream, netlist and parasitics of 1.1 replace
-those of 1.0 whole.
+and 2,632). The ECO's route stage holds the released wires and routes the
+new and changed nets and the released nets that stand in their way, about
+2,200 of the top's 28,500 nets; the top's stream, netlist and parasitics of
+1.1 replace those of 1.0 whole all the same.
 
-The sign-off state of release 1.1 and its figures are in the README and in
-the run records ``eco-route-3`` and ``eco-signoff-1``. The hand-off files of
-1.1 have not been made yet: the files listed above are those of 1.0.
+Release 1.1 is not signed off. Its only complete layout (``eco-route-3``)
+came from an earlier route stage that routed every net again, and the
+current stage has not yet made a whole layout (run ``eco-route-9``); its
+state and figures are in the README. The hand-off files of 1.1
+(``make handoff-eco``) have not been made yet: the files listed above are
+those of 1.0.

@@ -744,7 +744,10 @@ need their access, which the router cannot mend; the first pass of the
 route stops after eight iterations, every held net named in a violation then
 left is freed, and each pass routes every new, changed and freed net afresh
 (a net routed in one pass and held in the next left pins without an access
-point, run ``eco-route-7``). The
+point, run ``eco-route-7``). Antenna diodes and the repairs on the routed
+wires then route only the nets that they touch, with every other wire held:
+a fresh route of every free net in each round of diodes broke the antenna
+rule on other nets each time (run ``eco-route-8``). The
 stage fails if any held net's wire differs from the released one. Every
 released sink's clock arrival is still compared with 1.0 against that sink's
 own slack on the sign-off's extraction, flat at both corners

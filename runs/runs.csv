@@ -108,3 +108,12 @@ eco-signoff-1,2026-12-25,tfb_chip,signoff run of tfb_chip-eco1 on eco-route-3 (F
 eco-frozen-1,2026-12-25,tfb_chip,signoff --only frozen on eco-route-3 with the except list of removed gates (PASS: added 1341 removed 628 moved 0 rerouted 18663),,,,,,,
 eco-checks-1,2026-12-25,tfb_chip,own checks on eco-route-3 and eco-signoff-1 (FAIL: flat hold -0.000 at one scan input; 2 SRAM arrivals past budget with the kit Liberty),0.000,,-0.000,,,,
 eco-route-4,2026-12-25,tfb_chip,ECO trial from the scan stage with a delay cell ahead of each chain's first new scan input (final: hold met; setup missed on the counts; not kept),-0.410,-0.920,0.048,0,0,29892,515555
+eco-route-5,2026-12-25,tfb_chip,ECO route trials holding released wires on the database read from .odb (detailed router stopped with a corrupted heap),,,,,,,
+eco-route-6,2026-12-25,tfb_chip,ECO route trials holding released wires on the design read from DEF (26738 of 26738 held wires unchanged),,,,,,,
+eco-route-7,2026-12-25,tfb_chip,ECO route with held wires holding the first pass's own nets in the second (DRT-0218; DRT-0300),,,,,,,
+clean-build-2,2026-12-25,both,make layout at 01233ee from an empty build folder (chip netlist and DEF equal to the clean build of cb2fa41),,,,,,,
+channel-signoff-9,2026-12-25,tfb_channel,signoff run on clean-build-2 (PASS: 30 passed),,,,,,,
+chip-signoff-12,2026-12-25,tfb_chip,signoff run on clean-build-2 (PASS: 31 passed),,,,,,,
+chip-checks-16,2026-12-25,tfb_chip,own checks on clean-build-2 (PASS; flat setup 0.000 hold 0.029 at fast),0.000,,0.029,,,,
+eco-route-8,2026-12-25,tfb_chip,make eco at 28337cd on clean-build-2 (changed nets routed with 372 released nets freed; stopped after three rounds of antenna diodes),,,,,,,
+eco-route-9,2026-12-25,tfb_chip,make eco at da39191 on clean-build-2 (route of the diodes' nets alone stopped in pin_access),,,,,,,

@@ -25,7 +25,7 @@ which make applies to a copy in the build folder.
 | release | commit | tag | what it holds | state |
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | ECO built and its sign-off run; not signed off (see below) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | not signed off; the ECO's route stage is being reworked (see below) |
 
 ## Status
 
@@ -44,31 +44,36 @@ sign-off configuration the release commit carries unchanged
 - Hand-off `handoff-2` and latency runs `latency-2` and `latency-3` were
   made on that build.
 
-Release 1.1 is not signed off. Its ECO was built on a 1.0 database made
-from an empty build folder on a clean checkout of `cb2fa41` on
-2026-12-25 (`make layout`, 09:29 to 11:40 UTC; its partition's
-sign-off `channel-signoff-8` gave `SIGNOFF PASS`), then the ECO and its
-sign-off with `make signoff-tfb_chip_eco` at commit `b5bceb1`
-(runs/eco_route_3.rst, runs/eco_signoff_1.rst, runs/eco_checks_1.rst).
-The release's own chip sign-off of that build was stopped by the kernel for
-want of memory beside the ECO's route, so this build has no whole 1.0 chip
-run; the ECO's sign-off now waits for it.
+Release 1.0 was rebuilt once more from an empty build folder on a clean
+checkout of `01233ee`, whose RTL, flow and sign-off configuration are those
+of `cb2fa41`, with FLOW_THREADS=9 and JOBS=5 on 2026-12-25
+(runs/clean_build_2.rst): `make layout` (15:04 to 16:58 UTC) gave a chip
+netlist and DEF equal byte for byte to those of the clean build of
+`cb2fa41` made that morning; `channel-signoff-9` and `chip-signoff-12` gave
+`SIGNOFF PASS` (30 and 31 passed, the lock compared), and `make own-checks`
+(`chip-checks-16`) passed with the figures of the table below.
 
-- `eco-route-3`: the ECO's layout, 29,872 cells, final setup +0.009 ns on
-  the flow's extraction.
-- `eco-signoff-1`: `SIGNOFF FAIL`, 27 checks passed. Equivalence with the
-  resynthesized netlist, bench and gate-level bench, LVS, slack (setup
-  +0.043 ns, hold +0.037 ns), clocks, electrical, IR and power passed.
-  Failed: `frozen` (an except list that named diodes and fillers, which the
-  check ignores; `--only frozen` passed on the same build once they were
-  taken out), `drc` (one TM2.bR marker at the `core_clk` trunk beside the
-  core ring) and `record` (no recorded figures yet). Open: the goal on
-  rerouted nets, since every net was routed again.
-- `eco-checks-1`: scan chains 2,633, 2,633, 2,633, 2,632, lane table and
-  clock skew pass; flat hold -0.000 ns at one new scan input and two SRAM
-  clock arrivals past their budget with the kit's Liberty fail.
-- Not yet run for 1.1: a whole `make signoff` from an empty build folder,
-  `signoff run --release`, `make handoff`, and the latency run.
+Release 1.1 is not signed off. Its only complete layout, `eco-route-3`,
+routed every net of the top again, and its sign-off `eco-signoff-1` failed
+(runs/eco_route_3.rst, runs/eco_signoff_1.rst, runs/eco_checks_1.rst): 27
+checks passed, among them equivalence with the resynthesized netlist, bench
+and gate-level bench, LVS, slack (setup +0.043 ns, hold +0.037 ns), clocks,
+electrical, IR and power; `drc` failed on one TM2.bR marker where the
+rerouted `core_clk` trunk passed beside the core ring, `record` had no
+figures, and the goal on rerouted nets (18,663 against 1,900) was missed;
+its own checks `eco-checks-1` missed flat hold by -0.000 ns at one new scan
+input and two SRAM clock arrivals with the kit's Liberty.
+
+The route stage now holds the released wires and routes only the new and
+changed nets and the released nets that stand in their way (Genesee-TFB
+plan, Release 1.1). On the clean build above it routed the 1,827 changed
+nets and 372 freed released nets with no violation left (`eco-route-8`,
+`eco-route-9`), but no layout has come out of it yet: routing every free net
+again for each round of antenna diodes broke the rule on other nets each
+time (`eco-route-8`), and routing only the diodes' nets stopped in the
+router's pin access (`eco-route-9`). Not run for 1.1 therefore: its sign-off
+and own checks on a layout of this flow, `signoff run --release`, `make
+handoff-eco` with `check-handoff`, and the latency run on its netlist.
 
 The open rows of release 1.1 are in signoff/pending. The known limits of the
 checks are listed at the end of the integration manual and in
@@ -99,10 +104,11 @@ runs/runs.csv and the recorded figures in runs/signoff.csv.
 | mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 100% |
 | power (workload) | - | 23.7 mW | 188.3 mW, the four partitions included |
 
-Release 1.1's ECO against the same targets (chip level; the partition is that
-of 1.0):
+Release 1.1's only complete ECO layout, made by the route stage that routed
+every net again, against the same targets (chip level; the partition is
+that of 1.0):
 
-| target | limit | ECO (`eco-signoff-1`, `eco-checks-1`) |
+| target | limit | ECO layout `eco-route-3` (`eco-signoff-1`, `eco-checks-1`) |
 |---|---|---|
 | setup, func, slow_1p08V_125C | >= 0 | +0.043 ns; flat 0.000 ns (the borrowing latch) |
 | hold, func, slow and fast | >= 0 | +0.037 ns; flat -0.000 ns at fast, missed at one new scan input (pending) |
@@ -133,6 +139,7 @@ listed in runs/bench_4.rst.
 | `make check-handoff` | reads every hand-off view back into the tool that would use it (KLayout, OpenROAD, OpenSTA) and checks the pin list and manifest |
 | `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
 | `make eco` | release 1.1's ECO alone on an existing 1.0 build: synthesis of the patched copy, cones, scan, placement, clock, repair, route and the sealed, filled stream in build/tfb_chip_eco |
+| `make handoff-eco HANDOFF_RUN=NAME` | after the ECO's whole sign-off run, build/handoff_eco: the hand-off of `make handoff` with the ECO's layout, netlist, extraction, constraints, chip abstract, pin list, lane table and pin margins, and the partition of 1.0; read back with `make check-handoff HANDOFF=build/handoff_eco`; not run yet, for want of a layout of the current ECO flow |
 | `make own-checks-eco` | the project's own checks again on the ECO's layout and sign-off exports, and every released sink's clock arrival held to its own slack against 1.0 (`eco-budget`, `eco-compare`) |
 
 The project's own checks cover what the sign-off command does not measure:
