@@ -145,8 +145,10 @@ proc route_touched {label} {
   set keep_outs [keep_off_wide_lines]
   hold_wires $wired
   set report $reports/6_route_drc_$route_round.rpt
+  # no pin_access of its own here: after a route in the same session it
+  # stopped with a segmentation fault or an out-of-memory abort (run
+  # eco-route-9); the detailed router's own pin access serves (eco-route-10)
   set failed [catch {
-    pin_access
     global_route -congestion_iterations 50 -verbose \
       -congestion_report_file $reports/6_route_congestion_$route_round.rpt
     detailed_route -output_drc $report -droute_end_iter 64 -or_seed 42 -verbose 1

@@ -117,3 +117,4 @@ chip-signoff-12,2026-12-25,tfb_chip,signoff run on clean-build-2 (PASS: 31 passe
 chip-checks-16,2026-12-25,tfb_chip,own checks on clean-build-2 (PASS; flat setup 0.000 hold 0.029 at fast),0.000,,0.029,,,,
 eco-route-8,2026-12-25,tfb_chip,make eco at 28337cd on clean-build-2 (changed nets routed with 372 released nets freed; stopped after three rounds of antenna diodes),,,,,,,
 eco-route-9,2026-12-25,tfb_chip,make eco at da39191 on clean-build-2 (route of the diodes' nets alone stopped in pin_access),,,,,,,
+eco-route-10,2026-12-25,tfb_chip,route stage of eco-route-9 without a fresh pin_access for touched nets (antenna round clean; routed setup 0.000 hold -0.138 at a kick capture SRAM input; stopped in the first repair round),0.000,,-0.138,,0,,

@@ -71,7 +71,11 @@ nets and 372 freed released nets with no violation left (`eco-route-8`,
 `eco-route-9`), but no layout has come out of it yet: routing every free net
 again for each round of antenna diodes broke the rule on other nets each
 time (`eco-route-8`), and routing only the diodes' nets stopped in the
-router's pin access (`eco-route-9`). Not run for 1.1 therefore: its sign-off
+router's pin access (`eco-route-9`). Without a pin access of its own that
+route came out clean, and the routed wires showed setup 0.000 ns at slow and
+hold -0.138 ns at fast at two data inputs of the kick capture SRAM before
+their repair, in which that run was stopped (`eco-route-10`). Not run for 1.1
+therefore: its sign-off
 and own checks on a layout of this flow, `signoff run --release`, `make
 handoff-eco` with `check-handoff`, and the latency run on its netlist.
 
