@@ -68,11 +68,24 @@ $(ECO)/5_repair.odb: $(ECO)/4_clock.odb eco/repair.tcl
 	MODE=func FROM_STAGE=4_clock TO_STAGE=5_repair_func $(ECO_RUN) -log $(ECO)/logs/5_repair_func.log eco/repair.tcl
 	MODE=shift FROM_STAGE=5_repair_func TO_STAGE=5_repair $(ECO_RUN) -log $(ECO)/logs/5_repair.log eco/repair.tcl
 
-# the changed nets lose their wires and the design goes out as DEF, which the
-# route reads (hold_wires in eco/common.tcl says why)
-$(ECO)/6_route.odb: $(ECO)/5_repair.odb eco/route_export.tcl eco/route.tcl eco/held.tcl
+# the route stage: the ECO's cells repaired once more on the global route,
+# the changed nets without wires out as DEF, their route with the released
+# wires held, then up to four rounds of repair on the routed wires in the
+# released database, each with the route of the nets that it touched
+# (eco/route_common.tcl and import_routed in eco/held.tcl say why)
+ECO_ROUTE_SCRIPTS := eco/route_export.tcl eco/route_common.tcl eco/route.tcl eco/route_repair.tcl \
+  eco/route_touched.tcl eco/route_finish.tcl eco/held.tcl
+$(ECO)/6_route.odb: $(ECO)/5_repair.odb $(ECO_ROUTE_SCRIPTS)
 	$(ECO_RUN) -log $(ECO)/logs/6_route_export.log eco/route_export.tcl
 	$(ECO_RUN) -log $(ECO)/logs/6_route.log eco/route.tcl
+	rm -f $(ECO)/6_route_repaired.odb
+	for round in 0 1 2 3; do \
+	  ROUND=$$round $(ECO_RUN) -log $(ECO)/logs/6_route_repair_$$round.log eco/route_repair.tcl || exit 1; \
+	  if [ -f $(ECO)/6_route_repaired.odb ]; then break; fi; \
+	  ROUND=$$((round + 1)) $(ECO_RUN) -log $(ECO)/logs/6_route_$$((round + 1)).log eco/route_touched.tcl || exit 1; \
+	done
+	test -f $(ECO)/6_route_repaired.odb
+	$(ECO_RUN) -log $(ECO)/logs/6_route_finish.log eco/route_finish.tcl
 
 $(ECO)/final.odb: $(ECO)/6_route.odb eco/final.tcl
 	$(ECO_RUN) -log $(ECO)/logs/final.log eco/final.tcl

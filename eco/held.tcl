@@ -96,3 +96,91 @@ proc release_held {nets} {
     dict unset ::detached_wires $name
   }
 }
+
+# The design read from DEF has lost the module hierarchy of the released
+# database, and the timer then finds no net below the top by its path: the
+# extraction of a DEF session annotated none of them, and showed the kick
+# capture SRAM's data pins at -0.138 ns of hold where the same wires, read
+# into the released database, keep +0.100 ns (run eco-route-11). Timing,
+# repair and the stage's result therefore stay in the released database,
+# and a route's result comes back to it from the DEF that the route wrote:
+# the cells that the route added (antenna diodes) with their pins' nets, and
+# the wires of every net whose wires differ, copied shape for shape from a
+# second database that holds the DEF
+proc import_routed {def} {
+  global lefs
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set routed_db [odb::dbDatabase_create]
+  foreach lef $lefs {
+    odb::read_lef $routed_db $lef
+  }
+  odb::read_def [$routed_db getTech] $def
+  set routed [[$routed_db getChip] getBlock]
+  set added 0
+  foreach routed_inst [$routed getInsts] {
+    set name [$routed_inst getName]
+    set master [[$routed_inst getMaster] getName]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      $inst setOrient [$routed_inst getOrient]
+      $inst setLocation {*}[$routed_inst getLocation]
+      $inst setPlacementStatus [$routed_inst getPlacementStatus]
+      incr added
+    } elseif {[[$inst getMaster] getName] ne $master ||
+              [$inst getLocation] ne [$routed_inst getLocation]} {
+      error "the routed DEF holds $name as $master at [$routed_inst getLocation], the database as [[$inst getMaster] getName] at [$inst getLocation]"
+    }
+  }
+  if {[llength [$routed getInsts]] != [llength [$block getInsts]]} {
+    error "the routed DEF holds [llength [$routed getInsts]] cells, the database [llength [$block getInsts]]"
+  }
+  set connected 0
+  set copied 0
+  foreach routed_net [$routed getNets] {
+    if {[$routed_net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$block findNet [$routed_net getName]]
+    if {$net eq "NULL"} {
+      error "the routed DEF holds net [$routed_net getName], which the database does not"
+    }
+    foreach routed_iterm [$routed_net getITerms] {
+      set iterm [[$block findInst [[$routed_iterm getInst] getName]] findITerm [[$routed_iterm getMTerm] getName]]
+      if {[$iterm getNet] ne $net} {
+        if {[$iterm getNet] ne "NULL"} {
+          error "pin [[$routed_iterm getInst] getName]/[[$routed_iterm getMTerm] getName] is on [[$iterm getNet] getName] in the database and on [$net getName] in the routed DEF"
+        }
+        $iterm connect $net
+        incr connected
+      }
+    }
+    if {[net_pins $net] ne [net_pins $routed_net]} {
+      error "net [$net getName] has other pins in the routed DEF"
+    }
+    set routed_wire [$routed_net getWire]
+    set wire [$net getWire]
+    if {$routed_wire eq "NULL"} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr copied
+      }
+      continue
+    }
+    if {$wire ne "NULL"} {
+      if {[wire_print $wire] eq [wire_print $routed_wire]} {
+        continue
+      }
+      odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append $routed_wire
+    if {[wire_print $wire] ne [wire_print $routed_wire]} {
+      error "the wires of [$net getName] changed in the copy from the routed DEF"
+    }
+    incr copied
+  }
+  odb::dbDatabase_destroy $routed_db
+  puts "import: $added cells added, $connected pins connected, $copied nets took the routed DEF's wires"
+}

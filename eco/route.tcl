@@ -1,331 +1,9 @@
-source $::env(PROJECT)/flow/common.tcl
-source $project/eco/common.tcl
-source $project/eco/held.tcl
-set ::clock_tree_built 1
-# the design as the export wrote it: every held net with its released wires,
-# every other net without wires (hold_wires says why DEF)
-foreach lef $lefs {
-  read_lef $lef
-}
-read_def $eco/5_repair.def
-read_constraints
-set_dont_use $dont_use
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set reports $eco/reports
-read_released
-set released_wires [dict create]
-set file [open $eco/held_wires.txt]
-while {[gets $file line] >= 0} {
-  dict set released_wires [lindex $line 0] [lindex $line 1]
-}
-close $file
-
-set file [open $eco/route_layers.txt]
-lassign [gets $file] bottom top
-close $file
-set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
-set_global_routing_layer_adjustment $bottom-$top 0.15
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-
-# The route holds the released wires of every net whose pins the ECO left
-# (hold_wires): the routers see them only as obstructions. Every other net,
-# new, changed, or freed by an earlier pass, loses its wires and is routed
-# afresh in each route, since a pin whose net was routed in an earlier pass
-# and then held had no access point left (DRT-0300, run eco-route-7). A held
-# wire can stand where a new cell's pins need their access, which the router
-# cannot mend: the first pass stops after eight iterations, and every held
-# net named in a violation that it leaves is freed for the next pass
-set route_round 0
-set freed_held [dict create]
-proc violation_nets {report} {
-  set nets [dict create]
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources]] {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set nets $name 1
-        }
-      }
-    }
-  }
-  close $file
-  return [dict keys $nets]
-}
-proc route_free {label first_iterations} {
-  global block reports route_round freed_held
-  for {set pass 0} {1} {incr pass} {
-    set held {}
-    foreach net [held_nets] {
-      if {![dict exists $freed_held [$net getName]]} {
-        lappend held $net
-      }
-    }
-    set held_set [dict create]
-    foreach net $held {
-      dict set held_set [$net getName] 1
-    }
-    set wired {}
-    set free 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      if {[dict exists $held_set [$net getName]]} {
-        if {[$net getWire] ne "NULL"} {
-          lappend wired $net
-        }
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr free
-      }
-    }
-    puts "route: $label, pass $pass: $free nets to route, [llength $wired] held, [dict size $freed_held] of them freed"
-    set keep_outs [keep_off_wide_lines]
-    hold_wires $wired
-    pin_access
-    global_route -congestion_iterations 50 -verbose \
-      -congestion_report_file $reports/6_route_congestion_$route_round.rpt
-    set report $reports/6_route_drc_$route_round.rpt
-    set iterations [expr {$pass == 0 ? $first_iterations : 64}]
-    detailed_route -output_drc $report -droute_end_iter $iterations -or_seed 42 -verbose 1
-    release_held $wired
-    release_wide_lines $keep_outs
-    incr route_round
-    set nets [violation_nets $report]
-    if {![llength $nets]} {
-      puts "route: $label, pass $pass: no violation left"
-      return
-    }
-    set newly 0
-    foreach name $nets {
-      if {[$block findNet $name] eq "NULL"} {
-        error "the route's report names $name, which the database does not hold"
-      }
-      if {[dict exists $held_set $name]} {
-        dict set freed_held $name 1
-        incr newly
-      }
-    }
-    puts "route: $label, pass $pass: [llength $nets] nets named in violations, $newly of them held and now freed"
-    if {$pass == 3 || ($newly == 0 && $iterations == 64)} {
-      error "violations remain after the route's pass $pass ($label), see $report"
-    }
-  }
-}
+# the route of every new, changed and freed net with the released wires held,
+# then antenna diodes; the result goes back to the released database in the
+# repair sessions (import_routed in eco/held.tcl)
+source $::env(PROJECT)/eco/route_common.tcl
+read_route_def $eco/6_route_0_in.def
 route_free "changed nets" 8
-
-# A route of only the nets that have no wires, every other wire held, the
-# ECO's own included. Each fresh route of every free net broke the antenna
-# rule on other nets, round after round (6, 1 and 2 nets, run eco-route-8),
-# so diodes and repairs route only the nets that they touch. Should the
-# router find a pin without access among the held wires (DRT-0300, run
-# eco-route-7), the route of every free net stands in
-proc route_touched {label} {
-  global block reports route_round
-  set wired {}
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      lappend wired $net
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  puts "route: $label: $unrouted nets to route, [llength $wired] held"
-  set keep_outs [keep_off_wide_lines]
-  hold_wires $wired
-  set report $reports/6_route_drc_$route_round.rpt
-  # no pin_access of its own here: after a route in the same session it
-  # stopped with a segmentation fault or an out-of-memory abort (run
-  # eco-route-9); the detailed router's own pin access serves (eco-route-10)
-  set failed [catch {
-    global_route -congestion_iterations 50 -verbose \
-      -congestion_report_file $reports/6_route_congestion_$route_round.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -or_seed 42 -verbose 1
-  } message]
-  release_held $wired
-  release_wide_lines $keep_outs
-  incr route_round
-  if {!$failed && ![llength [violation_nets $report]]} {
-    puts "route: $label: no violation left"
-    return
-  }
-  if {$failed} {
-    puts "route: $label: the route of the touched nets alone stopped ($message)"
-  } else {
-    puts "route: $label: violations left, see $report"
-  }
-  route_free "$label, every free net" 64
-}
-
-# antennas: a diode beside each gate pin that breaks a ratio, and its net
-# routed again. The global router's own repair stopped with signal 11 in
-# placing a diode on this database (run eco-route-2)
-proc violating_pins {report} {
-  set pins {}
-  set file [open $report]
-  set net ""
-  set pin ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^Net: (\S+)} $line -> net]} {
-      continue
-    }
-    if {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst term]} {
-      set pin [list $net $inst $term]
-      continue
-    }
-    if {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $file
-  return $pins
-}
-proc repair_antennas_by_diodes {label} {
-  global block reports
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  for {set round 0} {[check_antennas -report_file $reports/6_route_antennas_${label}_$round.txt]} {incr round} {
-    if {$round == 5} {
-      error "antenna violations remain after five rounds of diodes ($label)"
-    }
-    set pins [violating_pins $reports/6_route_antennas_${label}_$round.txt]
-    if {![llength $pins]} {
-      error "antenna violations were found but no violating pin could be read from the report"
-    }
-    set touched [dict create]
-    set diodes [dict create]
-    foreach entry $pins {
-      lassign $entry net_name inst_name term
-      set net [$block findNet $net_name]
-      set inst [$block findInst $inst_name]
-      if {$net eq "NULL" || $inst eq "NULL"} {
-        error "antenna report names $net_name at $inst_name, which the database does not hold"
-      }
-      set cell [odb::dbInst_create $block $diode [eco_name antenna]]
-      lassign [$inst getLocation] x y
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      dict set diodes [$cell getName] 1
-      [$cell findITerm A] connect $net
-      dict set touched $net_name $net
-    }
-    legalize_only $diodes
-    dict for {name net} $touched {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "route: $label round $round, [llength $pins] diodes on [dict size $touched] nets"
-    route_touched "antenna diodes, $label round $round"
-  }
-}
 repair_antennas_by_diodes first
-
-# the ECO's own cells repaired on the routed wires, read at the sign-off's
-# capacitance units: setup by sizing only, hold at the margin of the repair
-# stage, held nets untouched and released cells put back; the nets of every
-# cell that changed or came new are routed again, and the repair is judged
-# again on a fresh extraction, up to three times
-define_process_corner -ext_model_index 0 X
-proc report_route {label} {
-  puts [format "route: %s: setup %.3f ns at slow, hold %.3f ns at fast" $label \
-    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
-}
-proc extract_routed {} {
-  global eco platform
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $eco/6_route_repair.spef
-  read_corner_spef $eco/6_route_repair.spef
-}
-for {set round 0} {1} {incr round} {
-  extract_routed
-  report_route "routed, repair round $round"
-  report_checks -path_delay max -group_path_count 3 -format end -corner slow
-  report_checks -path_delay min -group_path_count 3 -format end -corner fast
-  # the release's own least setup slack is 0.000 ns (a latch that borrows),
-  # and hold is asked to keep a little margin at fast
-  if {[worst_slack -max -corner slow] >= -0.0005 && [worst_slack -min -corner fast] >= 0.02} {
-    break
-  }
-  if {$round == 3} {
-    puts "route: slack still missed after three rounds of repair on the routed wires"
-    break
-  }
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  foreach net [held_nets] {
-    $net setDoNotTouch 1
-  }
-  repair_timing -setup -setup_margin 0.05 -sequence "sizeup" -skip_last_gasp
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-  set restored [restore_released]
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
-  set moved [dict create]
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]] ||
-        [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      dict set moved [$inst getName] $inst
-    }
-  }
-  if {![dict size $moved]} {
-    puts "route: repair round $round changed no cell"
-    break
-  }
-  legalize_only $moved
-  set rerouted 0
-  dict for {name inst} $moved {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-      }
-    }
-  }
-  puts "route: repair round $round: [dict size $moved] cells sized or added ($restored released put back), $rerouted nets to route again"
-  route_touched "repair round $round"
-  repair_antennas_by_diodes "repair_$round"
-}
-
-# the wires of every net still held must stand as released, but for those
-# that a pass of the route freed
-set kept 0
-set altered {}
-foreach net [held_nets] {
-  set name [$net getName]
-  if {![dict exists $released_wires $name] || [dict exists $freed_held $name]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL" && [wire_print [$net getWire]] eq [dict get $released_wires $name]} {
-    incr kept
-  } else {
-    lappend altered $name
-  }
-}
-puts "route: $kept released nets kept their wires, [dict size $freed_held] released nets routed again where they stood in the way"
-if {[llength $altered]} {
-  error "held nets lost or changed their released wires: [lrange $altered 0 9]"
-}
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-puts "route: [rename_new] new cells and nets take the eco_ prefix"
-if {![design_is_routed]} {
-  design_is_routed -verbose
-  error "the design has unrouted nets"
-}
-write_db $eco/6_route.odb
+write_freed_held
+write_def $eco/6_route_0.def

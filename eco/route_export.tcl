@@ -1,22 +1,21 @@
 source $::env(PROJECT)/flow/common.tcl
 source $project/eco/common.tcl
 source $project/eco/held.tcl
+set ::clock_tree_built 1
 load_eco_stage 5_repair
+set_dont_use $dont_use
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set reports $eco/reports
 read_released
 
-# the route stage reads the design as DEF (hold_wires): the nets that the ECO
-# made or whose pins it changed lose their wires here, and the wires of every
-# held net are written out as they stand, to be compared after the route
+# the nets that the ECO made or whose pins it changed lose their wires: the
+# global router took a changed net's released wire for part of its route and
+# left a new pin unreached (RSZ-0074, run eco-route-11)
 set held [dict create]
-set file [open $eco/held_wires.txt w]
 foreach net [held_nets] {
   dict set held [$net getName] 1
-  if {[$net getWire] ne "NULL"} {
-    puts $file [list [$net getName] [wire_print [$net getWire]]]
-  }
 }
-close $file
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![dict exists $held [$net getName]]} {
@@ -27,9 +26,61 @@ foreach net [$block getNets] {
   }
 }
 puts "route: [dict size $held] released nets keep their wires, $changed nets new or changed"
-write_def $eco/5_repair.def
-set tech [ord::get_db_tech]
+
+# The ECO's cones, sized at the placement's estimates, looked met; routed,
+# their first gates drove up to 90 fF over 375 um and the read mux missed
+# setup by 1.164 ns (run eco-route-11). As in run eco-route-3, they are
+# repaired once more on the global route's estimate of their wires, held
+# nets untouched and released cells put back, before any detailed route
+set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set top [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+set_global_routing_layer_adjustment $bottom-$top 0.15
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_route_export_congestion.rpt -verbose
+foreach net [held_nets] {
+  $net setDoNotTouch 1
+}
+estimate_parasitics -global_routing
+proc report_route {label} {
+  puts [format "route: %s: setup %.3f ns at slow, hold %.3f ns at fast" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+report_route "global route"
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
+repair_timing -setup -setup_margin 0.3 -sequence "sizeup" -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+puts "route: [restore_released] released cells put back to their own size and place"
+report_route "repaired on the global route"
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set movable [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $released_cells [$inst getName]]} {
+    dict set movable [$inst getName] 1
+  }
+}
+legalize_only $movable
+check_placement -verbose
+
+# the route stage reads the design as DEF (hold_wires): the wires of every
+# held net are written out as they stand, to be compared after the route
+set file [open $eco/held_wires.txt w]
+foreach net [held_nets] {
+  if {[$net getWire] ne "NULL"} {
+    puts $file [list [$net getName] [wire_print [$net getWire]]]
+  }
+}
+close $file
+file delete $eco/freed_held.txt
+write_def $eco/6_route_0_in.def
+write_db $eco/6_route_0_base.odb
 set file [open $eco/route_layers.txt w]
-puts $file [list [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName] \
-  [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]]
+puts $file [list $bottom $top]
 close $file

@@ -1,0 +1,93 @@
+# a repair round on the routed wires, in the released database (import_routed
+# in eco/held.tcl says why): the route's result comes in from its DEF, is
+# extracted and read at the sign-off's capacitance units, and the ECO's own
+# cells are repaired where slack is missed, setup by sizing only, hold at the
+# margin of the repair stage, held nets untouched and released cells put
+# back. The nets of every cell that changed or came new lose their wires and
+# go out for their route (eco/route_touched.tcl); a met round, a round that
+# changes no cell, or the fourth round ends the repair
+source $::env(PROJECT)/flow/common.tcl
+source $project/eco/common.tcl
+source $project/eco/held.tcl
+set ::clock_tree_built 1
+set round $::env(ROUND)
+load_eco_stage 6_route_${round}_base
+set_dont_use $dont_use
+set block [ord::get_db_block]
+read_released
+file delete $eco/6_route_repaired.odb
+import_routed $eco/6_route_$round.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $eco/6_route_repair.spef
+read_corner_spef $eco/6_route_repair.spef
+proc report_route {label} {
+  puts [format "route: %s: setup %.3f ns at slow, hold %.3f ns at fast" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+}
+report_route "routed, repair round $round"
+report_checks -path_delay max -group_path_count 5 -format end -corner slow
+report_checks -path_delay min -group_path_count 5 -format end -corner fast
+report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3
+
+# the release's own least setup slack is 0.000 ns (a latch that borrows),
+# and hold is asked to keep a little margin at fast
+set setup_met [expr {[worst_slack -max -corner slow] >= -0.0005}]
+set hold_met [expr {[worst_slack -min -corner fast] >= 0.02}]
+if {$setup_met && $hold_met} {
+  puts "route: repair round $round: slack met"
+  write_db $eco/6_route_repaired.odb
+  exit
+}
+if {$round == 3} {
+  puts "route: slack still missed after three rounds of repair on the routed wires"
+  write_db $eco/6_route_repaired.odb
+  exit
+}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+foreach net [held_nets] {
+  $net setDoNotTouch 1
+}
+if {!$setup_met} {
+  repair_timing -setup -setup_margin 0.0 -sequence "sizeup" -skip_last_gasp
+}
+if {!$hold_met} {
+  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+}
+set restored [restore_released]
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+report_route "repair round $round, sized"
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] ||
+      [dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set moved [$inst getName] $inst
+  }
+}
+if {![dict size $moved]} {
+  puts "route: repair round $round changed no cell"
+  write_db $eco/6_route_repaired.odb
+  exit
+}
+legalize_only $moved
+set rerouted 0
+dict for {name inst} $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+}
+puts "route: repair round $round: [dict size $moved] cells sized or added ($restored released put back), $rerouted nets to route again"
+set next [expr {$round + 1}]
+write_def $eco/6_route_${next}_in.def
+write_db $eco/6_route_${next}_base.odb
