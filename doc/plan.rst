@@ -706,12 +706,14 @@ The ECO runs in stages on the released database, each saving its own:
        and the released nets whose pins the ECO changed are buffered, and
        any size that the repair changes on a released cell is put back
    * - route
-     - the nets that the ECO made or whose pins it changed lose their wires
-       and are routed, globally and in detail, with every released wire
-       standing; a released net whose wire stands where a new cell's pins
-       need their access is routed again as well; antenna diodes are placed
-       by the stage; the ECO's own cells are repaired on the routed wires
-       and their nets routed again; then fill and the final reports
+     - the nets that the ECO made or whose pins it changed lose their wires;
+       the ECO's own cells are repaired once more on the global route's
+       estimate; the changed nets are routed, globally and in detail, with
+       every released wire standing; a released net whose wire stands where
+       a new cell's pins need their access is routed again as well; antenna
+       diodes are placed by the stage; the ECO's own cells are repaired on
+       the routed wires and their nets routed again, up to four rounds; then
+       fill and the final reports
    * - stream
      - merge, seal ring and density fill as for release 1.0
 
@@ -748,7 +750,22 @@ point, run ``eco-route-7``). Antenna diodes and the repairs on the routed
 wires then route only the nets that they touch, with every other wire held:
 a fresh route of every free net in each round of diodes broke the antenna
 rule on other nets each time (run ``eco-route-8``). The
-stage fails if any held net's wire differs from the released one. Every
+stage fails if any held net's wire differs from the released one.
+
+A design read from DEF has lost the released database's module hierarchy, and
+the timer then finds no net below the top by its path: a DEF session's
+extraction annotated none of them, and its timing showed the kick capture
+SRAM's data pins 0.24 ns short of hold where the same wires, read into the
+released database, keep +0.100 ns (run ``eco-route-11``). Only the routes
+therefore run on DEF. Their result comes back to the released database from
+the DEF that they write: a second database reads that DEF, and the cells that
+the route added (antenna diodes) and the wires of every net whose shapes
+differ are copied into the first, shape for shape. Each repair round on the
+routed wires is extracted and judged there, and the nets of the cells that it
+sized go out as DEF for their route. The ECO's cones are repaired on the
+global route's estimate ahead of the first route, as in run ``eco-route-3``:
+without it the routed read mux missed setup by 1.164 ns (run
+``eco-route-11``). Every
 released sink's clock arrival is still compared with 1.0 against that sink's
 own slack on the sign-off's extraction, flat at both corners
 (``eco-compare``). The global router's own antenna repair stopped with signal

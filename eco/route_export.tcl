@@ -78,6 +78,9 @@ foreach net [held_nets] {
   }
 }
 close $file
+foreach net [$block getNets] {
+  $net clearGuides
+}
 file delete $eco/freed_held.txt
 write_def $eco/6_route_0_in.def
 write_db $eco/6_route_0_base.odb

@@ -15,6 +15,12 @@ load_eco_stage 6_route_${round}_base
 set_dont_use $dont_use
 set block [ord::get_db_block]
 read_released
+# the global route's guides in the database made the resizer's first size
+# change stop with signal 11 in the global router's callback (run
+# eco-route-12), so none are kept: the routed wires stand
+foreach net [$block getNets] {
+  $net clearGuides
+}
 file delete $eco/6_route_repaired.odb
 import_routed $eco/6_route_$round.def
 
@@ -50,18 +56,37 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+# the resizer takes a routed design's changed nets to the global router,
+# which stopped with signal 11 at the first size change when it had not
+# routed in the session (run eco-route-12); it routes every net here, and
+# the extraction stays the timer's parasitics of every unchanged net
+set file [open $eco/route_layers.txt]
+lassign [gets $file] bottom top
+close $file
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+set_global_routing_layer_adjustment $bottom-$top 0.15
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+global_route -congestion_iterations 50 -congestion_report_file $eco/reports/6_route_repair_congestion_$round.rpt
+global_route -start_incremental
 foreach net [held_nets] {
   $net setDoNotTouch 1
 }
+# setup by sizing and buffering of the ECO's own nets: sizing alone left
+# -0.067 ns of -0.383 ns after 20 passes (run eco-route-12); no pin swap,
+# cloning or buffer removal, which would change released cells' pins
 if {!$setup_met} {
-  repair_timing -setup -setup_margin 0.0 -sequence "sizeup" -skip_last_gasp
+  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+    -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 }
 if {!$hold_met} {
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 }
 set restored [restore_released]
+global_route -end_incremental
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+  $net clearGuides
 }
 report_route "repair round $round, sized"
 set moved [dict create]
@@ -77,14 +102,20 @@ if {![dict size $moved]} {
   exit
 }
 legalize_only $moved
-set rerouted 0
+# the resizer itself takes the wires off the nets that it changed
 dict for {name inst} $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr rerouted
     }
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
   }
 }
 puts "route: repair round $round: [dict size $moved] cells sized or added ($restored released put back), $rerouted nets to route again"
