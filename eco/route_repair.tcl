@@ -113,7 +113,7 @@ dict for {name inst} $moved {
 }
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
       [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr rerouted
   }
