@@ -82,7 +82,11 @@ $(ECO)/6_route.odb: $(ECO)/5_repair.odb $(ECO_ROUTE_SCRIPTS)
 	for round in 0 1 2 3; do \
 	  ROUND=$$round $(ECO_RUN) -log $(ECO)/logs/6_route_repair_$$round.log eco/route_repair.tcl || exit 1; \
 	  if [ -f $(ECO)/6_route_repaired.odb ]; then break; fi; \
-	  ROUND=$$((round + 1)) $(ECO_RUN) -log $(ECO)/logs/6_route_$$((round + 1)).log eco/route_touched.tcl || exit 1; \
+	  next=$$((round + 1)); \
+	  for session in 0 1 2; do \
+	    SESSION=$$session ROUND=$$next $(ECO_RUN) -log $(ECO)/logs/6_route_$${next}_$$session.log eco/route_touched.tcl || exit 1; \
+	    if [ ! -f $(ECO)/6_route_$${next}_again ]; then break; fi; \
+	  done; \
 	done
 	test -f $(ECO)/6_route_repaired.odb
 	$(ECO_RUN) -log $(ECO)/logs/6_route_finish.log eco/route_finish.tcl

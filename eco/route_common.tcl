@@ -140,78 +140,93 @@ proc route_free {label first_iterations} {
 # so diodes and repairs route only the nets that they touch. Should the
 # router find a pin without access among the held wires (DRT-0300, run
 # eco-route-7), the route of every free net stands in
-proc route_touched {label} {
-  global block reports route_round freed_held
-  # the nets that this route lays; a held wire named in a violation that it
-  # leaves joins them for the next pass, since a sized cell's larger pins
-  # can meet a wire beside them (four shorts on Metal2 that 64 iterations
-  # did not mend, run eco-route-12), and every net that a pass laid is laid
-  # again in the next rather than held (eco-route-7)
+proc route_touched_pass {label} {
+  global block reports route_round
   set routing [dict create]
+  set wired {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL" &&
-        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      lappend wired $net
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       dict set routing [$net getName] $net
     }
   }
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set wired {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-        continue
-      }
-      if {[dict exists $routing [$net getName]]} {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      } elseif {[$net getWire] ne "NULL"} {
-        lappend wired $net
-      }
+  puts "route: $label: [dict size $routing] nets to route, [llength $wired] held"
+  set keep_outs [keep_off_wide_lines]
+  hold_wires $wired
+  set report $reports/6_route_drc_$route_round.rpt
+  # no pin_access of its own here: after a route in the same session it
+  # stopped with a segmentation fault or an out-of-memory abort (run
+  # eco-route-9); the detailed router's own pin access serves (eco-route-10)
+  set failed [catch {
+    global_route -congestion_iterations 50 -verbose \
+      -congestion_report_file $reports/6_route_congestion_$route_round.rpt
+    detailed_route -output_drc $report -droute_end_iter 16 -or_seed 42 -verbose 1
+  } message]
+  release_held $wired
+  release_wide_lines $keep_outs
+  incr route_round
+  if {$failed} {
+    puts "route: $label: the route stopped ($message)"
+    return [list failed [dict keys $routing]]
+  }
+  set nets [violation_nets $report]
+  if {![llength $nets]} {
+    puts "route: $label: no violation left"
+    return {}
+  }
+  puts "route: $label: [llength $nets] nets named in violations, see $report"
+  return [list violations [lsort -unique [concat [dict keys $routing] $nets]]]
+}
+
+# A route of only the nets that have no wires, every other wire held, the
+# ECO's own included. Each fresh route of every free net broke the antenna
+# rule on other nets, round after round (6, 1 and 2 nets, run eco-route-8),
+# so diodes and repairs route only the nets that they touch. Should that
+# route leave a violation or stop, the route of every free net stands in
+proc route_touched {label} {
+  if {[llength [route_touched_pass $label]]} {
+    route_free "$label, every free net" 64
+  }
+}
+
+# A repair round's route runs in sessions of its own: a sized cell's larger
+# pins can meet a wire beside them (four shorts on Metal2 that 64 iterations
+# did not mend, run eco-route-12), and a second route in the same session
+# stopped on the first's guides (DRT-0218). The nets that the route laid and
+# the held nets named in its violations lose their wires and the design goes
+# out as DEF for the next session; the third session's route of every free
+# net stands in. Returns 1 when the next session is to route again
+proc route_repair_round {label session} {
+  global block freed_held
+  set result [route_touched_pass "$label, session $session"]
+  if {![llength $result]} {
+    return 0
+  }
+  if {$session == 2} {
+    route_free "$label, every free net" 64
+    return 0
+  }
+  lassign $result kind names
+  set freed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the route's report names $name, which the database does not hold"
     }
-    puts "route: $label, pass $pass: [dict size $routing] nets to route, [llength $wired] held"
-    set keep_outs [keep_off_wide_lines]
-    hold_wires $wired
-    set report $reports/6_route_drc_$route_round.rpt
-    # no pin_access of its own here: after a route in the same session it
-    # stopped with a segmentation fault or an out-of-memory abort (run
-    # eco-route-9); the detailed router's own pin access serves (eco-route-10)
-    set failed [catch {
-      global_route -congestion_iterations 50 -verbose \
-        -congestion_report_file $reports/6_route_congestion_$route_round.rpt
-      detailed_route -output_drc $report -droute_end_iter 16 -or_seed 42 -verbose 1
-    } message]
-    release_held $wired
-    release_wide_lines $keep_outs
-    incr route_round
-    if {$failed} {
-      puts "route: $label, pass $pass: the route of the touched nets alone stopped ($message)"
-      break
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set nets [violation_nets $report]
-    if {![llength $nets]} {
-      puts "route: $label, pass $pass: no violation left"
-      return
-    }
-    set newly 0
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "the route's report names $name, which the database does not hold"
-      }
-      if {![dict exists $routing $name]} {
-        dict set routing $name $net
-        if {[dict exists $::released_nets $name]} {
-          dict set freed_held $name 1
-        }
-        incr newly
-      }
-    }
-    puts "route: $label, pass $pass: [llength $nets] nets named in violations, $newly of them held and now freed, see $report"
-    if {!$newly} {
-      break
+    if {[dict exists $::released_nets $name] && ![dict exists $freed_held $name]} {
+      dict set freed_held $name 1
+      incr freed
     }
   }
-  route_free "$label, every free net" 64
+  puts "route: $label, session $session: [llength $names] nets lose their wires for the next session, $freed of them released"
+  return 1
 }
 
 # antennas: a diode beside each gate pin that breaks a ratio, and its net

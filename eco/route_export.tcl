@@ -51,7 +51,13 @@ report_route "global route"
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast
 repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
-repair_timing -setup -setup_margin 0.3 -sequence "sizeup" -skip_last_gasp
+# the routed cones missed setup by 0.65 ns more than this estimate showed
+# (+0.267 ns here, -0.383 ns routed, run eco-route-12), and sizing alone on
+# the routed wires stopped at -0.067 ns: the cones are sized and buffered
+# here to a margin of 0.8 ns, with no pin swap, cloning or buffer removal,
+# which would change released cells' pins
+repair_timing -setup -setup_margin 0.8 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 puts "route: [restore_released] released cells put back to their own size and place"
 report_route "repaired on the global route"

@@ -89,6 +89,7 @@ foreach net [$block getNets] {
   $net clearGuides
 }
 report_route "repair round $round, sized"
+report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3
 set moved [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] ||
