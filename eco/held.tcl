@@ -184,3 +184,49 @@ proc import_routed {def} {
   odb::dbDatabase_destroy $routed_db
   puts "import: $added cells added, $connected pins connected, $copied nets took the routed DEF's wires"
 }
+
+# a second database holding a design read from DEF or a stage's .odb, whose
+# wires can be copied into the first
+proc open_copy {path} {
+  global lefs
+  set db [odb::dbDatabase_create]
+  if {[string match *.def $path]} {
+    foreach lef $lefs {
+      odb::read_lef $db $lef
+    }
+    odb::read_def [$db getTech] $path
+  } else {
+    odb::read_db $db $path
+  }
+  return $db
+}
+
+# The resizer takes the wires off every net of a cell whose size it changes,
+# and a released cell that it sized is put back to its own size and place:
+# 26 released cells sized in the global-route repair left 49 held nets
+# without wires (run eco-route-12). Each held net without wires takes them
+# again from the copy, if the copy's net has the same pins; so does each of
+# the nets given instead
+proc restore_held_wires {copy_db {nets ""}} {
+  set copy [[$copy_db getChip] getBlock]
+  set restored 0
+  if {$nets eq ""} {
+    set nets [held_nets]
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      continue
+    }
+    set source [$copy findNet [$net getName]]
+    if {$source eq "NULL" || [$source getWire] eq "NULL" || [net_pins $source] ne [net_pins $net]} {
+      continue
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$source getWire]
+    if {[wire_print $wire] ne [wire_print [$source getWire]]} {
+      error "the wires of [$net getName] changed in the copy back"
+    }
+    incr restored
+  }
+  return $restored
+}

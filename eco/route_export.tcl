@@ -60,6 +60,9 @@ repair_timing -setup -setup_margin 0.8 -skip_pin_swap -skip_gate_cloning -skip_b
   -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 puts "route: [restore_released] released cells put back to their own size and place"
+set copy [open_copy $eco/5_repair.odb]
+puts "route: [restore_held_wires $copy] held nets took their released wires again"
+odb::dbDatabase_destroy $copy
 report_route "repaired on the global route"
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_checks -path_delay min -group_path_count 5 -format end -corner fast

@@ -97,6 +97,25 @@ foreach inst [$block getInsts] {
     dict set moved [$inst getName] $inst
   }
 }
+# every net without wires that no sized or added cell touches takes its
+# wires again from the route's DEF: those of the released cells put back
+set touched [dict create]
+dict for {name inst} $moved {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set unwired {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
+    lappend unwired $net
+  }
+}
+set copy [open_copy $eco/6_route_$round.def]
+puts "route: repair round $round: [restore_held_wires $copy $unwired] nets that no changed cell touches took their wires again"
+odb::dbDatabase_destroy $copy
 if {![dict size $moved]} {
   puts "route: repair round $round changed no cell"
   write_db $eco/6_route_repaired.odb
