@@ -185,19 +185,15 @@ proc import_routed {def} {
   puts "import: $added cells added, $connected pins connected, $copied nets took the routed DEF's wires"
 }
 
-# a second database holding a design read from DEF or a stage's .odb, whose
-# wires can be copied into the first
+# a second database holding a design read from DEF, whose wires can be
+# copied into the first
 proc open_copy {path} {
   global lefs
   set db [odb::dbDatabase_create]
-  if {[string match *.def $path]} {
-    foreach lef $lefs {
-      odb::read_lef $db $lef
-    }
-    odb::read_def [$db getTech] $path
-  } else {
-    odb::read_db $db $path
+  foreach lef $lefs {
+    odb::read_lef $db $lef
   }
+  odb::read_def [$db getTech] $path
   return $db
 }
 

@@ -26,6 +26,10 @@ foreach net [$block getNets] {
   }
 }
 puts "route: [dict size $held] released nets keep their wires, $changed nets new or changed"
+# the held wires as they stand, for restore_held_wires (copied from a
+# second database read from the .odb, a released wire came back empty; from
+# DEF, every one came back whole, run eco-route-12)
+write_def $eco/5_repair_held.def
 
 # The ECO's cones, sized at the placement's estimates, looked met; routed,
 # their first gates drove up to 90 fF over 375 um and the read mux missed
@@ -60,7 +64,7 @@ repair_timing -setup -setup_margin 0.8 -skip_pin_swap -skip_gate_cloning -skip_b
   -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 puts "route: [restore_released] released cells put back to their own size and place"
-set copy [open_copy $eco/5_repair.odb]
+set copy [open_copy $eco/5_repair_held.def]
 puts "route: [restore_held_wires $copy] held nets took their released wires again"
 odb::dbDatabase_destroy $copy
 report_route "repaired on the global route"
