@@ -56,34 +56,100 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# the resizer takes a routed design's changed nets to the global router,
-# which stopped with signal 11 at the first size change when it had not
-# routed in the session (run eco-route-12); it routes every net here, and
-# the extraction stays the timer's parasitics of every unchanged net
-set file [open $eco/route_layers.txt]
-lassign [gets $file] bottom top
-close $file
-set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
-set_global_routing_layer_adjustment $bottom-$top 0.15
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-global_route -congestion_iterations 50 -congestion_report_file $eco/reports/6_route_repair_congestion_$round.rpt
-global_route -start_incremental
-foreach net [held_nets] {
-  $net setDoNotTouch 1
+# Setup is repaired by sizing the ECO's own cells on the worst path up, one
+# cell at a time, each size judged on the extraction: a cell whose size the
+# resizer changed lost its net's wires, and its estimate, taken for the
+# routed wires, showed 0.000 ns where the next round's extraction found
+# -0.459 ns (run eco-route-13). Here each net keeps its extracted wires
+# until the round's route, and the size that most raises the worst slack at
+# slow, without taking hold at fast below the round's own, is kept
+proc path_cells {} {
+  set worst [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
+  sta::redirect_string_begin
+  report_checks -path_delay max -corner slow -format full -to [get_property $worst endpoint]
+  set text [sta::redirect_string_end]
+  set cells {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(?:[-0-9.]+\s+)+[\^v]\s+(\S+)/[^/\s]+\s+\(sg13g2_} $line -> name]} {
+      set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
+      if {$inst ni $cells} {
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
 }
-# setup by sizing and buffering of the ECO's own nets: sizing alone left
-# -0.067 ns of -0.383 ns after 20 passes (run eco-route-12); no pin swap,
-# cloning or buffer removal, which would change released cells' pins
+proc larger_masters {master} {
+  if {![regexp {^(sg13g2_.+)_(\d+)$} $master -> base size]} {
+    return {}
+  }
+  set larger {}
+  foreach candidate {1 2 4 8 16} {
+    if {$candidate > $size && "${base}_$candidate" ni $::dont_use &&
+        [[ord::get_db] findMaster ${base}_$candidate] ne "NULL"} {
+      lappend larger ${base}_$candidate
+    }
+  }
+  return [lrange $larger 0 1]
+}
+proc size_on_extraction {max_moves} {
+  global block released_cells
+  set hold_floor [expr {min([worst_slack -min -corner fast], 0.02)}]
+  for {set move 0} {$move < $max_moves} {incr move} {
+    set worst [worst_slack -max -corner slow]
+    if {$worst >= -0.0005} {
+      break
+    }
+    set best ""
+    set best_slack $worst
+    foreach inst [path_cells] {
+      if {[dict exists $released_cells [$inst getName]]} {
+        continue
+      }
+      set cell [sta::db_to_sta_inst $inst]
+      set master [[$inst getMaster] getName]
+      foreach larger [larger_masters $master] {
+        replace_cell $cell $larger
+        set slack [worst_slack -max -corner slow]
+        if {$slack > $best_slack + 0.0005 && [worst_slack -min -corner fast] >= $hold_floor} {
+          set best [list $inst $larger]
+          set best_slack $slack
+        }
+        replace_cell $cell $master
+      }
+    }
+    if {$best eq ""} {
+      puts "route: no size of the worst path's ECO cells raises setup past [format %.3f $worst] ns"
+      break
+    }
+    lassign $best inst larger
+    replace_cell [sta::db_to_sta_inst $inst] $larger
+    puts [format "route: %s to %s, setup %.3f ns" [$inst getName] $larger $best_slack]
+  }
+}
 if {!$setup_met} {
-  repair_timing -setup -setup_margin 0.0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
-    -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap
+  size_on_extraction 40
 }
-if {!$hold_met} {
+# hold by the resizer, on the ECO's own nets; in a routed design it hands
+# each changed net to the global router, which stopped with signal 11 when
+# it had not routed in the session (run eco-route-12), so it routes here
+if {[worst_slack -min -corner fast] < 0.02} {
+  set file [open $eco/route_layers.txt]
+  lassign [gets $file] bottom top
+  close $file
+  set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+  set_global_routing_layer_adjustment $bottom-$top 0.15
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  global_route -congestion_iterations 50 -congestion_report_file $eco/reports/6_route_repair_congestion_$round.rpt
+  global_route -start_incremental
+  foreach net [held_nets] {
+    $net setDoNotTouch 1
+  }
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  global_route -end_incremental
 }
 set restored [restore_released]
-global_route -end_incremental
 foreach net [$block getNets] {
   $net setDoNotTouch 0
   $net clearGuides
