@@ -71,9 +71,10 @@ proc path_cells {} {
   set cells {}
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(?:[-0-9.]+\s+)+[\^v]\s+(\S+)/[^/\s]+\s+\(sg13g2_} $line -> name]} {
-      set inst [sta::sta_to_db_inst [get_cells [string map {[ \\[ ] \\]} $name]]]
-      if {$inst ni $cells} {
-        lappend cells $inst
+      set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+      set pair [list $cell [sta::sta_to_db_inst $cell]]
+      if {$pair ni $cells} {
+        lappend cells $pair
       }
     }
   }
@@ -102,17 +103,17 @@ proc size_on_extraction {max_moves} {
     }
     set best ""
     set best_slack $worst
-    foreach inst [path_cells] {
+    foreach pair [path_cells] {
+      lassign $pair cell inst
       if {[dict exists $released_cells [$inst getName]]} {
         continue
       }
-      set cell [sta::db_to_sta_inst $inst]
       set master [[$inst getMaster] getName]
       foreach larger [larger_masters $master] {
         replace_cell $cell $larger
         set slack [worst_slack -max -corner slow]
         if {$slack > $best_slack + 0.0005 && [worst_slack -min -corner fast] >= $hold_floor} {
-          set best [list $inst $larger]
+          set best [list $cell $inst $larger]
           set best_slack $slack
         }
         replace_cell $cell $master
@@ -122,8 +123,8 @@ proc size_on_extraction {max_moves} {
       puts "route: no size of the worst path's ECO cells raises setup past [format %.3f $worst] ns"
       break
     }
-    lassign $best inst larger
-    replace_cell [sta::db_to_sta_inst $inst] $larger
+    lassign $best cell inst larger
+    replace_cell $cell $larger
     puts [format "route: %s to %s, setup %.3f ns" [$inst getName] $larger $best_slack]
   }
 }
