@@ -21,7 +21,7 @@ read_released
 foreach net [$block getNets] {
   $net clearGuides
 }
-file delete $eco/6_route_repaired.odb
+file delete $eco/6_route_repaired.odb $eco/6_route_last.txt
 import_routed $eco/6_route_$round.def
 
 define_process_corner -ext_model_index 0 X
@@ -44,11 +44,17 @@ set hold_met [expr {[worst_slack -min -corner fast] >= 0.02}]
 if {$setup_met && $hold_met} {
   puts "route: repair round $round: slack met"
   write_db $eco/6_route_repaired.odb
+  set file [open $eco/6_route_last.txt w]
+  puts $file $round
+  close $file
   exit
 }
 if {$round == 3} {
   puts "route: slack still missed after three rounds of repair on the routed wires"
   write_db $eco/6_route_repaired.odb
+  set file [open $eco/6_route_last.txt w]
+  puts $file $round
+  close $file
   exit
 }
 
@@ -143,12 +149,14 @@ if {[worst_slack -min -corner fast] < 0.02} {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
   global_route -congestion_iterations 50 -congestion_report_file $eco/reports/6_route_repair_congestion_$round.rpt
-  global_route -start_incremental
+  # the incremental route writes its congestion report under a name of its
+  # own in the working folder unless given one
+  global_route -start_incremental -congestion_report_file $eco/reports/6_route_repair_incremental_$round.rpt
   foreach net [held_nets] {
     $net setDoNotTouch 1
   }
   repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
-  global_route -end_incremental
+  global_route -end_incremental -congestion_report_file $eco/reports/6_route_repair_incremental_$round.rpt
 }
 set restored [restore_released]
 foreach net [$block getNets] {
@@ -186,6 +194,9 @@ odb::dbDatabase_destroy $copy
 if {![dict size $moved]} {
   puts "route: repair round $round changed no cell"
   write_db $eco/6_route_repaired.odb
+  set file [open $eco/6_route_last.txt w]
+  puts $file $round
+  close $file
   exit
 }
 legalize_only $moved

@@ -118,3 +118,6 @@ chip-checks-16,2026-12-25,tfb_chip,own checks on clean-build-2 (PASS; flat setup
 eco-route-8,2026-12-25,tfb_chip,make eco at 28337cd on clean-build-2 (changed nets routed with 372 released nets freed; stopped after three rounds of antenna diodes),,,,,,,
 eco-route-9,2026-12-25,tfb_chip,make eco at da39191 on clean-build-2 (route of the diodes' nets alone stopped in pin_access),,,,,,,
 eco-route-10,2026-12-25,tfb_chip,route stage of eco-route-9 without a fresh pin_access for touched nets (antenna round clean; routed setup 0.000 hold -0.138 at a kick capture SRAM input; stopped in the first repair round),0.000,,-0.138,,0,,
+eco-route-11,2026-12-25,tfb_chip,timing of eco-route-10's routed DEF read into the released database (DEF session: no parasitics below the top; copied back: setup -1.164 at the read mux; hold 0.026 at fast),-1.164,,0.026,,,,
+eco-route-12,2026-12-25,tfb_chip,make eco at da64c5c on clean-build-2 and route-stage trials (routed repair round 0: setup -0.383; resizer stopped with signal 11 in the global router's callback),-0.383,,0.019,,,,
+eco-route-13,2026-12-25,tfb_chip,ECO layout with the released wires held (route stage at 72ed460 then its repair loop at 0ee6eed; 361 released nets freed; final),0.000,0.000,0.034,0,,29835,515248
