@@ -762,10 +762,30 @@ the DEF that they write: a second database reads that DEF, and the cells that
 the route added (antenna diodes) and the wires of every net whose shapes
 differ are copied into the first, shape for shape. Each repair round on the
 routed wires is extracted and judged there, and the nets of the cells that it
-sized go out as DEF for their route. The ECO's cones are repaired on the
-global route's estimate ahead of the first route, as in run ``eco-route-3``:
-without it the routed read mux missed setup by 1.164 ns (run
-``eco-route-11``). Every
+sized go out as DEF for their route, in up to three sessions of their own
+(a second route in one session stopped on the first's guides). The ECO's
+cones are repaired on the global route's estimate ahead of the first route,
+as in run ``eco-route-3``: without it the routed read mux missed setup by
+1.164 ns (run ``eco-route-11``). That estimate still put the cones 0.7 ns
+above their routed figure, and the resizer, whose size changes take the
+changed nets' wires off and estimate them again, showed setup met on the
+routed wires where the next extraction did not, round after round (run
+``eco-route-13``). Setup on the routed wires is therefore repaired by sizing
+the worst path's ECO cells up one at a time, each size judged on the
+extraction with every wire standing; the resizer keeps the hold repair. A
+net whose wires the resizer took off around a released cell that it sized,
+put back afterwards, takes them again from the stage's input.
+
+The route stage does not yet keep the detailed router's minimum-area and
+notch patches. The extractions of the clock stage and of the repair rounds
+drop them from the wires in the database, the released ones included, and
+the sign-off's routing check found 8,206 Metal2 minimum-area faults on the
+ECO's layout (run ``eco-signoff-2``). Copying the wires back with their
+patches at the stage's end added spacing faults and shorts beside new wires
+that had been routed without those patches standing (run
+``eco-signoff-3``). The patches have to stand before the route: the
+released wires taken with their patches from the released layout, and no
+database written after an extraction. Every
 released sink's clock arrival is still compared with 1.0 against that sink's
 own slack on the sign-off's extraction, flat at both corners
 (``eco-compare``). The global router's own antenna repair stopped with signal

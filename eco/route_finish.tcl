@@ -41,50 +41,16 @@ if {[llength $altered]} {
   error "[llength $altered] held nets lost or changed their released wires: [lrange $altered 0 9]"
 }
 
-# The extraction of the clock stage and of each repair round dropped the
-# patches that the detailed router adds to meet minimum area and notch
-# spacing (8,206 Metal2 minimum-area and 3 Metal2 spacing faults in the
-# sign-off of run eco-route-13). Each net takes its wires again, patches and
-# all, from the last of the routes that laid them: the released layout's DEF
-# for the held nets, then the DEF of the first route and of each repair
-# round's route. A wire comes from a DEF whose path shapes equal the
-# database's and that holds more of it
-set file [open $eco/6_route_last.txt]
-set last [string trim [read $file]]
-close $file
-set sources [list [file rootname $released].def]
-for {set round 0} {$round <= $last} {incr round} {
-  lappend sources $eco/6_route_$round.def
-}
-foreach source $sources {
-  set copy_db [open_copy $source]
-  set copy [[$copy_db getChip] getBlock]
-  set patched 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
-      continue
-    }
-    set source_net [$copy findNet [$net getName]]
-    if {$source_net eq "NULL" || [$source_net getWire] eq "NULL"} {
-      continue
-    }
-    set source_wire [$source_net getWire]
-    if {[odb::dbWire_length $source_wire] > [odb::dbWire_length $wire] &&
-        [wire_print $source_wire] eq [wire_print $wire]} {
-      odb::dbWire_destroy $wire
-      set wire [odb::dbWire_create $net]
-      $wire append $source_wire
-      if {[odb::dbWire_length $wire] != [odb::dbWire_length $source_wire]} {
-        error "the wires of [$net getName] changed in the copy from $source"
-      }
-      incr patched
-    }
-  }
-  odb::dbDatabase_destroy $copy_db
-  puts "route: $patched nets took their wires with the router's patches from [file tail $source]"
-}
-
+# The extractions of the clock stage and of each repair round drop the
+# detailed router's minimum-area and notch patches, and the released
+# database's DEF is not written again before them: the routing check of the
+# sign-off found 8,206 Metal2, 1,194 Metal3 and 333 Metal4 minimum-area
+# faults and 3 Metal2 spacing faults (run eco-signoff-2). Copying each net's
+# wires with their patches back at this point, from the released layout's
+# DEF and from each route's DEF, left most of them and added spacing faults
+# and shorts beside the ECO's new wires, which were routed without those
+# patches standing (run eco-signoff-3), so it is not done; the patches have
+# to stand before the route, which the stage does not yet do
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 puts "route: [rename_new] new cells and nets take the eco_ prefix"

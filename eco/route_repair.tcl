@@ -21,7 +21,7 @@ read_released
 foreach net [$block getNets] {
   $net clearGuides
 }
-file delete $eco/6_route_repaired.odb $eco/6_route_last.txt
+file delete $eco/6_route_repaired.odb
 import_routed $eco/6_route_$round.def
 
 define_process_corner -ext_model_index 0 X
@@ -44,17 +44,11 @@ set hold_met [expr {[worst_slack -min -corner fast] >= 0.02}]
 if {$setup_met && $hold_met} {
   puts "route: repair round $round: slack met"
   write_db $eco/6_route_repaired.odb
-  set file [open $eco/6_route_last.txt w]
-  puts $file $round
-  close $file
   exit
 }
 if {$round == 3} {
   puts "route: slack still missed after three rounds of repair on the routed wires"
   write_db $eco/6_route_repaired.odb
-  set file [open $eco/6_route_last.txt w]
-  puts $file $round
-  close $file
   exit
 }
 
@@ -194,9 +188,6 @@ odb::dbDatabase_destroy $copy
 if {![dict size $moved]} {
   puts "route: repair round $round changed no cell"
   write_db $eco/6_route_repaired.odb
-  set file [open $eco/6_route_last.txt w]
-  puts $file $round
-  close $file
   exit
 }
 legalize_only $moved

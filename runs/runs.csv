@@ -121,3 +121,5 @@ eco-route-10,2026-12-25,tfb_chip,route stage of eco-route-9 without a fresh pin_
 eco-route-11,2026-12-25,tfb_chip,timing of eco-route-10's routed DEF read into the released database (DEF session: no parasitics below the top; copied back: setup -1.164 at the read mux; hold 0.026 at fast),-1.164,,0.026,,,,
 eco-route-12,2026-12-25,tfb_chip,make eco at da64c5c on clean-build-2 and route-stage trials (routed repair round 0: setup -0.383; resizer stopped with signal 11 in the global router's callback),-0.383,,0.019,,,,
 eco-route-13,2026-12-25,tfb_chip,ECO layout with the released wires held (route stage at 72ed460 then its repair loop at 0ee6eed; 361 released nets freed; final),0.000,0.000,0.034,0,,29835,515248
+eco-signoff-2,2026-12-25,tfb_chip,signoff run of the ECO on eco-route-13 (stopped after 16 checks: routing failed on 8206 Metal2 minimum-area faults from dropped router patches; frozen equiv lvs slack passed),,,,,,,
+eco-signoff-3,2026-12-26,tfb_chip,signoff run of the ECO on eco-route-13 with patches copied back (FAIL: routing drc lvs record; goals open: nets_rerouted 7726; 27 passed),0.000,,0.051,,,,515250

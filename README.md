@@ -25,7 +25,7 @@ which make applies to a copy in the build folder.
 | release | commit | tag | what it holds | state |
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | not signed off; the ECO's route stage is being reworked (see below) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | not signed off; the ECO's layout fails the routing check on the router's patches (see below) |
 
 ## Status
 
@@ -53,31 +53,33 @@ netlist and DEF equal byte for byte to those of the clean build of
 `SIGNOFF PASS` (30 and 31 passed, the lock compared), and `make own-checks`
 (`chip-checks-16`) passed with the figures of the table below.
 
-Release 1.1 is not signed off. Its only complete layout, `eco-route-3`,
-routed every net of the top again, and its sign-off `eco-signoff-1` failed
-(runs/eco_route_3.rst, runs/eco_signoff_1.rst, runs/eco_checks_1.rst): 27
-checks passed, among them equivalence with the resynthesized netlist, bench
-and gate-level bench, LVS, slack (setup +0.043 ns, hold +0.037 ns), clocks,
-electrical, IR and power; `drc` failed on one TM2.bR marker where the
-rerouted `core_clk` trunk passed beside the core ring, `record` had no
-figures, and the goal on rerouted nets (18,663 against 1,900) was missed;
-its own checks `eco-checks-1` missed flat hold by -0.000 ns at one new scan
-input and two SRAM clock arrivals with the kit's Liberty.
+Release 1.1 is not signed off. Its first layout, `eco-route-3`, routed
+every net of the top again, and its sign-off `eco-signoff-1` failed
+(runs/eco_route_3.rst, runs/eco_signoff_1.rst, runs/eco_checks_1.rst) on one
+TM2.bR marker beside the rerouted `core_clk` trunk, on `record`, and on the
+goal of rerouted nets (18,663 against 1,900).
 
 The route stage now holds the released wires and routes only the new and
 changed nets and the released nets that stand in their way (Genesee-TFB
-plan, Release 1.1). On the clean build above it routed the 1,827 changed
-nets and 372 freed released nets with no violation left (`eco-route-8`,
-`eco-route-9`), but no layout has come out of it yet: routing every free net
-again for each round of antenna diodes broke the rule on other nets each
-time (`eco-route-8`), and routing only the diodes' nets stopped in the
-router's pin access (`eco-route-9`). Without a pin access of its own that
-route came out clean, and the routed wires showed setup 0.000 ns at slow and
-hold -0.138 ns at fast at two data inputs of the kick capture SRAM before
-their repair, in which that run was stopped (`eco-route-10`). Not run for 1.1
-therefore: its sign-off
-and own checks on a layout of this flow, `signoff run --release`, `make
-handoff-eco` with `check-handoff`, and the latency run on its netlist.
+plan, Release 1.1). Its timing and repairs run in the released database,
+since a design read from DEF lost the module hierarchy and with it the
+parasitics of every net below the top (`eco-route-11`). Its layout
+`eco-route-13` (runs/eco_route_13.rst), on a copy of the clean 1.0 build,
+held the wires of 26,380 released nets as released, routed 361 released
+nets again where they stood over new cells' pin access, and met setup
+(0.000 ns, the release's borrowing latch) and hold (+0.034 ns at fast) on the
+flow's extraction. Its whole sign-off run `eco-signoff-2` was stopped after
+16 checks to remake the layout: `frozen`, `equiv`, `lvs`, `slack`,
+`electrical`, `antenna` and the rest passed, and `routing` failed on 8,206
+Metal2, 1,194 Metal3 and 333 Metal4 minimum-area faults and 3 Metal2 spacing
+faults, because the stage's extractions drop the detailed router's patches,
+the released wires' included (runs/eco_signoff_2.rst). Copying the patches
+back at the stage's end made it worse (`eco-signoff-3`: shorts and spacing
+faults beside new wires, and `lvs` failed), and was taken out again. Not
+run for 1.1 therefore: a sign-off with routing clean, its own checks on the
+sign-off's exports, `signoff run --release`, `make handoff-eco` with
+`check-handoff`, the latency run on its netlist, and the clean `make
+signoff` of all three configurations.
 
 The open rows of release 1.1 are in signoff/pending. The known limits of the
 checks are listed at the end of the integration manual and in
