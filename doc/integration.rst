@@ -833,12 +833,13 @@ their places. The ECO adds 64 count flops, and lane N's sixteen join scan
 chain N, so each chain is 16 flops longer than in 1.0 (2,633, 2,633, 2,633
 and 2,632). The ECO's route stage holds the released wires and routes the
 new and changed nets and the released nets that stand in their way, about
-2,200 of the top's 28,500 nets; the top's stream, netlist and parasitics of
+2,200 of the top's 28,500 nets (run ``eco-route-13``); the top's stream, netlist and parasitics of
 1.1 replace those of 1.0 whole all the same.
 
-Release 1.1 is not signed off. Its only complete layout (``eco-route-3``)
-came from an earlier route stage that routed every net again, and the
-current stage has not yet made a whole layout (run ``eco-route-9``); its
-state and figures are in the README. The hand-off files of 1.1
-(``make handoff-eco``) have not been made yet: the files listed above are
-those of 1.0.
+Release 1.1 is not signed off. Its layout from the route stage that holds
+the released wires (``eco-route-13``) meets timing and passes the
+equivalence, frozen-layout and LVS checks of its sign-off, but fails the
+routing and DRC checks on minimum-area faults, since the stage drops the
+detailed router's patches (runs ``eco-signoff-2`` and ``eco-signoff-3``);
+its state and figures are in the README. The hand-off files of 1.1 (``make
+handoff-eco``) have not been made: the files listed above are those of 1.0.
