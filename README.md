@@ -145,7 +145,7 @@ listed in runs/bench_4.rst.
 | `make check-handoff` | reads every hand-off view back into the tool that would use it (KLayout, OpenROAD, OpenSTA) and checks the pin list and manifest |
 | `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
 | `make eco` | release 1.1's ECO alone on an existing 1.0 build: synthesis of the patched copy, cones, scan, placement, clock, repair, route and the sealed, filled stream in build/tfb_chip_eco |
-| `make handoff-eco HANDOFF_RUN=NAME` | after the ECO's whole sign-off run, build/handoff_eco: the hand-off of `make handoff` with the ECO's layout, netlist, extraction, constraints, chip abstract, pin list, lane table and pin margins, and the partition of 1.0; read back with `make check-handoff HANDOFF=build/handoff_eco`; not run yet, for want of a layout of the current ECO flow |
+| `make handoff-eco HANDOFF_RUN=NAME` | after the ECO's whole sign-off run, build/handoff_eco: the hand-off of `make handoff` with the ECO's layout, netlist, extraction, constraints, chip abstract, pin list, lane table and pin margins, and the partition of 1.0; read back with `make check-handoff HANDOFF=build/handoff_eco`; not run yet: the ECO's layout is not signed off |
 | `make own-checks-eco` | the project's own checks again on the ECO's layout and sign-off exports, and every released sink's clock arrival held to its own slack against 1.0 (`eco-budget`, `eco-compare`) |
 
 The project's own checks cover what the sign-off command does not measure:
