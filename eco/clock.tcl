@@ -8,7 +8,9 @@ source $project/flow/tfb_chip/balance.tcl
 source $eco/cones_data.tcl
 
 # the released tree's arrivals, from the extraction of its routed wires;
-# the new nets have no wires yet, so they count only their pins
+# the new nets have no wires yet, so they count only their pins. The
+# extraction drops the router's patches from the wires that the database
+# keeps; the route stage copies them back from the released layout's DEF
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $eco/4_clock.spef

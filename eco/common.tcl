@@ -1,5 +1,6 @@
 # the released chip database and the ECO's own build folder
 set released $project/build/tfb_chip/final.odb
+set released_def $project/build/tfb_chip/final.def
 set eco $project/build/tfb_chip_eco
 file mkdir $eco/reports
 

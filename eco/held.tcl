@@ -30,9 +30,59 @@ proc wire_shapes {wire} {
   return $shapes
 }
 
-# a wire as text, its shapes sorted, to compare across sessions
+# The detailed router's patches (minimum-area and notch fills, RECT in DEF)
+# are no path shapes, and the path iterator passes over them. They are read
+# here from the wire's own codes: a RECT code (14) and its three operands
+# hold the corners' offsets from the point before it, whose layer and place
+# the decoder gives. The clock stage's and each repair round's extraction
+# drop them from every wire of the database, and without them the routing
+# check found 8,206 Metal2 minimum-area faults (run eco-signoff-2)
+proc wire_patches {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] \
+        [$wire getData [expr {$i + 2}]] [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  if {![llength $offsets]} {
+    return {}
+  }
+  set patches {}
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set x ""
+  set y ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_RECT} {
+      if {![llength $offsets] || $x eq ""} {
+        odb::delete_dbWireDecoder $decoder
+        error "a patch of [[$wire getNet] getName] has no point before it or no offsets"
+      }
+      lassign [lindex $offsets 0] dx1 dy1 dx2 dy2
+      set offsets [lrange $offsets 1 end]
+      lappend patches [list [$decoder getLayer] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+        [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  if {[llength $offsets]} {
+    error "[llength $offsets] patches of [[$wire getNet] getName] were not met by the decoder"
+  }
+  return $patches
+}
+
+# a wire as text, its shapes and patches sorted, to compare across sessions
 proc wire_print {wire} {
   set print {}
+  foreach patch [wire_patches $wire] {
+    lassign $patch layer x1 y1 x2 y2
+    lappend print "patch [$layer getName] $x1 $y1 $x2 $y2"
+  }
   foreach shape [wire_shapes $wire] {
     if {[lindex $shape 0] eq "via"} {
       lassign $shape kind via x y
@@ -70,6 +120,13 @@ proc hold_wires {nets} {
         lassign $shape kind layer x1 y1 x2 y2
         odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
       }
+    }
+    # the patches too: routed beside held wires without them, new wires
+    # took their place, and copied back after the route they made 166 Metal2
+    # spacing and notch faults and 5 shorts (run eco-signoff-3)
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
     }
     # the released route's guides would reach the detailed router as
     # guides of a net that it does not route (DRT-0218)
@@ -225,4 +282,45 @@ proc restore_held_wires {copy_db {nets ""}} {
     incr restored
   }
   return $restored
+}
+
+# Each named net whose wires differ from the copy's, patches included, takes
+# the copy's wires, if the copy's net has the same pins. An extraction drops
+# the router's patches from every wire of the database (wire_patches), so a
+# session that extracts copies the wires back from the DEF that it read
+# before it writes the database
+proc copy_wires {copy_db nets} {
+  set copy [[$copy_db getChip] getBlock]
+  set copied 0
+  foreach net $nets {
+    set source [$copy findNet [$net getName]]
+    if {$source eq "NULL" || [$source getWire] eq "NULL" || [net_pins $source] ne [net_pins $net]} {
+      continue
+    }
+    set print [wire_print [$source getWire]]
+    if {[$net getWire] ne "NULL"} {
+      if {[wire_print [$net getWire]] eq $print} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $wire append [$source getWire]
+    if {[wire_print $wire] ne $print} {
+      error "the wires of [$net getName] changed in the copy"
+    }
+    incr copied
+  }
+  return $copied
+}
+
+# the nets that carry signals
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }

@@ -41,16 +41,11 @@ if {[llength $altered]} {
   error "[llength $altered] held nets lost or changed their released wires: [lrange $altered 0 9]"
 }
 
-# The extractions of the clock stage and of each repair round drop the
-# detailed router's minimum-area and notch patches, and the released
-# database's DEF is not written again before them: the routing check of the
-# sign-off found 8,206 Metal2, 1,194 Metal3 and 333 Metal4 minimum-area
-# faults and 3 Metal2 spacing faults (run eco-signoff-2). Copying each net's
-# wires with their patches back at this point, from the released layout's
-# DEF and from each route's DEF, left most of them and added spacing faults
-# and shorts beside the ECO's new wires, which were routed without those
-# patches standing (run eco-signoff-3), so it is not done; the patches have
-# to stand before the route, which the stage does not yet do
+# The router's patches stand on every held wire from the route's start
+# (copied from the released layout's DEF at the export), are obstructions in
+# each route (hold_wires) and come back from the route's DEF after each
+# repair round's extraction: the comparison above counts them as part of
+# each held wire (wire_print)
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 puts "route: [rename_new] new cells and nets take the eco_ prefix"

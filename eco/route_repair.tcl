@@ -41,13 +41,23 @@ report_checks -path_delay max -corner slow -fields {cap slew fanout} -digits 3
 # and hold is asked to keep a little margin at fast
 set setup_met [expr {[worst_slack -max -corner slow] >= -0.0005}]
 set hold_met [expr {[worst_slack -min -corner fast] >= 0.02}]
+# the extraction dropped the router's patches from every wire in the
+# database (wire_patches in eco/held.tcl): the wires come back from the
+# route's DEF before the database is written
+proc copy_routed_wires {nets} {
+  global eco round
+  set copy [open_copy $eco/6_route_$round.def]
+  set copied [copy_wires $copy $nets]
+  odb::dbDatabase_destroy $copy
+  return $copied
+}
 if {$setup_met && $hold_met} {
-  puts "route: repair round $round: slack met"
+  puts "route: repair round $round: slack met; [copy_routed_wires [signal_nets]] nets took the route's wires with their patches again"
   write_db $eco/6_route_repaired.odb
   exit
 }
 if {$round == 3} {
-  puts "route: slack still missed after three rounds of repair on the routed wires"
+  puts "route: slack still missed after three rounds of repair on the routed wires; [copy_routed_wires [signal_nets]] nets took the route's wires with their patches again"
   write_db $eco/6_route_repaired.odb
   exit
 }
@@ -166,8 +176,9 @@ foreach inst [$block getInsts] {
     dict set moved [$inst getName] $inst
   }
 }
-# every net without wires that no sized or added cell touches takes its
-# wires again from the route's DEF: those of the released cells put back
+# every net that no sized or added cell touches takes its wires again from
+# the route's DEF: those of the released cells put back lost them, and the
+# extraction dropped the patches of all
 set touched [dict create]
 dict for {name inst} $moved {
   foreach iterm [$inst getITerms] {
@@ -176,15 +187,13 @@ dict for {name inst} $moved {
     }
   }
 }
-set unwired {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
-    lappend unwired $net
+set untouched {}
+foreach net [signal_nets] {
+  if {![dict exists $touched [$net getName]]} {
+    lappend untouched $net
   }
 }
-set copy [open_copy $eco/6_route_$round.def]
-puts "route: repair round $round: [restore_held_wires $copy $unwired] nets that no changed cell touches took their wires again"
-odb::dbDatabase_destroy $copy
+puts "route: repair round $round: [copy_routed_wires $untouched] nets that no changed cell touches took the route's wires again"
 if {![dict size $moved]} {
   puts "route: repair round $round changed no cell"
   write_db $eco/6_route_repaired.odb
