@@ -74,7 +74,7 @@ $(ECO)/5_repair.odb: $(ECO)/4_clock.odb eco/repair.tcl
 # released database, each with the route of the nets that it touched
 # (eco/route_common.tcl and import_routed in eco/held.tcl say why)
 ECO_ROUTE_SCRIPTS := eco/route_export.tcl eco/route_common.tcl eco/route.tcl eco/route_repair.tcl \
-  eco/route_touched.tcl eco/route_finish.tcl eco/held.tcl
+  eco/route_touched.tcl eco/route_finish.tcl eco/held.tcl eco/access.tcl
 $(ECO)/6_route.odb: $(ECO)/5_repair.odb $(ECO_ROUTE_SCRIPTS)
 	$(ECO_RUN) -log $(ECO)/logs/6_route_export.log eco/route_export.tcl
 	$(ECO_RUN) -log $(ECO)/logs/6_route.log eco/route.tcl

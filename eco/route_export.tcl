@@ -1,6 +1,7 @@
 source $::env(PROJECT)/flow/common.tcl
 source $project/eco/common.tcl
 source $project/eco/held.tcl
+source $project/eco/access.tcl
 set ::clock_tree_built 1
 load_eco_stage 5_repair
 set_dont_use $dont_use
@@ -36,6 +37,19 @@ odb::dbDatabase_destroy $copy
 # second database read from the .odb, a released wire came back empty; from
 # DEF, every one came back whole, run eco-route-12)
 write_def $eco/5_repair_held.def
+
+# new cells with a pin under held wires move to free sites (eco/access.tcl)
+proc clear_new_cells {label} {
+  set new_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::released_cells [$inst getName]]} {
+      lappend new_cells $inst
+    }
+  }
+  lassign [clear_pin_access $new_cells [held_nets] 16 100000] blocked moved stuck
+  puts "route: $label: $blocked new cells had a signal pin under held wires, $moved moved to free sites, $stuck found none"
+}
+clear_new_cells "pin access before the repair"
 
 # The ECO's cones, sized at the placement's estimates, looked met; routed,
 # their first gates drove up to 90 fF over 375 um and the read mux missed
@@ -86,6 +100,7 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_only $movable
+clear_new_cells "pin access after the repair"
 check_placement -verbose
 
 # the route stage reads the design as DEF (hold_wires): the wires of every

@@ -9,6 +9,7 @@
 source $::env(PROJECT)/flow/common.tcl
 source $project/eco/common.tcl
 source $project/eco/held.tcl
+source $project/eco/access.tcl
 set ::clock_tree_built 1
 set round $::env(ROUND)
 load_eco_stage 6_route_${round}_base
@@ -200,6 +201,16 @@ if {![dict size $moved]} {
   exit
 }
 legalize_only $moved
+# a sized or added cell with a pin under held wires moves to free sites
+# (eco/access.tcl)
+set new_moved {}
+dict for {name inst} $moved {
+  if {![dict exists $released_cells $name]} {
+    lappend new_moved $inst
+  }
+}
+lassign [clear_pin_access $new_moved [held_nets] 16 100000] blocked cleared stuck
+puts "route: repair round $round: $blocked sized or added cells had a signal pin under held wires, $cleared moved to free sites, $stuck found none"
 # the resizer itself takes the wires off the nets that it changed
 dict for {name inst} $moved {
   foreach iterm [$inst getITerms] {
