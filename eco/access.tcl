@@ -200,9 +200,151 @@ proc access_blocked {blockers r x spans} {
   return 0
 }
 
-# Moves each new cell whose pins are blocked; returns the number moved and
-# the number that found no free place within the window
-proc clear_pin_access {new_cells held {rows_window 8} {x_window 60000}} {
+# the half perimeter of the signal nets of a cell, clock nets and nets of
+# more than 16 pins left out, and the centre of the other pins of those nets
+proc access_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $net in $nets} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 16} {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+proc access_hpwl {nets} {
+  set total 0
+  foreach net $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] > 1} {
+      set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+  }
+  return $total
+}
+proc access_target {inst nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    set nx {}
+    set ny {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend nx [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ny [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $nx]} {
+      lappend xs [expr {([tcl::mathfunc::max {*}$nx] + [tcl::mathfunc::min {*}$nx]) / 2}]
+      lappend ys [expr {([tcl::mathfunc::max {*}$ny] + [tcl::mathfunc::min {*}$ny]) / 2}]
+    }
+  }
+  if {![llength $xs]} {
+    return {}
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box [$inst getBBox]
+  return [list [expr {[lindex $xs [expr {[llength $xs] / 2}]] - [$box getDX] / 2}] \
+    [expr {[lindex $ys [expr {[llength $ys] / 2}]] - [$box getDY] / 2}]]
+}
+
+# a cell that drives or takes a clock, or holds state, moves only when its
+# pins are blocked: the clock stage placed the leaves beside their flops
+proc access_fixed_kind {inst} {
+  if {[[$inst getMaster] isSequential]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the free, unblocked place nearest to a point, in rows of the cell's
+# height within the window around it: {row x y orientation} or {}
+proc access_find {rows merged_rows blockers master tx ty rows_window x_window} {
+  lassign [access_row_range $rows $ty [expr {$ty + 1}]] r0
+  set width [$master getWidth]
+  set best ""
+  set best_distance ""
+  for {set r [expr {max(0, $r0 - $rows_window)}]} {$r <= min([llength $rows] - 1, $r0 + $rows_window)} {incr r} {
+    lassign [lindex $rows $r] ry1 ry2 segments orient site_width
+    if {$ry2 - $ry1 != [$master getHeight]} {
+      continue
+    }
+    set dy [expr {abs($ry1 - $ty)}]
+    if {$best ne "" && $dy >= $best_distance} {
+      continue
+    }
+    set spans [access_pin_spans $master $orient]
+    set occupancy [expr {[dict exists $merged_rows $r] ? [dict get $merged_rows $r] : {{} {}}}]
+    lassign [lindex $segments 0] rx1
+    set centre [expr {$rx1 + round(double($tx - $rx1) / $site_width) * $site_width}]
+    for {set step 0} {$step * $site_width <= $x_window} {incr step} {
+      if {$best ne "" && $step * $site_width + $dy >= $best_distance} {
+        break
+      }
+      set found 0
+      foreach x [list [expr {$centre + $step * $site_width}] [expr {$centre - $step * $site_width}]] {
+        set inside 0
+        foreach segment $segments {
+          if {$x >= [lindex $segment 0] && $x + $width <= [lindex $segment 1]} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside || [access_meets $occupancy [expr {$x + 1}] [expr {$x + $width - 1}]] ||
+            [access_blocked $blockers $r $x $spans]} {
+          continue
+        }
+        set distance [expr {$dy + abs($x - $tx)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $r $x $ry1 $orient]
+          set best_distance $distance
+        }
+        set found 1
+        break
+      }
+      if {$found} {
+        break
+      }
+    }
+  }
+  return $best
+}
+
+# Moves each new cell whose pins are blocked to the free, unblocked place,
+# near its own or near the centre of its nets' other pins, that gives its
+# nets the shorter half perimeter; with improve set, every other new cell
+# of logic also moves to the free, unblocked place nearest that centre if
+# it shortens its nets by 2 um or more: the cells that the first form moved
+# to the nearest free place (median 15 um) took the counters' nets from
+# 1,648 to 2,315 um on the worst path, and it missed setup by 1.793 ns
+# routed (run eco-route-15). Returns the cells blocked, moved while blocked,
+# left blocked for want of a place, and moved to shorten their nets
+proc clear_pin_access {new_cells held {rows_window 8} {x_window 60000} {improve 0}} {
   set block [ord::get_db_block]
   set rows [access_rows]
   set blockers [access_blockers $held $rows]
@@ -239,6 +381,7 @@ proc clear_pin_access {new_cells held {rows_window 8} {x_window 60000}} {
   set moved 0
   set stuck 0
   set blocked_cells 0
+  set improved 0
   foreach inst $new_cells {
     set box [$inst getBBox]
     lassign [access_row_range $rows [$box yMin] [$box yMax]] r0 r_last
@@ -246,11 +389,20 @@ proc clear_pin_access {new_cells held {rows_window 8} {x_window 60000}} {
       continue
     }
     lassign [$inst getLocation] x0 y0
+    set orient0 [$inst getOrient]
     set master [$inst getMaster]
-    if {![access_blocked $blockers $r0 $x0 [access_pin_spans $master [$inst getOrient]]]} {
+    set blocked [access_blocked $blockers $r0 $x0 [access_pin_spans $master $orient0]]
+    if {!$blocked && (!$improve || [access_fixed_kind $inst])} {
       continue
     }
-    incr blocked_cells
+    set nets [access_nets $inst]
+    set target [access_target $inst $nets]
+    if {!$blocked && ![llength $target]} {
+      continue
+    }
+    if {$blocked} {
+      incr blocked_cells
+    }
     set width [$master getWidth]
     # the cell's own place counts as free while it looks for another
     set own [dict exists $merged_rows $r0]
@@ -258,62 +410,38 @@ proc clear_pin_access {new_cells held {rows_window 8} {x_window 60000}} {
       set kept [dict get $merged_rows $r0]
       dict set merged_rows $r0 [access_without $kept $x0 [expr {$x0 + $width}]]
     }
+    set candidates {}
+    if {$blocked} {
+      lappend candidates [access_find $rows $merged_rows $blockers $master $x0 $y0 $rows_window $x_window]
+    }
+    if {[llength $target]} {
+      lappend candidates [access_find $rows $merged_rows $blockers $master {*}$target $rows_window $x_window]
+    }
+    set hpwl0 [access_hpwl $nets]
     set best ""
-    set best_distance ""
-    for {set r [expr {max(0, $r0 - $rows_window)}]} {$r <= min([llength $rows] - 1, $r0 + $rows_window)} {incr r} {
-      lassign [lindex $rows $r] ry1 ry2 segments orient site_width
-      lassign [lindex $segments 0] rx1
-      lassign [lindex $segments end] - rx2
-      if {$ry2 - $ry1 != [$master getHeight]} {
+    set best_hpwl [expr {$blocked ? "" : $hpwl0 - 2000}]
+    foreach candidate $candidates {
+      if {$candidate eq ""} {
         continue
       }
-      set dy [expr {abs($ry1 - $y0)}]
-      if {$best ne "" && $dy >= $best_distance} {
-        continue
-      }
-      set spans [access_pin_spans $master $orient]
-      set occupancy [expr {[dict exists $merged_rows $r] ? [dict get $merged_rows $r] : {{} {}}}]
-      set centre [expr {$rx1 + round(double($x0 - $rx1) / $site_width) * $site_width}]
-      for {set step 0} {$step * $site_width <= $x_window} {incr step} {
-        if {$best ne "" && $step * $site_width + $dy >= $best_distance} {
-          break
-        }
-        set found 0
-        foreach x [list [expr {$centre + $step * $site_width}] [expr {$centre - $step * $site_width}]] {
-          set inside 0
-          foreach segment $segments {
-            if {$x >= [lindex $segment 0] && $x + $width <= [lindex $segment 1]} {
-              set inside 1
-              break
-            }
-          }
-          if {!$inside} {
-            continue
-          }
-          if {[access_meets $occupancy [expr {$x + 1}] [expr {$x + $width - 1}]]} {
-            continue
-          }
-          if {[access_blocked $blockers $r $x $spans]} {
-            continue
-          }
-          set distance [expr {$dy + abs($x - $x0)}]
-          if {$best eq "" || $distance < $best_distance} {
-            set best [list $r $x $ry1 $orient]
-            set best_distance $distance
-          }
-          set found 1
-          break
-        }
-        if {$found} {
-          break
-        }
+      lassign $candidate r x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      set hpwl [access_hpwl $nets]
+      if {$best_hpwl eq "" || $hpwl < $best_hpwl} {
+        set best $candidate
+        set best_hpwl $hpwl
       }
     }
+    $inst setOrient $orient0
+    $inst setLocation $x0 $y0
     if {$best eq ""} {
       if {$own} {
         dict set merged_rows $r0 $kept
       }
-      incr stuck
+      if {$blocked} {
+        incr stuck
+      }
       continue
     }
     lassign $best r x y orient
@@ -325,9 +453,13 @@ proc clear_pin_access {new_cells held {rows_window 8} {x_window 60000}} {
     set intervals [lmap a $starts b $ends {list $a $b}]
     lappend intervals [list $x [expr {$x + $width}]]
     dict set merged_rows $r [access_merge $intervals]
-    incr moved
+    if {$blocked} {
+      incr moved
+    } else {
+      incr improved
+    }
   }
-  return [list $blocked_cells $moved $stuck]
+  return [list $blocked_cells $moved $stuck $improved]
 }
 
 # a merged interval list with [a, b] taken out (a cell's own place)

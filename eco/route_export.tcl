@@ -38,18 +38,22 @@ odb::dbDatabase_destroy $copy
 # DEF, every one came back whole, run eco-route-12)
 write_def $eco/5_repair_held.def
 
-# new cells with a pin under held wires move to free sites (eco/access.tcl)
-proc clear_new_cells {label} {
+# new cells with a pin under held wires move to free sites, and the new
+# cells of logic to free sites nearer the other pins of their nets, in
+# passes (eco/access.tcl)
+proc clear_new_cells {label passes} {
   set new_cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $::released_cells [$inst getName]]} {
       lappend new_cells $inst
     }
   }
-  lassign [clear_pin_access $new_cells [held_nets] 16 100000] blocked moved stuck
-  puts "route: $label: $blocked new cells had a signal pin under held wires, $moved moved to free sites, $stuck found none"
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    lassign [clear_pin_access $new_cells [held_nets] 16 100000 1] blocked moved stuck improved
+    puts "route: $label, pass $pass: $blocked new cells had a signal pin under held wires, $moved moved to free sites, $stuck found none; $improved moved nearer their nets' other pins"
+  }
 }
-clear_new_cells "pin access before the repair"
+clear_new_cells "placement among the held wires before the repair" 5
 
 # The ECO's cones, sized at the placement's estimates, looked met; routed,
 # their first gates drove up to 90 fF over 375 um and the read mux missed
@@ -100,7 +104,7 @@ foreach inst [$block getInsts] {
   }
 }
 legalize_only $movable
-clear_new_cells "pin access after the repair"
+clear_new_cells "placement among the held wires after the repair" 2
 check_placement -verbose
 
 # the route stage reads the design as DEF (hold_wires): the wires of every

@@ -209,7 +209,7 @@ dict for {name inst} $moved {
     lappend new_moved $inst
   }
 }
-lassign [clear_pin_access $new_moved [held_nets] 16 100000] blocked cleared stuck
+lassign [clear_pin_access $new_moved [held_nets] 16 100000 0] blocked cleared stuck
 puts "route: repair round $round: $blocked sized or added cells had a signal pin under held wires, $cleared moved to free sites, $stuck found none"
 # the resizer itself takes the wires off the nets that it changed
 dict for {name inst} $moved {
