@@ -123,3 +123,6 @@ eco-route-12,2026-12-25,tfb_chip,make eco at da64c5c on clean-build-2 and route-
 eco-route-13,2026-12-25,tfb_chip,ECO layout with the released wires held (route stage at 72ed460 then its repair loop at 0ee6eed; 361 released nets freed; final),0.000,0.000,0.034,0,,29835,515248
 eco-signoff-2,2026-12-25,tfb_chip,signoff run of the ECO on eco-route-13 (stopped after 16 checks: routing failed on 8206 Metal2 minimum-area faults from dropped router patches; frozen equiv lvs slack passed),,,,,,,
 eco-signoff-3,2026-12-26,tfb_chip,signoff run of the ECO on eco-route-13 with patches copied back (FAIL: routing drc lvs record; goals open: nets_rerouted 7726; 27 passed),0.000,,0.051,,,,515250
+eco-route-14,2026-12-26,tfb_chip,ECO route stage at 26ab587 with the router's patches held (stopped in the route's second pass: first pass left 963 Metal2 shorts between held wires and new nets and freed 361 held nets),,,,,,,
+eco-route-15,2026-12-26,tfb_chip,ECO route stage at 8573e7d with blocked new cells moved to the nearest free place (8 held nets freed; routed setup -1.793 sized to -0.574; stopped in repair round 2),-0.574,,0.034,,,,
+eco-route-16,2026-12-26,tfb_chip,ECO route stage at bde20e2 with the new cells placed among the held wires (1 held net freed; routed setup met at the first extraction; final),0.000,0.000,0.034,0,,29833,515226
