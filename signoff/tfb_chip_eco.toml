@@ -26,10 +26,17 @@ max = 1420
 figure = "cells_moved"
 max = 0
 
-# the cones' 1,231 output nets and their 406 inputs, with the same allowance
+# the nets that the figure counts as rerouted: the cones' 1,231 output nets,
+# their 406 inputs, and the 628 nets of the old cones' gates that the cone
+# stage removes (its report lists them), with the same allowance of 15%:
+# 2,265 nets, 2,605 with the allowance. The goal was first set at 1,900
+# from the first two alone; the sign-off's figure counts the removed nets
+# too (2,460 in run eco-signoff-4: 1,347 new, 484 with changed pins, 628
+# removed and 1 released net routed again, read from the check's exported
+# DEF files), so it was set again from the cone stage's counts
 [[goal]]
 figure = "nets_rerouted"
-max = 1900
+max = 2600
 
 [[mode]]
 name = "func"
