@@ -284,11 +284,16 @@ proc restore_held_wires {copy_db {nets ""}} {
   return $restored
 }
 
-# Each named net whose wires differ from the copy's, patches included, takes
-# the copy's wires, if the copy's net has the same pins. An extraction drops
-# the router's patches from every wire of the database (wire_patches), so a
-# session that extracts copies the wires back from the DEF that it read
-# before it writes the database
+# Each named net takes the copy's wires, if the copy's net has the same pins.
+# An extraction drops the router's patches from every wire of the database
+# (wire_patches) and writes each wire again as one connected path: a held
+# wire that kept its shapes then went out to DEF as a path where the
+# released DEF has separate segments, and the stream drew the short stub
+# from an SRAM's pin to a jog of u_oscillator/table_rdata[15] with a notch
+# at the corner, one Metal2 width and one spacing marker that the released
+# layout does not have (run eco-signoff-4). So a session that extracts
+# copies every wire back from the DEF that it read before it writes the
+# database, whether or not its shapes changed
 proc copy_wires {copy_db nets} {
   set copy [[$copy_db getChip] getBlock]
   set copied 0
@@ -297,16 +302,12 @@ proc copy_wires {copy_db nets} {
     if {$source eq "NULL" || [$source getWire] eq "NULL" || [net_pins $source] ne [net_pins $net]} {
       continue
     }
-    set print [wire_print [$source getWire]]
     if {[$net getWire] ne "NULL"} {
-      if {[wire_print [$net getWire]] eq $print} {
-        continue
-      }
       odb::dbWire_destroy [$net getWire]
     }
     set wire [odb::dbWire_create $net]
     $wire append [$source getWire]
-    if {[wire_print $wire] ne $print} {
+    if {[wire_print $wire] ne [wire_print [$source getWire]]} {
       error "the wires of [$net getName] changed in the copy"
     }
     incr copied

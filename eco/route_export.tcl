@@ -31,7 +31,7 @@ puts "route: [dict size $held] released nets keep their wires, $changed nets new
 # every wire (wire_patches in eco/held.tcl): each held net takes its wires
 # again, patches included, from the released layout's DEF, before any route
 set copy [open_copy $released_def]
-puts "route: [copy_wires $copy [held_nets]] held nets took their released wires with their patches again"
+puts "route: [copy_wires $copy [held_nets]] held nets took their released wires again, patches included"
 odb::dbDatabase_destroy $copy
 # the held wires as they stand, for restore_held_wires (copied from a
 # second database read from the .odb, a released wire came back empty; from
