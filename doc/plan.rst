@@ -776,16 +776,35 @@ extraction with every wire standing; the resizer keeps the hold repair. A
 net whose wires the resizer took off around a released cell that it sized,
 put back afterwards, takes them again from the stage's input.
 
-The route stage does not yet keep the detailed router's minimum-area and
-notch patches. The extractions of the clock stage and of the repair rounds
-drop them from the wires in the database, the released ones included, and
-the sign-off's routing check found 8,206 Metal2 minimum-area faults on the
-ECO's layout (run ``eco-signoff-2``). Copying the wires back with their
-patches at the stage's end added spacing faults and shorts beside new wires
-that had been routed without those patches standing (run
-``eco-signoff-3``). The patches have to stand before the route: the
-released wires taken with their patches from the released layout, and no
-database written after an extraction. Every
+The detailed router's minimum-area and notch patches stand throughout the
+stage. An extraction drops them from every wire in the database, the
+released ones included, and writes each wire again as one connected path;
+the clock stage's and the repair rounds' extractions left 8,206 Metal2
+minimum-area faults on an earlier layout (run ``eco-signoff-2``), and a held
+wire written again as one path went out to the stream with a notch at an
+SRAM pin (run ``eco-signoff-4``). Copying the patches back only at the
+stage's end added spacing faults and shorts beside new wires routed without
+them (run ``eco-signoff-3``). So, before the route, every held net takes its
+wires as written in the released layout's DEF, patches included; each route
+gives the routers the patches as obstructions with the rest of the held
+shapes; and each repair round, after its extraction, copies every wire back
+from the DEF of the route that it judged before it writes the database. The
+stage's held-wire check compares the patches too.
+
+A new cell placed under a held Metal2 wire has no access left at its pins:
+the route's first pass then left 963 shorts between held wires and new nets
+at 452 new cells, and freed 361 held nets (run ``eco-route-14``). Before the
+repair on the global route, each new cell with a signal pin that has no place
+for a Via1 clear of the held shapes moves to free sites, in rows of its
+height within 16 rows and 100 um: to the nearest free place or the one
+nearest the other pins of its nets, whichever gives its nets the shorter
+half perimeter, and every other new cell of logic (no flop and no cell on a
+clock net) moves nearer the other pins of its nets when that shortens them,
+in five passes, and two more after the repair. Moved to the nearest free
+place alone, the counters' worst path took 40% more wire and missed setup by
+1.793 ns routed (run ``eco-route-15``); placed so, the first pass left one
+violation, one released net was freed, and setup was met at the first
+extraction (run ``eco-route-16``). Every
 released sink's clock arrival is still compared with 1.0 against that sink's
 own slack on the sign-off's extraction, flat at both corners
 (``eco-compare``). The global router's own antenna repair stopped with signal
