@@ -832,14 +832,25 @@ layout, abstract and timing views are those of 1.0. The top's cells keep
 their places. The ECO adds 64 count flops, and lane N's sixteen join scan
 chain N, so each chain is 16 flops longer than in 1.0 (2,633, 2,633, 2,633
 and 2,632). The ECO's route stage holds the released wires and routes the
-new and changed nets and the released nets that stand in their way, about
-2,200 of the top's 28,500 nets (run ``eco-route-13``); the top's stream, netlist and parasitics of
-1.1 replace those of 1.0 whole all the same.
+new and changed nets: 1,831 of the top's 28,569 nets, with one released net
+routed again where it stood over a new cell's pins (run ``eco-route-18``);
+the other 26,737 released nets keep their wires as released. The sign-off
+counts 2,460 rerouted nets, the 628 nets removed with the old cones
+included. The top's stream, netlist and parasitics of 1.1 replace those of
+1.0 whole all the same.
 
-Release 1.1 is not signed off. Its layout from the route stage that holds
-the released wires (``eco-route-13``) meets timing and passes the
-equivalence, frozen-layout and LVS checks of its sign-off, but fails the
-routing and DRC checks on minimum-area faults, since the stage drops the
-detailed router's patches (runs ``eco-signoff-2`` and ``eco-signoff-3``);
-its state and figures are in the README. The hand-off files of 1.1 (``make
-handoff-eco``) have not been made: the files listed above are those of 1.0.
+Release 1.1's ECO layout ``eco-route-18`` is signed off (``eco-signoff-5``,
+``SIGNOFF PASS``) and passes the project's own checks (``eco-checks-2``),
+on a 1.0 build made from an empty build folder (run ``clean-build-3``). At
+the pins it keeps the margins of 1.0: ADC capture spread 0.308 ns at most,
+least margin 0.096 ns (DAC lane 2 setup at slow), as in the lane table of
+1.0. Every released sink's clock arrival lies within that sink's own slack
+of its 1.0 arrival at both corners; the largest change is 0.039 ns, and the
+least budget left 0.020 ns, at the kick capture SRAM's clock pin. The
+figures are in the README.
+
+Release 1.1 is not yet released: it waits for one ``make signoff`` of a
+single commit from an empty build folder, as release 1.0 had. The hand-off
+files of 1.1 (``make handoff-eco``) were made on the build of
+``clean-build-3`` and read back there (README, Status); until the release,
+the files listed above are those of 1.0.

@@ -128,3 +128,4 @@ eco-route-15,2026-12-26,tfb_chip,ECO route stage at 8573e7d with blocked new cel
 eco-route-16,2026-12-26,tfb_chip,ECO route stage at bde20e2 with the new cells placed among the held wires (1 held net freed; routed setup met at the first extraction; final),0.000,0.000,0.034,0,,29833,515226
 eco-signoff-4,2026-12-26,tfb_chip,partial signoff runs of the ECO on eco-route-16 (routing and lvs clean; drc one M2.a and one M2.b marker at a held wire written again as one path; nets_rerouted 2460),0.000,,0.051,,2,29833,515226
 eco-route-17,2026-12-26,tfb_chip,ECO route stage at 236df5b with every wire copied back from the DEF that a session read (held nets' DEF text as released; final),0.000,0.000,0.034,0,,29833,515226
+eco-route-18,2026-12-26,tfb_chip,ECO layout on the clean build of clean-build-3 (make eco at 236df5b from the route stage; final),0.000,0.000,0.034,0,,29833,515226

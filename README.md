@@ -25,7 +25,7 @@ which make applies to a copy in the build folder.
 | release | commit | tag | what it holds | state |
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | not signed off; the ECO's layout fails the routing check on the router's patches (see below) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | signed off (`eco-signoff-5`, `SIGNOFF PASS`) on the layout `eco-route-18`, made on a 1.0 build from an empty build folder; not released until one `make signoff` of a single commit has passed (see below) |
 
 ## Status
 
@@ -53,33 +53,42 @@ netlist and DEF equal byte for byte to those of the clean build of
 `SIGNOFF PASS` (30 and 31 passed, the lock compared), and `make own-checks`
 (`chip-checks-16`) passed with the figures of the table below.
 
-Release 1.1 is not signed off. Its first layout, `eco-route-3`, routed
-every net of the top again, and its sign-off `eco-signoff-1` failed
-(runs/eco_route_3.rst, runs/eco_signoff_1.rst, runs/eco_checks_1.rst) on one
-TM2.bR marker beside the rerouted `core_clk` trunk, on `record`, and on the
-goal of rerouted nets (18,663 against 1,900).
+Release 1.1's ECO layout is signed off, and all its own checks pass, on a
+build of this session's clean checkout (runs/clean_build_3.rst):
 
-The route stage now holds the released wires and routes only the new and
+- `clean-build-3`: a clean checkout with an empty build folder and the
+  locked files beside it ran `make signoff FLOW_THREADS=9 JOBS=5` from
+  02:35 UTC on 2026-12-26. `channel-signoff-10` and `chip-signoff-13` gave
+  `SIGNOFF PASS` (30 and 31 passed), the chip's netlist and DEF equal to
+  those of release 1.0, and `make own-checks` (`chip-checks-17`) passed
+  with the figures of the table below.
+- The checkout was fast-forwarded three times while 1.0 was built (changes
+  to the ECO's route stage, its goal and pending list only), and make was
+  stopped before the ECO's sign-off, since `eco-signoff-4` had found one
+  DRC fault on the ECO layout that the run had just made. The ECO was then
+  made again from its route stage at `236df5b` (`eco-route-18`), and
+  signed off by the recipe of `make signoff-tfb_chip_eco` at `0e1b6fd`.
+- `eco-signoff-5`: `SIGNOFF PASS tfb_chip-eco1: 32 passed; not
+  applicable: rebuilt, faults`, with nothing pending.
+- `eco-checks-2`: `make own-checks-eco` passes, every released sink's clock
+  arrival within its own slack against 1.0 (largest change 0.039 ns).
+
+So release 1.1 has not yet had the one `make signoff` of a single commit,
+from an empty build folder, that release 1.0 had; until it has, it is not
+released, and `make handoff-eco` and `signoff run --release` on this build
+are previews of that release (runs/clean_build_3.rst).
+
+The route stage holds the released wires and routes only the new and
 changed nets and the released nets that stand in their way (Genesee-TFB
-plan, Release 1.1). Its timing and repairs run in the released database,
-since a design read from DEF lost the module hierarchy and with it the
-parasitics of every net below the top (`eco-route-11`). Its layout
-`eco-route-13` (runs/eco_route_13.rst), on a copy of the clean 1.0 build,
-held the wires of 26,380 released nets as released, routed 361 released
-nets again where they stood over new cells' pin access, and met setup
-(0.000 ns, the release's borrowing latch) and hold (+0.034 ns at fast) on the
-flow's extraction. Its whole sign-off run `eco-signoff-2` was stopped after
-16 checks to remake the layout: `frozen`, `equiv`, `lvs`, `slack`,
-`electrical`, `antenna` and the rest passed, and `routing` failed on 8,206
-Metal2, 1,194 Metal3 and 333 Metal4 minimum-area faults and 3 Metal2 spacing
-faults, because the stage's extractions drop the detailed router's patches,
-the released wires' included (runs/eco_signoff_2.rst). Copying the patches
-back at the stage's end made it worse (`eco-signoff-3`: shorts and spacing
-faults beside new wires, and `lvs` failed), and was taken out again. Not
-run for 1.1 therefore: a sign-off with routing clean, its own checks on the
-sign-off's exports, `signoff run --release`, `make handoff-eco` with
-`check-handoff`, the latency run on its netlist, and the clean `make
-signoff` of all three configurations.
+plan, Release 1.1). Before the route it takes every held wire with the
+detailed router's patches from the released layout, places the new cells
+where the held wires leave their pins an access, and copies every wire back
+after each extraction. Its layout routed 1,831 new and changed nets, freed
+one released net, held 26,737 released wires as released (their DEF text
+equal to the released DEF's), and met setup at its first extraction
+(`eco-route-16` to `eco-route-18`). Earlier layouts of the ECO failed their
+sign-off on the router's dropped patches (`eco-signoff-2`, `eco-signoff-3`)
+or on routing every net again (`eco-signoff-1`).
 
 The open rows of release 1.1 are in signoff/pending. The known limits of the
 checks are listed at the end of the integration manual and in
@@ -110,22 +119,33 @@ runs/runs.csv and the recorded figures in runs/signoff.csv.
 | mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 100% |
 | power (workload) | - | 23.7 mW | 188.3 mW, the four partitions included |
 
-Release 1.1's only complete ECO layout, made by the route stage that routed
-every net again, against the same targets (chip level; the partition is
-that of 1.0):
+Release 1.1's ECO layout against the same targets (chip level; the
+partition is that of 1.0):
 
-| target | limit | ECO layout `eco-route-3` (`eco-signoff-1`, `eco-checks-1`) |
+| target | limit | ECO layout `eco-route-18` (`eco-signoff-5`, `eco-checks-2`) |
 |---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.043 ns; flat 0.000 ns (the borrowing latch) |
-| hold, func, slow and fast | >= 0 | +0.037 ns; flat -0.000 ns at fast, missed at one new scan input (pending) |
-| core_clk skew over every sink, flat | <= 0.7 ns | 0.654 ns at slow, 0.411 ns at fast, over 9,323 sinks |
-| clocks, electrical, IR, LVS, equivalence | per signoff | pass |
-| DRC | clean | one TM2.bR marker (pending) |
-| ADC capture spread and margins, DAC pin skew | <= 0.6 ns, >= 0 | spread 0.307 ns, least margin 0.122 ns |
+| setup, func, slow_1p08V_125C | >= 0 | 0.000 ns (the borrowing latch); flat 0.000 ns |
+| hold, func, slow and fast | >= 0 | +0.051 ns at fast; flat +0.029 ns at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 3.340 to 3.940 ns at slow, 1.402 to 1.789 ns at fast |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.600 ns at slow, 0.387 ns at fast, over 9,323 sinks |
+| released sinks' clock arrivals against 1.0 | within each sink's slack | largest change 0.039 ns, least budget left 0.020 ns, 79,056 sink tables |
+| port skew at the port registers | per signoff | 0.443 ns |
+| clock pin slew at typical | <= 150 ps | 111.3 ps |
+| clocks, electrical, IR, LVS, equivalence, routing | per signoff | pass (IR 0.61%, 7.28 mV) |
+| DRC | clean | clean (filled and sealed stream) |
+| ADC capture spread and margins, DAC pin skew | <= 0.6 ns, >= 0 | spread 0.308 ns, least margin 0.096 ns |
 | scan chains | every chain shifts | 4 chains of 2,633, 2,633, 2,633, 2,632 |
-| cells added, moved | goals 1,420, 0 | 1,341, 0 (628 removed, 0 resized) |
-| nets rerouted | goal 1,900 | 18,663, every net (pending) |
-| power (workload) | - | 188.9 mW |
+| utilization as the plan defines it | - | 24.3% routed |
+| cells added, moved | goals 1,420, 0 | 1,347, 0 (628 removed, 0 resized) |
+| nets rerouted | goal 2,600 | 2,460 (1,347 new, 484 with changed pins, 628 removed, 1 released net routed again) |
+| lines and branches covered; mutants caught | 90%; 85%, 70% in control | 97.9%, 96.0%; 96.7%, control 100% |
+| power (workload) | - | 189.0 mW |
+
+The goal of rerouted nets was first set at 1,900 from the cones' new and
+input nets alone; the sign-off's figure also counts the nets removed with
+the old cones, and the goal was set again from the cone stage's counts with
+them, before `eco-signoff-5` (signoff/tfb_chip_eco.toml says how).
 
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
