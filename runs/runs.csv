@@ -129,3 +129,4 @@ eco-route-16,2026-12-26,tfb_chip,ECO route stage at bde20e2 with the new cells p
 eco-signoff-4,2026-12-26,tfb_chip,partial signoff runs of the ECO on eco-route-16 (routing and lvs clean; drc one M2.a and one M2.b marker at a held wire written again as one path; nets_rerouted 2460),0.000,,0.051,,2,29833,515226
 eco-route-17,2026-12-26,tfb_chip,ECO route stage at 236df5b with every wire copied back from the DEF that a session read (held nets' DEF text as released; final),0.000,0.000,0.034,0,,29833,515226
 eco-route-18,2026-12-26,tfb_chip,ECO layout on the clean build of clean-build-3 (make eco at 236df5b from the route stage; final),0.000,0.000,0.034,0,,29833,515226
+handoff-3,2026-12-26,tfb_chip,make handoff-eco and check-handoff on the build of clean-build-3 (20 files of eco-route-18; 17 views read back),,,,,,,

@@ -75,8 +75,11 @@ build of this session's clean checkout (runs/clean_build_3.rst):
 
 So release 1.1 has not yet had the one `make signoff` of a single commit,
 from an empty build folder, that release 1.0 had; until it has, it is not
-released, and `make handoff-eco` and `signoff run --release` on this build
-are previews of that release (runs/clean_build_3.rst).
+released and has no tag. On the same build, `make handoff-eco` wrote the
+ECO's hand-off and `make check-handoff` read all 17 views back (`handoff-3`,
+runs/handoff_3.rst). Not run for 1.1: the latency run on the ECO's netlist
+(`make latency`, whose script builds the bench from rtl/, tb/ and model/ as
+released and from the sign-off folders named `tfb_chip` and `tfb_channel`).
 
 The route stage holds the released wires and routes only the new and
 changed nets and the released nets that stand in their way (Genesee-TFB
@@ -165,7 +168,7 @@ listed in runs/bench_4.rst.
 | `make check-handoff` | reads every hand-off view back into the tool that would use it (KLayout, OpenROAD, OpenSTA) and checks the pin list and manifest |
 | `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
 | `make eco` | release 1.1's ECO alone on an existing 1.0 build: synthesis of the patched copy, cones, scan, placement, clock, repair, route and the sealed, filled stream in build/tfb_chip_eco |
-| `make handoff-eco HANDOFF_RUN=NAME` | after the ECO's whole sign-off run, build/handoff_eco: the hand-off of `make handoff` with the ECO's layout, netlist, extraction, constraints, chip abstract, pin list, lane table and pin margins, and the partition of 1.0; read back with `make check-handoff HANDOFF=build/handoff_eco`; not run yet: the ECO's layout is not signed off |
+| `make handoff-eco HANDOFF_RUN=NAME` | after the ECO's whole sign-off run, build/handoff_eco: the hand-off of `make handoff` with the ECO's layout, netlist, extraction, constraints, chip abstract, pin list, lane table and pin margins, and the partition of 1.0; read back with `make check-handoff HANDOFF=build/handoff_eco`; run on the build of `clean-build-3` (`handoff-3`) |
 | `make own-checks-eco` | the project's own checks again on the ECO's layout and sign-off exports, and every released sink's clock arrival held to its own slack against 1.0 (`eco-budget`, `eco-compare`) |
 
 The project's own checks cover what the sign-off command does not measure:
