@@ -55,3 +55,13 @@ the partition passed in its own run; the equivalence holds the scan inputs
 low; 30 of 11,242 compare points of the RTL check rest on 20,000 random
 cycles; mutant 18 (the request FIFO's read pointer synchroniser) survives
 as in runs/bench_4.rst and runs/bench_5.rst.
+
+Recorded figures
+----------------
+
+Run ``eco-record-1`` is ``signoff run signoff/tfb_chip_eco.toml -j 4 --only
+size,placement,routing,power,slack,exceptions,bench,constrained --record``
+on the same build and layout, 06:40 to 07:01 UTC: every check it ran passed,
+and it wrote the 19 figures of ``tfb_chip-eco1`` to runs/signoff.csv in
+place of those of ``eco-signoff-3`` (cell area 515,226 um2, hold +0.051139
+ns, power 188.955 mW, 3,582,030 um of wire; the others unchanged).

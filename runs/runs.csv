@@ -130,3 +130,10 @@ eco-signoff-4,2026-12-26,tfb_chip,partial signoff runs of the ECO on eco-route-1
 eco-route-17,2026-12-26,tfb_chip,ECO route stage at 236df5b with every wire copied back from the DEF that a session read (held nets' DEF text as released; final),0.000,0.000,0.034,0,,29833,515226
 eco-route-18,2026-12-26,tfb_chip,ECO layout on the clean build of clean-build-3 (make eco at 236df5b from the route stage; final),0.000,0.000,0.034,0,,29833,515226
 handoff-3,2026-12-26,tfb_chip,make handoff-eco and check-handoff on the build of clean-build-3 (20 files of eco-route-18; 17 views read back),,,,,,,
+eco-record-1,2026-12-26,tfb_chip,signoff --only size placement routing power slack exceptions bench constrained --record on eco-route-18 (19 figures of tfb_chip-eco1 renewed in runs/signoff.csv),0.000,,0.051,,,,515226
+eco-signoff-5,2026-12-26,tfb_chip,whole signoff run of the ECO on eco-route-18 in the build of clean-build-3 (SIGNOFF PASS; 32 passed),0.000,,0.051,,0,29833,515226
+clean-build-3,2026-12-26,both,make signoff from an empty build folder at 26ab587 fast-forwarded to c5de449 while 1.0 was built; stopped before the ECO's sign-off (chip netlist and DEF equal to the clean build of cb2fa41),,,,,,,
+channel-signoff-10,2026-12-26,tfb_channel,signoff run on clean-build-3 (PASS: 30 passed),0.244,,0.047,,,,
+chip-signoff-13,2026-12-26,tfb_chip,signoff run on clean-build-3 (PASS: 31 passed),0.000,,0.051,,,,504753
+chip-checks-17,2026-12-26,tfb_chip,own checks on clean-build-3 (PASS; flat setup 0.000 hold 0.029 at fast),0.000,,0.029,,,,
+eco-checks-2,2026-12-26,tfb_chip,own checks of the ECO on eco-route-18 and eco-signoff-5 (PASS; largest released clock arrival change 0.039 ns),0.000,,0.029,,,,

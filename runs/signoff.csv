@@ -40,17 +40,17 @@ tfb_chip-eco1,bench_latency_max_cycles,19.441
 tfb_chip-eco1,bench_latency_spread_ns,0
 tfb_chip-eco1,bench_power_from_ns,3.10028e+06
 tfb_chip-eco1,bench_power_to_ns,3.28876e+06
-tfb_chip-eco1,cell_area_um2,515248
+tfb_chip-eco1,cell_area_um2,515226
 tfb_chip-eco1,core_area_um2,7.06121e+06
 tfb_chip-eco1,die_area_um2,1.1441e+07
 tfb_chip-eco1,excepted_endpoints,916
 tfb_chip-eco1,exceptions,16
-tfb_chip-eco1,hold_slack_ns,0.05118
+tfb_chip-eco1,hold_slack_ns,0.051139
 tfb_chip-eco1,max_delays_ns,18.5034
 tfb_chip-eco1,multicycles,1
 tfb_chip-eco1,period_ns,8.5034
-tfb_chip-eco1,power_mw,188.932
+tfb_chip-eco1,power_mw,188.955
 tfb_chip-eco1,setup_slack_ns,0
 tfb_chip-eco1,synth_cells,18695
 tfb_chip-eco1,timed_endpoints,17698
-tfb_chip-eco1,wire_length_um,3.61657e+06
+tfb_chip-eco1,wire_length_um,3.58203e+06
