@@ -75,6 +75,22 @@ them is read by the 1.0 flow or its sign-off.
      - 06:22 to 06:38
      - ``0e1b6fd``
      - ``PASS own checks of the ECO`` (runs/eco_checks_2.rst)
+   * - ``signoff run signoff/tfb_chip_eco.toml --release`` (run
+       ``eco-release-1``)
+     - 06:29 to 07:20
+     - ``0e1b6fd``
+     - ``SIGNOFF PASS tfb_chip-eco1: 32 passed; not applicable: rebuilt,
+       faults``
+   * - ``make handoff-eco HANDOFF_RUN=eco-route-18``, then ``make
+       check-handoff HANDOFF=build/handoff_eco`` (run ``handoff-3``)
+     - 06:38 to 06:44
+     - ``0e1b6fd``
+     - 20 files; ``PASS hand-off read-back: 17 views``
+   * - ``signoff run ... --only size,placement,routing,power,slack,
+       exceptions,bench,constrained --record`` (run ``eco-record-1``)
+     - 06:40 to 07:01
+     - ``0e1b6fd``
+     - the ECO's 19 recorded figures in runs/signoff.csv renewed
 
 The ``-o`` option keeps make from taking the partition's abstract for out of
 date: the abstract is rewritten only when its text changes, so a new make

@@ -65,3 +65,18 @@ on the same build and layout, 06:40 to 07:01 UTC: every check it ran passed,
 and it wrote the 19 figures of ``tfb_chip-eco1`` to runs/signoff.csv in
 place of those of ``eco-signoff-3`` (cell area 515,226 um2, hold +0.051139
 ns, power 188.955 mW, 3,582,030 um of wire; the others unchanged).
+
+Release run
+-----------
+
+Run ``eco-release-1`` is ``signoff run signoff/tfb_chip_eco.toml --release
+-j 5 --out build/signoff/tfb_chip_eco_release`` on the same build and
+layout, at ``0e1b6fd`` with the locked files beside the checkout, 06:29 to
+07:20 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS tfb_chip-eco1: 32 passed; not applicable: rebuilt, faults
+
+Its ``record`` check read runs/signoff.csv as ``eco-record-1`` had left it
+in that checkout, the file committed in ``044af3b``.

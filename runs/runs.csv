@@ -137,3 +137,4 @@ channel-signoff-10,2026-12-26,tfb_channel,signoff run on clean-build-3 (PASS: 30
 chip-signoff-13,2026-12-26,tfb_chip,signoff run on clean-build-3 (PASS: 31 passed),0.000,,0.051,,,,504753
 chip-checks-17,2026-12-26,tfb_chip,own checks on clean-build-3 (PASS; flat setup 0.000 hold 0.029 at fast),0.000,,0.029,,,,
 eco-checks-2,2026-12-26,tfb_chip,own checks of the ECO on eco-route-18 and eco-signoff-5 (PASS; largest released clock arrival change 0.039 ns),0.000,,0.029,,,,
+eco-release-1,2026-12-26,tfb_chip,signoff run --release of the ECO on eco-route-18 in the build of clean-build-3 (SIGNOFF PASS; 32 passed),0.000,,0.051,,0,29833,515226

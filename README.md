@@ -25,7 +25,7 @@ which make applies to a copy in the build folder.
 | release | commit | tag | what it holds | state |
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | signed off (`eco-signoff-5`, `SIGNOFF PASS`) on the layout `eco-route-18`, made on a 1.0 build from an empty build folder; not released until one `make signoff` of a single commit has passed (see below) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts` by a functional ECO on the 1.0 layout (patch eco/lane_errors.patch) | signed off (`eco-signoff-5` and the release run `eco-release-1`, `SIGNOFF PASS`) on the layout `eco-route-18`, made on a 1.0 build from an empty build folder; not released until one `make signoff` of a single commit has passed (see below) |
 
 ## Status
 
@@ -54,7 +54,7 @@ netlist and DEF equal byte for byte to those of the clean build of
 (`chip-checks-16`) passed with the figures of the table below.
 
 Release 1.1's ECO layout is signed off, and all its own checks pass, on a
-build of this session's clean checkout (runs/clean_build_3.rst):
+build from an empty build folder of 2026-12-26 (runs/clean_build_3.rst):
 
 - `clean-build-3`: a clean checkout with an empty build folder and the
   locked files beside it ran `make signoff FLOW_THREADS=9 JOBS=5` from
@@ -72,6 +72,8 @@ build of this session's clean checkout (runs/clean_build_3.rst):
   applicable: rebuilt, faults`, with nothing pending.
 - `eco-checks-2`: `make own-checks-eco` passes, every released sink's clock
   arrival within its own slack against 1.0 (largest change 0.039 ns).
+- `eco-release-1`: `signoff run --release` on the same build, `SIGNOFF
+  PASS tfb_chip-eco1: 32 passed`.
 
 So release 1.1 has not yet had the one `make signoff` of a single commit,
 from an empty build folder, that release 1.0 had; until it has, it is not
@@ -93,7 +95,7 @@ equal to the released DEF's), and met setup at its first extraction
 sign-off on the router's dropped patches (`eco-signoff-2`, `eco-signoff-3`)
 or on routing every net again (`eco-signoff-1`).
 
-The open rows of release 1.1 are in signoff/pending. The known limits of the
+signoff/pending is empty: no sign-off item of either release is open. The known limits of the
 checks are listed at the end of the integration manual and in
 runs/chip_route_22.rst. Run records are in runs/, with the table in
 runs/runs.csv and the recorded figures in runs/signoff.csv.
