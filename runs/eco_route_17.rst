@@ -26,3 +26,20 @@ text of 26,737 of the 26,738 held nets equal, the one freed net aside
 nets differed in text with their shapes unchanged. No sign-off run was made
 on this layout; the same commit's route stage was run on the clean build of
 ``clean-build-3``.
+
+The stage's end check on a bad input
+------------------------------------
+
+In a scratch copy of the project (its own ``flow/`` and ``eco/``, the
+released build linked, the stage's lists copied), this run's
+``6_route_repaired.odb`` was extracted once more and written back, which
+drops every patch (49,714 patches on 19,931 nets before, none after, counted
+with ``wire_patches``). ``eco/route_finish.tcl`` then stopped as it must::
+
+   route: 8010 released nets kept their wires, 1 released nets routed again where they stood in the way
+   Error: route_finish.tcl, 42 18727 held nets lost or changed their released wires: _02_ _03_ _04_ _06_ _10_ _11_ _14_ _15_ ...
+
+A first try with ``flow/`` linked rather than copied ran the stage's end on
+this build's own database instead (``flow/common.tcl`` takes the project
+from its own place) and passed; it wrote this build's ``6_route.odb`` again
+from the same input.
