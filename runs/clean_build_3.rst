@@ -92,11 +92,15 @@ them is read by the 1.0 flow or its sign-off.
      - ``0e1b6fd``
      - the ECO's 19 recorded figures in runs/signoff.csv renewed
 
-The ``-o`` option keeps make from taking the partition's abstract for out of
-date: the abstract is rewritten only when its text changes, so a new make
-run finds ``views.done`` newer than ``tfb_channel.lef`` (the Makefile's
-hand-off comment says the same), and ``make -n eco`` without it planned the
-whole chip again.
+The ``-o`` option was a precaution. The partition's abstract is rewritten
+only when its text changes, so a new make run finds ``views.done`` newer
+than ``tfb_channel.lef`` (the Makefile's hand-off comment says the same),
+and ``make -n eco`` without it listed the whole chip flow again. A real run
+does not: with a Makefile of the same shape (a file whose rule has an empty
+recipe and a newer prerequisite, and a target that depends on it), ``make
+-n`` listed the target's recipe and ``make`` found the target up to date
+(GNU Make 4.4.1); ``make signoff`` itself runs ``make own-checks`` and
+``make own-checks-eco`` as new make runs of that kind.
 
 ``chip-checks-17`` gave the figures of release 1.0 again:
 

@@ -6,9 +6,10 @@ Run ``eco-checks-2`` is ``make own-checks-eco JOBS=5`` in the checkout of
 on the layout of ``eco-route-18`` and the exports of its sign-off run
 ``eco-signoff-5``; the release's budget tables come from that build's own
 1.0 sign-off ``chip-signoff-13``. Before it, ``views.done`` of the partition
-took the time of ``tfb_channel.lef`` (``touch -r``), since the checks'
-sub-makes do not take make's ``-o`` option and would have planned the whole
-chip again (runs/clean_build_3.rst).
+took the time of ``tfb_channel.lef`` (``touch -r``), as a precaution:
+the checks' sub-makes do not take make's ``-o`` option, and their dry run
+listed the whole chip flow, which a real run does not make again
+(runs/clean_build_3.rst).
 
 .. code-block:: text
 
