@@ -43,3 +43,18 @@ A first try with ``flow/`` linked rather than copied ran the stage's end on
 this build's own database instead (``flow/common.tcl`` takes the project
 from its own place) and passed; it wrote this build's ``6_route.odb`` again
 from the same input.
+
+Known weaknesses of the stage
+-----------------------------
+
+* The placement among the held wires judges a pin's access by one Via1
+  place clear of the held Metal1, Via1 and Metal2 shapes, each shape taken
+  over its row's whole height: on ``eco-route-14``'s database it flagged 777
+  new cells, where the route's report showed 452 blocked. The cells it moves
+  needlessly move nearer their nets or stay near, but they move.
+* The guard inside ``copy_wires`` (a copied wire must print as its source)
+  was not seen to fail on a bad input.
+* The global route's hold estimate at the kick capture SRAM's data pins
+  (-0.255 ns at fast) stays far from the extraction's (+0.034 ns or more).
+  Those nets are held, so the global-route repair leaves them, and the
+  stage's hold figure that counts is the repair rounds' on the extraction.
