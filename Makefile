@@ -12,8 +12,11 @@ ci:
 	$(MAKE) -j3 bench build/tfb_channel/3_place.odb build/tfb_chip/synth.v JOBS=$(CI_JOBS)
 	$(MAKE) early check-floorplan
 
-# the levels' runs and the ECO's may go side by side (make -j)
-bench: $(LEVELS:%=bench-%) bench-tfb_chip_eco
+# the levels' runs may go side by side (make -j); the chip's bench runs on
+# the patched copies
+bench: $(LEVELS:%=bench-%)
+
+bench-tfb_chip: sources
 
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/$*.bench
@@ -25,19 +28,19 @@ early: build/tfb_channel/3_place.odb build/tfb_chip/synth.v
 # both levels to gds
 layout: build/tfb_channel/final.gds build/tfb_chip/final.gds
 
-# the whole sign-off of each level and of release 1.1's ECO, then the
-# project's own checks on the release's and the ECO's results; the
-# partition's run goes beside the top's layout, the ECO's layout beside the
-# top's run, every part runs, and any failure fails the target
+# the whole sign-off of each level, then the project's own checks; the
+# partition's run goes beside the top's layout, every part runs, and any
+# failure fails the target
 signoff:
-	$(MAKE) -j3 $(LEVELS:%=signoff-%) signoff-tfb_chip_eco
+	$(MAKE) -j2 $(LEVELS:%=signoff-%)
 	status=0; \
-	for level in $(LEVELS) tfb_chip_eco; do \
+	for level in $(LEVELS); do \
 	  grep -qx 0 build/signoff/$$level.status || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
+
+signoff-tfb_chip: $(SRC)/tb/patched
 
 $(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
 	mkdir -p build/signoff
@@ -78,11 +81,10 @@ HANDOFF ?= build/handoff
 HANDOFF_RUN ?=
 # the build is handed over as it stands, with no layout prerequisite: the
 # partition's abstract is rewritten only when its text changes, so make would
-# take it for out of date after views.done and plan the whole chip again
-# HANDOFF_CHIP names the chip's build folder: build/tfb_chip for release
-# 1.0, build/tfb_chip_eco for release 1.1 (make handoff-eco), whose
-# partition is that of 1.0; HANDOFF_STA_VARS points the lane table and
-# the pin margins at that layout's whole sign-off run
+# take it for out of date after views.done and plan the whole chip again.
+# HANDOFF_CHIP and HANDOFF_CHIP_SIGNOFF name the chip's build folder and its
+# whole sign-off run, and HANDOFF_STA_VARS points the lane table and the pin
+# margins at that run
 HANDOFF_CHIP ?= build/tfb_chip
 HANDOFF_CHIP_SIGNOFF ?= build/signoff/tfb_chip
 HANDOFF_STA_VARS ?=
@@ -131,5 +133,3 @@ include scripts/sta_checks.mk
 include scripts/pin_checks.mk
 include scripts/handoff_checks.mk
 include scripts/latency.mk
-include scripts/eco_checks.mk
-include eco/eco.mk

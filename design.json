@@ -1,7 +1,7 @@
 {
   "top": "tfb_chip",
   "files": [
-    "rtl/*.sv"
+    "build/src/rtl/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -44,9 +44,9 @@
   "bench": {
     "top": "tfb_chip_tb",
     "files": [
-      "model/tfb_model.sv",
-      "tb/tfb_checker.sv",
-      "tb/tfb_chip_tb.sv"
+      "build/src/model/tfb_model.sv",
+      "build/src/tb/tfb_checker.sv",
+      "build/src/tb/tfb_chip_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,11 +61,13 @@
       "+test=identification",
       "+test=capture",
       "+test=warmup",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=counts",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/tfb_model.sv",
+  "model": "build/src/model/tfb_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

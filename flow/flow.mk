@@ -17,7 +17,37 @@ FLOW_RTL := $(wildcard rtl/*.sv)
 CHANNEL := build/tfb_channel
 CHIP := build/tfb_chip
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-views \
+# rtl/ stays as released in 1.0; the changes since are patches applied in
+# this order to a copy, and the testbench's to a copy of tb/ and model/. The
+# partition is built from rtl/ itself, so no patch may touch its files
+SRC := build/src
+RTL_PATCHES := patches/lane_errors.patch patches/lane_recovery.patch
+TEST_PATCHES := patches/lane_errors_tests.patch patches/lane_recovery_tests.patch
+
+$(SRC)/rtl/patched: $(FLOW_RTL) $(RTL_PATCHES)
+	rm -rf $(SRC)/rtl
+	mkdir -p $(SRC)
+	cp -r rtl $(SRC)/
+	for patch in $(RTL_PATCHES); do \
+	  if grep -E '^\+\+\+ b/rtl/(tfb_channel|tfb_sram_512x64)' $$patch; then \
+	    echo "$$patch changes a file of the partition"; exit 1; \
+	  fi; \
+	  patch -p1 --no-backup-if-mismatch -d $(SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+$(SRC)/tb/patched: $(TEST_PATCHES) $(wildcard tb/*.sv) $(wildcard model/*.sv)
+	rm -rf $(SRC)/tb $(SRC)/model
+	mkdir -p $(SRC)
+	cp -r tb model $(SRC)/
+	for patch in $(TEST_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+sources: $(SRC)/rtl/patched $(SRC)/tb/patched
+
+.PHONY: sources channel-synth channel-floorplan channel-place channel-cts channel-views \
         channel-route chip-synth chip-floorplan chip-place chip-cts chip-route check-floorplan check-floorplan-chip check-floorplan-fails \
         check-flow-fails
 
@@ -130,7 +160,7 @@ chip-route: $(CHIP)/final.odb
 
 # the partition is a hard macro, so its instances lose the parameters that
 # synthesis copies onto them
-$(CHIP)/synth.v: $(FLOW_RTL) flow/tfb_chip/config.mk constraints/tfb_chip.sdc
+$(CHIP)/synth.v: $(SRC)/rtl/patched flow/tfb_chip/config.mk constraints/tfb_chip.sdc
 	mkdir -p $(CHIP)/reports
 	$(call orfs_synth,tfb_chip,$@)
 	perl -0pi -e 's/tfb_channel #\(.*?\) (u_ch\d)/tfb_channel $$1/gs' $@
@@ -167,13 +197,14 @@ $(CHIP)/4_cts.odb: $(CHIP)/4_1_cts.odb flow/shift_hold.tcl
 $(CHIP)/4_2_balance.odb: $(CHIP)/4_cts.odb flow/tfb_chip/balance_stage.tcl flow/tfb_chip/balance.tcl
 	$(call stage,tfb_chip,$@,flow/tfb_chip/balance_stage.tcl)
 
-$(CHIP)/5_1_grt.odb: $(CHIP)/4_2_balance.odb flow/global_route.tcl flow/tfb_chip/global_route.tcl \
-                      flow/tfb_chip/shift_hold_grt.tcl
+$(CHIP)/5_1_grt.odb: $(CHIP)/4_2_balance.odb flow/global_route.tcl flow/tfb_chip/global_route.tcl
 	$(call stage,tfb_chip,$@,flow/global_route.tcl,FROM_STAGE=4_2_balance)
-	$(call stage,tfb_chip,$(CHIP)/5_1_shift,flow/tfb_chip/shift_hold_grt.tcl)
 
-$(CHIP)/5_2_route.odb: $(CHIP)/5_1_grt.odb flow/route.tcl
-	$(call stage,tfb_chip,$@,flow/route.tcl)
+$(CHIP)/5_1_shift.odb: $(CHIP)/5_1_grt.odb flow/tfb_chip/shift_hold_grt.tcl
+	$(call stage,tfb_chip,$@,flow/tfb_chip/shift_hold_grt.tcl)
+
+$(CHIP)/5_2_route.odb: $(CHIP)/5_1_shift.odb flow/route.tcl
+	$(call stage,tfb_chip,$@,flow/route.tcl,FROM_STAGE=5_1_shift)
 
 # on the routed and extracted chip: the clock trims of func and of shift, a
 # new route of the whole design so that the repair sees the trimmed clock

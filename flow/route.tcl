@@ -1,6 +1,10 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 5_1_grt
+set from_stage 5_1_grt
+if {[info exists ::env(FROM_STAGE)]} {
+  set from_stage $::env(FROM_STAGE)
+}
+load_stage $from_stage
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set bottom [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]

@@ -18,7 +18,7 @@ LATENCY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 # latency run: the bench's latency test over a bunch period of ADC phases on
 # the chip RTL and on both final netlists, then the table, which adds the
 # delays at the pins of both corners
-latency: latency-delays
+latency: latency-delays sources
 	LATENCY_DELAYS=$(LATENCY_DELAYS) scripts/latency_run.sh $(LATENCY_SIGNOFF) $(LATENCY)
 
 # the table again on the bench logs already in LATENCY

@@ -10,11 +10,14 @@
 #   scripts/latency_run.sh SIGNOFF_DIR OUT
 #
 # SIGNOFF_DIR holds the whole sign-off runs of both levels (tfb_chip/ and
-# tfb_channel/); OUT is emptied first. Run from the project's root.
+# tfb_channel/); OUT is emptied first. The RTL, testbench and model are the
+# patched copies in build/src (make sources). Run from the project's root.
 set -euo pipefail
 so=$(realpath "$1")
 out=$2
 proj=$(pwd)
+src=$proj/build/src
+test -f "$src/rtl/patched" -a -f "$src/tb/patched" || { echo "FAIL latency run: $src holds no patched copies"; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 out=$(realpath "$out")
@@ -25,8 +28,8 @@ done
 opts=(--timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP
       -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --cc --main --exe --prefix Vbench
       --top-module tfb_chip_tb -o bench --x-initial unique --x-assign unique --output-groups 4
-      --output-split-cfuncs 1000 -I$proj/model -I$proj/tb)
-tail=("$proj/model/tfb_model.sv" "$proj/tb/tfb_checker.sv" "$proj/tb/tfb_chip_tb.sv")
+      --output-split-cfuncs 1000 -I$src/model -I$src/tb)
+tail=("$src/model/tfb_model.sv" "$src/tb/tfb_checker.sv" "$src/tb/tfb_chip_tb.sv")
 args=(+test=latency +period_ns=8.5034)
 build() {
   local name=$1; shift
@@ -35,7 +38,7 @@ build() {
     >> "$out/$name/build.log" 2>&1
 }
 mkdir -p "$out/rtl" "$out/netlist"
-build rtl -I$proj/rtl -I$proj "$so/tfb_chip/bench/models.sv" "$proj"/rtl/*.sv &
+build rtl -I$src/rtl -I$proj "$so/tfb_chip/bench/models.sv" "$src"/rtl/*.sv &
 build netlist -I$proj "$so/tfb_chip/gatesim/final/flat.sv" "$so/tfb_channel/gatesim/final/flat.sv" \
   "$so/tfb_chip/gatesim/final/models.sv" &
 wait %1 || { echo "FAIL latency run: the RTL bench did not build ($out/rtl/build.log)"; exit 1; }

@@ -65,8 +65,8 @@ check-scan-shift-fails: $(SIM_MODELS)
 	echo "PASS scan-shift-fails: the check failed on a cut chain and on a flop without scan enable" >> $(SCAN_FAILS)
 	@cat $(SCAN_FAILS)
 
-# no control output unknown after reset, on the RTL in Icarus
-check-reset-x: $(SIM_MODELS)
+# no control output unknown after reset, on the chip's patched RTL in Icarus
+check-reset-x: $(SIM_MODELS) $(SRC)/rtl/patched
 	tclsh scripts/reset_x.tcl $(SIM_DIR)/reset_x $(SIM_DIR)/reset_x.txt $(SIM_MODELS)
 
 # the check must fail when the output stage passes its unloaded SRAMs'
@@ -74,12 +74,12 @@ check-reset-x: $(SIM_MODELS)
 RESET_X_FAULT := $(SIM_DIR)/reset_x_fault
 RESET_X_FAILS := $(SIM_DIR)/reset_x_fails.txt
 
-check-reset-x-fails: $(SIM_MODELS)
+check-reset-x-fails: $(SIM_MODELS) $(SRC)/rtl/patched
 	rm -rf $(RESET_X_FAULT) $(RESET_X_FAILS)
 	mkdir -p $(RESET_X_FAULT)
-	patch -s -o - rtl/tfb_channel_output.sv tests/cases/reset_x_kick_gate.patch > $(RESET_X_FAULT)/tfb_channel_output.sv
+	patch -s -o - $(SRC)/rtl/tfb_channel_output.sv tests/cases/reset_x_kick_gate.patch > $(RESET_X_FAULT)/tfb_channel_output.sv
 	if tclsh scripts/reset_x.tcl $(RESET_X_FAULT)/run $(RESET_X_FAULT)/reset_x.txt $(SIM_MODELS) \
-	    rtl/tfb_channel_output.sv=$(RESET_X_FAULT)/tfb_channel_output.sv > $(RESET_X_FAULT)/reset_x.log 2>&1; then \
+	    $(SRC)/rtl/tfb_channel_output.sv=$(RESET_X_FAULT)/tfb_channel_output.sv > $(RESET_X_FAULT)/reset_x.log 2>&1; then \
 	  echo "FAIL reset-x-fails: the check passed unknown kicks"; exit 1; \
 	fi
 	grep "^first unknown pin: dac_data" $(RESET_X_FAULT)/reset_x.log >> $(RESET_X_FAILS) && \

@@ -2,8 +2,9 @@ export DESIGN_NAME = tfb_chip
 export DESIGN_NICKNAME = tfb_chip
 export PLATFORM = ihp-sg13g2
 
+# the chip's RTL is the released RTL with the patches applied (flow/flow.mk);
 # the partition is a hard macro here, so only its ports are read
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/tfb_*.sv))
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/build/src/rtl/tfb_*.sv))
 export SYNTH_BLACKBOXES = tfb_channel
 export SDC_FILE = $(PROJECT)/constraints/tfb_chip.sdc
 export SYNTH_HDL_FRONTEND = slang

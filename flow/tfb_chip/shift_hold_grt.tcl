@@ -35,4 +35,4 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 global_route -guide_file $build/route.guide -congestion_iterations 50 \
   -congestion_report_file $build/reports/grt_congestion.rpt -verbose
-save_stage 5_1_grt
+save_stage 5_1_shift
