@@ -123,8 +123,8 @@ if {!$route} {
   exit 0
 }
 
-# the design is routed globally afresh, with the resources of the
-# global-route stage, and every signal net is routed again on those guides.
+# the design is routed globally afresh, and every signal net is routed again
+# on those guides.
 # An incremental route of the touched nets alone was tried and failed: the
 # router refuses to read some of its own wires back from a saved database at
 # pins of pads, srams and partitions off the track grid (DRT-1010, a known
@@ -135,10 +135,14 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# the resources of the shift stage's route after the global-route stage,
+# with TopMetal1 and TopMetal2 whole
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment TopMetal1 0
+set_global_routing_layer_adjustment TopMetal2 0
 global_route -congestion_iterations 50 \
   -congestion_report_file $reports/${name}_congestion.rpt -verbose
 

@@ -29,10 +29,16 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# TopMetal1 and TopMetal2 hold about two tracks a routing cell, which the
+# router rounds down after any adjustment: 0.15 took 26% and 44% of them, and
+# after the repairs the route ended with 3,438 cells of overflow there, where
+# it ended with none without it (run chip-route-23)
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment TopMetal1 0
+set_global_routing_layer_adjustment TopMetal2 0
 global_route -guide_file $build/route.guide -congestion_iterations 50 \
   -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 save_stage 5_1_shift
