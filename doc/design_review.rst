@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading concrete cases through it.
 Each row gives the failing case, its severity, the fix in the specification,
 and the test or run that covers it. Runs named ``test=...`` are runs of the
 chip testbench. The second table holds the cases of a second reading of the
-plan, and the third those of the release 1.1 ECO.
+plan, the third those of the release 1.1 ECO, and the fourth those of the
+release 1.1 receive-path rules.
 
 First review
 ------------
@@ -261,3 +262,97 @@ scripts were written.
        the cell of the response registers' own leaves.
      - the sign-off's ``clocks`` and ``electrical`` checks on the ECO's
        layout
+
+Review of the release 1.1 receive-path rules
+--------------------------------------------
+
+The amended rules of Bunch schedule (a missing word drops ready, markers of
+good parity only, a restarted measured turn) were read the same way, with
+the requirements and the plan alone. The cases were worked cycle by cycle,
+and some were run in small Icarus benches of the two patched modules. Cases
+with more than one fault in a turn, and a late synchronizer resolution in
+simulation, were not worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - An added ADC clock edge writes one extra word, so every later read of
+       a ready lane finds a word, with good parity and no marker, one bunch
+       off. Up to 511 bunches take a foreign bunch's sample, history, tap
+       update and correlation before the marker check at bunch 0 drops the
+       lane, and ``LANE_ERRORS`` rises by one.
+     - serious
+     - None in release 1.1, which repairs lost words only. A check of the
+       buffer's occupancy at each read would need a window that the
+       synchronizer's one-cycle uncertainty narrows, and it would change the
+       join rule (L2). The plan states the slip and its bound of one turn.
+     - not covered; listed as a weakness
+   * - L2
+     - A lane may join with a marker up to seven words old, and the
+       measurement takes a lane whose words are whole bunches early. Such a
+       lane reads each word more than one ADC period after it arrives, so a
+       lost edge leaves the next bunch's word present and the lane slips
+       for up to one turn, and its latency differs from the other channels'.
+     - serious
+     - The plan states that a lost edge shows as a missing word only where
+       the lane reads within one ADC period, as every lane of an alignment
+       does with the four ADC clocks within one core cycle; the join window
+       is unchanged in release 1.1.
+     - ``test=receive_faults`` (the missed edge on an aligned lane); the
+       early lane is not covered
+   * - L3
+     - The plan named a waiting lane's marker as the last good marker before
+       the bunch-0 read, with no age limit, so after a lost bunch-0 word a
+       lane would take the previous turn's marker and go late for the fill.
+     - serious
+     - The plan states what the lane forgets: markers seen before it dropped
+       its ready, before its lane reset ended, before an alignment ended and
+       before eight cycles without a write.
+     - ``test=receive_faults``, ``test=errors``
+   * - L4
+     - The two-turn limit for a lane's first marker leaves no margin for one
+       marker lost to a parity error when ``realign`` lands just after the
+       lane's marker, or when the ADC side starts writing a few cycles into
+       the measurement after ``rst_n``.
+     - minor
+     - The first marker may take three turns.
+     - ``test=receive_faults`` (the measurement cases)
+   * - L5
+     - "First marker" did not say whether the limit still applies after a
+       missing closing marker sends the lane back to wait.
+     - minor
+     - The plan names a lane that has seen no marker since the alignment
+       started.
+     - ``test=receive_faults`` (the missing closing marker)
+   * - L6
+     - The latest arrival was not said to be taken modulo the turn, so
+       arrivals at 2,047 and 0 read as a plain maximum remove the guard
+       cycle.
+     - minor
+     - The plan says that arrivals are compared modulo one turn, as the
+       schedule always did.
+     - not covered by a directed case
+   * - L7
+     - A lane that rejoins starts no warm-up, so for up to three turns each
+       bunch's older positions are those from before the gap. The warm-up's
+       bunch-0 slots were not said to be scheduled ones.
+     - minor
+     - None in the partition, whose design release 1.1 keeps; the plan
+       states the stale positions and that the warm-up counts scheduled
+       bunch-0 slots.
+     - not covered; listed as a weakness
+   * - L8
+     - The plan left open whether lanes drop ready when an alignment starts,
+       how the measured lanes join at its end, and whether a lane reset
+       during the measurement leaves the lane out.
+     - minor
+     - The plan states all three as the schedule does them.
+     - ``test=alignment`` (every lane held in reset through an alignment);
+       the bench's lane model in every run with a ``realign``

@@ -160,9 +160,9 @@ each clock domain. The power-up sequence is:
    A channel warms up until the fifth bunch-0 slot after its enable rises,
    and ``CH_STATUS.running`` is then set.
 
-A host frame whose first cycle is sampled more than three ``host_clk``
-cycles before ``rst_n`` rises is ignored, so the host starts its first
-request after the release. In the four-state reset simulation of
+A host frame whose first cycle is sampled before ``rst_n`` rises may be
+taken or ignored, and one sampled more than three ``host_clk`` cycles before
+is ignored, so the host starts its first request after the release. In the four-state reset simulation of
 ``chip-checks-15`` (RTL, four lanes delivering words), ``slot_valid`` rose
 6,133 core cycles after a 160 ns ``rst_n``.
 
@@ -676,17 +676,18 @@ Genesee-TFB interface, Host link. The rules that the host must keep are:
      - exactly one per request, in request order, 36 cycles; a write is
        answered once it has landed
    * - unanswered requests
-     - at most four; a request counts from the end of its frame to the last
-       cycle of its response, malformed requests included
+     - at most four, counted as the interface manual's Host link section
+       says
    * - a fifth request
      - dropped without a response, and ``request_overflow`` is set
    * - break
      - ``host_rx_frame`` high for 128 cycles or more; discards the requests
        not yet answered and keeps the register map
    * - around ``rst_n``
-     - a frame whose first cycle is sampled more than three cycles before
-       ``rst_n`` rises is ignored; ``rst_n`` ends a response in progress at
-       once
+     - a frame whose first cycle is sampled before ``rst_n`` rises may be
+       taken or ignored, and one sampled more than three cycles before is
+       ignored, so the first request starts after the release; ``rst_n``
+       ends a response in progress at once
 
 Hand-off files
 --------------

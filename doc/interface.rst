@@ -160,12 +160,15 @@ FIFOs each hold four packets, so a host that keeps this rule never loses a
 request. A request that arrives while four are unanswered is dropped without a
 response, and the sticky status bit ``request_overflow`` is set.
 
-A request counts as unanswered from the end of its frame until the last cycle
-of its response on ``host_txd``, malformed requests included. A frame of 45 to
+A request counts as unanswered from the fourth ``host_clk`` cycle after the
+last cycle of its frame, because it passes three input registers, until the
+last cycle of its response on ``host_txd``, that cycle included. Malformed
+requests count too. A frame of 45 to
 127 cycles is a malformed request. While a received frame is longer than 44
 cycles, as seen after the three input registers, no new response is started, so a break never cuts a response on the
-wire. A frame whose first cycle is sampled more than three
-``host_clk`` cycles before ``rst_n`` rises is ignored, and ``rst_n``
+wire. A frame whose first cycle is sampled before ``rst_n`` rises may be
+taken or ignored, and one sampled more than three ``host_clk`` cycles before
+is ignored, so the host starts its first request after the release. ``rst_n``
 ends a response in progress at once.
 
 A break is ``host_rx_frame`` held high for 128 or more cycles, counted from the
@@ -204,9 +207,9 @@ as zero, and writes to them are ignored.
      - see below
 
 Any other address, including the unlisted top registers ``0x0a`` to ``0xff``,
-and a write to a read-only target (``ID``, ``STATUS``, ``LANE_ERRORS``, the
-captures) is answered with status ``0x01`` and changes nothing. ``COMMAND`` reads as zero
-with status ``0x00``.
+and a write to a read-only target (``ID``, ``STATUS``, ``LANE_ERRORS``,
+``CH_STATUS``, the captures) is answered with status ``0x01`` and changes
+nothing. ``COMMAND`` reads as zero with status ``0x00``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -286,8 +289,10 @@ Release 1.1 adds ``LANE_ERRORS`` and ``clear_counts``, so that a link can be
 judged over a whole fill. The count of lane N rises by one in every
 ``core_clk`` cycle in which the lane sets its ``lane_error`` bit, that is for
 each word that is missing at its read, has a parity error or has a turn
-marker error while the lane is ready. A count stops at 65,535 and never
-wraps. The four counts are independent, so two lanes in error in one cycle
+marker error while the lane is ready. A missing word or a marker error also
+drops the lane's ready until it rejoins at its next marker (plan, Bunch
+schedule), so a lost ADC clock edge, a pause past a read or a stopped ADC
+clock counts exactly one word. A count stops at 65,535 and never wraps. The four counts are independent, so two lanes in error in one cycle
 each count once.
 
 Only ``clear_counts`` and ``rst_n`` clear the counts. ``clear_status``, a lane
@@ -488,6 +493,9 @@ Requests that meet
      - either the old or the new word may be returned
    * - host write to the excitation table while the oscillator reads that word
      - either value may be broadcast in that slot
+   * - host write to ``CH_GAIN``, ``CH_EXC_AMP`` or ``CH_LEAK`` while a slot is
+       processed
+     - each use of the register in that slot takes the old or the new value
    * - any request to a partition whose reset is asserted
      - answered by the top with status ``0x02``; a write is dropped
    * - ``partition_reset`` set while a request to that partition is in flight
@@ -498,9 +506,12 @@ Requests that meet
 Partition ports
 ---------------
 
-Every port of ``tfb_channel`` is synchronous to ``core_clk`` and registered on
-both sides of the boundary, except the reset, which is asserted asynchronously
-and released synchronously.
+Every port of ``tfb_channel`` is synchronous to ``core_clk``. The partition
+registers each of them, except the scan ports and the reset, which is asserted
+asynchronously and released synchronously. The top registers its side too,
+except that ``cordic_req_ready`` and ``cordic_rsp_valid`` pass a gate with the
+partition's hold after the top's flops, and ``cordic_req_valid``,
+``cfg_req_ready`` and ``cfg_rsp_valid`` pass select logic before them.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +560,7 @@ and released synchronously.
    * - ``kick_valid``
      - out
      - 1
-     - a kick for a scheduled bunch, at phase 0
+     - a kick for a scheduled bunch (phase 0 only)
    * - ``kick_data``
      - out
      - 16
@@ -581,7 +592,7 @@ and released synchronously.
    * - ``cfg_rsp_valid``, ``cfg_rsp_error``, ``cfg_rsp_rdata``
      - out
      - 1, 1, 64
-     - response, one cycle
+     - response, one cycle; rdata zero for a write or an error
    * - ``test_mode``, ``scan_en``, ``scan_in``
      - in
      - 1 each
@@ -610,7 +621,45 @@ Slot timing at the partition ports. The cycle in which ``slot_phase`` is 0 and
 A request handshake completes in a cycle in which valid and ready are both
 high. Because both sides register the handshake, the sender holds valid and the
 request until it sees the handshake, and the receiver never raises ready in the
-cycle after a handshake. The top keeps at most one ``cfg`` request outstanding per partition, and
-the partition answers each with one ``cfg_rsp_valid`` cycle, a write once it has
-landed. A partition keeps at most one ``cordic`` request open. The top answers
-an accepted request with ``cordic_rsp_valid`` only when a step is to be written.
+cycle after a handshake. The top keeps at most one ``cfg`` request outstanding
+per partition, and the partition answers each with one ``cfg_rsp_valid`` cycle,
+a write once it has landed. While ``core_hold`` is low and no request is in
+progress, ``cfg_req_ready`` is high at least every other cycle, so the top waits
+at most one cycle for it, and it is first high in the second cycle after
+``core_hold`` falls. The response follows the handshake by at most 11 core
+cycles, for a coefficient write, which waits while its bunch is announced or
+processed. A memory read is answered within 8 cycles and a register access or
+an error within 2.
+
+The pipeline reaches the SRAMs for bunch b in these cycles, each the cycle in
+which the access is at the macro's pins. They are what "in the same slot"
+means in Requests that meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - read
+     - read data taken
+     - write
+   * - history
+     - t0 - 1
+     - t0 + 1
+     - t0 + 2
+   * - coefficient
+     - t0 - 1
+     - t0 + 1
+     - t0 + 5
+   * - estimator
+     - t0 + 1
+     - t0 + 3
+     - t0 + 4 (I and Q)
+
+A partition keeps at most one ``cordic`` request open. The top answers an
+accepted request with ``cordic_rsp_valid`` only when a step is to be written,
+exactly 20 core cycles after its handshake, and it accepts at most one request
+in 20 cycles over the four partitions. The partition relies on this. It holds
+one step write at a time, and its assertion ``step_overrun`` fails if a second
+step arrives first. The step is at the estimator SRAM's pins at most 6 core
+cycles after ``cordic_rsp_valid``, or 5 when no host access to the estimator
+waits.

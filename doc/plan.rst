@@ -99,35 +99,63 @@ before the slot in which the partitions receive them.
 Alignment sets the schedule. It runs after ``rst_n`` is released and on the
 ``realign`` command:
 
-1. ``slot_valid`` falls and stays low. Kicks are zero, no SRAM is written, and
-   the ``dac_clkN`` flops hold their level.
+1. ``slot_valid`` falls and stays low, and every lane drops its ready. Kicks
+   are zero, no SRAM is written, and the ``dac_clkN`` flops hold their
+   level. The last slot before ``slot_valid`` falls may already carry a zero
+   kick and write nothing.
 2. Every lane that is out of reset and delivers turn markers is measured,
    whatever its channel's enable. For one whole turn, from its marker to its
    next marker, the cycle in which each word becomes readable is recorded
    against the schedule counter, less four cycles for each bunch since the
-   marker. A lane whose marker is not seen within two turns is left out.
+   marker. Only a word with good parity counts as a marker, or as a word
+   without one. A marker on any other word of the turn starts the lane's
+   turn again from that word. A word without the marker where the next
+   marker is due sends the lane back to wait for its next marker, while a
+   word with a parity error there ends the turn by its count. A lane that
+   has seen no marker three turns after the alignment started, whose turn is
+   not complete six turns after it started, or whose lane reset is set
+   during the measurement, is left out.
 3. If no lane was measured, the measurement is repeated.
 4. The schedule is moved so that every bunch is read one core cycle after the
-   latest arrival of any measured lane. That cycle is the guard against a
-   write pointer that resolves one cycle late in the synchronizer.
+   latest arrival of any measured lane, arrivals being compared modulo one
+   turn. That cycle is the guard against a write pointer that resolves one
+   cycle late in the synchronizer.
 5. ``slot_valid`` rises for a bunch-0 slot, at least three slots after it fell.
-   The measured lanes become ready.
+   Every lane then waits for its own marker as below, so the measured lanes
+   become ready at the first bunch-0 read.
 
-A lane that was left out, that leaves its own reset, or whose ADC clock returns
-stays not ready until its own turn marker. It then sets its read pointer so
-that the marker word is read in the running schedule's bunch-0 slot, without
-moving the schedule. If the marker word would not be readable by that slot, or
-the buffer would hold more than seven words, the lane sets ``lane_late`` and
-stays not ready until the next alignment.
+A lane that was left out, that leaves its own reset, or that dropped its ready
+stays not ready until its own turn marker. Its marker is the last word with
+good parity and bit 14 set that became readable before the bunch-0 read and
+since the lane began to wait. It then sets its read pointer so that the marker word is read in the running
+schedule's bunch-0 slot, without moving the schedule. If the marker word would
+not be readable one cycle before that slot's read (the alignment's guard
+cycle; readable in the read's own cycle, the lane may join or go late), or the
+buffer would hold more than seven words, the lane sets ``lane_late`` and stays
+not ready until the next alignment, or until its own lane reset, after which
+it waits for its own marker again. A lane forgets the markers seen before it
+dropped its ready, before its lane reset ended, before an alignment ended,
+and before eight core cycles without a write, so a lane whose ADC clock stops
+and returns waits for a marker written after the return.
 
 A ready lane gives ``sample_valid`` low and sets ``lane_error`` for a word that
 is missing at its read, a parity error, or a turn marker found on any other
-bunch than 0 or missing on bunch 0. A marker error also drops the lane's ready,
-and the lane rejoins at its next marker. A lane whose ADC clock stops drops its
-ready after eight core cycles without a write. Marker checks apply only to
-words with good parity, so a parity error alone never drops ready, and a
-missing word still advances the read pointer. A ``realign`` during an alignment
-restarts it.
+bunch than 0 or missing on bunch 0. Marker checks apply only to words with
+good parity, so a parity error alone never drops ready. A missing word or a
+marker error drops the lane's ready at that read, and the lane rejoins at its
+next marker. A word is missing when its ADC clock has stopped or paused past
+the word's read, or when an ADC clock edge was lost, since the read pointer
+would then stay ahead of the writer. A stopped ADC clock therefore gives
+exactly one missing-word error, after the words already written have been
+read. A ``realign`` during an alignment restarts it.
+
+A lost edge shows as a missing word only where the lane reads each word
+within one ADC period of its arrival, as every lane of an alignment does
+when the four ADC clocks are within one core cycle of one another. A lane
+that joined alone with an older marker reads the next bunch's word after a
+lost edge, and an added ADC clock edge shifts any lane so. Such a lane stays
+ready until the marker check drops it, at most one turn later, and each
+slip counts one lane error.
 
 Receive lane
 ------------
@@ -151,8 +179,10 @@ bunch's flags are ``fb_enable``, ``exc_enable`` and ``lms_enable``. T is
 
 A channel is running when its ``enable`` is set and its warm-up has ended. The
 warm-up starts when ``enable`` rises, when its partition reset ends, and when
-``slot_valid`` falls. It ends at the fifth bunch-0 slot after it starts, so
-that every bunch's history has been written from four turns of valid samples.
+``slot_valid`` falls. It ends at the fifth scheduled bunch-0 slot after it
+starts, so that every bunch's history has been written from four turns of
+valid samples. A lane that rejoins does not start a warm-up, so for up to three
+turns after it each bunch's older positions are those from before the gap.
 
 For a scheduled slot whose ``sample_valid`` is high:
 
@@ -197,16 +227,17 @@ so with k at most 9 the steady-state sum stays within 2^22 and fits 24 bits.
 The add saturates all the same, because the host may write any I and Q. The
 leak rounds to nearest, so positive and negative values decay alike.
 
-A tick turn is one whose partition turn count, counting bunch-0 slots since the
-partition reset, is a multiple of 2^k. An age of 2 therefore means that the
+A tick turn is one whose partition turn count, counting scheduled bunch-0
+slots since the partition reset, the current slot included, so that the first
+is turn 1, is a multiple of 2^k. An age of 2 therefore means that the
 bunch has been excited for at least 2^k turns since the host last wrote its
 flags.
 
 Step rule
 ---------
 
-Each partition sweeps its bunches in order. A bunch is offered to the top's
-CORDIC when it has ``exc_enable`` set and an age of 2. The CORDIC takes the
+Each partition sweeps its bunches in order. A bunch of an enabled channel is
+offered to the top's CORDIC when it has ``exc_enable`` set and an age of 2. The CORDIC takes the
 four partitions' offers round robin, one conversion at a time. It works in
 vectoring mode on (I, Q):
 
@@ -225,7 +256,7 @@ limited first to at least ``step_min`` and then to at most ``step_max``, where
 base is the channel's
 ``STEP_BASE`` and m is the position of the most significant one of M. The top
 then returns the step and the phase, and the partition writes both into the
-bunch's estimator word. Otherwise nothing is written, and the bunch keeps the
+bunch's estimator word if the channel is still enabled. Otherwise nothing is written, and the bunch keeps the
 step that the host wrote. One conversion takes 20 core cycles, so a full sweep
 of the 2,048 pairs of bunches and channels takes 20 turns when every bunch is
 offered. The time at which a step lands is not fixed.
@@ -657,156 +688,55 @@ In run ``chip-signoff-2`` the filled stream passed every DRC rule, the
 density rules included.
 
 
-Release 1.1: lane error counters
---------------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the register ``LANE_ERRORS`` and the command bit
-``clear_counts`` (interface manual, Lane error counts) to the released layout
-of 1.0 by a functional ECO. The RTL of 1.0 in rtl/ stays as released, and
-make still builds the 1.0 database before the ECO. The change is one patch,
-eco/lane_errors.patch, which make applies to a copy in the build folder
-together with the testbench's new runs. It lies inside ``tfb_regmap``: 64
-count flops with their increment and saturation, the decode of
-``clear_counts``, and the read decode of ``0x09``. The clear is decoded from
-the request register in the cycle that the ``COMMAND`` write is decoded,
-rather than registered like ``clear_status``, so that the counts are the only
-new flops.
+``clear_counts`` (interface manual, Lane error counts). It also repairs two
+faults of the receive path of 1.0. A ready lane that lost one word, to a lost
+ADC clock edge or a short pause, stayed ready with every later word missing
+until the host realigned, and a marker fault or a parity error in a lane's
+measured turn left that lane out of the alignment. The rules given in Bunch
+schedule are those of release 1.1.
 
-The ECO runs in stages on the released database, each saving its own:
+The RTL of 1.0 in rtl/ stays as released. Each change is a patch under
+patches/, which make applies in order to a copy in the build folder, and the
+testbench's new runs are patches of their own:
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - what it does
-   * - synthesis
-     - the patched RTL through the chip's synthesis script and settings,
-       unchanged; this netlist is the ECO's reference for equivalence
-   * - cones
-     - the fan-in cones of the new registers and of the registers whose next
-       state changed (``rsp_rdata``, which the read mux feeds, and
-       ``rsp_status[0]``, which a read of ``0x09`` now clears) are copied from
-       the new netlist, and the gates that fed only the old versions are
-       removed with their antenna diodes
-   * - scan
-     - the new flops become scan flops of the cell of their neighbours, lane
-       N's 16 counts in chain N, between two ``core_clk`` flops of one leaf of
-       the chain's top segment nearest the response registers
-   * - place
-     - the filler cells are removed, every released cell is locked, and the
-       new cells are placed from the mean position of the cells that they
-       connect to
-   * - clock
-     - eight new leaf buffers of eight flops, each fed from the nearest tree
-       net with a load to spare that is early enough, with delay cells to the
-       median arrival of the response registers at slow
-   * - repair
-     - slew, capacitance, setup and hold on the ECO's own nets in ``func``,
-       then hold in ``shift``, on the placement's estimate; only the new nets
-       and the released nets whose pins the ECO changed are buffered, and
-       any size that the repair changes on a released cell is put back
-   * - route
-     - the nets that the ECO made or whose pins it changed lose their wires;
-       the ECO's own cells are repaired once more on the global route's
-       estimate; the changed nets are routed, globally and in detail, with
-       every released wire standing; a released net whose wire stands where
-       a new cell's pins need their access is routed again as well; antenna
-       diodes are placed by the stage; the ECO's own cells are repaired on
-       the routed wires and their nets routed again, up to four rounds; then
-       fill and the final reports
-   * - stream
-     - merge, seal ring and density fill as for release 1.0
+   * - patch
+     - modules
+     - change
+   * - lane_errors.patch
+     - ``tfb_regmap``
+     - 64 count flops with their increment and saturation, the decode of
+       ``clear_counts`` and the read decode of ``0x09``
+   * - lane_recovery.patch
+     - ``tfb_rx_lane``, ``tfb_schedule``, ``tfb_chip``
+     - a missing word drops ready; only a word with good parity counts as a
+       marker, in the lane and in the measurement; a marker fault restarts a
+       lane's measured turn; the measurement ends six turns after it starts
 
-Only the count flops keep the names of the resynthesized netlist. Every other
-new gate and net has the ``eco_`` prefix under ``u_regmap``, and the cone stage
-fails if a new name is already in the database.
+The clear is decoded from the request register in the cycle that the
+``COMMAND`` write is decoded, rather than registered like ``clear_status``, so
+that the counts are the only new flops of the first patch. The second adds
+one restart flop per lane and one timer bit to the schedule.
 
-The route of the changed nets alone, with every released wire standing,
-could not at first be made. The detailed router cannot read some wires of the
-released database back: a wire at an off-grid pin of the top's SRAMs, its
-pads or its partitions whose path turns into a point with an extension comes
-back as a diagonal segment, and the router stops with DRT-1010 in any region
-where it has work (run ``eco-route-1``). Release 1.1's first layout
-(``eco-route-3``) therefore routed every net again, which moved the
-``core_clk`` trunk into the core ring's TopMetal2 spacing and two SRAM clock
-arrivals past their budgets.
+Both patches change top modules only, and make refuses a patch that changes a
+file of the partition, so the partition's layout, views and sign-off are those
+of 1.0. The chip is laid out again from the patched RTL by the flow of 1.0
+with one change: the global routes after the global-route stage give
+TopMetal1 and TopMetal2 no adjustment, since the shift repair's route could
+not clear its overflow on them without it (run ``chip-route-23``).
 
-The route stage now holds the released wires instead. The design goes out as
-DEF with the changed nets' wires taken away, and is read back from DEF. For
-each route, every net that has wires is made special for its length, with
-copies of its own shapes as special wires: both routers take special wires as
-obstructions and route no special net, so the router never reads a released
-wire back. Its own wire is detached from the net meanwhile, since the detailed
-router destroys every net's wires at its end, and attached again afterwards.
-Read from the released .odb, the detailed router stopped with a corrupted
-heap, after its last pass or at its pin query (run ``eco-route-5``); read
-from DEF, every one of 26,738 held wires came back unchanged (run
-``eco-route-6``). A released wire can stand over a new cell where its pins
-need their access, which the router cannot mend; the first pass of the
-route stops after eight iterations, every held net named in a violation then
-left is freed, and each pass routes every new, changed and freed net afresh
-(a net routed in one pass and held in the next left pins without an access
-point, run ``eco-route-7``). Antenna diodes and the repairs on the routed
-wires then route only the nets that they touch, with every other wire held:
-a fresh route of every free net in each round of diodes broke the antenna
-rule on other nets each time (run ``eco-route-8``). The
-stage fails if any held net's wire differs from the released one.
-
-A design read from DEF has lost the released database's module hierarchy, and
-the timer then finds no net below the top by its path: a DEF session's
-extraction annotated none of them, and its timing showed the kick capture
-SRAM's data pins 0.24 ns short of hold where the same wires, read into the
-released database, keep +0.100 ns (run ``eco-route-11``). Only the routes
-therefore run on DEF. Their result comes back to the released database from
-the DEF that they write: a second database reads that DEF, and the cells that
-the route added (antenna diodes) and the wires of every net whose shapes
-differ are copied into the first, shape for shape. Each repair round on the
-routed wires is extracted and judged there, and the nets of the cells that it
-sized go out as DEF for their route, in up to three sessions of their own
-(a second route in one session stopped on the first's guides). The ECO's
-cones are repaired on the global route's estimate ahead of the first route,
-as in run ``eco-route-3``: without it the routed read mux missed setup by
-1.164 ns (run ``eco-route-11``). That estimate still put the cones 0.7 ns
-above their routed figure, and the resizer, whose size changes take the
-changed nets' wires off and estimate them again, showed setup met on the
-routed wires where the next extraction did not, round after round (run
-``eco-route-13``). Setup on the routed wires is therefore repaired by sizing
-the worst path's ECO cells up one at a time, each size judged on the
-extraction with every wire standing; the resizer keeps the hold repair. A
-net whose wires the resizer took off around a released cell that it sized,
-put back afterwards, takes them again from the stage's input.
-
-The detailed router's minimum-area and notch patches stand throughout the
-stage. An extraction drops them from every wire in the database, the
-released ones included, and writes each wire again as one connected path;
-the clock stage's and the repair rounds' extractions left 8,206 Metal2
-minimum-area faults on an earlier layout (run ``eco-signoff-2``), and a held
-wire written again as one path went out to the stream with a notch at an
-SRAM pin (run ``eco-signoff-4``). Copying the patches back only at the
-stage's end added spacing faults and shorts beside new wires routed without
-them (run ``eco-signoff-3``). So, before the route, every held net takes its
-wires as written in the released layout's DEF, patches included; each route
-gives the routers the patches as obstructions with the rest of the held
-shapes; and each repair round, after its extraction, copies every wire back
-from the DEF of the route that it judged before it writes the database. The
-stage's held-wire check compares the patches too.
-
-A new cell placed under a held Metal2 wire has no access left at its pins:
-the route's first pass then left 963 shorts between held wires and new nets
-at 452 new cells, and freed 361 held nets (run ``eco-route-14``). Before the
-repair on the global route, each new cell with a signal pin that has no place
-for a Via1 clear of the held shapes moves to free sites, in rows of its
-height within 16 rows and 100 um: to the nearest free place or the one
-nearest the other pins of its nets, whichever gives its nets the shorter
-half perimeter, and every other new cell of logic (no flop and no cell on a
-clock net) moves nearer the other pins of its nets when that shortens them,
-in five passes, and two more after the repair. Moved to the nearest free
-place alone, the counters' worst path took 40% more wire and missed setup by
-1.793 ns routed (run ``eco-route-15``); placed so, the first pass left one
-violation, one released net was freed, and setup was met at the first
-extraction (run ``eco-route-16``). Every
-released sink's clock arrival is still compared with 1.0 against that sink's
-own slack on the sign-off's extraction, flat at both corners
-(``eco-compare``). The global router's own antenna repair stopped with signal
-11 on this database (run ``eco-route-2``), so the stage places its own
-diodes.
+The counters were first added to the 1.0 layout alone, by a functional ECO
+that held every released wire, signed off as ``tfb_chip-eco1`` (run
+``eco-signoff-5``) and never released. The receive path's repair changes the
+four lanes beside the west pads and the schedule in the central band, so the
+release takes a new layout rather than a second ECO. The ECO's stages,
+scripts and sign-off configuration (eco/, ``signoff/tfb_chip_eco.toml`` and
+the scripts named ``eco_*``) stay in the tree, outside the build and CI. They
+run at commit ``f65cd9f`` on a 1.0 build, and the plan at that commit
+describes them.

@@ -161,17 +161,15 @@ listed in runs/bench_4.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of design, testbench, mutants and coverage at both levels and of the ECO's patched design, the partition flow through global placement, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off of design, testbench, mutants and coverage at both levels (the chip's on the patched copies), the partition flow through global placement, early sign-off of both levels and the floorplan check |
+| `make sources` | the patched copies in build/src: rtl/ with the patches of release 1.1, and tb/ and model/ with their testbench patches |
 | `make channel-place`, `make chip-place` | synthesis and the flow through global placement of one level |
 | `make layout` | both levels to GDS, the partition first, with its timing views written one corner a session; the chip's stream gets the project's seal ring and density fill (flow/fill.py) |
-| `make signoff` | `make layout`, the ECO of release 1.1, the whole sign-off of each level and of the ECO, then the project's own checks on both layouts |
+| `make signoff` | `make layout`, the whole sign-off of each level, then the project's own checks |
 | `make own-checks` | the project's own checks on the results of the whole sign-off runs |
 | `make handoff HANDOFF_RUN=NAME` | after `make signoff`, build/handoff: both GDS files, the partition's LEF and Liberty views, the final netlists, the flow's extracted SPEF, each level's constraints for both modes, the chip's LEF and pin list (pins.csv, with pad cell, edge and position), the lane table and the margins at the pins |
 | `make check-handoff` | reads every hand-off view back into the tool that would use it (KLayout, OpenROAD, OpenSTA) and checks the pin list and manifest |
 | `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
-| `make eco` | release 1.1's ECO alone on an existing 1.0 build: synthesis of the patched copy, cones, scan, placement, clock, repair, route and the sealed, filled stream in build/tfb_chip_eco |
-| `make handoff-eco HANDOFF_RUN=NAME` | after the ECO's whole sign-off run, build/handoff_eco: the hand-off of `make handoff` with the ECO's layout, netlist, extraction, constraints, chip abstract, pin list, lane table and pin margins, and the partition of 1.0; read back with `make check-handoff HANDOFF=build/handoff_eco`; run on the build of `clean-build-3` (`handoff-3`) |
-| `make own-checks-eco` | the project's own checks again on the ECO's layout and sign-off exports, and every released sink's clock arrival held to its own slack against 1.0 (`eco-budget`, `eco-compare`) |
 
 The project's own checks cover what the sign-off command does not measure:
 
