@@ -138,3 +138,5 @@ chip-signoff-13,2026-12-26,tfb_chip,signoff run on clean-build-3 (PASS: 31 passe
 chip-checks-17,2026-12-26,tfb_chip,own checks on clean-build-3 (PASS; flat setup 0.000 hold 0.029 at fast),0.000,,0.029,,,,
 eco-checks-2,2026-12-26,tfb_chip,own checks of the ECO on eco-route-18 and eco-signoff-5 (PASS; largest released clock arrival change 0.039 ns),0.000,,0.029,,,,
 eco-release-1,2026-12-26,tfb_chip,signoff run --release of the ECO on eco-route-18 in the build of clean-build-3 (SIGNOFF PASS; 32 passed),0.000,,0.051,,0,29833,515226
+channel-signoff-11,2026-12-26,tfb_channel,whole sign-off of the partition of 1.0 built again in the release 1.1 build folder (PASS: 30 passed),0.244,,0.047,,0,28744,384081
+chip-route-23,2026-12-26,tfb_chip,first layout of the release 1.1 chip from the patched RTL (e07bee2; 8 threads); stopped in the shift repair's global route with overflow 3438 on TopMetal1 and TopMetal2 (GRT-0116),-0.082,-0.460,0.025,3438,,29855,513111
