@@ -63,7 +63,8 @@
       "+test=warmup",
       "+test=alignment",
       "+test=counts",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=receive_faults"
     ]
   },
   "spec": "doc/plan.rst",
