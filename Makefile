@@ -40,7 +40,7 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-signoff-tfb_chip: $(SRC)/tb/patched
+signoff-tfb_chip: sources
 
 $(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
 	mkdir -p build/signoff
