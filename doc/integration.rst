@@ -15,8 +15,9 @@ layout run ``chip-route-22``, its whole sign-off run ``chip-signoff-10``,
 the project's own checks ``chip-checks-15``, the partition's sign-off run
 ``channel-signoff-7``, and the hand-off run ``handoff-2`` and latency runs
 ``latency-2`` and ``latency-3`` made on them. Each table names its run.
-Release 1.1 changes only the register map, by an ECO on the layout of 1.0,
-and is described at the end of this manual.
+Release 1.1 adds lane error counts and repairs the receive lanes' recovery,
+on a new layout of the chip with the partition of 1.0. It is not signed off
+yet and is described at the end of this manual.
 
 Supplies and pad ring
 ---------------------
@@ -822,36 +823,21 @@ Release 1.1
 
 Release 1.1 adds the read-only top register ``LANE_ERRORS`` (``0x09``) with a
 saturating 16-bit count of bad words for each lane, and ``COMMAND`` bit 3
-``clear_counts`` (Genesee-TFB interface, Lane error counts). Nothing else
-changes at the pins: the pad ring, pin list, clocks, budgets at the pins and
-the reset sequence are those of 1.0. A host that reads ``0x09`` on a 1.0
-chip gets status ``0x01``.
+``clear_counts`` (Genesee-TFB interface, Lane error counts). It also changes
+how a receive lane recovers (Genesee-TFB plan, Bunch schedule). A ready lane
+drops its ready at the first word that is missing at its read and rejoins at
+its next turn marker, so a lost ADC clock edge or a short pause costs the
+channel the rest of that turn instead of every later sample, and a stopped
+ADC clock counts one bad word. The alignment measures a lane whose measured
+turn holds a marker fault or a parity error, and takes only markers of good
+parity. Nothing else changes at the pins: the pad ring, pin list, clocks,
+budgets at the pins and the reset sequence are those of 1.0. A host that
+reads ``0x09`` on a 1.0 chip gets status ``0x01``.
 
-The change is made by a functional ECO on the released layout (Genesee-TFB
-plan, Release 1.1: lane error counters). The partition is not touched, so its
-layout, abstract and timing views are those of 1.0. The top's cells keep
-their places. The ECO adds 64 count flops, and lane N's sixteen join scan
-chain N, so each chain is 16 flops longer than in 1.0 (2,633, 2,633, 2,633
-and 2,632). The ECO's route stage holds the released wires and routes the
-new and changed nets: 1,831 of the top's 28,569 nets, with one released net
-routed again where it stood over a new cell's pins (run ``eco-route-18``);
-the other 26,737 released nets keep their wires as released. The sign-off
-counts 2,460 rerouted nets, the 628 nets removed with the old cones
-included. The top's stream, netlist and parasitics of 1.1 replace those of
-1.0 whole all the same.
-
-Release 1.1's ECO layout ``eco-route-18`` is signed off (``eco-signoff-5``,
-``SIGNOFF PASS``) and passes the project's own checks (``eco-checks-2``),
-on a 1.0 build made from an empty build folder (run ``clean-build-3``). At
-the pins it keeps the margins of 1.0: ADC capture spread 0.308 ns at most,
-least margin 0.096 ns (DAC lane 2 setup at slow), as in the lane table of
-1.0. Every released sink's clock arrival lies within that sink's own slack
-of its 1.0 arrival at both corners; the largest change is 0.039 ns, and the
-least budget left 0.020 ns, at the kick capture SRAM's clock pin. The
-figures are in the README.
-
-Release 1.1 is not yet released: it waits for one ``make signoff`` of a
-single commit from an empty build folder, as release 1.0 had. The hand-off
-files of 1.1 (``make handoff-eco``) were made on the build of
-``clean-build-3`` and read back there (README, Status); until the release,
-the files listed above are those of 1.0.
+The chip is laid out again from the patched RTL (Genesee-TFB plan, Release
+1.1), with the partition's layout, abstract and timing views of 1.0. The
+top's stream, netlist, parasitics, lane table and pin margins are therefore
+new. The layout of 1.1 (run
+``chip-route-24``) misses setup on the excitation table's read paths and is
+not signed off (README, Status); until it is, the figures and files of this
+manual are those of 1.0.
