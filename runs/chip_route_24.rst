@@ -79,7 +79,9 @@ After the first trim pass's route, the groups fed from
 that net runs from a buffer at (2,028, 1,981) um in the central band to
 the transmit lane 3 beside the south-east pads, about 1 mm, and no earlier
 tree net lies within the trim's 800 um. Between routes the groups moved by
-up to 0.5 ns, against 0.06 ns for padded groups in 1.0.
+up to 0.5 ns, against 0.06 ns for padded groups in 1.0. The sign-off's port
+skew at slow is 0.599 ns against 0.5 ns, at ``u_tx_lane3/dac_data[4]``
+(4.131 ns against a mean of 3.533 ns).
 
 DAC pin
 -------
