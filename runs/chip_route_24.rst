@@ -101,7 +101,28 @@ repair took it.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+Run ``chip-signoff-14`` is ``make signoff-tfb_chip JOBS=8`` on this build,
+from 22:07 UTC, with the locked files beside the checkout. By 23:16 UTC:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 42 items passed, 768 s
+         fail setup/func/slow_1p08V_125C: -0.049361 ns (at least 0), u_oscillator/u_table/u_macro/A_DOUT[29] to u_oscillator/exc_cos[13]$_DFFE_PN0P_/D; 6 of 7403 endpoints miss
+         fail output_setup/func/slow_1p08V_125C: -0.12067 ns (at least 0), u_tx_lane2/dac_data[2]$_DFFE_PN0P_/Q to dac_data2[2]; 1 of 35 endpoints miss
+   FAIL  clocks       24 of 25 items passed, 2267 s
+         fail port_skew/func/slow_1p08V_125C/core_clk: 0.5987 ns (at most 0.5), u_tx_lane3/dac_data[4]$_DFFE_PN0P_/CLK at 4.131, mean 3.533
+   PASS  bench        20 of 20 items passed, 1561 s
+   PASS  gatesim      24 of 24 items passed, 3005 s
+   PASS  ir           2 of 2 items passed, 3121 s      (0.60%, 7.17 mV)
+   PASS  lvs          24 of 24 items passed, 3838 s
+
+``lock``, ``design``, ``size``, ``structure``, ``equiv``, ``crossings``,
+``parasitics``, ``electrical``, ``corners``, ``antenna``, ``constrained``,
+``sdc``, ``exceptions``, ``grid``, ``routing``, ``coverage``,
+``placement``, ``macros``, ``rtl`` and ``power`` passed too. ``drc``,
+``mutants`` and ``record`` had not ended when this record was written;
+``record`` compares with runs/signoff.csv, which holds release 1.0's chip
+figures. The project's own checks were not run on this layout.
 
 What is open
 ------------
