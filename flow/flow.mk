@@ -178,8 +178,8 @@ $(CHIP)/2_4_scan.odb: $(CHIP)/2_2_macros.odb flow/scan_replace.tcl
 $(CHIP)/2_5_pdn.odb: $(CHIP)/2_4_scan.odb flow/tfb_chip/pdn.tcl
 	$(call stage,tfb_chip,$@,flow/tfb_chip/pdn.tcl)
 
-$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl \
-                      flow/check_mode.tcl
+$(CHIP)/3_place.odb: $(CHIP)/2_5_pdn.odb flow/place.tcl flow/tfb_chip/place_moves.tcl flow/scan_stitch.tcl \
+                      flow/checks.tcl flow/check_mode.tcl
 	$(call stage,tfb_chip,$@,flow/place.tcl)
 	MODE=shift LEVEL=tfb_chip $(OPENROAD_RUN) -log $(CHIP)/logs/3_check_shift.log flow/check_mode.tcl
 

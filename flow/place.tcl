@@ -23,29 +23,9 @@ if {$level eq "tfb_channel"} {
   global_placement -routability_driven -density $place_density
 }
 
-# each lane's late flag is set from the lane's state, at the lane column,
-# and from the schedule's count, in the band, and its only load is a sticky
-# bit of the register map. Placed for wire length alone, lane 0's flag stood
-# in the band, so the path from the count went out to the lane column and
-# back, through 26 cells and 3.4 mm of wire, and missed setup by 0.840 ns
-# (run chip-signoff-7). The flag goes beside the gate that computes it, so
-# that each of the two ways crosses the core once, in a cycle of its own
+# the top's moves and buffers ahead of repair
 if {$level eq "tfb_chip"} {
-  foreach lane {0 1 2 3} {
-    set flag [$block findInst "u_rx_lane$lane/lane_late\$_DFF_PN0_"]
-    if {$flag eq "NULL"} {
-      error "no late flag register in lane $lane"
-    }
-    set driver [[[$flag findITerm D] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "lane $lane's late flag has no driver"
-    }
-    lassign [[$driver getInst] getLocation] x y
-    lassign [$flag getLocation] fx fy
-    $flag setLocation $x $y
-    puts [format "place: u_rx_lane%d/lane_late moved %.0f um to its driver [[$driver getInst] getName]" $lane \
-      [expr {(abs($x - $fx) + abs($y - $fy)) / 1000.0}]]
-  }
+  source $project/flow/tfb_chip/place_moves.tcl
 }
 
 # scan chains by location, now that the flops have one

@@ -365,7 +365,8 @@ proc out_arrival {inst} {
 # sink (sink_leaf_*, a buf_4) feeds nothing else: the balance on global
 # routes hung seven heads on lockup_1_in's leaf (run chip-route-16), which
 # then drove 142 fF and gave the latch a clock slew of 156 ps at typical
-# against 150 ps (run chip-route-18)
+# against 150 ps (run chip-route-18). The repeaters of a dac lane's own feed
+# (clock.tcl) serve that lane alone
 proc feed_for {iterm wanted exclude reach} {
   set best ""
   set best_distance inf
@@ -373,6 +374,7 @@ proc feed_for {iterm wanted exclude reach} {
   set fallback_error inf
   foreach inst [feed_candidates] {
     if {$inst in $exclude || [string match test_clock_* [$inst getName]] || [string match dac_clock_leaf_* [$inst getName]] ||
+        [string match dac_clock_feed_* [$inst getName]] ||
         [string match partition_clock_* [$inst getName]] || [string match sink_leaf_* [$inst getName]] ||
         ([info exists ::arrival_cache] && [regexp {^(clock|mux)_delay_} [$inst getName]])} {
       continue
@@ -422,6 +424,7 @@ proc early_feed {iterm wanted reach {exclude {}}} {
   foreach candidate [feed_candidates] {
     set candidate_name [$candidate getName]
     if {$candidate in $exclude || [string match test_clock_* $candidate_name] || [string match dac_clock_leaf_* $candidate_name] ||
+        [string match dac_clock_feed_* $candidate_name] ||
         [string match partition_clock_* $candidate_name] || [string match sink_leaf_* $candidate_name] ||
         [string match clock_delay_* $candidate_name] || [string match mux_delay_* $candidate_name]} {
       continue

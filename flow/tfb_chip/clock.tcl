@@ -303,6 +303,7 @@ foreach iterm $sram_pins {
 own_leaf scan_out_leaf $scan_out_latches [[pin_of [nearest $leaves [lindex $scan_out_latches 0]] A] getNet]
 
 # dac leaves
+set dac_feed_reach 400.0
 # the data flops and the toggle flop of a lane are nine sinks, one over the
 # fanout limit, so a local buffer beside the pads drives two leaves; it is fed
 # from the net above the toggle flop's own leaf, so the lane is one level
@@ -319,6 +320,34 @@ foreach lane $lanes {
   }
   set feed [[pin_of [$driver getInst] A] getNet]
   lassign [centre_of [concat $toggle $data]] x y
+  # a feed whose driver stands far from the lane is left to the registers
+  # that the builder hung on it: transmit lane 3's feed ran about 1 mm from
+  # a buffer in the band to the south-east pads, its flops came up to 0.62 ns
+  # after the others, no trim could feed them anew within 800 um, and port
+  # skew missed at 0.599 ns (run chip-signoff-14). The lane then takes the
+  # net above that driver, through repeaters of its own, one beside the
+  # driver and one each 500 um on; it comes early, and the balance pads it
+  set feed_driver [$feed getFirstOutput]
+  if {$feed_driver ne "NULL" && [string match sg13g2_buf_* [[[$feed_driver getInst] getMaster] getName]]} {
+    lassign [centre_of [list $feed_driver]] dx dy
+    set reach [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$reach > $dac_feed_reach} {
+      set feed [[pin_of [$feed_driver getInst] A] getNet]
+      set steps [expr {int(ceil($reach / 500.0))}]
+      for {set step 0} {$step < $steps} {incr step} {
+        set fraction [expr {double($step) / $steps}]
+        set rx [expr {$dx + ($x - $dx) * $fraction}]
+        set ry [expr {$dy + ($y - $dy) * $fraction}]
+        set repeater [new_cell sg13g2_buf_16 dac_clock_feed_${lane}_$step $rx $ry]
+        set repeater_net [new_clock_net dac_clock_feed_${lane}_$step]
+        [pin_of $repeater A] connect $feed
+        [pin_of $repeater X] connect $repeater_net
+        set feed $repeater_net
+      }
+      puts [format "clock: dac lane %d fed through %d repeaters from above [[$feed_driver getInst] getName], %.0f um away" \
+        $lane $steps $reach]
+    }
+  }
   set local [new_cell sg13g2_buf_8 dac_clock_local_$lane $x $y]
   set local_net [new_clock_net dac_clock_local_$lane]
   [pin_of $local A] connect $feed
