@@ -1,3 +1,12 @@
+# TopMetal1 and TopMetal2 hold about two tracks a routing cell, which the
+# router rounds down after any adjustment: 0.15 took 26% and 44% of them.
+# After the excitation table's read registers moved beside the SRAM, this
+# stage's route ended with 3,069 cells of overflow there, 2,498 of them on
+# TopMetal2 (run chip-route-25, first try); they are given whole, as in the
+# later routes
+set_global_routing_layer_adjustment TopMetal1 0
+set_global_routing_layer_adjustment TopMetal2 0
+
 # antenna diodes at the partitions' edges
 # the partition's abstract carries no antenna figures, so a net that crosses
 # its edge can break the ratio in the merged layout while the router's own
