@@ -457,8 +457,8 @@ partitions' TopMetal1 supply stripes.
 
 The top is placed for wire length alone, since timing-driven weights on the
 nets to the partitions' west pins stretched the CORDIC and the register map
-along the lane column. One register is then moved by rule: each lane's late
-flag goes beside the gate that computes it. The flag is set from the lane's
+along the lane column. Two groups of registers are then moved by rule. Each
+lane's late flag goes beside the gate that computes it. The flag is set from the lane's
 state, in the lane column, and from the schedule's count, in the band, and
 its only load is a sticky bit of the register map. Placed for wire length,
 the four flags stood 588 to 1650 um from that gate (run ``chip-route-16``),
@@ -466,6 +466,19 @@ and lane 0's path from the count went out to the lane column and back
 through 3.4 mm of wire and 26 cells, 0.840 ns short of setup at sign-off
 (run ``chip-signoff-7``). Beside the gate, each way crosses the core once,
 in a cycle of its own.
+
+The excitation table's read registers (``exc_sin``, ``exc_cos`` and the
+host's read word) go beside the table SRAM's output pin of their bit, with
+the gates that select their next value. The SRAM's read takes 6.78 ns of the
+8.50 ns cycle at slow, while the partitions give the top 5.10 ns from the
+clock to their ``exc_`` pins. Placed for wire length, the registers stood
+about 800 um from the SRAM, where those pins pull them, and the read missed
+setup by 0.049 ns at sign-off (run ``chip-signoff-14``).
+
+Each DAC data pad is driven through a buffer beside its flop. A lane's data
+pads span about 740 um, so a flop drove up to 124 fF to its pad with an
+output slew of 0.79 ns at slow, and output setup missed by 0.121 ns (run
+``chip-signoff-14``).
 
 Clock tree
 ----------
@@ -649,7 +662,12 @@ sinks, one over the fanout limit. A local buffer beside the lane's pads, fed
 from the net above the toggle flop's own leaf, drives two leaves: one for the
 toggle flop and four data flops, one for the other four. Data and clock thus
 leave through one buffer, and the lane is one buffer deeper than the flops
-around it.
+around it. Where the buffer that drives that net stands more than 400 um from
+the lane, the local buffer is fed instead from the net above that buffer,
+through repeaters of the lane's own, one beside it and one each 500 um on;
+the lane then comes early and the balance pads it. Fed from the far net
+itself, transmit lane 3 was clocked up to 0.62 ns after the other port
+registers, and port skew missed at 0.599 ns (run ``chip-signoff-14``).
 
 Power grid
 ----------
