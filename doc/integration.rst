@@ -838,6 +838,5 @@ The chip is laid out again from the patched RTL (Genesee-TFB plan, Release
 1.1), with the partition's layout, abstract and timing views of 1.0. The
 top's stream, netlist, parasitics, lane table and pin margins are therefore
 new. The layout of 1.1 (run
-``chip-route-24``) misses setup on the excitation table's read paths and is
-not signed off (README, Status); until it is, the figures and files of this
-manual are those of 1.0.
+``chip-route-25``) is not signed off (README, Status); until it is, the
+figures and files of this manual are those of 1.0.

@@ -52,6 +52,11 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# EDIT names a script of edits made before the repair
+if {[info exists ::env(EDIT)]} {
+  source $::env(EDIT)
+}
+
 
 # setup and hold in the stage's mode; slew and capacitance are left to the
 # global-route stage's repair, since a repair of them here buffered long nets

@@ -225,8 +225,12 @@ $(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl f
 	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_retrim_route TO_STAGE=5_3_eco_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
 
-$(CHIP)/final.odb: $(CHIP)/5_3_eco.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_3_eco)
+# the dac data pads' buffers, on the routed chip, and a new route
+$(CHIP)/5_4_dac.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl flow/tfb_chip/dac_drive.tcl
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func REPAIR=0 EDIT=flow/tfb_chip/dac_drive.tcl FROM_STAGE=5_3_eco TO_STAGE=5_4_dac)
+
+$(CHIP)/final.odb: $(CHIP)/5_4_dac.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_4_dac)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \

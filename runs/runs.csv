@@ -144,3 +144,5 @@ bench-6,2026-12-26,tfb_chip,receive-fault runs: each of six cases alone fails wi
 chip-route-24,2026-12-26,tfb_chip,release 1.1 chip layout from chip-route-23's global route with TopMetal1 and TopMetal2 whole in the later routes (455e412; 8 threads); setup missed on the excitation table's read paths,-0.104,-0.486,0.017,384,0,31779,532503
 chip-signoff-14,2026-12-26,tfb_chip,whole sign-off of chip-route-24 (slack: func setup -0.049 at the excitation table's read and output setup -0.121 at dac_data2[2]; clocks: port skew 0.599 against 0.5; lvs and 20 other checks pass; drc mutants record not ended at the stop),-0.049,,,,,31779,532503
 channel-signoff-12,2026-12-27,tfb_channel,whole sign-off of the partition of 1.0 built afresh from rtl/ for the second release 1.1 chip layout (7b12516; PASS: 30 passed),0.244,,0.047,,0,,384081
+chip-route-25,2026-12-27,tfb_chip,release 1.1 chip layout built afresh with the table's read registers beside the SRAM and the far DAC lanes' own feeds (7b12516 and 4070ae9; 8 threads); before the DAC stage,-0.006,-0.006,0.051,399,0,31902,530084
+chip-timing-1,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-route-25 before its DAC stage (func setup met at 0.000; port skew 0.200 against 0.5; output setup -0.161 at 5 DAC pins),0.000,,0.065,,,31902,530084

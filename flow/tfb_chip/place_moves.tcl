@@ -140,7 +140,9 @@ puts "place: $moved read registers of the excitation table beside its output pin
 # output slew was 0.79 ns at slow, and the pad's delay grew with it: output
 # setup missed by 0.121 ns at dac_data2[2] (run chip-signoff-14). Each data
 # pad gets a buffer beside its flop, and the flop's own loads stay on its
-# output
+# output. The tree's stage takes these out with the rest of the placement's
+# buffers (run chip-route-25), so flow/tfb_chip/dac_drive.tcl puts them
+# back on the routed chip
 set buffered 0
 foreach lane {0 1 2 3} {
   for {set bit 0} {$bit < 8} {incr bit} {

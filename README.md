@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, run chip-route-24](runs/chip_route_24.png)
+![routed chip, run chip-route-25](runs/chip_route_25.png)
 
 The specification is Genesee-TFB plan, the pins, ports and register map are
 in Genesee-TFB interface, and the faults found in the plan are in
@@ -29,7 +29,7 @@ which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: layout `chip-route-24` misses setup at slow on the excitation table's read paths and on one DAC pin, and port skew at transmit lane 3 (`chip-signoff-14`; signoff/pending) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: layout `chip-route-25` has passed only the sign-off's timing and clock checks so far, and misses output setup at five DAC pins (`chip-timing-1`; signoff/pending) |
 
 ## Status
 
@@ -41,32 +41,34 @@ runs/chip_route_22.rst), and was built again so twice with the same
 netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 
 Release 1.1 is not signed off. Its RTL and testbench changes are done and
-pass every run of the testbench (runs/bench_6.rst), and its chip layout
-misses setup:
+pass every run of the testbench (runs/bench_6.rst). Its second chip layout
+meets setup, hold and port skew at sign-off, but misses output setup at
+five DAC pins, and has not been through the rest of the sign-off
+(runs/chip_route_25.rst):
 
-- `channel-signoff-11`: the partition of 1.0, built again in the release
-  1.1 build folder, `SIGNOFF PASS tfb_channel: 30 passed`.
-- `chip-route-23`: the first layout of the patched chip stopped in the
-  shift repair's global route with 3,438 cells of overflow on TopMetal1 and
-  TopMetal2, which the adjustment's rounding had cut by 26% and 44%; the
-  later routes now keep those layers whole (runs/chip_route_23.rst).
-- `chip-route-24`: the layout of the patched chip, routed without
-  violations, with setup -0.104 ns at the flow's extraction
-  (runs/chip_route_24.rst).
-- `chip-signoff-14`: the whole sign-off run of `chip-route-24` (JOBS=8,
-  from 22:07 UTC). Every check read by 23:16 UTC passed but two: `slack`
-  (func setup at slow -0.049 ns at the excitation table's read into
-  `u_oscillator/exc_cos`, and output setup -0.121 ns at `dac_data2[2]`) and
-  `clocks` (port skew 0.599 ns against 0.5 ns at transmit lane 3). `lock`,
-  `design`, `bench` (20 of 20), `gatesim` (24 of 24), `coverage`, `equiv`,
-  `crossings`, `electrical`, `routing`, `grid`, `ir`, `power` and `lvs`
-  passed. `drc`, `mutants` and `record` had not ended when this was
-  written, and `record` must fail, since runs/signoff.csv holds the
-  figures of 1.0's chip.
-- Not run on `chip-route-24`, since it misses setup: the project's own
-  checks, the hand-off, the latency run on its netlist and `signoff run
-  --release`. runs/signoff.csv still holds the recorded figures of release
-  1.0's chip.
+- `channel-signoff-12`: the partition of 1.0, built afresh in an empty
+  build folder, `SIGNOFF PASS tfb_channel: 30 passed` (setup +0.244 ns,
+  hold +0.047 ns).
+- `chip-route-24` and `chip-signoff-14` (runs/chip_route_24.rst): the first
+  layout missed setup on the excitation table's reads (-0.049 ns), output
+  setup at `dac_data2[2]` (-0.121 ns) and port skew at transmit lane 3
+  (0.599 ns against 0.5 ns).
+- `chip-route-25`: the chip built afresh with the table's read registers
+  beside the SRAM, a buffer planned at each DAC data flop, and DAC lanes far
+  from their tree nets fed through repeaters of their own. Routed without
+  violations; at the flow's extraction wns -0.006 ns, hold +0.051 ns,
+  31,902 cells, 530,084 um2.
+- `chip-timing-1`: `signoff run --only slack,clocks` on `chip-route-25`.
+  Setup in `func` at slow is met at 0.000 ns, hold at fast +0.065 ns, and
+  `core_clk` port skew 0.200 ns against 0.5 ns. Output setup at slow misses
+  at five DAC pins, worst -0.161 ns at `dac_data0[5]`: the tree stage takes
+  out every buffer of the placement's repair, the DAC pads' buffers with
+  them. A stage on the routed chip (flow/tfb_chip/dac_drive.tcl) now puts
+  them back.
+- Not run on `chip-route-25`: the rest of the whole sign-off (DRC, LVS,
+  bench, gate-level runs and the others), the project's own checks, the
+  hand-off, the latency run on its netlist and `signoff run --release`.
+  runs/signoff.csv still holds the recorded figures of release 1.0's chip.
 
 The ECO that added the counters alone to the 1.0 layout was signed off
 (`eco-signoff-5`, `eco-release-1`) and never released. Its scripts and
@@ -78,25 +80,25 @@ The known limits of the checks are listed at the end of the integration
 manual and in runs/chip_route_22.rst. Run records are in runs/, with the
 table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-11`) | chip 1.1 (`chip-signoff-14`; own checks not run) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
+| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` (`chip-timing-1`: the sign-off's slack and clocks checks only) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
 |---|---|---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | -0.049 ns (excitation table read); DAC pin output setup -0.121 ns | 0.000 ns; flat 0.000 ns |
-| hold, func, slow and fast | >= 0 | +0.047 ns | met (the sign-off's slack check) | +0.051 ns at fast; flat +0.029 ns at fast |
-| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (the sign-off's slack check) | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
+| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | 0.000 ns; DAC pin output setup -0.161 ns at five pins: missed | 0.000 ns; flat 0.000 ns |
+| hold, func, slow and fast | >= 0 | +0.047 ns | +0.065 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +9.010 ns at slow, hold +0.065 ns at fast) | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
 | core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | not run | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
 | core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | not run | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
-| port skew at the port registers | per signoff | 0.140 ns | 0.599 ns (core_clk, func, slow, against 0.5 ns): missed, at transmit lane 3 | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
-| clock pin slew at typical | <= 150 ps | 38.5 ps | within the limit (the sign-off's clocks check, port skew aside) | 111.3 ps |
-| electrical (slew, capacitance, fanout) | per signoff | pass | pass | pass |
+| port skew at the port registers | per signoff | 0.140 ns | 0.200 ns (core_clk, func, slow, against 0.5 ns); 0.401 ns in shift against 1.2 ns | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
+| clock pin slew at typical | <= 150 ps | 38.5 ps | 132.4 ps | 111.3 ps |
+| electrical (slew, capacitance, fanout) | per signoff | pass | not run | pass |
 | ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | not run | spread 0.308 ns at most; least DAC margin 0.096 ns |
-| static IR drop | 1% partition, 2% top | 0.14% | 0.60% (7.17 mV) | 0.61% (7.27 mV) |
-| DRC, LVS | clean | clean | LVS clean; DRC not ended when written | clean (filled and sealed stream) |
+| static IR drop | 1% partition, 2% top | 0.14% | not run | 0.61% (7.27 mV) |
+| DRC, LVS | clean | clean | not run | clean (filled and sealed stream) |
 | scan chains | every chain shifts | 1 chain of 1,817 | not run | 4 chains of 2,617, 2,617, 2,617, 2,616 |
 | kicks per bunch clock | >= 1.0 | 1.0 | 1.0 (RTL bench) | 1.0 |
 | ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL bench (`bench-6`); netlists not run | 19.441 cycles at most, RTL and netlists (`latency-2`) |
 | lines and branches covered | 90% | 98.3%, 95.8% | 98.1%, 96.4% (`bench-6`) | 97.9%, 96.0% |
 | mutants caught | 85%, 70% in control | 96.7%, control 100% | 29 of 30 (96.7%), control 19 of 20 (95%) (`bench-6`) | 96.7%, control 100% |
-| power (workload) | - | 23.7 mW | the sign-off's power check passed; figure not read | 188.3 mW, the four partitions included |
+| power (workload) | - | 23.7 mW | not run | 188.3 mW, the four partitions included |
 
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
