@@ -99,3 +99,38 @@ DAC stage below:
   placement's repair, which the tree stage's own repair then rebuilds.
   This was not changed here, since it shapes the whole layout; it is a
   listed weakness of the flow.
+
+DAC stage
+---------
+
+The stage ``5_4_dac`` (flow/eco.tcl with EDIT=flow/tfb_chip/dac_drive.tcl,
+no repair) put a ``sg13g2_buf_8`` beside 26 of the 32 DAC data flops; the
+other six pads were driven through repair buffers already. After its new
+route of the whole chip the flow's extraction read setup +0.030 ns and hold
++0.066 ns at its own units.
+
+The edit script named its buffers in the variable that flow/eco.tcl saves
+its database under, so this run saved the stage as
+``dac_data_drive_3_7.odb``. The file was renamed to ``5_4_dac.odb`` by hand
+and the final stage run on it by hand with the make rule's command; the
+script now uses a name of its own (fixed after this run, not run again).
+
+Run ``chip-timing-2`` is the same ``--only slack,clocks`` run on the final
+database after the DAC stage:
+
+.. code-block:: text
+
+   FAIL  slack        40 of 43 items passed, 55 s
+         fail setup/func/slow_1p08V_125C: -0.026366 ns (at least 0), u_regmap/partition_hold[0]$_DFFE_PN1P_/Q to u_cordic/request_q[2]$_DFFE_PP_/D; 1 of 7404 endpoints miss
+         fail hold/shift/fast_1p32V_m40C: -0.024741 ns (at least 0), scan_in[1] to u_host_link/u_request_fifo/storage[1][1]$_DFFE_PP_/SCD; 1 of 7331 endpoints miss
+         fail pending/output_setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   PASS  clocks       25 of 25 items passed, 108 s
+
+Output setup at every DAC pin is met now, and the clocks check passes. The
+stage's new route of the whole chip moved setup in ``func`` from 0.000 ns
+to -0.026 ns at one endpoint, and hold in ``shift`` at fast from +0.065 ns
+to -0.025 ns at one scan input, and the stage repairs nothing after its
+route. Both are in signoff/pending. The final stage's picture was not
+drawn: run by hand without the make rule's offscreen display setting, it
+stopped at the picture (GUI-0077) after it had written final.odb, which is
+the database judged here.

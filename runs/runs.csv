@@ -146,3 +146,4 @@ chip-signoff-14,2026-12-26,tfb_chip,whole sign-off of chip-route-24 (slack: func
 channel-signoff-12,2026-12-27,tfb_channel,whole sign-off of the partition of 1.0 built afresh from rtl/ for the second release 1.1 chip layout (7b12516; PASS: 30 passed),0.244,,0.047,,0,,384081
 chip-route-25,2026-12-27,tfb_chip,release 1.1 chip layout built afresh with the table's read registers beside the SRAM and the far DAC lanes' own feeds (7b12516 and 4070ae9; 8 threads); before the DAC stage,-0.006,-0.006,0.051,399,0,31902,530084
 chip-timing-1,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-route-25 before its DAC stage (func setup met at 0.000; port skew 0.200 against 0.5; output setup -0.161 at 5 DAC pins),0.000,,0.065,,,31902,530084
+chip-timing-2,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-route-25 after its DAC stage (DAC output setup met; clocks pass; func setup -0.026 at 1 endpoint and shift hold -0.025 at fast at 1 scan input),-0.026,,-0.025,,,,

@@ -27,11 +27,11 @@ foreach lane {0 1 2 3} {
       error "dac_drive: dac_data$lane\[$bit\] is driven by $master"
     }
     lassign [[$driver getInst] getLocation] x y
-    set name dac_data_drive_${lane}_$bit
-    set buffer [odb::dbInst_create $dac_block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set drive_name dac_data_drive_${lane}_$bit
+    set buffer [odb::dbInst_create $dac_block [[ord::get_db] findMaster sg13g2_buf_8] $drive_name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set out [odb::dbNet_create $dac_block ${name}_net]
+    set out [odb::dbNet_create $dac_block ${drive_name}_net]
     $input disconnect
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out

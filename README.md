@@ -29,7 +29,7 @@ which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: layout `chip-route-25` has passed only the sign-off's timing and clock checks so far, and misses output setup at five DAC pins (`chip-timing-1`; signoff/pending) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: layout `chip-route-25` has been through the sign-off's timing and clock checks only; after its DAC stage it misses func setup at slow by 0.026 ns and shift hold at fast by 0.025 ns, one endpoint each (`chip-timing-2`; signoff/pending) |
 
 ## Status
 
@@ -42,9 +42,9 @@ netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 
 Release 1.1 is not signed off. Its RTL and testbench changes are done and
 pass every run of the testbench (runs/bench_6.rst). Its second chip layout
-meets setup, hold and port skew at sign-off, but misses output setup at
-five DAC pins, and has not been through the rest of the sign-off
-(runs/chip_route_25.rst):
+meets port skew and output setup at sign-off, misses func setup and shift
+hold by 0.026 ns and 0.025 ns at one endpoint each, and has not been
+through the rest of the sign-off (runs/chip_route_25.rst):
 
 - `channel-signoff-12`: the partition of 1.0, built afresh in an empty
   build folder, `SIGNOFF PASS tfb_channel: 30 passed` (setup +0.244 ns,
@@ -65,6 +65,13 @@ five DAC pins, and has not been through the rest of the sign-off
   out every buffer of the placement's repair, the DAC pads' buffers with
   them. A stage on the routed chip (flow/tfb_chip/dac_drive.tcl) now puts
   them back.
+- `chip-timing-2`: the same checks after that stage. Every DAC pin meets
+  output setup and the clocks check passes, but the stage's new route of
+  the whole chip left func setup at slow at -0.026 ns and shift hold at fast
+  at -0.025 ns, one endpoint each, with no repair after it. The stage's
+  database was renamed and its final stage run by hand, since the edit
+  script had overwritten the name it is saved under; the script is fixed
+  and not run again (runs/chip_route_25.rst).
 - Not run on `chip-route-25`: the rest of the whole sign-off (DRC, LVS,
   bench, gate-level runs and the others), the project's own checks, the
   hand-off, the latency run on its netlist and `signoff run --release`.
@@ -80,15 +87,15 @@ The known limits of the checks are listed at the end of the integration
 manual and in runs/chip_route_22.rst. Run records are in runs/, with the
 table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` (`chip-timing-1`: the sign-off's slack and clocks checks only) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
+| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` (`chip-timing-1` before its DAC stage, `chip-timing-2` after it: the sign-off's slack and clocks checks only) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
 |---|---|---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | 0.000 ns; DAC pin output setup -0.161 ns at five pins: missed | 0.000 ns; flat 0.000 ns |
-| hold, func, slow and fast | >= 0 | +0.047 ns | +0.065 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
-| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +9.010 ns at slow, hold +0.065 ns at fast) | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
+| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | before: 0.000 ns, DAC output setup -0.161 ns at five pins; after: -0.026 ns at one endpoint, DAC output setup met | 0.000 ns; flat 0.000 ns |
+| hold, func, slow and fast | >= 0 | +0.047 ns | met at fast (+0.065 ns before the DAC stage) | +0.051 ns at fast; flat +0.029 ns at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | before: met (setup +9.010 ns at slow, hold +0.065 ns at fast); after: hold -0.025 ns at fast at one scan input | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
 | core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | not run | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
 | core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | not run | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
-| port skew at the port registers | per signoff | 0.140 ns | 0.200 ns (core_clk, func, slow, against 0.5 ns); 0.401 ns in shift against 1.2 ns | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
-| clock pin slew at typical | <= 150 ps | 38.5 ps | 132.4 ps | 111.3 ps |
+| port skew at the port registers | per signoff | 0.140 ns | 0.200 ns (core_clk, func, slow, against 0.5 ns) before the DAC stage; the clocks check passes after it | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
+| clock pin slew at typical | <= 150 ps | 38.5 ps | 132.4 ps before the DAC stage; within the limit after it | 111.3 ps |
 | electrical (slew, capacitance, fanout) | per signoff | pass | not run | pass |
 | ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | not run | spread 0.308 ns at most; least DAC margin 0.096 ns |
 | static IR drop | 1% partition, 2% top | 0.14% | not run | 0.61% (7.27 mV) |
