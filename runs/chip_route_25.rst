@@ -111,8 +111,8 @@ route of the whole chip the flow's extraction read setup +0.030 ns and hold
 
 The edit script named its buffers in the variable that flow/eco.tcl saves
 its database under, so this run saved the stage as
-``dac_data_drive_3_7.odb``. The file was renamed to ``5_4_dac.odb`` by hand
-and the final stage run on it by hand with the make rule's command; the
+``dac_data_drive_3_7.odb``. The file was renamed to ``5_4_dac.odb`` outside the flow
+and the final stage run on it with the make rule's command outside make; the
 script now uses a name of its own (fixed after this run, not run again).
 
 Run ``chip-timing-2`` is the same ``--only slack,clocks`` run on the final
@@ -131,6 +131,6 @@ stage's new route of the whole chip moved setup in ``func`` from 0.000 ns
 to -0.026 ns at one endpoint, and hold in ``shift`` at fast from +0.065 ns
 to -0.025 ns at one scan input, and the stage repairs nothing after its
 route. Both are in signoff/pending. The final stage's picture was not
-drawn: run by hand without the make rule's offscreen display setting, it
+drawn: run outside make without the make rule's offscreen display setting, it
 stopped at the picture (GUI-0077) after it had written final.odb, which is
 the database judged here.

@@ -69,7 +69,7 @@ through the rest of the sign-off (runs/chip_route_25.rst):
   output setup and the clocks check passes, but the stage's new route of
   the whole chip left func setup at slow at -0.026 ns and shift hold at fast
   at -0.025 ns, one endpoint each, with no repair after it. The stage's
-  database was renamed and its final stage run by hand, since the edit
+  database was renamed and its final stage run outside make, since the edit
   script had overwritten the name it is saved under; the script is fixed
   and not run again (runs/chip_route_25.rst).
 - Not run on `chip-route-25`: the rest of the whole sign-off (DRC, LVS,
