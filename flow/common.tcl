@@ -5,19 +5,25 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $build/reports
 
-# views: lef from the flow's platform, liberty from the kit
+# views: lef from the flow's platform; the standard cells' liberty from the
+# flow's platform as well, the one that the sign-off's timing reads, and the
+# other liberty from the kit (synthesis maps to the kit's standard-cell
+# liberty, whose cells and functions are the same). The kit's standard-cell liberty is a later
+# revision with other delay tables: on one routed chip database and one
+# extraction it read func setup at slow as -0.157 ns where the platform's read
+# -0.026 ns, the sign-off's figure (run chip-route-25, DAC stage)
 set lefs [list \
   $platform/lef/sg13g2_tech.lef \
   $platform/lef/sg13g2_stdcell.lef \
   $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
 set libs(slow) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
 set libs(fast) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
 set libs(typ) [list \
-  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 
 if {$level eq "tfb_chip"} {

@@ -71,9 +71,21 @@ set repair 1
 if {[info exists ::env(REPAIR)]} {
   set repair $::env(REPAIR)
 }
+# SETUP_MARGIN and HOLD_MARGIN widen the repair's margins (0.05 ns) for a
+# stage whose new route is the last: the DAC stage's new route of the whole
+# chip moved one path's setup from above the margin to -0.026 ns at the
+# sign-off (runs chip-route-25, chip-timing-2)
+set setup_margin 0.05
+if {[info exists ::env(SETUP_MARGIN)]} {
+  set setup_margin $::env(SETUP_MARGIN)
+}
+set hold_margin 0.05
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
 if {$repair} {
-  repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-  repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   report_eco "repaired"
 }
 
@@ -156,7 +168,7 @@ global_route -congestion_iterations 50 \
 # 353.6 fF against 300 fF (run chip-partial-9); setup is repaired after it
 estimate_parasitics -global_routing
 repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer" -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -180,5 +192,11 @@ if {![design_is_routed]} {
   design_is_routed -verbose
   error "the design has unrouted nets"
 }
-report_eco "routed again"
 save_stage $name
+# timing on the new route's own extraction; the figures above this point
+# were read on the extraction before the route and on global-route estimates
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/${name}_routed.spef
+read_corner_spef $build/${name}_routed.spef
+report_eco "routed again"
+

@@ -229,8 +229,14 @@ $(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl f
 $(CHIP)/5_4_dac.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl flow/tfb_chip/dac_drive.tcl
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func REPAIR=0 EDIT=flow/tfb_chip/dac_drive.tcl FROM_STAGE=5_3_eco TO_STAGE=5_4_dac)
 
-$(CHIP)/final.odb: $(CHIP)/5_4_dac.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_4_dac)
+# the last repair, in shift and then in func with a wider setup margin, and
+# the last route
+$(CHIP)/5_5_eco.odb: $(CHIP)/5_4_dac.odb flow/eco.tcl flow/common.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_5_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.08 FROM_STAGE=5_4_dac TO_STAGE=5_5_eco_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.1 FROM_STAGE=5_5_eco_shift TO_STAGE=5_5_eco)
+
+$(CHIP)/final.odb: $(CHIP)/5_5_eco.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_5_eco)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \

@@ -6,11 +6,12 @@ STA_CHIP_PARASITICS ?= $(STA_SIGNOFF)/tfb_chip/parasitics
 STA_CHANNEL_PARASITICS ?= $(STA_SIGNOFF)/tfb_channel/parasitics
 STA_CHIP_SDC ?= constraints/tfb_chip.sdc
 STA_OUT ?= build/sta_checks
-# the kit's standard-cell Liberty unless a folder is named here
-STA_STDCELL_LIB_DIR ?=
 STA_TIMEOUT ?= 3600
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+# the flow platform's standard-cell Liberty, the one that the flow and the
+# sign-off's timing read; empty names the kit's
+STA_STDCELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export PDK_ROOT FLOW_HOME
 
 STA_SLOW := slow_1p08V_125C
