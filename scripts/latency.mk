@@ -9,7 +9,8 @@ LATENCY ?= build/latency
 LATENCY_DELAYS ?= $(LATENCY)_pins
 LATENCY_TIMEOUT ?= 3600
 PDK_ROOT ?= /opt/pdk
-export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 LATENCY_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 

@@ -10,7 +10,7 @@ STA_TIMEOUT ?= 3600
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 # the flow platform's standard-cell Liberty, the one that the flow and the
-# sign-off's timing read; empty names the kit's
+# sign-off's timing read (scripts/sta_common.tcl); empty names the kit's
 STA_STDCELL_LIB_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 export PDK_ROOT FLOW_HOME
 

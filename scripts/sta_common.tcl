@@ -38,9 +38,15 @@ proc corner_libraries {corner} {
       fail "no libraries for corner $corner"
     }
   }
-  set cell_dir $kit/sg13g2_stdcell/lib
-  if {[info exists ::env(STDCELL_LIB_DIR)] && $::env(STDCELL_LIB_DIR) ne ""} {
+  # the standard cells' Liberty of the flow's platform, which the flow and
+  # the sign-off's timing read; STDCELL_LIB_DIR names another folder, and an
+  # empty one the kit's
+  set cell_dir [setting FLOW_HOME]/platforms/ihp-sg13g2/lib
+  if {[info exists ::env(STDCELL_LIB_DIR)]} {
     set cell_dir $::env(STDCELL_LIB_DIR)
+    if {$cell_dir eq ""} {
+      set cell_dir $kit/sg13g2_stdcell/lib
+    }
   }
   set libraries [list $cell_dir/sg13g2_stdcell_$cells.lib]
   foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
