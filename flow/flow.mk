@@ -235,8 +235,26 @@ $(CHIP)/5_5_eco.odb: $(CHIP)/5_4_dac.odb flow/eco.tcl flow/common.tcl
 	$(call stage,tfb_chip,$(CHIP)/5_5_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.08 FROM_STAGE=5_4_dac TO_STAGE=5_5_eco_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.1 FROM_STAGE=5_5_eco_shift TO_STAGE=5_5_eco)
 
-$(CHIP)/final.odb: $(CHIP)/5_5_eco.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_5_eco)
+# that route's extraction read func setup at slow -0.540 ns on one cordic path
+# whose 537 um net took 45% more capacitance than on the route before it
+# (run chip-route-25): a second repair on the routed extraction, with a setup
+# margin of 0.2 ns, and a route
+$(CHIP)/5_6_eco.odb: $(CHIP)/5_5_eco.odb flow/eco.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_6_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.08 FROM_STAGE=5_5_eco TO_STAGE=5_6_eco_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.2 FROM_STAGE=5_6_eco_shift TO_STAGE=5_6_eco)
+
+# that route read -0.187 ns on another cordic request path whose setup slack
+# had been above 0.29 ns on the route before: a route of the whole chip moves
+# these paths by up to 0.5 ns, since the cordic's gates stand up to 1.7 mm
+# apart and weak drivers (sg13g2_buf_1) drive their long nets. The last
+# repair takes every endpoint within 0.5 ns, and shift hold within 0.15 ns
+# (that route also turned shift hold from +0.084 ns to -0.058 ns)
+$(CHIP)/5_7_eco.odb: $(CHIP)/5_6_eco.odb flow/eco.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_7_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 FROM_STAGE=5_6_eco TO_STAGE=5_7_eco_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_7_eco_shift TO_STAGE=5_7_eco)
+
+$(CHIP)/final.odb: $(CHIP)/5_7_eco.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_7_eco)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
