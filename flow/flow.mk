@@ -253,8 +253,15 @@ $(CHIP)/5_7_eco.odb: $(CHIP)/5_6_eco.odb flow/eco.tcl
 	$(call stage,tfb_chip,$(CHIP)/5_7_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 FROM_STAGE=5_6_eco TO_STAGE=5_7_eco_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_7_eco_shift TO_STAGE=5_7_eco)
 
-$(CHIP)/final.odb: $(CHIP)/5_7_eco.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_7_eco)
+# the scan order: a synchronizer's first stage that the stitcher had put
+# ahead of its branch's falling-edge flops moves behind them
+# (flow/tfb_chip/scan_order.tcl), with the last stage's repairs and a route
+$(CHIP)/5_8_scan.odb: $(CHIP)/5_7_eco.odb flow/eco.tcl flow/tfb_chip/scan_order.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_8_scan_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/scan_order.tcl FROM_STAGE=5_7_eco TO_STAGE=5_8_scan_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_8_scan_shift TO_STAGE=5_8_scan)
+
+$(CHIP)/final.odb: $(CHIP)/5_8_scan.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_8_scan)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \

@@ -114,14 +114,26 @@ proc scan_groups {} {
 
 # neither a chain nor a run of one clock branch may end on the first stage
 # of a synchronizer, whose output would then reach the tester or a lockup
-# latch; such a flop moves to the front of its run
+# latch; such a flop moves to the front of the flops of its own edge, so
+# that the run's falling-edge flops stay ahead of its rising-edge ones (at
+# the front of the run, a rising-edge synchronizer stood ahead of falling-edge
+# capture flops of its branch in run chip-route-25)
 proc safe_end {elements} {
   for {set moved 0} {$moved < [llength $elements]} {incr moved} {
     set last [lindex $elements end]
     if {![string match *stage1* [$last getName]]} {
       return $elements
     }
-    set elements [linsert [lrange $elements 0 end-1] 0 $last]
+    set edge [lindex [clock_of $last] 1]
+    set rest [lrange $elements 0 end-1]
+    set at 0
+    while {$at < [llength $rest] && [lindex [clock_of [lindex $rest $at]] 1] ne $edge} {
+      incr at
+    }
+    if {$at == [llength $rest]} {
+      error "scan: [$last getName] is the only flop of its edge in its run and cannot end it"
+    }
+    set elements [linsert $rest $at $last]
   }
   error "scan: every flop of the chain is a synchronizer's first stage"
 }
