@@ -418,8 +418,12 @@ Scan flops replace every flop. Chain N runs from ``scan_in[N]`` through a
 quarter of the top's flops, a lockup latch, partition N's own chain, another
 lockup latch, and on to ``scan_out[N]``. In the top's segment, falling-edge
 flops come first, and a lockup latch sits at every change of clock tree. Clock
-gates use the test-enable cell behind ``tfb_clock_gate``. No chain ends on a
-synchronizer's first stage.
+gates use the test-enable cell behind ``tfb_clock_gate``. Neither a chain nor
+a run of one clock tree ends on a synchronizer's first stage: such a flop goes
+to the front of its run's flops of its own edge, so that the falling-edge
+flops stay first. At the front of the whole run, a rising-edge synchronizer
+stage stood ahead of its lane's falling-edge capture flops, and chain 2
+shifted one flop short (run ``chip-checks-16``).
 
 The lockup latch ahead of partition N, ``lockup_N_in``, stands 5 um outside
 the partition, level with its ``scan_in`` pin. The latch opens half a cycle

@@ -260,8 +260,24 @@ $(CHIP)/5_8_scan.odb: $(CHIP)/5_7_eco.odb flow/eco.tcl flow/tfb_chip/scan_order.
 	$(call stage,tfb_chip,$(CHIP)/5_8_scan_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/scan_order.tcl FROM_STAGE=5_7_eco TO_STAGE=5_8_scan_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_8_scan_shift TO_STAGE=5_8_scan)
 
-$(CHIP)/final.odb: $(CHIP)/5_8_scan.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_8_scan)
+# that route read -0.093 ns on the cordic path of 5_5_eco's route
+# (u_cordic/offered[0] to u_cordic/request_i[15]), whose gates were already
+# sized up as far as the repair could take them: a repair and a route again
+$(CHIP)/5_9_eco.odb: $(CHIP)/5_8_scan.odb flow/eco.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_9_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 FROM_STAGE=5_8_scan TO_STAGE=5_9_eco_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_9_eco_shift TO_STAGE=5_9_eco)
+
+# the cordic's request registers take a later clock
+# (flow/tfb_chip/request_skew.tcl), with the last stage's repairs and a
+# route: built beside 5_9_eco from the same database (run chip-repair-2),
+# where it read func setup +0.124 ns against 5_9_eco's +0.385 ns, and not
+# taken by the final stage
+$(CHIP)/5_9_skew.odb: $(CHIP)/5_8_scan.odb flow/eco.tcl flow/tfb_chip/request_skew.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_9_skew_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/request_skew.tcl FROM_STAGE=5_8_scan TO_STAGE=5_9_skew_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_9_skew_shift TO_STAGE=5_9_skew)
+
+$(CHIP)/final.odb: $(CHIP)/5_9_eco.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_9_eco)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
