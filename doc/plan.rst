@@ -646,6 +646,16 @@ where every net has a wire again, and setup after them, before detailed
 routing; a repair of them on the extraction had sized buffers for new nets
 that had no wires yet. The result is judged on sign-off's own extraction.
 
+Every route of the whole chip moves the top's long paths: in release 1.1's
+layout the cordic's request paths, whose gates stand up to 1.7 mm apart,
+moved by up to 0.5 ns from one route to the next, and shift hold by up to
+0.14 ns (run ``chip-route-25``). The last repairs therefore take every
+endpoint within 0.5 ns of setup and within 0.15 ns of shift hold, and a
+route that still misses is repaired and routed again. The flow times
+against the flow platform's standard-cell Liberty, the one that the
+sign-off reads; the kit's later revision read one routed path 0.13 ns
+worse than the sign-off did.
+
 Slew and capacitance are repaired at global route in ``func``, and in
 ``shift`` with the case analysis on ``test_mode`` and ``scan_en`` lifted,
 since the repair passes over nets that case analysis holds, and ``func``

@@ -134,3 +134,192 @@ route. Both are in signoff/pending. The final stage's picture was not
 drawn: run outside make without the make rule's offscreen display setting, it
 stopped at the picture (GUI-0077) after it had written final.odb, which is
 the database judged here.
+
+Repair stages after the DAC stage
+---------------------------------
+
+Run ``chip-timing-2``'s setup miss was not on the flow's books: the flow's
+stages read the kit's standard-cell Liberty, a later revision with other
+delay tables than the flow platform's, which the sign-off's timing reads.
+On the DAC stage's database and the flow's own extraction, the kit's
+tables read func setup at slow as -0.157 ns and the platform's -0.026 ns,
+the sign-off's figure to the picosecond; hold at fast read +0.044 ns and
++0.062 ns. The flow now reads the platform's standard-cell Liberty
+(flow/common.tcl, ``5fd3613``), and flow/eco.tcl reports each new route on
+its own extraction, where it had reported the global route's estimates.
+The stages below ran on the DAC stage's database with that change, with
+make told to keep the stages before them as built (``make -o``), since the
+Liberty change would otherwise rebuild both levels.
+
+Run ``chip-repair-1`` (``ddcf142``) is the three stages below. Each stage is flow/eco.tcl twice: a hold repair in ``shift`` saved
+unrouted, then a setup and hold repair in ``func`` and a new route of the
+whole chip (8 threads, about 33 minutes a stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - margins (shift hold, func setup)
+     - before its repair
+     - after its route, at the flow's extraction
+   * - ``5_5_eco``
+     - 0.08 ns, 0.1 ns
+     - shift hold -0.025 ns (6 endpoints repaired); func setup -0.026 ns
+       (1 gate sized up)
+     - func setup -0.540 ns (``u_cordic/offered[0]`` to
+       ``u_cordic/request_i[15]``), hold +0.074 ns
+   * - ``5_6_eco``
+     - 0.08 ns, 0.2 ns
+     - shift hold -0.058 ns (3 buffers); func setup -0.540 ns (11 gates
+       sized up)
+     - func setup -0.187 ns (``u_regmap/partition_hold[0]`` to
+       ``u_cordic/request_q[18]``), hold +0.023 ns
+   * - ``5_7_eco``
+     - 0.15 ns, 0.5 ns
+     - shift hold +0.023 ns (194 endpoints within the margin, ended at
+       +0.042 ns); func setup -0.187 ns (74 endpoints within the margin,
+       41 gates sized up)
+     - func setup +0.099 ns, hold +0.092 ns; 0 routing violations;
+       32,584 cells, 542,090 um2
+
+The -0.540 ns path's 537 um net from ``u_cordic/_3267_``
+(``sg13g2_a21oi_2``) to its repeater took 0.172 pF on the new route where
+the route before gave it 0.118 pF, and the -0.187 ns path had read more
+than 0.29 ns on the route before. The cordic's gates on these paths stand
+up to 1.7 mm apart (``u_cordic/_3266_`` at y = 3,561 um,
+``u_cordic/_3268_`` at y = 1,864 um), many of their long nets are driven by
+``sg13g2_buf_1``, and every ECO routes the whole chip again, clock nets
+included, so one route to the next moves these paths by up to 0.5 ns and
+shift hold by up to 0.14 ns. The last stage's margins of 0.5 ns and
+0.15 ns cover that spread on this layout; the spread itself, from the
+cordic's placement, is a listed weakness of the flow.
+
+The layout after the last stage, from the final stage's picture cut to 64
+colours, is runs/chip_route_25_eco.png.
+
+Run ``chip-timing-3`` is ``signoff run signoff/tfb_chip.toml --only
+slack,clocks`` (6 jobs) on the final database after ``5_7_eco``:
+
+.. code-block:: text
+
+   FAIL  slack        42 of 44 items passed, 54 s
+         fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+         fail pending/hold/shift/fast_1p32V_m40C: nothing fails under the pending row ...: remove the row
+   PASS  clocks       25 of 25 items passed, 98 s
+   figures: period_ns=8.5034 setup_slack_ns=0.099131 hold_slack_ns=0.092203
+
+Setup in ``func`` at slow is +0.099 ns and hold at fast +0.092 ns in both
+modes; setup in ``shift`` at slow is +0.267 ns. The two pending rows were
+taken out.
+
+Whole sign-off and own checks of the repaired layout
+----------------------------------------------------
+
+Run ``chip-signoff-15`` is ``make signoff-tfb_chip JOBS=8`` on the layout
+of ``chip-repair-1`` (sealed and filled stream), with run
+``chip-record-12`` (``--only size,placement,routing,power,slack,exceptions,bench,constrained --record``,
+4 jobs) beside it, which wrote the layout's figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4917 s
+   PASS  lvs          24 of 24 items passed, 4419 s
+   PASS  ir           2 of 2 items passed, 3319 s
+   PASS  slack        42 of 42 items passed, 1373 s
+   PASS  clocks       25 of 25 items passed, 1778 s
+   FAIL  record       21 of 22 items passed, 0 s
+         fail pending/*: nothing fails under the pending row tfb_chip:record: remove the row
+   SIGNOFF FAIL tfb_chip (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Every other check passed. The record's pending row was taken out of
+signoff/pending once ``chip-record-12`` had written the figures, while
+this run was going, and the run had read the list at its start. Power is
+191.9 mW, IR drop 0.62%, clock pin slew at typical 138.1 ps.
+
+Run ``chip-checks-16`` is the project's own checks on that run
+(``make own-checks``, then the rest with ``make -k``):
+
+.. code-block:: text
+
+   FAIL edges: chain 2 takes falling-edge u_rx_lane3/capture_high\[2\]$_DFF_N_ after a rising-edge flop of its branch
+   check_floorplan: 1 faults in 3406 checks of tfb_chip
+   FAIL scan-shift tfb_chip: 3 of 4 chains shift exactly, lengths 2635 2635 2634 2635 measured, 3147 cycles
+   PASS flat timing: func slow_1p08V_125C setup 0.014, hold 0.127; func fast_1p32V_m40C setup 0.647, hold 0.051; shift slow_1p08V_125C setup 0.267, hold 0.127; shift fast_1p32V_m40C setup 5.710, hold 0.051 (ns)
+   PASS core_clk flat: slow_1p08V_125C insertion 4.402, skew 0.501; fast_1p32V_m40C insertion 2.041, skew 0.278 (ns)
+   PASS lane table: 8 rows; ADC spread 0.209 ns at most, least margin 0.312 ns
+
+The shift-capture, reset and the checks' runs on bad inputs passed too.
+The scan fault is the stitcher's, present since the placement stage of
+``chip-route-25`` (the floorplan check fails alike on its placed, tree and
+routed databases): a run of one clock branch may not end on a
+synchronizer's first stage, and the stitcher moved
+``u_rx_lane3/u_adc_reset_sync/stage1`` (rising edge) to the front of its
+run, ahead of the lane's falling-edge capture flops. In a shift the
+falling-edge flop then takes the bit that the rising-edge flop took half a
+cycle before, and the chain is one flop short, as the simulation measured.
+The stitcher now puts such a flop at the front of the flops of its own edge
+(flow/scan_stitch.tcl), and stage ``5_8_scan`` makes the same move on the
+routed chip (flow/tfb_chip/scan_order.tcl): on ``5_7_eco``'s database the
+floorplan check then passed all 3,406 checks.
+
+Run ``latency-4`` (``make latency`` on ``chip-signoff-15`` and
+``channel-signoff-12``) passed: 46 points, every run ``BENCH PASS``, the
+netlists' latencies equal the RTL's, and ADC pin to DAC pin at most 20.558
+core cycles at the bench's phases and 21.128 at any phase with lanes up to
+a core cycle apart (limit 24).
+
+Scan order and last repair
+--------------------------
+
+Run ``chip-repair-2`` (``fe45936`` and ``33af58e``, 8 threads for
+``5_8_scan``, 7 for the two stages after it, which ran side by side) takes
+the layout of ``chip-repair-1`` on through three stages of flow/eco.tcl,
+each a ``shift`` repair saved unrouted, then a ``func`` repair and a new
+route of the whole chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edit and margins (shift hold, func setup)
+     - before its repair
+     - after its route, at the flow's extraction
+   * - ``5_8_scan``
+     - flow/tfb_chip/scan_order.tcl; 0.15 ns, 0.5 ns
+     - the edit moved ``u_rx_lane3/u_adc_reset_sync/stage1`` to between
+       ``u_rx_lane3/capture_high[7]`` and ``u_rx_lane3/buffer[19]``; shift
+       hold +0.092 ns, repaired to +0.151 ns; func setup +0.099 ns
+     - func setup -0.093 ns (``u_cordic/offered[0]`` to
+       ``u_cordic/request_i[15]``, the path of ``5_5_eco``'s miss), hold
+       +0.108 ns
+   * - ``5_9_eco`` (taken by the final stage)
+     - none; 0.15 ns, 0.5 ns
+     - shift hold 0.000 ns, repaired to +0.150 ns; func setup -0.088 ns,
+       16 cells new, resized or moved
+     - func setup +0.385 ns, hold +0.131 ns; 0 routing violations; 32,768
+       cells, 545,605 um2
+   * - ``5_9_skew`` (beside ``5_9_eco``, from the same database; not taken)
+     - flow/tfb_chip/request_skew.tcl; 0.15 ns, 0.5 ns
+     - the edit clocked the 48 cordic request registers through a
+       ``sg13g2_dlygate4sd2_1`` each; shift hold repaired to +0.150 ns;
+       func setup 0.000 ns
+     - func setup +0.124 ns, hold +0.124 ns
+
+On the request path of ``5_8_scan``'s miss the launching register's clock
+arrived 0.63 ns after the capturing one's, and the data crossed ten
+repeaters and a fanout tree on its way; every gate on it had been sized up
+by the earlier repairs. The request registers' outputs keep 2.2 ns of setup
+slack or more and their inputs 0.27 ns of hold slack or more, so
+``5_9_skew`` was built as the alternative with a later clock for them; a
+``sg13g2_dlygate4sd1_1`` had moved that path by 0.18 ns on the same
+database in a trial outside the flow. ``5_9_eco``'s route came out with
+more setup slack than ``5_9_skew``'s and is the one taken. Both stages rest
+on a route that moves these paths by tenths of a nanosecond.
+
+The layout after ``5_9_eco`` is runs/chip_route_25_final.png (the final
+stage's picture, cut to 64 colours).
+
+Run ``chip-timing-4`` (``--only slack,clocks``, 6 jobs) on it passed both
+checks: setup in ``func`` at slow +0.313 ns, hold at fast +0.131 ns in both
+modes, setup in ``shift`` at slow +0.387 ns, port skew 0.407 ns, clock pin
+slew at typical 133.6 ps.

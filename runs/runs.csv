@@ -147,3 +147,12 @@ channel-signoff-12,2026-12-27,tfb_channel,whole sign-off of the partition of 1.0
 chip-route-25,2026-12-27,tfb_chip,release 1.1 chip layout built afresh with the table's read registers beside the SRAM and the far DAC lanes' own feeds (7b12516 and 4070ae9; 8 threads); before the DAC stage,-0.006,-0.006,0.051,399,0,31902,530084
 chip-timing-1,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-route-25 before its DAC stage (func setup met at 0.000; port skew 0.200 against 0.5; output setup -0.161 at 5 DAC pins),0.000,,0.065,,,31902,530084
 chip-timing-2,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-route-25 after its DAC stage (DAC output setup met; clocks pass; func setup -0.026 at 1 endpoint and shift hold -0.025 at fast at 1 scan input),-0.026,,-0.025,,,,
+chip-repair-1,2026-12-27,tfb_chip,repair stages 5_5_eco to 5_7_eco on chip-route-25's DAC stage with the platform's standard-cell Liberty (ddcf142; 8 threads; last margins 0.15 shift hold and 0.5 func setup),0.099,0.000,0.092,,0,32584,542090
+chip-timing-3,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-repair-1 (slack and clocks pass but for the two pending rows then emptied; shift setup 0.267 and shift hold 0.092 at fast),0.099,,0.092,,,,
+chip-signoff-15,2026-12-27,tfb_chip,whole sign-off of chip-repair-1 (FAIL only in record: the pending row of the record was still in signoff/pending when the run read it and was taken out while it ran; the other 30 checks passed; DRC and LVS clean; IR 0.62%),0.099,,0.092,,0,32584,542090
+chip-record-12,2026-12-27,tfb_chip,signoff --only size placement routing power slack exceptions bench constrained --record on chip-repair-1 (FAIL only on the pending row of the record; 8 passed; runs/signoff.csv written),0.099,,0.092,,,32584,542090
+chip-checks-16,2026-12-27,tfb_chip,own checks on chip-signoff-15 (FAIL: floorplan check 1 fault of 3406 and scan shift of chain 2 measured 2634 of 2635 flops: u_rx_lane3/u_adc_reset_sync/stage1 ahead of falling-edge capture flops; shift capture; reset-x and flat timing pass with func setup 0.014 at slow),0.014,,0.051,,,,
+latency-4,2026-12-27,tfb_chip,make latency on chip-signoff-15 and channel-signoff-12 (PASS: 46 points; netlists equal the RTL; at most 20.558 core cycles pin to pin at the bench's phases and 21.128 at any phase with lanes up to a core cycle apart),,,,,,,
+chip-repair-2,2026-12-27,tfb_chip,stages 5_8_scan (scan order) and 5_9_eco on chip-repair-1 with 5_9_skew beside it (fe45936 and 33af58e; 8 then 7 threads; 5_8_scan's route -0.093; 5_9_skew +0.124 not taken),0.385,0.000,0.131,,0,32768,545605
+chip-timing-4,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-repair-2 (PASS both: func setup 0.313 at slow; hold 0.131 at fast in both modes; shift setup 0.387; port skew 0.407; clock pin slew 133.6 ps),0.313,,0.131,,,32768,545605
+chip-record-13,2026-12-27,tfb_chip,signoff --only size placement routing power slack exceptions bench constrained --record on chip-repair-2 (PARTIAL: 8 passed; 19 figures written to runs/signoff.csv; power 191.9 mW),0.313,,0.131,,,32768,545605
