@@ -323,3 +323,51 @@ Run ``chip-timing-4`` (``--only slack,clocks``, 6 jobs) on it passed both
 checks: setup in ``func`` at slow +0.313 ns, hold at fast +0.131 ns in both
 modes, setup in ``shift`` at slow +0.387 ns, port skew 0.407 ns, clock pin
 slew at typical 133.6 ps.
+
+Run ``chip-signoff-16`` is ``make signoff-tfb_chip JOBS=8`` on the layout
+of ``chip-repair-2``, with ``chip-record-13`` beside it:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 1349 s
+   PASS  clocks       25 of 25 items passed, 1867 s
+   PASS  ir           2 of 2 items passed, 3224 s
+   PASS  lvs          24 of 24 items passed, 3676 s
+   PASS  mutants      2 of 2 items passed, 4481 s
+   PASS  drc          3 of 3 items passed, 4979 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tfb_chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+IR drop is 0.62% (7.40 mV), power 191.9 mW, coverage 98.1% of lines and
+96.4% of branches. Mutants: 29 of 30 caught (96.7%) and 18 of 20 in
+control (90%); the survivors are mutants 18 and 96 of runs/bench_6.rst and
+mutant 97, ``u_oscillator.exc_load`` stuck at 1, which survived in this
+draw and has no better test yet (a listed weakness).
+
+Run ``chip-checks-17`` is the project's own checks on it (``make -k
+own-checks``):
+
+.. code-block:: text
+
+   check_floorplan: 3406 checks of tfb_chip passed
+   PASS scan-shift: every chain of both levels shifts exactly, lengths tfb_channel 1817, tfb_chip 2635 2635 2635 2635
+   PASS flat timing: func slow_1p08V_125C setup 0.259, hold 0.127; func fast_1p32V_m40C setup 0.653, hold 0.051; shift slow_1p08V_125C setup 0.387, hold 0.127; shift fast_1p32V_m40C setup 5.799, hold 0.051 (ns)
+   FAIL core_clk flat slow_1p08V_125C: skew above 0.7 ns; insertion 3.562 to 4.316 ns (mean 3.812), skew 0.754 ns over 9332 sinks, earliest u_ch3/estimator_wdata[17]$_DFF_P_/CLK, latest lockup_0_in/GATE_N
+   PASS core_clk flat fast_1p32V_m40C: insertion 1.549 to 1.807 ns (mean 1.664), skew 0.258 ns over 9332 sinks
+   PASS lane table: 8 rows; ADC spread 0.239 ns at most, least margin 0.313 ns
+
+The shift-capture and reset checks and every check's run on a bad input
+passed. ``core_clk`` skew over every sink misses the 0.7 ns limit at slow:
+the lockup latch ahead of partition 0 is the latest sink, 0.12 ns after the
+next one, and the flops of partitions 2 and 3 are the earliest at 3.562 ns,
+where on ``chip-repair-1``'s layout no sink arrived before 3.900 ns and the
+skew was 0.501 ns (``chip-checks-16``). Every repair stage routes the clock
+nets again with the rest; the cause was not found in this run. A probe of
+the partition clock pins' arrivals on the two layouts crashed in the timer
+(a property query on a macro pin) and was not run again.
+
+Run ``latency-5`` (``make latency`` on ``chip-signoff-16`` and
+``channel-signoff-12``) passed: 46 points, every run ``BENCH PASS``, the
+netlists' latencies equal the RTL's, at most 20.562 core cycles pin to pin
+at the bench's phases and 21.132 at any phase with lanes up to a core cycle
+apart.

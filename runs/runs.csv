@@ -156,3 +156,6 @@ latency-4,2026-12-27,tfb_chip,make latency on chip-signoff-15 and channel-signof
 chip-repair-2,2026-12-27,tfb_chip,stages 5_8_scan (scan order) and 5_9_eco on chip-repair-1 with 5_9_skew beside it (fe45936 and 33af58e; 8 then 7 threads; 5_8_scan's route -0.093; 5_9_skew +0.124 not taken),0.385,0.000,0.131,,0,32768,545605
 chip-timing-4,2026-12-27,tfb_chip,signoff --only slack and clocks on chip-repair-2 (PASS both: func setup 0.313 at slow; hold 0.131 at fast in both modes; shift setup 0.387; port skew 0.407; clock pin slew 133.6 ps),0.313,,0.131,,,32768,545605
 chip-record-13,2026-12-27,tfb_chip,signoff --only size placement routing power slack exceptions bench constrained --record on chip-repair-2 (PARTIAL: 8 passed; 19 figures written to runs/signoff.csv; power 191.9 mW),0.313,,0.131,,,32768,545605
+chip-signoff-16,2026-12-27,tfb_chip,whole sign-off of chip-repair-2 (PASS: 31 passed; DRC and LVS clean; IR 0.62%; control mutants 18 of 20 with mutant 97 surviving),0.313,,0.131,,0,32768,545605
+chip-checks-17,2026-12-27,tfb_chip,own checks on chip-signoff-16 (FAIL: core_clk flat skew 0.754 at slow against 0.7 with lockup_0_in latest; floorplan 3406 checks and scan shift of 4 chains of 2635 and flat timing and lane table pass),0.259,,0.051,,,,
+latency-5,2026-12-27,tfb_chip,make latency on chip-signoff-16 and channel-signoff-12 (PASS: 46 points; netlists equal the RTL; at most 20.562 core cycles pin to pin at the bench's phases and 21.132 at any phase),,,,,,,

@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, run chip-route-25](runs/chip_route_25.png)
+![routed chip, run chip-route-25 after its repair stages (chip-repair-2)](runs/chip_route_25_final.png)
 
 The specification is Genesee-TFB plan, the pins, ports and register map are
 in Genesee-TFB interface, and the faults found in the plan are in
@@ -29,7 +29,7 @@ which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: layout `chip-route-25` has been through the sign-off's timing and clock checks only; after its DAC stage it misses func setup at slow by 0.026 ns and shift hold at fast by 0.025 ns, one endpoint each (`chip-timing-2`; signoff/pending) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: on layout `chip-route-25` after its repair stages (`chip-repair-2`) passes the whole sign-off (`chip-signoff-16`, `SIGNOFF PASS tfb_chip: 31 passed`); the project's own check of `core_clk` skew over every sink fails at 0.754 ns against 0.7 ns at slow (`chip-checks-17`); `signoff run --release` and the hand-off not run |
 
 ## Status
 
@@ -41,10 +41,11 @@ runs/chip_route_22.rst), and was built again so twice with the same
 netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 
 Release 1.1 is not signed off. Its RTL and testbench changes are done and
-pass every run of the testbench (runs/bench_6.rst). Its second chip layout
-meets port skew and output setup at sign-off, misses func setup and shift
-hold by 0.026 ns and 0.025 ns at one endpoint each, and has not been
-through the rest of the sign-off (runs/chip_route_25.rst):
+pass every run of the testbench (runs/bench_6.rst). Its chip layout
+`chip-route-25`, with the repair stages of `chip-repair-1` and
+`chip-repair-2` on it, passes the whole sign-off (`chip-signoff-16`, `SIGNOFF PASS tfb_chip: 31 passed`), and passes every
+project's own check but one: `core_clk` skew over every sink of the flat
+chip is 0.754 ns at slow against 0.7 ns (runs/chip_route_25.rst):
 
 - `channel-signoff-12`: the partition of 1.0, built afresh in an empty
   build folder, `SIGNOFF PASS tfb_channel: 30 passed` (setup +0.244 ns,
@@ -55,57 +56,82 @@ through the rest of the sign-off (runs/chip_route_25.rst):
   (0.599 ns against 0.5 ns).
 - `chip-route-25`: the chip built afresh with the table's read registers
   beside the SRAM, a buffer planned at each DAC data flop, and DAC lanes far
-  from their tree nets fed through repeaters of their own. Routed without
-  violations; at the flow's extraction wns -0.006 ns, hold +0.051 ns,
-  31,902 cells, 530,084 um2.
-- `chip-timing-1`: `signoff run --only slack,clocks` on `chip-route-25`.
-  Setup in `func` at slow is met at 0.000 ns, hold at fast +0.065 ns, and
-  `core_clk` port skew 0.200 ns against 0.5 ns. Output setup at slow misses
-  at five DAC pins, worst -0.161 ns at `dac_data0[5]`: the tree stage takes
-  out every buffer of the placement's repair, the DAC pads' buffers with
-  them. A stage on the routed chip (flow/tfb_chip/dac_drive.tcl) now puts
-  them back.
-- `chip-timing-2`: the same checks after that stage. Every DAC pin meets
-  output setup and the clocks check passes, but the stage's new route of
-  the whole chip left func setup at slow at -0.026 ns and shift hold at fast
-  at -0.025 ns, one endpoint each, with no repair after it. The stage's
-  database was renamed and its final stage run outside make, since the edit
-  script had overwritten the name it is saved under; the script is fixed
-  and not run again (runs/chip_route_25.rst).
-- Not run on `chip-route-25`: the rest of the whole sign-off (DRC, LVS,
-  bench, gate-level runs and the others), the project's own checks, the
-  hand-off, the latency run on its netlist and `signoff run --release`.
-  runs/signoff.csv still holds the recorded figures of release 1.0's chip.
+  from their tree nets fed through repeaters of their own. `chip-timing-1`
+  met setup and port skew at sign-off but missed output setup at five DAC
+  pins, since the tree stage takes out every buffer of the placement's
+  repair; a stage on the routed chip (flow/tfb_chip/dac_drive.tcl) puts the
+  DAC buffers back, and after it `chip-timing-2` missed func setup by
+  0.026 ns and shift hold by 0.025 ns.
+- `chip-repair-1`: the flow now times against the flow platform's
+  standard-cell Liberty, which the sign-off reads; the kit's later revision,
+  which the flow read before, showed that setup path at -0.157 ns on the
+  same extraction. Three repair stages, each a new route of the whole chip,
+  ended at func setup +0.099 ns and hold +0.092 ns at sign-off
+  (`chip-timing-3`); the routes between moved the cordic's request paths by
+  up to 0.5 ns. Its whole sign-off `chip-signoff-15` passed every check but
+  the record (a pending row read before it was taken out), and the
+  project's own checks `chip-checks-16` found a scan-order fault: chain 2
+  shifted one flop short, since the stitcher had put a rising-edge
+  synchronizer stage ahead of a lane's falling-edge capture flops.
+- `chip-repair-2`: the stitcher is mended (flow/scan_stitch.tcl), a stage
+  makes the same move on the routed chip (flow/tfb_chip/scan_order.tcl),
+  and a last repair stage follows. `chip-timing-4`: setup in `func` at slow
+  +0.313 ns, hold at fast +0.131 ns in both modes.
+- `chip-signoff-16`: `make signoff-tfb_chip` on that layout, `SIGNOFF PASS tfb_chip:
+  31 passed`: DRC and LVS clean on the sealed and filled stream, IR drop
+  0.62%, power 191.9 mW; control mutants 18 of 20 caught (90%), where
+  mutant 97 (`u_oscillator.exc_load` stuck at 1) survived besides the
+  survivors listed in runs/bench_6.rst, and has no better test yet.
+- `chip-record-13`: the layout's figures in runs/signoff.csv.
+- `chip-checks-17`: every chain shifts exactly (four of 2,635 flops), flat
+  timing is met in both modes at both corners (func setup +0.259 ns at
+  slow), and the lane table passes; `core_clk` skew over the flat chip is
+  0.754 ns at slow against 0.7 ns. The latest sink is the lockup latch
+  ahead of partition 0 at 4.316 ns, 0.12 ns after the next one, and the
+  earliest, in partitions 2 and 3, arrive at 3.562 ns, where on
+  `chip-repair-1`'s layout no sink arrived before 3.900 ns and the skew was
+  0.501 ns (`chip-checks-16`). The cause is not yet found; every repair
+  stage routes the clock nets again with the rest.
+- `latency-5`: the latency run on both levels' final netlists passes, at
+  most 21.132 core cycles from ADC pin to DAC pin at any ADC phase.
+- How the layout was made: the repair stages ran on the build of
+  `chip-route-25` with make told to keep the earlier stages (`make -o`),
+  so the stages before them read the kit's standard-cell Liberty, and the
+  partition's timing views are those of `channel-signoff-12`. A build of
+  the committed flow from an empty folder reads the platform's Liberty
+  throughout and has not been run.
+- Not run: `signoff run --release`, the hand-off and its read-back.
 
 The ECO that added the counters alone to the 1.0 layout was signed off
 (`eco-signoff-5`, `eco-release-1`) and never released. Its scripts and
 configuration stay in the tree outside the build and CI and run at commit
 `f65cd9f` (runs/clean_build_3.rst).
 
-signoff/pending lists what release 1.1 misses, with its figure and cause.
+signoff/pending lists the sign-off's items that release 1.1 misses, with
+their figures and causes; it is empty.
 The known limits of the checks are listed at the end of the integration
 manual and in runs/chip_route_22.rst. Run records are in runs/, with the
 table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` (`chip-timing-1` before its DAC stage, `chip-timing-2` after it: the sign-off's slack and clocks checks only) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
+| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` after its repair stages (`chip-timing-4`, `chip-signoff-16`, `chip-checks-17`, `latency-5`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
 |---|---|---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | before: 0.000 ns, DAC output setup -0.161 ns at five pins; after: -0.026 ns at one endpoint, DAC output setup met | 0.000 ns; flat 0.000 ns |
-| hold, func, slow and fast | >= 0 | +0.047 ns | met at fast (+0.065 ns before the DAC stage) | +0.051 ns at fast; flat +0.029 ns at fast |
-| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | before: met (setup +9.010 ns at slow, hold +0.065 ns at fast); after: hold -0.025 ns at fast at one scan input | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
-| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | not run | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
-| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | not run | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
-| port skew at the port registers | per signoff | 0.140 ns | 0.200 ns (core_clk, func, slow, against 0.5 ns) before the DAC stage; the clocks check passes after it | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
-| clock pin slew at typical | <= 150 ps | 38.5 ps | 132.4 ps before the DAC stage; within the limit after it | 111.3 ps |
-| electrical (slew, capacitance, fanout) | per signoff | pass | not run | pass |
-| ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | not run | spread 0.308 ns at most; least DAC margin 0.096 ns |
-| static IR drop | 1% partition, 2% top | 0.14% | not run | 0.61% (7.27 mV) |
-| DRC, LVS | clean | clean | not run | clean (filled and sealed stream) |
-| scan chains | every chain shifts | 1 chain of 1,817 | not run | 4 chains of 2,617, 2,617, 2,617, 2,616 |
-| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 (RTL bench) | 1.0 |
-| ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL bench (`bench-6`); netlists not run | 19.441 cycles at most, RTL and netlists (`latency-2`) |
-| lines and branches covered | 90% | 98.3%, 95.8% | 98.1%, 96.4% (`bench-6`) | 97.9%, 96.0% |
-| mutants caught | 85%, 70% in control | 96.7%, control 100% | 29 of 30 (96.7%), control 19 of 20 (95%) (`bench-6`) | 96.7%, control 100% |
-| power (workload) | - | 23.7 mW | not run | 188.3 mW, the four partitions included |
+| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | +0.313 ns; flat +0.259 ns | 0.000 ns; flat 0.000 ns |
+| hold, func, slow and fast | >= 0 | +0.047 ns | +0.131 ns at fast; flat +0.051 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +0.387 ns at slow, hold +0.131 ns at fast); flat met | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | 3.562 to 4.316 ns at slow, 1.549 to 1.807 ns at fast | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | **misses**: 0.754 ns at slow (lockup_0_in at 4.316 ns), 0.258 ns at fast, over 9,332 sinks | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
+| port skew at the port registers | per signoff | 0.140 ns | 0.407 ns (core_clk, func, slow, against 0.5 ns) | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
+| clock pin slew at typical | <= 150 ps | 38.5 ps | 133.6 ps | 111.3 ps |
+| electrical (slew, capacitance, fanout) | per signoff | pass | pass | pass |
+| ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | spread 0.239 ns at most; least margin 0.313 ns | spread 0.308 ns at most; least DAC margin 0.096 ns |
+| static IR drop | 1% partition, 2% top | 0.14% | 0.62% (7.40 mV) | 0.61% (7.27 mV) |
+| DRC, LVS | clean | clean | clean (filled and sealed stream) | clean (filled and sealed stream) |
+| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,635 each | 4 chains of 2,617, 2,617, 2,617, 2,616 |
+| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 | 1.0 |
+| ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL and netlists; 21.132 cycles pin to pin at any ADC phase (`latency-5`) | 19.441 cycles at most, RTL and netlists (`latency-2`) |
+| lines and branches covered | 90% | 98.3%, 95.8% | 98.1%, 96.4% | 97.9%, 96.0% |
+| mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 18 of 20 (90%) | 96.7%, control 100% |
+| power (workload) | - | 23.7 mW | 191.9 mW, the four partitions included | 188.3 mW, the four partitions included |
 
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
