@@ -276,8 +276,15 @@ $(CHIP)/5_9_skew.odb: $(CHIP)/5_8_scan.odb flow/eco.tcl flow/tfb_chip/request_sk
 	$(call stage,tfb_chip,$(CHIP)/5_9_skew_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/request_skew.tcl FROM_STAGE=5_8_scan TO_STAGE=5_9_skew_shift)
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_9_skew_shift TO_STAGE=5_9_skew)
 
-$(CHIP)/final.odb: $(CHIP)/5_9_eco.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_9_eco)
+# core_clk skew over every sink: the lockup latch ahead of partition 0
+# opens earlier and partitions 2 and 3 take their clock later
+# (flow/tfb_chip/clock_skew.tcl), with the last stage's repairs and a route
+$(CHIP)/5_10_clock.odb: $(CHIP)/5_9_eco.odb flow/eco.tcl flow/tfb_chip/clock_skew.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_10_clock_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/clock_skew.tcl FROM_STAGE=5_9_eco TO_STAGE=5_10_clock_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_10_clock_shift TO_STAGE=5_10_clock)
+
+$(CHIP)/final.odb: $(CHIP)/5_10_clock.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_10_clock)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
