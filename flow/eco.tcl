@@ -174,6 +174,78 @@ detailed_placement
 global_route -end_incremental
 check_placement -verbose
 write_guides $build/$name.guide
+
+# CLOCK_GUIDES names an earlier route whose guides the clock nets keep. The
+# global router does not hold clock nets to TopMetal1 and up, and the route
+# of stage 5_10_clock laid the trunk's span to the north pads on Metal4 and
+# Metal5 where the route before had TopMetal1, so every sink below it came
+# about 0.8 ns later (run chip-repair-3). A clock net keeps the earlier
+# guides where each of its pins overlaps them
+if {[info exists ::env(CLOCK_GUIDES)]} {
+  proc read_guide_file {path} {
+    set guides [dict create]
+    set file [open $path]
+    set net ""
+    while {[gets $file line] >= 0} {
+      set line [string trim $line]
+      if {$line eq "(" || $line eq ""} {
+        continue
+      } elseif {$line eq ")"} {
+        set net ""
+      } elseif {$net eq ""} {
+        set net $line
+        dict set guides $net {}
+      } else {
+        dict lappend guides $net $line
+      }
+    }
+    close $file
+    return $guides
+  }
+  proc pins_inside {net rects} {
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set found 0
+      foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        return 0
+      }
+    }
+    return 1
+  }
+  set earlier [read_guide_file $::env(CLOCK_GUIDES)]
+  set fresh [read_guide_file $build/$name.guide]
+  set kept 0
+  set renewed 0
+  foreach net_name [dict keys $fresh] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[dict exists $earlier $net_name] && [pins_inside $net [dict get $earlier $net_name]]} {
+      dict set fresh $net_name [dict get $earlier $net_name]
+      incr kept
+    } else {
+      incr renewed
+    }
+  }
+  set file [open $build/$name.guide w]
+  dict for {net_name rects} $fresh {
+    puts $file "$net_name\n("
+    foreach rect $rects {
+      puts $file $rect
+    }
+    puts $file ")"
+  }
+  close $file
+  puts "eco: $kept clock nets keep the guides of $::env(CLOCK_GUIDES), $renewed take new ones"
+}
 read_guides $build/$name.guide
 set keep_outs [keep_off_wide_lines]
 detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1

@@ -279,9 +279,10 @@ $(CHIP)/5_9_skew.odb: $(CHIP)/5_8_scan.odb flow/eco.tcl flow/tfb_chip/request_sk
 # core_clk skew over every sink: the lockup latch ahead of partition 0
 # opens earlier and partitions 2 and 3 take their clock later
 # (flow/tfb_chip/clock_skew.tcl), with the last stage's repairs and a route
+# in which the clock nets keep the last stage's guides
 $(CHIP)/5_10_clock.odb: $(CHIP)/5_9_eco.odb flow/eco.tcl flow/tfb_chip/clock_skew.tcl
 	$(call stage,tfb_chip,$(CHIP)/5_10_clock_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/clock_skew.tcl FROM_STAGE=5_9_eco TO_STAGE=5_10_clock_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_10_clock_shift TO_STAGE=5_10_clock)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 CLOCK_GUIDES=$(CHIP)/5_9_eco.guide FROM_STAGE=5_10_clock_shift TO_STAGE=5_10_clock)
 
 $(CHIP)/final.odb: $(CHIP)/5_10_clock.odb flow/final.tcl
 	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_10_clock)
