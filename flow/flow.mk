@@ -22,7 +22,7 @@ CHIP := build/tfb_chip
 # partition is built from rtl/ itself, so no patch may touch its files
 SRC := build/src
 RTL_PATCHES := patches/lane_errors.patch patches/lane_recovery.patch
-TEST_PATCHES := patches/lane_errors_tests.patch patches/lane_recovery_tests.patch
+TEST_PATCHES := patches/lane_errors_tests.patch patches/lane_recovery_tests.patch patches/excitation_table_tests.patch
 
 $(SRC)/rtl/patched: $(FLOW_RTL) $(RTL_PATCHES)
 	rm -rf $(SRC)/rtl

@@ -159,3 +159,4 @@ chip-record-13,2026-12-27,tfb_chip,signoff --only size placement routing power s
 chip-signoff-16,2026-12-27,tfb_chip,whole sign-off of chip-repair-2 (PASS: 31 passed; DRC and LVS clean; IR 0.62%; control mutants 18 of 20 with mutant 97 surviving),0.313,,0.131,,0,32768,545605
 chip-checks-17,2026-12-27,tfb_chip,own checks on chip-signoff-16 (FAIL: core_clk flat skew 0.754 at slow against 0.7 with lockup_0_in latest; floorplan 3406 checks and scan shift of 4 chains of 2635 and flat timing and lane table pass),0.259,,0.051,,,,
 latency-5,2026-12-27,tfb_chip,make latency on chip-signoff-16 and channel-signoff-12 (PASS: 46 points; netlists equal the RTL; at most 20.562 core cycles pin to pin at the bench's phases and 21.132 at any phase),,,,,,,
+bench-7,2026-12-27,tfb_chip,excitation table traffic in the identification run: with exc_load tied high (mutant 97) all twelve runs pass; a host table read in the oscillator's slot phase fails the identification run alone (check-table-reads-fails passes); signoff --only lock design bench mutants coverage (PARTIAL: 4 passed; lock N/A) mutants 29 of 30 (control 19 of 20 with 97 set aside by rule and not caught); lines 98.1% branches 96.4%,,,,,,,

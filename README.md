@@ -19,9 +19,10 @@ reference is Genesee-TFB integration. rtl/ holds the RTL of release 1.0 as
 released and is not edited. Release 1.1's changes are the patches
 patches/lane_errors.patch and patches/lane_recovery.patch, with their
 testbench runs in patches/lane_errors_tests.patch and
-patches/lane_recovery_tests.patch, which make applies to copies in
-build/src. The chip is built from those copies and the partition from rtl/,
-which no patch touches.
+patches/lane_recovery_tests.patch, and a testbench addition of excitation
+table traffic in patches/excitation_table_tests.patch. Make applies them to
+copies in build/src. The chip is built from those copies and the partition
+from rtl/, which no patch touches.
 
 ## Releases
 
@@ -81,7 +82,9 @@ chip is 0.754 ns at slow against 0.7 ns (runs/chip_route_25.rst):
   31 passed`: DRC and LVS clean on the sealed and filled stream, IR drop
   0.62%, power 191.9 mW; control mutants 18 of 20 caught (90%), where
   mutant 97 (`u_oscillator.exc_load` stuck at 1) survived besides the
-  survivors listed in runs/bench_6.rst, and has no better test yet.
+  survivors listed in runs/bench_6.rst. No chip pin shows it, and the
+  identification run's new table traffic does not catch it either
+  (runs/bench_7.rst).
 - `chip-record-13`: the layout's figures in runs/signoff.csv.
 - `chip-checks-17`: every chain shifts exactly (four of 2,635 flops), flat
   timing is met in both modes at both corners (func setup +0.259 ns at
@@ -136,7 +139,7 @@ table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
 testbench's weaknesses and the mutants that no pin test tells apart are
-listed in runs/bench_4.rst and runs/bench_6.rst.
+listed in runs/bench_4.rst, runs/bench_6.rst and runs/bench_7.rst.
 
 ## Use
 
