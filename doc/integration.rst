@@ -837,9 +837,9 @@ reads ``0x09`` on a 1.0 chip gets status ``0x01``.
 The chip is laid out again from the patched RTL (Genesee-TFB plan, Release
 1.1), with the partition's layout, abstract and timing views of 1.0. The
 top's stream, netlist, parasitics, lane table and pin margins are therefore
-new. The layout of 1.1 (run ``chip-route-25`` with its repair stages,
-``chip-repair-2``) is not signed off: the project's own check of
-``core_clk`` skew over every sink of the flat chip reads 0.754 ns at slow
-against 0.7 ns (run ``chip-checks-17``; README, Status). Until 1.1 is
-signed off and handed over, the figures and files of this manual are those
-of 1.0.
+new. The layout of 1.1 (run ``chip-route-25`` with its repair and clock
+stages, ``chip-repair-4``) passes the whole sign-off and the project's own
+checks (runs ``chip-signoff-18`` and ``chip-checks-19``), but it has not been
+built by one ``make signoff`` from an empty build folder, nor handed over
+(README, Status). Until 1.1 is signed off and handed over, the figures and
+files of this manual are those of 1.0.

@@ -656,6 +656,18 @@ against the flow platform's standard-cell Liberty, the one that the
 sign-off reads; the kit's later revision read one routed path 0.13 ns
 worse than the sign-off did.
 
+A route of the whole chip also lays the clock nets anew, and the global
+router does not hold them to TopMetal1 and up. In one such route the
+trunk's span to the north pads moved from TopMetal1 to Metal4 and Metal5,
+and every sink below it came 0.8 ns later (run ``chip-repair-3``). The
+last stage (``5_10_clock``) therefore gives each clock net the guides of
+the route before, wherever its pins overlap them, and the tree then stayed
+within 0.35 ns of that route, evenly over the sinks. That stage also shortens
+the delay chain of ``lockup_0_in`` and ends the feeds of partitions 2 and 3
+on the delay cell of partitions 0 and 1, since with the trims sized on the
+kit's Liberty those two groups set the flat skew at 0.754 ns (run
+``chip-checks-17``).
+
 Slew and capacitance are repaired at global route in ``func``, and in
 ``shift`` with the case analysis on ``test_mode`` and ``scan_en`` lifted,
 since the repair passes over nets that case analysis holds, and ``func``

@@ -160,3 +160,12 @@ chip-signoff-16,2026-12-27,tfb_chip,whole sign-off of chip-repair-2 (PASS: 31 pa
 chip-checks-17,2026-12-27,tfb_chip,own checks on chip-signoff-16 (FAIL: core_clk flat skew 0.754 at slow against 0.7 with lockup_0_in latest; floorplan 3406 checks and scan shift of 4 chains of 2635 and flat timing and lane table pass),0.259,,0.051,,,,
 latency-5,2026-12-27,tfb_chip,make latency on chip-signoff-16 and channel-signoff-12 (PASS: 46 points; netlists equal the RTL; at most 20.562 core cycles pin to pin at the bench's phases and 21.132 at any phase),,,,,,,
 bench-7,2026-12-27,tfb_chip,excitation table traffic in the identification run: with exc_load tied high (mutant 97) all twelve runs pass; a host table read in the oscillator's slot phase fails the identification run alone (check-table-reads-fails passes); signoff --only lock design bench mutants coverage (PARTIAL: 4 passed; lock N/A) mutants 29 of 30 (control 19 of 20 with 97 set aside by rule and not caught); lines 98.1% branches 96.4%,,,,,,,
+chip-repair-3,2026-12-27,tfb_chip,stage 5_10_clock on chip-repair-2: lockup_0_in's longest delay cell shortened and the feeds of partitions 2 and 3 ended on sg13g2_dlygate4sd1_1 (d9cd56d; 8 threads; its route laid the trunk's span to the north pads on Metal4 and Metal5; not kept),0.000,0.000,0.127,,0,32852,546942
+chip-signoff-17,2026-12-27,tfb_chip,whole sign-off of chip-repair-3 (stopped after 19 groups had passed; DRC LVS and mutants not run),,,,,,32852,546942
+chip-record-14,2026-12-27,tfb_chip,signoff --only size placement routing power slack exceptions bench constrained --record on chip-repair-3 (PARTIAL: 8 passed; its runs/signoff.csv was not kept),0.000,,0.033,,,32852,546942
+chip-checks-18,2026-12-27,tfb_chip,own checks on chip-signoff-17 (FAIL: core_clk flat skew 0.858 at slow with every sink below the trunk 0.8 ns later; floorplan and scan shift and reset-x and flat timing and lane table pass),0.000,,0.033,,,,
+chip-repair-4,2026-12-27,tfb_chip,stage 5_10_clock on chip-repair-2 with the clock nets keeping 5_9_eco's guides (022f1c9; 8 threads; 1597 of 1599 clock nets kept them),0.000,0.000,0.152,,0,32857,546969
+chip-record-15,2026-12-27,tfb_chip,signoff --only size placement routing power slack exceptions bench constrained --record on chip-repair-4 (PARTIAL: 8 passed; runs/signoff.csv written; power 192.0 mW),0.000,,0.152,,,32857,546969
+chip-signoff-18,2026-12-27,tfb_chip,whole sign-off of chip-repair-4 (PASS: 31 passed; DRC and LVS clean; IR 0.62%; setup 0.000 at the lockup_3_out latch borrowing 0.18 ns; control mutants 19 of 20 with 97 set aside),0.000,,0.152,,0,32857,546969
+chip-checks-19,2026-12-27,tfb_chip,own checks on chip-signoff-18 (PASS: core_clk flat skew 0.485 at slow and 0.374 at fast; floorplan 3406 checks; scan shift of 4 chains of 2635; reset-x; flat timing; lane table),0.000,,0.051,,,,
+latency-6,2026-12-27,tfb_chip,make latency on chip-signoff-18 and channel-signoff-12 (PASS: 46 points; netlists equal the RTL; at most 20.563 core cycles pin to pin at the bench's phases and 21.133 at any phase),,,,,,,

@@ -21,20 +21,20 @@ tfb_chip,bench_latency_max_cycles,19.441
 tfb_chip,bench_latency_spread_ns,0
 tfb_chip,bench_power_from_ns,3.10028e+06
 tfb_chip,bench_power_to_ns,3.28876e+06
-tfb_chip,cell_area_um2,545605
+tfb_chip,cell_area_um2,546969
 tfb_chip,core_area_um2,7.06121e+06
 tfb_chip,die_area_um2,1.1441e+07
-tfb_chip,excepted_endpoints,918
+tfb_chip,excepted_endpoints,926
 tfb_chip,exceptions,16
-tfb_chip,hold_slack_ns,0.130766
+tfb_chip,hold_slack_ns,0.151704
 tfb_chip,max_delays_ns,18.5034
 tfb_chip,multicycles,1
 tfb_chip,period_ns,8.5034
-tfb_chip,power_mw,191.914
-tfb_chip,setup_slack_ns,0.312708
+tfb_chip,power_mw,191.957
+tfb_chip,setup_slack_ns,0
 tfb_chip,synth_cells,20492
-tfb_chip,timed_endpoints,17749
-tfb_chip,wire_length_um,3.42026e+06
+tfb_chip,timed_endpoints,17753
+tfb_chip,wire_length_um,3.42417e+06
 tfb_chip-eco1,bench_kicks_per_bunch_clock,1
 tfb_chip-eco1,bench_latency_max_cycles,19.441
 tfb_chip-eco1,bench_latency_spread_ns,0

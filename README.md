@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, run chip-route-25 after its repair stages (chip-repair-2)](runs/chip_route_25_final.png)
+![routed chip, run chip-route-25 after its repair and clock stages (chip-repair-4)](runs/chip_repair_3_final.png)
 
 The specification is Genesee-TFB plan, the pins, ports and register map are
 in Genesee-TFB interface, and the faults found in the plan are in
@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | not signed off: on layout `chip-route-25` after its repair stages (`chip-repair-2`) passes the whole sign-off (`chip-signoff-16`, `SIGNOFF PASS tfb_chip: 31 passed`); the project's own check of `core_clk` skew over every sink fails at 0.754 ns against 0.7 ns at slow (`chip-checks-17`); `signoff run --release` and the hand-off not run |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | layout `chip-route-25` after its repair and clock stages (`chip-repair-4`) passes the whole sign-off (`chip-signoff-18`, `SIGNOFF PASS tfb_chip: 31 passed`) and every project's own check (`chip-checks-19`, `latency-6`); `signoff run --release` not yet run; not yet built by one `make signoff` from an empty build folder; hand-off not run |
 
 ## Status
 
@@ -41,69 +41,41 @@ release runs `channel-release-1` and `chip-release-1`, all `SIGNOFF PASS`;
 runs/chip_route_22.rst), and was built again so twice with the same
 netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 
-Release 1.1 is not signed off. Its RTL and testbench changes are done and
-pass every run of the testbench (runs/bench_6.rst). Its chip layout
-`chip-route-25`, with the repair stages of `chip-repair-1` and
-`chip-repair-2` on it, passes the whole sign-off (`chip-signoff-16`, `SIGNOFF PASS tfb_chip: 31 passed`), and passes every
-project's own check but one: `core_clk` skew over every sink of the flat
-chip is 0.754 ns at slow against 0.7 ns (runs/chip_route_25.rst):
+Release 1.1's RTL and testbench changes pass every run of the testbench
+(runs/bench_6.rst, runs/bench_7.rst). Its chip layout passes the whole
+sign-off and every project's own check, but it was not made by one
+`make signoff` from an empty build folder, which signing off asks for
+(runs/chip_repair_3.rst):
 
 - `channel-signoff-12`: the partition of 1.0, built afresh in an empty
   build folder, `SIGNOFF PASS tfb_channel: 30 passed` (setup +0.244 ns,
   hold +0.047 ns).
-- `chip-route-24` and `chip-signoff-14` (runs/chip_route_24.rst): the first
-  layout missed setup on the excitation table's reads (-0.049 ns), output
-  setup at `dac_data2[2]` (-0.121 ns) and port skew at transmit lane 3
-  (0.599 ns against 0.5 ns).
-- `chip-route-25`: the chip built afresh with the table's read registers
-  beside the SRAM, a buffer planned at each DAC data flop, and DAC lanes far
-  from their tree nets fed through repeaters of their own. `chip-timing-1`
-  met setup and port skew at sign-off but missed output setup at five DAC
-  pins, since the tree stage takes out every buffer of the placement's
-  repair; a stage on the routed chip (flow/tfb_chip/dac_drive.tcl) puts the
-  DAC buffers back, and after it `chip-timing-2` missed func setup by
-  0.026 ns and shift hold by 0.025 ns.
-- `chip-repair-1`: the flow now times against the flow platform's
-  standard-cell Liberty, which the sign-off reads; the kit's later revision,
-  which the flow read before, showed that setup path at -0.157 ns on the
-  same extraction. Three repair stages, each a new route of the whole chip,
-  ended at func setup +0.099 ns and hold +0.092 ns at sign-off
-  (`chip-timing-3`); the routes between moved the cordic's request paths by
-  up to 0.5 ns. Its whole sign-off `chip-signoff-15` passed every check but
-  the record (a pending row read before it was taken out), and the
-  project's own checks `chip-checks-16` found a scan-order fault: chain 2
-  shifted one flop short, since the stitcher had put a rising-edge
-  synchronizer stage ahead of a lane's falling-edge capture flops.
-- `chip-repair-2`: the stitcher is mended (flow/scan_stitch.tcl), a stage
-  makes the same move on the routed chip (flow/tfb_chip/scan_order.tcl),
-  and a last repair stage follows. `chip-timing-4`: setup in `func` at slow
-  +0.313 ns, hold at fast +0.131 ns in both modes.
-- `chip-signoff-16`: `make signoff-tfb_chip` on that layout, `SIGNOFF PASS tfb_chip:
-  31 passed`: DRC and LVS clean on the sealed and filled stream, IR drop
-  0.62%, power 191.9 mW; control mutants 18 of 20 caught (90%), where
-  mutant 97 (`u_oscillator.exc_load` stuck at 1) survived besides the
-  survivors listed in runs/bench_6.rst. No chip pin shows it, and the
-  identification run's new table traffic does not catch it either
-  (runs/bench_7.rst).
-- `chip-record-13`: the layout's figures in runs/signoff.csv.
-- `chip-checks-17`: every chain shifts exactly (four of 2,635 flops), flat
-  timing is met in both modes at both corners (func setup +0.259 ns at
-  slow), and the lane table passes; `core_clk` skew over the flat chip is
-  0.754 ns at slow against 0.7 ns. The latest sink is the lockup latch
-  ahead of partition 0 at 4.316 ns, 0.12 ns after the next one, and the
-  earliest, in partitions 2 and 3, arrive at 3.562 ns, where on
-  `chip-repair-1`'s layout no sink arrived before 3.900 ns and the skew was
-  0.501 ns (`chip-checks-16`). The cause is not yet found; every repair
-  stage routes the clock nets again with the rest.
-- `latency-5`: the latency run on both levels' final netlists passes, at
-  most 21.132 core cycles from ADC pin to DAC pin at any ADC phase.
-- How the layout was made: the repair stages ran on the build of
-  `chip-route-25` with make told to keep the earlier stages (`make -o`),
-  so the stages before them read the kit's standard-cell Liberty, and the
-  partition's timing views are those of `channel-signoff-12`. A build of
-  the committed flow from an empty folder reads the platform's Liberty
-  throughout and has not been run.
-- Not run: `signoff run --release`, the hand-off and its read-back.
+- `chip-route-25` (runs/chip_route_25.rst) built the chip afresh. Its
+  repair stages (`chip-repair-1`, `chip-repair-2`) and the clock stage
+  `5_10_clock` (`chip-repair-4`) followed on its build. The clock stage
+  brought the flat `core_clk` skew from 0.754 ns to 0.485 ns at slow. Its
+  route keeps the clock nets on the guides of the route before, since a
+  free route had laid the trunk on thinner metal and made the skew
+  0.858 ns (`chip-repair-3`).
+- `chip-signoff-18`: `make signoff-tfb_chip` on that layout, `SIGNOFF PASS
+  tfb_chip: 31 passed`. DRC and LVS are clean on the sealed and filled
+  stream. Setup in `func` at slow is 0.000 ns, where the scan_out latch
+  `lockup_3_out` borrows 0.18 ns of its window and its output reaches no
+  timed endpoint in `func`. Hold at fast is +0.152 ns. `chip-record-15`
+  wrote runs/signoff.csv.
+- `chip-checks-19`: every own check passes, with `core_clk` skew 0.485 ns
+  at slow and 0.374 ns at fast over 9,332 sinks and every chain shifting
+  exactly (four of 2,635 flops). `latency-6` passes at most 21.133 core
+  cycles from ADC pin to DAC pin at any ADC phase.
+- `signoff run --release` has not been run on this layout.
+- How the layout was made: the stages after the DAC stage ran on the build
+  of `chip-route-25` with make told to keep the stages before them
+  (`make -o`). The stages before the repairs read the kit's standard-cell
+  Liberty, and the partition's timing views are those of
+  `channel-signoff-12`. The clock stage's edit names three cells of this
+  build. A build of the committed flow from an empty folder reads the
+  platform's Liberty throughout and has not been run.
+- Not run: the hand-off and its read-back.
 
 The ECO that added the counters alone to the 1.0 layout was signed off
 (`eco-signoff-5`, `eco-release-1`) and never released. Its scripts and
@@ -116,25 +88,25 @@ The known limits of the checks are listed at the end of the integration
 manual and in runs/chip_route_22.rst. Run records are in runs/, with the
 table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` after its repair stages (`chip-timing-4`, `chip-signoff-16`, `chip-checks-17`, `latency-5`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
+| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` after its repair and clock stages (`chip-signoff-18`, `chip-checks-19`, `latency-6`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
 |---|---|---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | +0.313 ns; flat +0.259 ns | 0.000 ns; flat 0.000 ns |
-| hold, func, slow and fast | >= 0 | +0.047 ns | +0.131 ns at fast; flat +0.051 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
-| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +0.387 ns at slow, hold +0.131 ns at fast); flat met | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
-| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | 3.562 to 4.316 ns at slow, 1.549 to 1.807 ns at fast | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
-| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | **misses**: 0.754 ns at slow (lockup_0_in at 4.316 ns), 0.258 ns at fast, over 9,332 sinks | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
-| port skew at the port registers | per signoff | 0.140 ns | 0.407 ns (core_clk, func, slow, against 0.5 ns) | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
-| clock pin slew at typical | <= 150 ps | 38.5 ps | 133.6 ps | 111.3 ps |
+| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | 0.000 ns, a scan_out latch that borrows 0.18 ns; flat 0.000 ns | 0.000 ns; flat 0.000 ns |
+| hold, func, slow and fast | >= 0 | +0.047 ns | +0.152 ns at fast; flat +0.051 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +0.387 ns at slow, hold +0.152 ns at fast); flat met | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | 3.917 to 4.402 ns at slow, 1.636 to 2.009 ns at fast | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 0.485 ns at slow, 0.374 ns at fast, over 9,332 sinks | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
+| port skew at the port registers | per signoff | 0.140 ns | 0.195 ns (core_clk, func, slow, against 0.5 ns); 0.400 ns in shift against 1.2 ns | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
+| clock pin slew at typical | <= 150 ps | 38.5 ps | 130.4 ps | 111.3 ps |
 | electrical (slew, capacitance, fanout) | per signoff | pass | pass | pass |
-| ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | spread 0.239 ns at most; least margin 0.313 ns | spread 0.308 ns at most; least DAC margin 0.096 ns |
+| ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | spread 0.196 ns at most; least margin 0.274 ns | spread 0.308 ns at most; least DAC margin 0.096 ns |
 | static IR drop | 1% partition, 2% top | 0.14% | 0.62% (7.40 mV) | 0.61% (7.27 mV) |
 | DRC, LVS | clean | clean | clean (filled and sealed stream) | clean (filled and sealed stream) |
 | scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,635 each | 4 chains of 2,617, 2,617, 2,617, 2,616 |
 | kicks per bunch clock | >= 1.0 | 1.0 | 1.0 | 1.0 |
-| ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL and netlists; 21.132 cycles pin to pin at any ADC phase (`latency-5`) | 19.441 cycles at most, RTL and netlists (`latency-2`) |
+| ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL and netlists; 21.133 cycles pin to pin at any ADC phase (`latency-6`) | 19.441 cycles at most, RTL and netlists (`latency-2`) |
 | lines and branches covered | 90% | 98.3%, 95.8% | 98.1%, 96.4% | 97.9%, 96.0% |
-| mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 18 of 20 (90%) | 96.7%, control 100% |
-| power (workload) | - | 23.7 mW | 191.9 mW, the four partitions included | 188.3 mW, the four partitions included |
+| mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 19 of 20 (95%) | 96.7%, control 100% |
+| power (workload) | - | 23.7 mW | 192.0 mW, the four partitions included | 188.3 mW, the four partitions included |
 
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
