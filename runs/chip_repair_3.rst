@@ -137,6 +137,24 @@ Run ``latency-6`` (``make latency`` on ``chip-signoff-18`` and
 
    PASS latency run: 46 points, every run BENCH PASS, the netlists' latencies equal the RTL's; ADC pin to DAC pin at most 20.563 core cycles at the bench's phases and 21.133 at any phase with lanes up to a core cycle apart, limit 24
 
+Run ``handoff-4`` is ``make handoff HANDOFF_RUN=chip-repair-4`` at
+``584e78f`` and ``make check-handoff``. Its 20 files were read back into
+KLayout, OpenROAD and OpenSTA:
+
+.. code-block:: text
+
+   PASS pin margins: 7 groups at 2 corners; least setup margin 0.274 ns (dac_data* func slow_1p08V_125C), least hold margin 0.498 ns (dac_data* func slow_1p08V_125C)
+   PASS sta flat func: tfb_chip linked from tfb_channel.v and tfb_chip.v, tfb_chip.spef and tfb_channel.spef on u_ch0 to u_ch3 and tfb_chip.func.sdc read; clocks 10, worst setup 0.000 ns, worst hold 0.052 ns, drivers without parasitics 91, all on ports
+   PASS hand-off read-back: 17 views of chip-repair-4 in build/handoff
+
+Runs ``chip-release-2`` and ``channel-release-2`` are ``signoff run
+--release`` at ``974aee6`` on this build and on the partition's build of
+``channel-signoff-12``, with the locked limits beside them (16:03 to 17:19
+UTC, 5 and 3 jobs): ``SIGNOFF PASS tfb_chip: 31 passed; not applicable:
+frozen, rebuilt, faults`` and ``SIGNOFF PASS tfb_channel: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, with the figures of
+``chip-signoff-18`` and ``channel-signoff-12``.
+
 .. list-table::
    :header-rows: 1
 
@@ -175,4 +193,6 @@ Not run and weaknesses
 - The guides that the clock nets keep are those of one earlier route, and
   the detailed route inside them can still differ: the tree came 0.35 ns
   later than on ``5_9_eco``'s layout, evenly over the sinks.
-- Not run: ``signoff run --release`` on this layout and the hand-off.
+- The layout was not made by one ``make signoff`` from an empty build
+  folder, which signing off asks for. The stages before the repairs read
+  the kit's standard-cell Liberty.

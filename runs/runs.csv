@@ -169,3 +169,6 @@ chip-record-15,2026-12-27,tfb_chip,signoff --only size placement routing power s
 chip-signoff-18,2026-12-27,tfb_chip,whole sign-off of chip-repair-4 (PASS: 31 passed; DRC and LVS clean; IR 0.62%; setup 0.000 at the lockup_3_out latch borrowing 0.18 ns; control mutants 19 of 20 with 97 set aside),0.000,,0.152,,0,32857,546969
 chip-checks-19,2026-12-27,tfb_chip,own checks on chip-signoff-18 (PASS: core_clk flat skew 0.485 at slow and 0.374 at fast; floorplan 3406 checks; scan shift of 4 chains of 2635; reset-x; flat timing; lane table),0.000,,0.051,,,,
 latency-6,2026-12-27,tfb_chip,make latency on chip-signoff-18 and channel-signoff-12 (PASS: 46 points; netlists equal the RTL; at most 20.563 core cycles pin to pin at the bench's phases and 21.133 at any phase),,,,,,,
+handoff-4,2026-12-27,tfb_chip,make handoff HANDOFF_RUN=chip-repair-4 at 584e78f and make check-handoff (PASS: 20 files; 17 views read back; pin margins least setup 0.274 and hold 0.498 at dac_data*; flat func setup 0.000 and hold 0.052),,,,,,,
+chip-release-2,2026-12-27,tfb_chip,signoff run --release on the build of chip-repair-4 at 974aee6 (PASS: 31 passed; lock compared),0.000,,0.152,,0,32857,546969
+channel-release-2,2026-12-27,tfb_channel,signoff run --release on the build of channel-signoff-12 at 974aee6 (PASS: 30 passed; lock compared),0.244,,0.047,,0,28744,384081

@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | layout `chip-route-25` after its repair and clock stages (`chip-repair-4`) passes the whole sign-off (`chip-signoff-18`, `SIGNOFF PASS tfb_chip: 31 passed`) and every project's own check (`chip-checks-19`, `latency-6`); `signoff run --release` not yet run; not yet built by one `make signoff` from an empty build folder; hand-off not run |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | layout `chip-route-25` after its repair and clock stages (`chip-repair-4`) passes the whole sign-off (`chip-signoff-18`, `SIGNOFF PASS tfb_chip: 31 passed`) and every project's own check (`chip-checks-19`, `latency-6`); `signoff run --release` passes at both levels (`chip-release-2`, `channel-release-2`); handed off and read back (`handoff-4`); not yet built by one `make signoff` from an empty build folder |
 
 ## Status
 
@@ -67,7 +67,9 @@ sign-off and every project's own check, but it was not made by one
   at slow and 0.374 ns at fast over 9,332 sinks and every chain shifting
   exactly (four of 2,635 flops). `latency-6` passes at most 21.133 core
   cycles from ADC pin to DAC pin at any ADC phase.
-- `signoff run --release` has not been run on this layout.
+- `chip-release-2` and `channel-release-2`: `signoff run --release` on
+  these builds, `SIGNOFF PASS` at both levels with the locked limits
+  compared.
 - How the layout was made: the stages after the DAC stage ran on the build
   of `chip-route-25` with make told to keep the stages before them
   (`make -o`). The stages before the repairs read the kit's standard-cell
@@ -75,7 +77,8 @@ sign-off and every project's own check, but it was not made by one
   `channel-signoff-12`. The clock stage's edit names three cells of this
   build. A build of the committed flow from an empty folder reads the
   platform's Liberty throughout and has not been run.
-- Not run: the hand-off and its read-back.
+- `handoff-4`: `make handoff` of this layout and its read-back pass, with
+  the least pin margin 0.274 ns of setup at the DAC data pins.
 
 The ECO that added the counters alone to the 1.0 layout was signed off
 (`eco-signoff-5`, `eco-release-1`) and never released. Its scripts and
