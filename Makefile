@@ -28,9 +28,9 @@ early: build/tfb_channel/3_place.odb build/tfb_chip/synth.v
 # both levels to gds
 layout: build/tfb_channel/final.gds build/tfb_chip/final.gds
 
-# the whole sign-off of each level, then the project's own checks; the
-# partition's run goes beside the top's layout, every part runs, and any
-# failure fails the target
+# the whole sign-off of each level, then the project's own checks and the
+# latency run on the sign-off runs' exports; the partition's run goes beside
+# the top's layout, every part runs, and any failure fails the target
 signoff:
 	$(MAKE) -j2 $(LEVELS:%=signoff-%)
 	status=0; \
@@ -38,6 +38,8 @@ signoff:
 	  grep -qx 0 build/signoff/$$level.status || status=1; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) latency || status=1; \
+	$(MAKE) check-latency-fails || status=1; \
 	exit $$status
 
 signoff-tfb_chip: sources

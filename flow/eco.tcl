@@ -71,10 +71,8 @@ set repair 1
 if {[info exists ::env(REPAIR)]} {
   set repair $::env(REPAIR)
 }
-# SETUP_MARGIN and HOLD_MARGIN widen the repair's margins (0.05 ns) for a
-# stage whose new route is the last: the DAC stage's new route of the whole
-# chip moved one path's setup from above the margin to -0.026 ns at the
-# sign-off (runs chip-route-25, chip-timing-2)
+# SETUP_MARGIN and HOLD_MARGIN widen the repair's margins (0.05 ns) in the
+# last stage, since its new route still moves some paths' slack
 set setup_margin 0.05
 if {[info exists ::env(SETUP_MARGIN)]} {
   set setup_margin $::env(SETUP_MARGIN)
@@ -175,13 +173,12 @@ global_route -end_incremental
 check_placement -verbose
 write_guides $build/$name.guide
 
-# CLOCK_GUIDES names an earlier route whose guides the clock nets keep. The
-# global router does not hold clock nets to TopMetal1 and up, and the route
-# of stage 5_10_clock laid the trunk's span to the north pads on Metal4 and
-# Metal5 where the route before had TopMetal1, so every sink below it came
-# about 0.8 ns later (run chip-repair-3). A clock net keeps the earlier
-# guides where each of its pins overlaps them
-if {[info exists ::env(CLOCK_GUIDES)]} {
+# GUIDES names the route before this one. A fresh global route of the whole
+# chip moved paths that the repair had not touched by up to 0.5 ns of setup,
+# and the clock tree's trunk from TopMetal1 to Metal4 and Metal5, so every
+# net whose pins all lie inside its earlier guides keeps them, and only the
+# nets that the edits and repairs changed take the new ones
+if {[info exists ::env(GUIDES)]} {
   proc read_guide_file {path} {
     set guides [dict create]
     set file [open $path]
@@ -219,13 +216,13 @@ if {[info exists ::env(CLOCK_GUIDES)]} {
     }
     return 1
   }
-  set earlier [read_guide_file $::env(CLOCK_GUIDES)]
+  set earlier [read_guide_file $::env(GUIDES)]
   set fresh [read_guide_file $build/$name.guide]
   set kept 0
   set renewed 0
   foreach net_name [dict keys $fresh] {
     set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[dict exists $earlier $net_name] && [pins_inside $net [dict get $earlier $net_name]]} {
@@ -244,7 +241,7 @@ if {[info exists ::env(CLOCK_GUIDES)]} {
     puts $file ")"
   }
   close $file
-  puts "eco: $kept clock nets keep the guides of $::env(CLOCK_GUIDES), $renewed take new ones"
+  puts "eco: $kept nets keep the guides of $::env(GUIDES), $renewed take new ones"
 }
 read_guides $build/$name.guide
 set keep_outs [keep_off_wide_lines]

@@ -207,85 +207,31 @@ $(CHIP)/5_2_route.odb: $(CHIP)/5_1_shift.odb flow/route.tcl
 	$(call stage,tfb_chip,$@,flow/route.tcl,FROM_STAGE=5_1_shift)
 
 # on the routed and extracted chip: the clock trims of func and of shift, a
-# new route of the whole design so that the repair sees the trimmed clock
-# nets' wires, the same trims and route once more, repair in shift, left
-# unrouted, then repair in func, which guards func setup against shift's
-# hold cells, and a new route once more. The trims measure before they edit
-# and are not timed after it, and after one pass the routed tree's sinks
-# still lay from 0.41 ns before the target to 0.93 ns after it (run
-# chip-route-16), so a second pass measures the first one's result on its
-# new route
+# new route so that the repair sees the trimmed clock nets' wires, the same
+# trims and route once more, repair in shift, left unrouted, then repair in
+# func, which guards func setup against shift's hold cells, and a new route.
+# The trims measure before they edit and are not timed after it, so the
+# second pass measures the first one's result on its new route. Each route
+# keeps the guides of the route before it for every net that no edit changed
 $(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_2_route TO_STAGE=5_3_trim_func)
 	$(call stage,tfb_chip,$(CHIP)/5_3_trim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_trim_func TO_STAGE=5_3_trim)
-	$(call stage,tfb_chip,$(CHIP)/5_3_trim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 FROM_STAGE=5_3_trim TO_STAGE=5_3_trim_route)
+	$(call stage,tfb_chip,$(CHIP)/5_3_trim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 GUIDES=$(CHIP)/route.guide FROM_STAGE=5_3_trim TO_STAGE=5_3_trim_route)
 	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_3_trim_route TO_STAGE=5_3_retrim_func)
 	$(call stage,tfb_chip,$(CHIP)/5_3_retrim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_retrim_func TO_STAGE=5_3_retrim)
-	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 FROM_STAGE=5_3_retrim TO_STAGE=5_3_retrim_route)
+	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 GUIDES=$(CHIP)/5_3_trim_route.guide FROM_STAGE=5_3_retrim TO_STAGE=5_3_retrim_route)
 	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_retrim_route TO_STAGE=5_3_eco_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func GUIDES=$(CHIP)/5_3_retrim_route.guide FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
 
-# the dac data pads' buffers, on the routed chip, and a new route
-$(CHIP)/5_4_dac.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl flow/tfb_chip/dac_drive.tcl
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func REPAIR=0 EDIT=flow/tfb_chip/dac_drive.tcl FROM_STAGE=5_3_eco TO_STAGE=5_4_dac)
+# the dac data pads' buffers, after the trims, and the last repair in shift
+# and in func with margins that cover what a new route moves, then the last
+# route
+$(CHIP)/5_4_eco.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl flow/tfb_chip/dac_drive.tcl
+	$(call stage,tfb_chip,$(CHIP)/5_4_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/dac_drive.tcl FROM_STAGE=5_3_eco TO_STAGE=5_4_eco_shift)
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 GUIDES=$(CHIP)/5_3_eco.guide FROM_STAGE=5_4_eco_shift TO_STAGE=5_4_eco)
 
-# the last repair, in shift and then in func with a wider setup margin, and
-# the last route
-$(CHIP)/5_5_eco.odb: $(CHIP)/5_4_dac.odb flow/eco.tcl flow/common.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_5_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.08 FROM_STAGE=5_4_dac TO_STAGE=5_5_eco_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.1 FROM_STAGE=5_5_eco_shift TO_STAGE=5_5_eco)
-
-# that route's extraction read func setup at slow -0.540 ns on one cordic path
-# whose 537 um net took 45% more capacitance than on the route before it
-# (run chip-route-25): a second repair on the routed extraction, with a setup
-# margin of 0.2 ns, and a route
-$(CHIP)/5_6_eco.odb: $(CHIP)/5_5_eco.odb flow/eco.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_6_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.08 FROM_STAGE=5_5_eco TO_STAGE=5_6_eco_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.2 FROM_STAGE=5_6_eco_shift TO_STAGE=5_6_eco)
-
-# that route read -0.187 ns on another cordic request path whose setup slack
-# had been above 0.29 ns on the route before: a route of the whole chip moves
-# these paths by up to 0.5 ns, since the cordic's gates stand up to 1.7 mm
-# apart and weak drivers (sg13g2_buf_1) drive their long nets. The last
-# repair takes every endpoint within 0.5 ns, and shift hold within 0.15 ns
-# (that route also turned shift hold from +0.084 ns to -0.058 ns)
-$(CHIP)/5_7_eco.odb: $(CHIP)/5_6_eco.odb flow/eco.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_7_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 FROM_STAGE=5_6_eco TO_STAGE=5_7_eco_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_7_eco_shift TO_STAGE=5_7_eco)
-
-# the scan order: a synchronizer's first stage that the stitcher had put
-# ahead of its branch's falling-edge flops moves behind them
-# (flow/tfb_chip/scan_order.tcl), with the last stage's repairs and a route
-$(CHIP)/5_8_scan.odb: $(CHIP)/5_7_eco.odb flow/eco.tcl flow/tfb_chip/scan_order.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_8_scan_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/scan_order.tcl FROM_STAGE=5_7_eco TO_STAGE=5_8_scan_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_8_scan_shift TO_STAGE=5_8_scan)
-
-# that route read -0.093 ns on the cordic path of 5_5_eco's route
-# (u_cordic/offered[0] to u_cordic/request_i[15]), whose gates were already
-# sized up as far as the repair could take them: a repair and a route again
-$(CHIP)/5_9_eco.odb: $(CHIP)/5_8_scan.odb flow/eco.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_9_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 FROM_STAGE=5_8_scan TO_STAGE=5_9_eco_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_9_eco_shift TO_STAGE=5_9_eco)
-
-# the cordic's request registers take a later clock
-# (flow/tfb_chip/request_skew.tcl), with the last stage's repairs and a
-# route: built beside 5_9_eco from the same database (run chip-repair-2),
-# where it read func setup +0.124 ns against 5_9_eco's +0.385 ns, and not
-# taken by the final stage
-$(CHIP)/5_9_skew.odb: $(CHIP)/5_8_scan.odb flow/eco.tcl flow/tfb_chip/request_skew.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_9_skew_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/request_skew.tcl FROM_STAGE=5_8_scan TO_STAGE=5_9_skew_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 FROM_STAGE=5_9_skew_shift TO_STAGE=5_9_skew)
-
-# core_clk skew over every sink: the lockup latch ahead of partition 0
-# opens earlier and partitions 2 and 3 take their clock later
-# (flow/tfb_chip/clock_skew.tcl), with the last stage's repairs and a route
-# in which the clock nets keep the last stage's guides
-$(CHIP)/5_10_clock.odb: $(CHIP)/5_9_eco.odb flow/eco.tcl flow/tfb_chip/clock_skew.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_10_clock_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/clock_skew.tcl FROM_STAGE=5_9_eco TO_STAGE=5_10_clock_shift)
-	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 CLOCK_GUIDES=$(CHIP)/5_9_eco.guide FROM_STAGE=5_10_clock_shift TO_STAGE=5_10_clock)
-
-$(CHIP)/final.odb: $(CHIP)/5_10_clock.odb flow/final.tcl
-	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_10_clock)
+$(CHIP)/final.odb: $(CHIP)/5_4_eco.odb flow/final.tcl
+	$(call stage,tfb_chip,$@,flow/final.tcl,FROM_STAGE=5_4_eco)
 
 # the merged layout; the seal ring and fill follow in flow/finish.mk
 CHIP_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \

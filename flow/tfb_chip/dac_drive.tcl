@@ -1,13 +1,9 @@
-# dac data drivers on the routed chip, sourced by flow/eco.tcl (EDIT)
-# the data flops of a lane stand together, and the lane's pads span about
-# 740 um, so a flop drove up to 124 fF to its pad with no buffer, its output
-# slew was 0.79 ns at slow, and the pad's delay grew with it: output setup
-# missed by 0.121 ns at dac_data2[2] (run chip-signoff-14). The buffers that
-# the placement stage puts there are taken out at the tree's stage with the
-# rest of the placement's buffers, and output setup then missed by 0.161 ns
-# at dac_data0[5] (run chip-route-25), so each data pad gets its buffer
-# beside its flop here, after the trims, and the flop's own loads stay on
-# its output
+# dac data drivers, sourced by flow/eco.tcl (EDIT)
+# a lane's data flops stand together and its pads span about 740 um, so a
+# flop alone drives up to 124 fF to its pad and output setup misses. The
+# placement stage's buffers there are taken out with the rest at the tree
+# stage, so each data pad gets a buffer beside its flop after the trims, and
+# the flop's own loads stay on its output
 set dac_block [ord::get_db_block]
 set buffered 0
 foreach lane {0 1 2 3} {
