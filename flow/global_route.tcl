@@ -29,15 +29,16 @@ global_route -guide_file $build/route.guide -congestion_iterations 50 \
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-# the margins cover the wire that extraction finds beyond the estimate, most
-# of all on the srams' outputs, whose limit is 64 fF
-# at the top, slew and setup keep the clearance of the tree's stage, hold
-# cells are never taken out again, since some of them serve shift alone, and
-# the nets that new hold cells drive are repaired once more
-set slew_margin 20
+# the margins cover what extraction finds beyond the estimate. In the
+# partition, which has no repair after routing, an sram data input's slew
+# came out over 30% above its estimate and another's hold 0.115 ns below. At
+# the top, slew and setup keep the clearance of the tree's stage, and hold
+# cells are never taken out again, since some of them serve shift alone
+set slew_margin 40
 set setup_margin 0.05
 set setup_moves "unbuffer,sizeup,swap,buffer"
 set design_limits {-cap_margin 40}
+set hold_margin 0.15
 if {$level eq "tfb_chip"} {
   set slew_margin 50
   set setup_margin 0.3
@@ -49,6 +50,7 @@ if {$level eq "tfb_chip"} {
   # chip-route-9): wires are split at 1 mm, and the capacitance margin is
   # wider
   set design_limits {-cap_margin 50 -max_wire_length 1000}
+  set hold_margin 0.08
 }
 repair_design {*}$design_limits -slew_margin $slew_margin
 global_route -start_incremental
@@ -56,10 +58,8 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -sequence $setup_moves -skip_last_gasp
-repair_timing -hold -hold_margin 0.08
-if {$level eq "tfb_chip"} {
-  repair_design {*}$design_limits -slew_margin $slew_margin
-}
+repair_timing -hold -hold_margin $hold_margin
+repair_design {*}$design_limits -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

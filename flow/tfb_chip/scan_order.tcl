@@ -1,17 +1,12 @@
-# scan order on the routed chip, sourced by flow/eco.tcl (EDIT)
-# a run of one clock branch must not end on a synchronizer's first stage,
-# and the stitcher moved such a flop to the front of its run, ahead of the
-# branch's falling-edge flops: chain 2 of run chip-route-25 shifted from
-# u_rx_lane3/u_adc_reset_sync/stage1 (rising edge) into
-# u_rx_lane3/capture_high[2] (falling edge), which then takes in the same
-# cycle the bit that the rising-edge flop has just taken. The stitcher now
-# puts such a flop at the front of the flops of its own edge
-# (flow/scan_stitch.tcl); this script makes the same move on a stitched
-# chip by handing round the scan inputs of three flops: the first
-# falling-edge flop takes the synchronizer's input net, the synchronizer
-# takes the last falling-edge flop's output net, and the first rising-edge
-# flop after them takes the synchronizer's output net. Repair buffers on
-# those nets stay where they are.
+# scan order on a stitched and routed chip, sourced by flow/eco.tcl (EDIT)
+# in stage 5_8_scan of commit 43a73f1; the flow no longer runs it, since the
+# stitcher (flow/scan_stitch.tcl) orders the flops itself
+# a rising-edge synchronizer's first stage that stands ahead of its branch's
+# falling-edge flops moves behind them. The scan inputs of three flops are
+# handed round: the first falling-edge flop takes the synchronizer's input
+# net, the synchronizer takes the last falling-edge flop's output net, and
+# the first rising-edge flop after them takes the synchronizer's output net.
+# Repair buffers on those nets stay where they are
 set order_block [ord::get_db_block]
 
 # the root of a flop's clock through the tree's buffers and inverters, and
