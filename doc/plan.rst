@@ -646,27 +646,19 @@ where every net has a wire again, and setup after them, before detailed
 routing; a repair of them on the extraction had sized buffers for new nets
 that had no wires yet. The result is judged on sign-off's own extraction.
 
-Every route of the whole chip moves the top's long paths: in release 1.1's
-layout the cordic's request paths, whose gates stand up to 1.7 mm apart,
-moved by up to 0.5 ns from one route to the next, and shift hold by up to
-0.14 ns (run ``chip-route-25``). The last repairs therefore take every
-endpoint within 0.5 ns of setup and within 0.15 ns of shift hold, and a
-route that still misses is repaired and routed again. The flow times
+A new global route of the whole chip moves paths that no edit touched. The
+cordic's request paths, whose gates stand up to 1.7 mm apart, moved by up to
+0.5 ns from one route to the next, and one route laid the clock trunk's span
+to the north pads on Metal4 and Metal5 instead of TopMetal1, which made every
+sink below it 0.8 ns later (runs ``chip-route-25`` and ``chip-repair-3``).
+Every route after the first therefore gives each net whose pins lie inside
+its guides of the route before those guides again, and only the nets that
+the edits and repairs changed take new ones. The last stage (``5_4_eco``)
+puts a buffer beside each DAC data flop and repairs every endpoint to within
+0.5 ns of setup in ``func`` and 0.15 ns of hold in ``shift``. The flow times
 against the flow platform's standard-cell Liberty, the one that the
-sign-off reads; the kit's later revision read one routed path 0.13 ns
-worse than the sign-off did.
-
-A route of the whole chip also lays the clock nets anew, and the global
-router does not hold them to TopMetal1 and up. In one such route the
-trunk's span to the north pads moved from TopMetal1 to Metal4 and Metal5,
-and every sink below it came 0.8 ns later (run ``chip-repair-3``). The
-last stage (``5_10_clock``) therefore gives each clock net the guides of
-the route before, wherever its pins overlap them, and the tree then stayed
-within 0.35 ns of that route, evenly over the sinks. That stage also shortens
-the delay chain of ``lockup_0_in`` and ends the feeds of partitions 2 and 3
-on the delay cell of partitions 0 and 1, since with the trims sized on the
-kit's Liberty those two groups set the flat skew at 0.754 ns (run
-``chip-checks-17``).
+sign-off reads; the kit's later revision read one routed path 0.13 ns worse
+than the sign-off did.
 
 Slew and capacitance are repaired at global route in ``func``, and in
 ``shift`` with the case analysis on ``test_mode`` and ``scan_en`` lifted,
