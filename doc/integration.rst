@@ -16,8 +16,8 @@ the project's own checks ``chip-checks-15``, the partition's sign-off run
 ``channel-signoff-7``, and the hand-off run ``handoff-2`` and latency runs
 ``latency-2`` and ``latency-3`` made on them. Each table names its run.
 Release 1.1 adds lane error counts and repairs the receive lanes' recovery,
-on a new layout of the chip with the partition of 1.0. It is not signed off
-yet and is described at the end of this manual.
+on a new layout of the chip. It is not signed off and is described at the
+end of this manual.
 
 Supplies and pad ring
 ---------------------
@@ -835,11 +835,13 @@ budgets at the pins and the reset sequence are those of 1.0. A host that
 reads ``0x09`` on a 1.0 chip gets status ``0x01``.
 
 The chip is laid out again from the patched RTL (Genesee-TFB plan, Release
-1.1), with the partition's layout, abstract and timing views of 1.0. The
-top's stream, netlist, parasitics, lane table and pin margins are therefore
-new. The layout of 1.1 (run ``chip-route-25`` with its repair and clock
-stages, ``chip-repair-4``) passes the whole sign-off and the project's own
-checks (runs ``chip-signoff-18`` and ``chip-checks-19``), but it has not been
-built by one ``make signoff`` from an empty build folder, nor handed over
-(README, Status). Until 1.1 is signed off and handed over, the figures and
-files of this manual are those of 1.0.
+1.1), and the partition is built from the RTL of 1.0. The top's stream,
+netlist, parasitics, lane table and pin margins are therefore new. The last
+finished layout of 1.1 is that of commit ``022f1c9`` (run ``chip-route-25``
+with its repair and clock stages, ``chip-repair-4``). It passes the whole
+sign-off and the project's own checks (runs ``chip-signoff-18`` and
+``chip-checks-19``), and its hand-off was made and read back (run
+``handoff-4``). It was made on one build with earlier stages kept by hand,
+not by one ``make signoff`` from an empty build folder, so 1.1 is not signed
+off (README, Status). Until it is, the figures and files of this manual are
+those of 1.0.

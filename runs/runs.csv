@@ -172,3 +172,8 @@ latency-6,2026-12-27,tfb_chip,make latency on chip-signoff-18 and channel-signof
 handoff-4,2026-12-27,tfb_chip,make handoff HANDOFF_RUN=chip-repair-4 at 584e78f and make check-handoff (PASS: 20 files; 17 views read back; pin margins least setup 0.274 and hold 0.498 at dac_data*; flat func setup 0.000 and hold 0.052),,,,,,,
 chip-release-2,2026-12-27,tfb_chip,signoff run --release on the build of chip-repair-4 at 974aee6 (PASS: 31 passed; lock compared),0.000,,0.152,,0,32857,546969
 channel-release-2,2026-12-27,tfb_channel,signoff run --release on the build of channel-signoff-12 at 974aee6 (PASS: 30 passed; lock compared),0.244,,0.047,,0,28744,384081
+clean-build-4,2026-12-27,both,make signoff FLOW_THREADS=10 JOBS=5 at 6f8e5a0 from an empty build folder (stopped at 22:57 after the partition's sign-off failed),,,,,,,
+channel-signoff-13,2026-12-27,tfb_channel,whole sign-off of the partition in clean-build-4 (FAIL: hold -0.002 at fast at u_estimator/u_macro/A_DIN[54] and slew 0.621 against 0.595 at A_DIN[20]; flow's final hold -0.029),,,-0.002,,,28610,382234
+clean-build-5,2026-12-28,both,make signoff FLOW_THREADS=10 JOBS=5 at 9439313 from an empty build folder (the chip's flow stopped in 5_3_retrim_route: GRT-0116 with 2239 gcells over on TopMetal1 and TopMetal2),,,,2239,,,
+channel-signoff-14,2026-12-28,tfb_channel,whole sign-off of the partition in clean-build-5 (PASS: 30 passed),0.269,,0.095,,0,28765,384727
+channel-release-3,2026-12-28,tfb_channel,signoff run --release on the partition of clean-build-5 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727

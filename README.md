@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, run chip-route-25 after its repair and clock stages (chip-repair-4)](runs/chip_repair_3_final.png)
+![routed chip, the last finished layout of release 1.1: run chip-route-25 after its repair and clock stages (chip-repair-4, commit 022f1c9)](runs/chip_repair_3_final.png)
 
 The specification is Genesee-TFB plan, the pins, ports and register map are
 in Genesee-TFB interface, and the faults found in the plan are in
@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout with the partition of 1.0 | layout `chip-route-25` after its repair and clock stages (`chip-repair-4`) passes the whole sign-off (`chip-signoff-18`, `SIGNOFF PASS tfb_chip: 31 passed`) and every project's own check (`chip-checks-19`, `latency-6`); `signoff run --release` passes at both levels (`chip-release-2`, `channel-release-2`); handed off and read back (`handoff-4`); not yet built by one `make signoff` from an empty build folder |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow has not yet finished a build from an empty build folder (`clean-build-5`, runs/clean_build_4.rst). The last finished layout, of commit `022f1c9` (`chip-repair-4`, made on `chip-route-25`'s build with earlier stages kept by hand), passes the whole sign-off (`chip-signoff-18`), every own check (`chip-checks-19`, `latency-6`) and `signoff run --release` at both levels (`chip-release-2`, `channel-release-2`), and was handed off and read back (`handoff-4`) |
 
 ## Status
 
@@ -42,43 +42,38 @@ runs/chip_route_22.rst), and was built again so twice with the same
 netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 
 Release 1.1's RTL and testbench changes pass every run of the testbench
-(runs/bench_6.rst, runs/bench_7.rst). Its chip layout passes the whole
-sign-off and every project's own check, but it was not made by one
-`make signoff` from an empty build folder, which signing off asks for
-(runs/chip_repair_3.rst):
+(runs/bench_6.rst, runs/bench_7.rst). Release 1.1 is not signed off: the
+committed flow has not yet finished one `make signoff` from an empty build
+folder (runs/clean_build_4.rst).
 
-- `channel-signoff-12`: the partition of 1.0, built afresh in an empty
-  build folder, `SIGNOFF PASS tfb_channel: 30 passed` (setup +0.244 ns,
-  hold +0.047 ns).
-- `chip-route-25` (runs/chip_route_25.rst) built the chip afresh. Its
-  repair stages (`chip-repair-1`, `chip-repair-2`) and the clock stage
-  `5_10_clock` (`chip-repair-4`) followed on its build. The clock stage
-  brought the flat `core_clk` skew from 0.754 ns to 0.485 ns at slow. Its
-  route keeps the clock nets on the guides of the route before, since a
-  free route had laid the trunk on thinner metal and made the skew
-  0.858 ns (`chip-repair-3`).
-- `chip-signoff-18`: `make signoff-tfb_chip` on that layout, `SIGNOFF PASS
-  tfb_chip: 31 passed`. DRC and LVS are clean on the sealed and filled
-  stream. Setup in `func` at slow is 0.000 ns, where the scan_out latch
-  `lockup_3_out` borrows 0.18 ns of its window and its output reaches no
-  timed endpoint in `func`. Hold at fast is +0.152 ns. `chip-record-15`
-  wrote runs/signoff.csv.
-- `chip-checks-19`: every own check passes, with `core_clk` skew 0.485 ns
-  at slow and 0.374 ns at fast over 9,332 sinks and every chain shifting
-  exactly (four of 2,635 flops). `latency-6` passes at most 21.133 core
-  cycles from ADC pin to DAC pin at any ADC phase.
-- `chip-release-2` and `channel-release-2`: `signoff run --release` on
-  these builds, `SIGNOFF PASS` at both levels with the locked limits
-  compared.
-- How the layout was made: the stages after the DAC stage ran on the build
-  of `chip-route-25` with make told to keep the stages before them
-  (`make -o`). The stages before the repairs read the kit's standard-cell
-  Liberty, and the partition's timing views are those of
-  `channel-signoff-12`. The clock stage's edit names three cells of this
-  build. A build of the committed flow from an empty folder reads the
-  platform's Liberty throughout and has not been run.
-- `handoff-4`: `make handoff` of this layout and its read-back pass, with
-  the least pin margin 0.274 ns of setup at the DAC data pins.
+- `clean-build-5`, `make signoff FLOW_THREADS=10 JOBS=5` of commit
+  `9439313` from an empty build folder. The partition, built from the RTL
+  of 1.0, passes its whole sign-off (`channel-signoff-14`, `SIGNOFF PASS
+  tfb_channel: 30 passed`, setup +0.269 ns, hold +0.095 ns) and its release
+  run (`channel-release-3`). The chip's flow stopped in its second trim
+  route (`5_3_retrim_route`), whose fresh global route ended with 2,239
+  gcells of overflow on TopMetal1 and TopMetal2 (GRT-0116). Such a route now
+  allows that overflow, since it gives guides only to the nets that changed
+  (`0275b9b`).
+- The last finished layout of 1.1 is that of commit `022f1c9`: run
+  `chip-route-25` with its repair stages (`chip-repair-1`,
+  `chip-repair-2`) and the clock stage `5_10_clock` (`chip-repair-4`),
+  made on one build with make told to keep the stages before them
+  (`make -o`). Those earlier stages read the kit's standard-cell Liberty,
+  and the clock stage's edit names three cells of that build
+  (runs/chip_route_25.rst, runs/chip_repair_3.rst). On that layout
+  `chip-signoff-18` gives `SIGNOFF PASS tfb_chip: 31 passed` with DRC and
+  LVS clean, `chip-checks-19` passes every own check (`core_clk` skew
+  0.485 ns at slow), `latency-6` passes at most 21.133 core cycles,
+  `chip-release-2` and `channel-release-2` pass `signoff run --release`,
+  and `handoff-4` was handed off and read back.
+- The stages of that layout after its DAC stage (`5_5_eco` to `5_9_eco`,
+  `5_8_scan`, `5_9_skew` and `5_10_clock`) are no longer targets. Their
+  scripts (flow/tfb_chip/scan_order.tcl, flow/tfb_chip/request_skew.tcl,
+  flow/tfb_chip/clock_skew.tcl) stay in the tree outside the build and CI,
+  and run at commit `43a73f1`. The flow now adds the DAC drivers and makes
+  the last repair in one stage, `5_4_eco`, and every route after the first
+  keeps the earlier guides of each net that no edit changed.
 
 The ECO that added the counters alone to the 1.0 layout was signed off
 (`eco-signoff-5`, `eco-release-1`) and never released. Its scripts and
@@ -91,7 +86,7 @@ The known limits of the checks are listed at the end of the integration
 manual and in runs/chip_route_22.rst. Run records are in runs/, with the
 table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-11`) | chip 1.1, layout `chip-route-25` after its repair and clock stages (`chip-signoff-18`, `chip-checks-19`, `latency-6`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
+| target | limit | partition (`channel-signoff-11`) | chip 1.1, last finished layout, of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
 |---|---|---|---|---|
 | setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | 0.000 ns, a scan_out latch that borrows 0.18 ns; flat 0.000 ns | 0.000 ns; flat 0.000 ns |
 | hold, func, slow and fast | >= 0 | +0.047 ns | +0.152 ns at fast; flat +0.051 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
@@ -124,11 +119,11 @@ listed in runs/bench_4.rst, runs/bench_6.rst and runs/bench_7.rst.
 | `make sources` | the patched copies in build/src: rtl/ with the patches of release 1.1, and tb/ and model/ with their testbench patches |
 | `make channel-place`, `make chip-place` | synthesis and the flow through global placement of one level |
 | `make layout` | both levels to GDS, the partition first, with its timing views written one corner a session; the chip's stream gets the project's seal ring and density fill (flow/fill.py) |
-| `make signoff` | `make layout`, the whole sign-off of each level, then the project's own checks |
+| `make signoff` | `make layout`, the whole sign-off of each level, then the project's own checks and `make latency` with its bad-input test |
 | `make own-checks` | the project's own checks on the results of the whole sign-off runs |
 | `make handoff HANDOFF_RUN=NAME` | after `make signoff`, build/handoff: both GDS files, the partition's LEF and Liberty views, the final netlists, the flow's extracted SPEF, each level's constraints for both modes, the chip's LEF and pin list (pins.csv, with pad cell, edge and position), the lane table and the margins at the pins |
 | `make check-handoff` | reads every hand-off view back into the tool that would use it (KLayout, OpenROAD, OpenSTA) and checks the pin list and manifest |
-| `make latency` | after `make signoff`, the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
+| `make latency` | run by `make signoff`: the latency test over a bunch period of ADC clock phases on the chip RTL and on both levels' final netlists, with the delays at the pins from the sign-off's extraction at slow and fast |
 
 The project's own checks cover what the sign-off command does not measure:
 
