@@ -158,14 +158,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment TopMetal1 0
 set_global_routing_layer_adjustment TopMetal2 0
-# with GUIDES this route gives guides only to the nets that changed, so its
-# own overflow is allowed: one such route left 2,239 gcells over on
-# TopMetal1 and TopMetal2 where the route before had none
-set congestion {}
-if {[info exists ::env(GUIDES)]} {
-  set congestion -allow_congestion
-}
-global_route -congestion_iterations 50 {*}$congestion \
+global_route -congestion_iterations 50 \
   -congestion_report_file $reports/${name}_congestion.rpt -verbose
 
 # slew, capacitance and fanout on the new global routes, where every net has
@@ -176,7 +169,7 @@ repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$congestion
+global_route -end_incremental
 check_placement -verbose
 write_guides $build/$name.guide
 
