@@ -104,3 +104,70 @@ every other net keeps the guides of the route before, which had no overflow.
 Its overflow is therefore allowed, in the fresh route and in the incremental
 route after its repair (``0275b9b``). The layout of this run did not reach
 its last stage, and the chip was not signed off.
+
+Trial of the later stages on that build
+---------------------------------------
+
+Run ``chip-trial-1`` ran the commands of the remaining stages, as make
+gives them at ``0275b9b`` with 14 threads, on ``clean-build-5``'s
+``5_3_retrim`` database, outside make, to see whether the allowed overflow
+routes. It did not. With the overflow allowed, 29,439 nets kept their
+guides and 1,074 took new ones, and the detailed route ended its 64
+iterations with 589 violations, all but a few of them shorts on Metal4,
+Metal5 and TopMetal1 along the west pad ring (x below 500 um, y 1,500 to
+3,750 um), between the pad cells or IOVSS and nets that the route's own
+repair had made (``net12283``, ``net12297`` and others, none of them in the
+input database). The first antenna round's detailed route then stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 589.
+   [ERROR DRT-0352] Input route guides are congested.
+
+The change is reverted (``1845b80``), so the flow stops on GRT-0116 as at
+``9439313``.
+
+The fresh route's overflow comes from the clock nets, which the chip holds
+to TopMetal1 and TopMetal2 (flow/common.tcl). Nets named as clock nets hold
+2,634 of the 3,571 guide boxes on those layers in the first trim route. Two fresh global
+routes of the ``5_3_retrim`` database, side by side with 4 threads and the
+overflow allowed, differed only in the clock nets' layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock nets on
+     - TopMetal1 overflow
+     - TopMetal2 overflow
+     - total overflow
+   * - TopMetal1 and TopMetal2, as the flow
+     - 447
+     - 1,789
+     - 2,239
+   * - Metal3 to TopMetal2
+     - 1
+     - 0
+     - 4 (3 on Metal4, two gcells at y = 2,830 um by the core's west edge)
+
+Run ``chip-trial-2`` ran ``5_3_retrim_route`` once more by hand on that
+database, with the clock nets from Metal3 up and the overflow allowed where
+``GUIDES`` is given (29,497 nets kept their guides, 1,007 took new ones).
+Its detailed route still held 624 violations after 20 of its 64 iterations,
+mostly shorts on Metal4 and Metal5, when it was ended with the session; where
+they lie was not read, since the router writes its report only at the end.
+The change was not committed.
+
+Not done
+--------
+
+- The chip of ``9439313`` did not reach ``5_4_eco``, so that stage, the
+  chip's whole sign-off, the project's own checks, the latency run, the
+  release runs and the hand-off of a build from an empty folder have not
+  been run. Release 1.1 is not signed off and not tagged.
+- The cause of the shorts along the west pad ring in both trials is not
+  known. Their nets were made by the route's own repair after the global
+  route (``repair_design`` with ``-max_wire_length 1000``), and none is in
+  the input database.
+- The partition's figures above are those of this build's partition, from
+  the RTL of 1.0; its layout differs from that of ``channel-signoff-12``,
+  which the last finished layout of 1.1 holds.

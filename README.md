@@ -52,9 +52,13 @@ folder (runs/clean_build_4.rst).
   tfb_channel: 30 passed`, setup +0.269 ns, hold +0.095 ns) and its release
   run (`channel-release-3`). The chip's flow stopped in its second trim
   route (`5_3_retrim_route`), whose fresh global route ended with 2,239
-  gcells of overflow on TopMetal1 and TopMetal2 (GRT-0116). Such a route now
-  allows that overflow, since it gives guides only to the nets that changed
-  (`0275b9b`).
+  gcells of overflow on TopMetal1 and TopMetal2 (GRT-0116), where the chip
+  holds its clock nets. Two trials of that stage on the same database, one
+  allowing the overflow (`chip-trial-1`, 589 shorts and spacing faults
+  left along the west pad ring) and one with the clock nets from Metal3 up
+  (`chip-trial-2`, 624 left after 20 of 64 iterations when it was ended),
+  did not route clean. That failure is open, and the committed flow is
+  that of `9439313`.
 - The last finished layout of 1.1 is that of commit `022f1c9`: run
   `chip-route-25` with its repair stages (`chip-repair-1`,
   `chip-repair-2`) and the clock stage `5_10_clock` (`chip-repair-4`),
