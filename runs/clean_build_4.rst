@@ -87,6 +87,9 @@ Started at 22:57 UTC.
      - 396 groups from 4.059 to 4.651 ns against 4.418 ns, 198 clock nets
        changed; make stopped in the route's fresh global route
 
+The chip after its global-route stage, the last stage whose picture the
+flow drew, is runs/clean_build_5_grt.png (cut to 64 colours).
+
 The fresh global route of ``5_3_retrim_route`` ended with overflow on the
 two top layers, where that of ``5_3_trim_route`` had none (TopMetal2 usage
 1.24% there):
@@ -152,9 +155,10 @@ overflow allowed, differed only in the clock nets' layers:
 Run ``chip-trial-2`` ran ``5_3_retrim_route`` once more by hand on that
 database, with the clock nets from Metal3 up and the overflow allowed where
 ``GUIDES`` is given (29,497 nets kept their guides, 1,007 took new ones).
-Its detailed route still held 624 violations after 20 of its 64 iterations,
-mostly shorts on Metal4 and Metal5, when it was ended with the session; where
-they lie was not read, since the router writes its report only at the end.
+Its detailed route still held 655 violations after 31 of its 64 iterations,
+mostly shorts on Metal4 and Metal5, when it was stopped to free the machine;
+where they lie was not read, since the router writes its report only at the
+end.
 The change was not committed.
 
 Not done

@@ -178,4 +178,4 @@ clean-build-5,2026-12-28,both,make signoff FLOW_THREADS=10 JOBS=5 at 9439313 fro
 channel-signoff-14,2026-12-28,tfb_channel,whole sign-off of the partition in clean-build-5 (PASS: 30 passed),0.269,,0.095,,0,28765,384727
 channel-release-3,2026-12-28,tfb_channel,signoff run --release on the partition of clean-build-5 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
 chip-trial-1,2026-12-28,tfb_chip,stages 5_3_retrim_route to final of 0275b9b by hand on clean-build-5's 5_3_retrim database (14 threads; stopped: 589 detailed-route violations along the west pad ring and DRT-0352 in the antenna round),,,,2239,589,,
-chip-trial-2,2026-12-28,tfb_chip,stage 5_3_retrim_route by hand on clean-build-5's 5_3_retrim database with the clock nets from Metal3 up and the overflow allowed (14 threads; global overflow 4; 624 detailed-route violations after 20 iterations when the session ended; not committed),,,,4,624,,
+chip-trial-2,2026-12-28,tfb_chip,stage 5_3_retrim_route by hand on clean-build-5's 5_3_retrim database with the clock nets from Metal3 up and the overflow allowed (14 threads; global overflow 4; 655 detailed-route violations after 31 of 64 iterations when it was stopped; not committed),,,,4,655,,

@@ -56,7 +56,7 @@ folder (runs/clean_build_4.rst).
   holds its clock nets. Two trials of that stage on the same database, one
   allowing the overflow (`chip-trial-1`, 589 shorts and spacing faults
   left along the west pad ring) and one with the clock nets from Metal3 up
-  (`chip-trial-2`, 624 left after 20 of 64 iterations when it was ended),
+  (`chip-trial-2`, 655 left after 31 of 64 iterations when it was stopped),
   did not route clean. That failure is open, and the committed flow is
   that of `9439313`.
 - The last finished layout of 1.1 is that of commit `022f1c9`: run
