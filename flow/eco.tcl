@@ -138,6 +138,98 @@ if {!$route} {
   exit 0
 }
 
+# GUIDES names the route before this one. A fresh global route of the whole
+# chip moved the clock tree's trunk from TopMetal1 to Metal4 and Metal5, so
+# every clock net whose pins all lie inside its earlier guides keeps them,
+# and the fresh route serves the other nets. Kept for every net, the
+# earlier guides of the signal nets did not fit the new guides of the nets
+# that the edits and repairs had changed: the second trims' route ended with
+# 589 and 655 violations in two trials (runs chip-trial-1 and chip-trial-2)
+proc read_guide_file {path} {
+  set guides [dict create]
+  set file [open $path]
+  set net ""
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "(" || $line eq ""} {
+      continue
+    } elseif {$line eq ")"} {
+      set net ""
+    } elseif {$net eq ""} {
+      set net $line
+      dict set guides $net {}
+    } else {
+      dict lappend guides $net $line
+    }
+  }
+  close $file
+  return $guides
+}
+proc pins_inside {net rects} {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set found 0
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+proc kept_clock_nets {earlier} {
+  set kept [dict create]
+  dict for {net_name rects} $earlier {
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [pins_inside $net $rects]} {
+      dict set kept $net_name $rects
+    }
+  }
+  return $kept
+}
+
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
+set_global_routing_layer_adjustment $bottom-$top 0.15
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment TopMetal1 0
+set_global_routing_layer_adjustment TopMetal2 0
+set congestion {}
+if {[info exists ::env(GUIDES)]} {
+  set earlier [kept_clock_nets [read_guide_file $::env(GUIDES)]]
+  # the clock nets that the edits changed are given Metal3 up, as in the
+  # partition: held to TopMetal1 and TopMetal2, the short nets between the
+  # trims' cells climbed there side by side, and the fresh route of the
+  # second trims ended with 2,239 gcells of overflow on those layers (run
+  # clean-build-5). The kept clock guides on TopMetal1 and TopMetal2 take
+  # one of the two tracks of each routing cell that they cross, so the fresh
+  # route leaves it to them
+  set_routing_layers -signal $bottom-$top -clock Metal3-$top
+  set dbu [$block getDbUnitsPerMicron]
+  set reserved 0
+  dict for {net_name rects} $earlier {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2 layer
+      if {$layer in {TopMetal1 TopMetal2}} {
+        set_global_routing_region_adjustment \
+          [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+                [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
+          -layer $layer -adjustment 0.5
+        incr reserved
+      }
+    }
+  }
+  puts "eco: [dict size $earlier] clock nets keep their guides; $reserved of their boxes lie on TopMetal1 and TopMetal2"
+  # the fresh route's overflow is allowed, since the detailed router meets
+  # it as it met the global-route stage's; the detailed route is checked
+  set congestion -allow_congestion
+}
+
 # the design is routed globally afresh, and every signal net is routed again
 # on those guides.
 # An incremental route of the touched nets alone was tried and failed: the
@@ -150,15 +242,7 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# the resources of the shift stage's route after the global-route stage,
-# with TopMetal1 and TopMetal2 whole
-set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
-set_global_routing_layer_adjustment $bottom-$top 0.15
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment TopMetal1 0
-set_global_routing_layer_adjustment TopMetal2 0
-global_route -congestion_iterations 50 \
+global_route -congestion_iterations 50 {*}$congestion \
   -congestion_report_file $reports/${name}_congestion.rpt -verbose
 
 # slew, capacitance and fanout on the new global routes, where every net has
@@ -173,63 +257,15 @@ global_route -end_incremental
 check_placement -verbose
 write_guides $build/$name.guide
 
-# GUIDES names the route before this one. A fresh global route of the whole
-# chip moved paths that the repair had not touched by up to 0.5 ns of setup,
-# and the clock tree's trunk from TopMetal1 to Metal4 and Metal5, so every
-# net whose pins all lie inside its earlier guides keeps them, and only the
-# nets that the edits and repairs changed take the new ones
 if {[info exists ::env(GUIDES)]} {
-  proc read_guide_file {path} {
-    set guides [dict create]
-    set file [open $path]
-    set net ""
-    while {[gets $file line] >= 0} {
-      set line [string trim $line]
-      if {$line eq "(" || $line eq ""} {
-        continue
-      } elseif {$line eq ")"} {
-        set net ""
-      } elseif {$net eq ""} {
-        set net $line
-        dict set guides $net {}
-      } else {
-        dict lappend guides $net $line
-      }
-    }
-    close $file
-    return $guides
-  }
-  proc pins_inside {net rects} {
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      set found 0
-      foreach rect $rects {
-        lassign $rect x1 y1 x2 y2
-        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-          set found 1
-          break
-        }
-      }
-      if {!$found} {
-        return 0
-      }
-    }
-    return 1
-  }
-  set earlier [read_guide_file $::env(GUIDES)]
   set fresh [read_guide_file $build/$name.guide]
   set kept 0
-  set renewed 0
   foreach net_name [dict keys $fresh] {
     set net [$block findNet $net_name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[dict exists $earlier $net_name] && [pins_inside $net [dict get $earlier $net_name]]} {
+    if {$net ne "NULL" && [dict exists $earlier $net_name] &&
+        [pins_inside $net [dict get $earlier $net_name]]} {
       dict set fresh $net_name [dict get $earlier $net_name]
       incr kept
-    } else {
-      incr renewed
     }
   }
   set file [open $build/$name.guide w]
@@ -241,7 +277,7 @@ if {[info exists ::env(GUIDES)]} {
     puts $file ")"
   }
   close $file
-  puts "eco: $kept nets keep the guides of $::env(GUIDES), $renewed take new ones"
+  puts "eco: $kept clock nets keep the guides of $::env(GUIDES), [expr {[dict size $fresh] - $kept}] nets take new ones"
 }
 read_guides $build/$name.guide
 set keep_outs [keep_off_wide_lines]
@@ -255,6 +291,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/${name}_antennas.txt
 release_wide_lines $keep_outs
+# a route that leaves violations stops the flow here, with its database
+# kept beside the stage's name for inspection
+set drvs [drt::detailed_route_num_drvs]
+if {$drvs != 0} {
+  save_stage ${name}_failed
+  error "eco: the detailed route left $drvs violations ($reports/${name}_drc.rpt)"
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 if {![design_is_routed]} {

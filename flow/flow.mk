@@ -212,22 +212,40 @@ $(CHIP)/5_2_route.odb: $(CHIP)/5_1_shift.odb flow/route.tcl
 # func, which guards func setup against shift's hold cells, and a new route.
 # The trims measure before they edit and are not timed after it, so the
 # second pass measures the first one's result on its new route. Each route
-# keeps the guides of the route before it for every net that no edit changed
-$(CHIP)/5_3_eco.odb: $(CHIP)/5_2_route.odb flow/eco.tcl flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_3_trim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_2_route TO_STAGE=5_3_trim_func)
-	$(call stage,tfb_chip,$(CHIP)/5_3_trim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_trim_func TO_STAGE=5_3_trim)
-	$(call stage,tfb_chip,$(CHIP)/5_3_trim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 GUIDES=$(CHIP)/route.guide FROM_STAGE=5_3_trim TO_STAGE=5_3_trim_route)
-	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_func.odb,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_3_trim_route TO_STAGE=5_3_retrim_func)
-	$(call stage,tfb_chip,$(CHIP)/5_3_retrim.odb,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_retrim_func TO_STAGE=5_3_retrim)
-	$(call stage,tfb_chip,$(CHIP)/5_3_retrim_route.odb,flow/eco.tcl,MODE=func REPAIR=0 GUIDES=$(CHIP)/5_3_trim_route.guide FROM_STAGE=5_3_retrim TO_STAGE=5_3_retrim_route)
-	$(call stage,tfb_chip,$(CHIP)/5_3_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_retrim_route TO_STAGE=5_3_eco_shift)
+# keeps the guides of the route before it for every clock net that no edit
+# changed. Each stage is a target of its own, so that make restarts from
+# the stage whose inputs changed
+$(CHIP)/5_3_trim_func.odb: $(CHIP)/5_2_route.odb flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
+	$(call stage,tfb_chip,$@,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_2_route TO_STAGE=5_3_trim_func)
+
+$(CHIP)/5_3_trim.odb: $(CHIP)/5_3_trim_func.odb flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
+	$(call stage,tfb_chip,$@,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_trim_func TO_STAGE=5_3_trim)
+
+$(CHIP)/5_3_trim_route.odb: $(CHIP)/5_3_trim.odb flow/eco.tcl
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func REPAIR=0 GUIDES=$(CHIP)/route.guide FROM_STAGE=5_3_trim TO_STAGE=5_3_trim_route)
+
+$(CHIP)/5_3_retrim_func.odb: $(CHIP)/5_3_trim_route.odb flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
+	$(call stage,tfb_chip,$@,flow/tfb_chip/trim.tcl,MODE=func FROM_STAGE=5_3_trim_route TO_STAGE=5_3_retrim_func)
+
+$(CHIP)/5_3_retrim.odb: $(CHIP)/5_3_retrim_func.odb flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
+	$(call stage,tfb_chip,$@,flow/tfb_chip/trim.tcl,MODE=shift FROM_STAGE=5_3_retrim_func TO_STAGE=5_3_retrim)
+
+$(CHIP)/5_3_retrim_route.odb: $(CHIP)/5_3_retrim.odb flow/eco.tcl
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func REPAIR=0 GUIDES=$(CHIP)/5_3_trim_route.guide FROM_STAGE=5_3_retrim TO_STAGE=5_3_retrim_route)
+
+$(CHIP)/5_3_eco_shift.odb: $(CHIP)/5_3_retrim_route.odb flow/eco.tcl
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=shift ROUTE=0 FROM_STAGE=5_3_retrim_route TO_STAGE=5_3_eco_shift)
+
+$(CHIP)/5_3_eco.odb: $(CHIP)/5_3_eco_shift.odb flow/eco.tcl
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func GUIDES=$(CHIP)/5_3_retrim_route.guide FROM_STAGE=5_3_eco_shift TO_STAGE=5_3_eco)
 
 # the dac data pads' buffers, after the trims, and the last repair in shift
 # and in func with margins that cover what a new route moves, then the last
 # route
-$(CHIP)/5_4_eco.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl flow/tfb_chip/dac_drive.tcl
-	$(call stage,tfb_chip,$(CHIP)/5_4_eco_shift.odb,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/dac_drive.tcl FROM_STAGE=5_3_eco TO_STAGE=5_4_eco_shift)
+$(CHIP)/5_4_eco_shift.odb: $(CHIP)/5_3_eco.odb flow/eco.tcl flow/tfb_chip/dac_drive.tcl
+	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=shift ROUTE=0 HOLD_MARGIN=0.15 EDIT=flow/tfb_chip/dac_drive.tcl FROM_STAGE=5_3_eco TO_STAGE=5_4_eco_shift)
+
+$(CHIP)/5_4_eco.odb: $(CHIP)/5_4_eco_shift.odb flow/eco.tcl
 	$(call stage,tfb_chip,$@,flow/eco.tcl,MODE=func SETUP_MARGIN=0.5 GUIDES=$(CHIP)/5_3_eco.guide FROM_STAGE=5_4_eco_shift TO_STAGE=5_4_eco)
 
 $(CHIP)/final.odb: $(CHIP)/5_4_eco.odb flow/final.tcl
