@@ -202,29 +202,16 @@ set_global_routing_layer_adjustment TopMetal2 0
 set congestion {}
 if {[info exists ::env(GUIDES)]} {
   set earlier [kept_clock_nets [read_guide_file $::env(GUIDES)]]
-  # the clock nets that the edits changed are given Metal3 up, as in the
+  # the clock nets are given Metal3 up in the fresh route, as in the
   # partition: held to TopMetal1 and TopMetal2, the short nets between the
   # trims' cells climbed there side by side, and the fresh route of the
   # second trims ended with 2,239 gcells of overflow on those layers (run
-  # clean-build-5). The kept clock guides on TopMetal1 and TopMetal2 take
-  # one of the two tracks of each routing cell that they cross, so the fresh
-  # route leaves it to them
+  # clean-build-5). Region adjustments that would have left the kept clock
+  # guides' tracks free in the fresh route wrapped the router's capacity of
+  # TopMetal1 round, to 12 and 56 times its tracks (run clean-build-6), and
+  # are not used
   set_routing_layers -signal $bottom-$top -clock Metal3-$top
-  set dbu [$block getDbUnitsPerMicron]
-  set reserved 0
-  dict for {net_name rects} $earlier {
-    foreach rect $rects {
-      lassign $rect x1 y1 x2 y2 layer
-      if {$layer in {TopMetal1 TopMetal2}} {
-        set_global_routing_region_adjustment \
-          [list [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-                [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]] \
-          -layer $layer -adjustment 0.5
-        incr reserved
-      }
-    }
-  }
-  puts "eco: [dict size $earlier] clock nets keep their guides; $reserved of their boxes lie on TopMetal1 and TopMetal2"
+  puts "eco: [dict size $earlier] clock nets keep their guides"
   # the fresh route's overflow is allowed, since the detailed router meets
   # it as it met the global-route stage's; the detailed route is checked
   set congestion -allow_congestion
