@@ -653,7 +653,18 @@ to the north pads on Metal4 and Metal5 instead of TopMetal1, which made every
 sink below it 0.8 ns later (runs ``chip-route-25`` and ``chip-repair-3``).
 Every route after the first therefore gives each net whose pins lie inside
 its guides of the route before those guides again, and only the nets that
-the edits and repairs changed take new ones. The last stage (``5_4_eco``)
+the edits and repairs changed take new ones. In the fresh global route that
+makes those, the clock nets may use Metal3 up, since the unchanged ones,
+the trunk among them, keep their TopMetal1 and TopMetal2 guides; held to
+the top layers, the clock nets of the fresh route after the second clock
+trims overflowed them by 2,239 routing cells, against 4 over all layers
+from Metal3 up (run ``clean-build-5``). The new guides were laid beside the fresh
+routes of the other nets, not beside the guides that those keep, so each
+changed net's guides are widened by a routing cell, and a short net's box
+is opened on Metal2 to Metal5, for the detailed router to find room. The
+routes that only follow the clock trims repair nothing on the fresh route's
+estimates, which are not those of the kept guides. A route that leaves
+violations stops the flow. The last stage (``5_4_eco``)
 puts a buffer beside each DAC data flop and repairs every endpoint to within
 0.5 ns of setup in ``func`` and 0.15 ns of hold in ``shift``. The flow times
 against the flow platform's standard-cell Liberty, the one that the

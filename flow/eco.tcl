@@ -139,12 +139,13 @@ if {!$route} {
 }
 
 # GUIDES names the route before this one. A fresh global route of the whole
-# chip moved the clock tree's trunk from TopMetal1 to Metal4 and Metal5, so
-# every clock net whose pins all lie inside its earlier guides keeps them,
-# and the fresh route serves the other nets. Kept for every net, the
-# earlier guides of the signal nets did not fit the new guides of the nets
-# that the edits and repairs had changed: the second trims' route ended with
-# 589 and 655 violations in two trials (runs chip-trial-1 and chip-trial-2)
+# chip moved paths that the repair had not touched by up to 0.5 ns of setup,
+# and the clock tree's trunk from TopMetal1 to Metal4 and Metal5; a fresh
+# route of every signal net, with the clock nets' earlier guides kept, left
+# the cordic's request paths 0.873 ns short of setup (run clean-build-6,
+# first trim route). So every net whose pins all lie inside its earlier
+# guides keeps them, and only the nets that the edits and repairs changed
+# take the fresh route's guides, widened (below)
 proc read_guide_file {path} {
   set guides [dict create]
   set file [open $path]
@@ -182,17 +183,6 @@ proc pins_inside {net rects} {
   }
   return 1
 }
-proc kept_clock_nets {earlier} {
-  set kept [dict create]
-  dict for {net_name rects} $earlier {
-    set net [[ord::get_db_block] findNet $net_name]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [pins_inside $net $rects]} {
-      dict set kept $net_name $rects
-    }
-  }
-  return $kept
-}
-
 set_routing_layers -signal $bottom-$top -clock $clock_bottom-$top
 set_global_routing_layer_adjustment $bottom-$top 0.15
 set_global_routing_layer_adjustment Metal2 0.65
@@ -201,17 +191,13 @@ set_global_routing_layer_adjustment TopMetal1 0
 set_global_routing_layer_adjustment TopMetal2 0
 set congestion {}
 if {[info exists ::env(GUIDES)]} {
-  set earlier [kept_clock_nets [read_guide_file $::env(GUIDES)]]
+  set earlier [read_guide_file $::env(GUIDES)]
   # the clock nets are given Metal3 up in the fresh route, as in the
-  # partition: held to TopMetal1 and TopMetal2, the short nets between the
-  # trims' cells climbed there side by side, and the fresh route of the
-  # second trims ended with 2,239 gcells of overflow on those layers (run
-  # clean-build-5). Region adjustments that would have left the kept clock
-  # guides' tracks free in the fresh route wrapped the router's capacity of
-  # TopMetal1 round, to 12 and 56 times its tracks (run clean-build-6), and
-  # are not used
+  # partition: held to TopMetal1 and TopMetal2, they overflowed those layers
+  # by 2,239 gcells in the fresh route after the second trims, and from
+  # Metal3 up by 4 gcells over all layers (run clean-build-5). The unchanged
+  # clock nets, the trunk among them, keep their earlier guides there
   set_routing_layers -signal $bottom-$top -clock Metal3-$top
-  puts "eco: [dict size $earlier] clock nets keep their guides"
   # the fresh route's overflow is allowed, since the detailed router meets
   # it as it met the global-route stage's; the detailed route is checked
   set congestion -allow_congestion
@@ -235,24 +221,95 @@ global_route -congestion_iterations 50 {*}$congestion \
 # slew, capacitance and fanout on the new global routes, where every net has
 # a wire again: after the new route a hold buffer of the repair above drove
 # 353.6 fF against 300 fF (run chip-partial-9); setup is repaired after it
-estimate_parasitics -global_routing
-repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-check_placement -verbose
+# With REPAIR=0 there is no such repair: the estimates of the fresh route
+# are not those of the earlier guides that most nets keep: a repair on them
+# put a new wire buffer (wire12025) on the worst of the cordic's request
+# paths, whose other nets kept their guides, and the path came out 0.582 ns
+# short of setup after the route (run chip-trial-3)
+if {$repair} {
+  estimate_parasitics -global_routing
+  repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
+  repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+}
 write_guides $build/$name.guide
 
+# The fresh guides of the changed nets were laid beside the fresh routes of
+# the other nets, not beside the earlier guides that those keep: with them as
+# they came, the second trims' route ended with 589 and 655 violations (runs
+# chip-trial-1 and chip-trial-2). Each changed net that spans up to twelve
+# routing cells is given its box, one cell wider all round, on Metal2 to
+# Metal5 besides its own guides, and each longer one its guides one cell
+# wider, so that the detailed router finds room beside the kept wires
+proc widen_guides {rects tile die} {
+  if {[llength $rects] == 0} {
+    return $rects
+  }
+  lassign $die dx1 dy1 dx2 dy2
+  set bx1 [lindex $rects 0 0]
+  set by1 [lindex $rects 0 1]
+  set bx2 [lindex $rects 0 2]
+  set by2 [lindex $rects 0 3]
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    set bx1 [expr {min($bx1, $x1)}]
+    set by1 [expr {min($by1, $y1)}]
+    set bx2 [expr {max($bx2, $x2)}]
+    set by2 [expr {max($by2, $y2)}]
+  }
+  set out {}
+  if {$bx2 - $bx1 <= 12 * $tile && $by2 - $by1 <= 12 * $tile} {
+    set box [list [expr {max($dx1, $bx1 - $tile)}] [expr {max($dy1, $by1 - $tile)}] \
+                  [expr {min($dx2, $bx2 + $tile)}] [expr {min($dy2, $by2 + $tile)}]]
+    set out $rects
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      lappend out [concat $box $layer]
+    }
+  } else {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2 layer
+      lappend out [list [expr {max($dx1, $x1 - $tile)}] [expr {max($dy1, $y1 - $tile)}] \
+                        [expr {min($dx2, $x2 + $tile)}] [expr {min($dy2, $y2 + $tile)}] $layer]
+    }
+  }
+  return $out
+}
 if {[info exists ::env(GUIDES)]} {
   set fresh [read_guide_file $build/$name.guide]
+  # the routing cell is the guides' most common width
+  set widths [dict create]
+  dict for {net_name rects} $fresh {
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      dict incr widths [expr {min($x2 - $x1, $y2 - $y1)}]
+    }
+  }
+  set tile 0
+  set most 0
+  dict for {width count} $widths {
+    if {$count > $most} {
+      set most $count
+      set tile $width
+    }
+  }
+  set die_box [$block getDieArea]
+  set die [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]]
   set kept 0
+  set renewed 0
   foreach net_name [dict keys $fresh] {
     set net [$block findNet $net_name]
-    if {$net ne "NULL" && [dict exists $earlier $net_name] &&
-        [pins_inside $net [dict get $earlier $net_name]]} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[dict exists $earlier $net_name] && [pins_inside $net [dict get $earlier $net_name]]} {
       dict set fresh $net_name [dict get $earlier $net_name]
       incr kept
+    } else {
+      dict set fresh $net_name [widen_guides [dict get $fresh $net_name] $tile $die]
+      incr renewed
     }
   }
   set file [open $build/$name.guide w]
@@ -264,7 +321,7 @@ if {[info exists ::env(GUIDES)]} {
     puts $file ")"
   }
   close $file
-  puts "eco: $kept clock nets keep the guides of $::env(GUIDES), [expr {[dict size $fresh] - $kept}] nets take new ones"
+  puts "eco: $kept nets keep the guides of $::env(GUIDES), $renewed take new ones, widened by a routing cell of $tile"
 }
 read_guides $build/$name.guide
 set keep_outs [keep_off_wide_lines]
