@@ -179,3 +179,8 @@ channel-signoff-14,2026-12-28,tfb_channel,whole sign-off of the partition in cle
 channel-release-3,2026-12-28,tfb_channel,signoff run --release on the partition of clean-build-5 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
 chip-trial-1,2026-12-28,tfb_chip,stages 5_3_retrim_route to final of 0275b9b by hand on clean-build-5's 5_3_retrim database (14 threads; stopped: 589 detailed-route violations along the west pad ring and DRT-0352 in the antenna round),,,,2239,589,,
 chip-trial-2,2026-12-28,tfb_chip,stage 5_3_retrim_route by hand on clean-build-5's 5_3_retrim database with the clock nets from Metal3 up and the overflow allowed (14 threads; global overflow 4; 655 detailed-route violations after 31 of 64 iterations when it was stopped; not committed),,,,4,655,,
+clean-build-6,2026-12-28,both,make signoff FLOW_THREADS=10 JOBS=5 from an empty build folder at b5627bf with ea4c993 and 799699b pulled in before the stages that they change (stopped at 18:22 inside the second trim route's repair on global-route estimates; that route's fresh global route had 5 gcells over),,,,5,,,
+channel-signoff-15,2026-12-28,tfb_channel,whole sign-off of the partition in clean-build-6 (PASS: 30 passed),0.269,,0.095,,0,28765,384727
+channel-release-4,2026-12-28,tfb_channel,signoff run --release on the partition of clean-build-6 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
+chip-trial-3,2026-12-28,tfb_chip,5_3_trim_route by hand on clean-build-6's 5_3_trim with every unchanged net's guides kept and clock nets from Metal3 up and 658 new nets' guides widened and the repair on fresh estimates (8 threads; no violations; func setup -0.582 on a cordic request path),-0.582,,-0.017,0,0,,
+chip-trial-4,2026-12-28,tfb_chip,5_3_trim_route by hand at bf8f27a on clean-build-6's 5_3_trim (10 threads; 29490 nets kept their guides and 424 took new ones; no violations; func setup 0.000 and hold -0.029 on the new route),0.000,,-0.029,0,0,,

@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow has not yet finished a build from an empty build folder (`clean-build-5`, runs/clean_build_4.rst). The last finished layout, of commit `022f1c9` (`chip-repair-4`, made on `chip-route-25`'s build with earlier stages kept by hand), passes the whole sign-off (`chip-signoff-18`), every own check (`chip-checks-19`, `latency-6`) and `signoff run --release` at both levels (`chip-release-2`, `channel-release-2`), and was handed off and read back (`handoff-4`) |
+| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow has not yet finished a build from an empty build folder (`clean-build-5` and `clean-build-6`, runs/clean_build_4.rst and runs/clean_build_6.rst). The last finished layout, of commit `022f1c9` (`chip-repair-4`, made on `chip-route-25`'s build with earlier stages kept by hand), passes the whole sign-off (`chip-signoff-18`), every own check (`chip-checks-19`, `latency-6`) and `signoff run --release` at both levels (`chip-release-2`, `channel-release-2`), and was handed off and read back (`handoff-4`) |
 
 ## Status
 
@@ -44,7 +44,7 @@ netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 Release 1.1's RTL and testbench changes pass every run of the testbench
 (runs/bench_6.rst, runs/bench_7.rst). Release 1.1 is not signed off: the
 committed flow has not yet finished one `make signoff` from an empty build
-folder (runs/clean_build_4.rst).
+folder (runs/clean_build_4.rst, runs/clean_build_6.rst).
 
 - `clean-build-5`, `make signoff FLOW_THREADS=10 JOBS=5` of commit
   `9439313` from an empty build folder. The partition, built from the RTL
@@ -57,8 +57,18 @@ folder (runs/clean_build_4.rst).
   allowing the overflow (`chip-trial-1`, 589 shorts and spacing faults
   left along the west pad ring) and one with the clock nets from Metal3 up
   (`chip-trial-2`, 655 left after 31 of 64 iterations when it was stopped),
-  did not route clean. That failure is open, and the committed flow is
-  that of `9439313`.
+  did not route clean.
+- `clean-build-6`, the same from commit `b5627bf`, with the routes after
+  the trims brought in as they were mended (runs/clean_build_6.rst). The
+  partition passes again with the same figures (`channel-signoff-15`,
+  `channel-release-4`). With the clock nets of the fresh global route
+  allowed from Metal3 up, the second trim route's overflow fell from 2,239
+  routing cells to 5. Routing every signal net afresh left the cordic's
+  request paths 0.873 ns short of setup, so the flow keeps the earlier
+  guides of every unchanged net, widens the changed nets' new guides by a
+  routing cell, and repairs nothing on the fresh route's estimates after
+  the trims (`bf8f27a`). The chip of that flow has not yet been built past
+  its trim routes, nor signed off.
 - The last finished layout of 1.1 is that of commit `022f1c9`: run
   `chip-route-25` with its repair stages (`chip-repair-1`,
   `chip-repair-2`) and the clock stage `5_10_clock` (`chip-repair-4`),
