@@ -113,13 +113,71 @@ Three ways of making the routes after the trims were tried on this build.
      as ``clean-build-5``'s first trim route gave (setup 0.000 ns, hold
      -0.022 ns) before its second trim route failed.
 
+The stages after the first trim route
+-------------------------------------
+
+Run ``chip-trial-5`` ran the next stages by hand on ``chip-trial-4``'s
+database, with the commands that make gives them at ``bf8f27a`` and 10
+threads, from 18:59.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (UTC)
+     - result
+   * - second trims (``5_3_retrim_func``, ``5_3_retrim``)
+     - 18:59 to 19:00
+     - 396 ``core_clk`` groups from 4.073 to 4.645 ns against 4.427 ns;
+       ``host_clk``, 116 groups from 3.251 to 4.732 ns against 3.482 ns;
+       201 nets changed in func and 3 in shift
+   * - second trim route (``5_3_retrim_route``), the stage that stopped
+       ``clean-build-5``
+     - 19:00 to 19:14
+     - fresh global route with no overflow (2,239 in ``clean-build-5``);
+       29,824 nets kept their guides, 283 took new ones; the detailed route
+       went from 18,414 violations to none, and the antenna rounds ended
+       with none; setup -0.096 ns, hold -0.022 ns on the new route
+   * - ``5_3_eco_shift``
+     - 19:14 to 19:15
+     - hold in shift from -0.022 to +0.060 ns, 8 cells new or resized
+   * - ``5_3_eco``
+     - 19:15 to 19:35
+     - repaired to setup 0.000 ns before the route; the detailed route
+       ended with no violations; on the new route func setup 0.000 ns and
+       hold -0.285 ns at fast
+   * - ``5_4_eco_shift`` and ``5_4_eco``
+     - 19:35 to 19:59
+     - shift hold from -0.285 to +0.150 ns (305 cells new, resized or
+       moved); func repair to setup 0.000 ns and hold +0.108 ns; 29,785
+       nets kept their guides, 1,006 took new ones; the detailed route
+       ended with no violations; on the new route func setup 0.000 ns and
+       hold +0.140 ns, with 50 slew and 39 capacitance misses in the flow's
+       own view, which sign-off has not judged
+
+The hold miss after ``5_3_eco`` is at a scan lockup latch in ``host_clk``,
+whose capture clock arrives 0.41 ns after the launching flop's, a spread
+that the second trims left in ``host_clk`` (groups from 3.251 to 4.732 ns):
+
+.. code-block:: text
+
+   Startpoint: u_host_link/u_rx/data_stage[1][0]$_DFF_P_
+   Endpoint: lockup_1_617 (negative level-sensitive latch clocked by host_clk)
+      1.838    1.838   clock network delay (propagated)
+      2.246    2.246   clock network delay (propagated)
+              -0.285   slack (VIOLATED)
+
+``5_4_eco`` repaired it in shift and in func before its route.
+
 Not done
 --------
 
-- The chip of this build did not reach ``5_3_eco``, ``5_4_eco`` or its
-  final stage with the flow of ``bf8f27a``, so the chip's sign-off, the
-  own checks, the latency run, ``--release`` at the chip, the hand-off and
-  the v1.1 tag have not been run. Release 1.1 is not signed off.
+- No chip of the flow of ``bf8f27a`` reached its final stage: the stages
+  after the first trims ran only by hand (``chip-trial-4``,
+  ``chip-trial-5``), and make has not run them from an empty folder. The
+  chip's sign-off, the own checks, the latency run, ``--release`` at the
+  chip, the hand-off and the v1.1 tag have not been run. Release 1.1 is
+  not signed off.
 - The new check that stops a route with violations has not yet been seen
   to fail: no route since it came in has left a violation.
 - Two versions of the routes after the trims (``ea4c993``, ``799699b``)

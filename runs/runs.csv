@@ -184,3 +184,4 @@ channel-signoff-15,2026-12-28,tfb_channel,whole sign-off of the partition in cle
 channel-release-4,2026-12-28,tfb_channel,signoff run --release on the partition of clean-build-6 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
 chip-trial-3,2026-12-28,tfb_chip,5_3_trim_route by hand on clean-build-6's 5_3_trim with every unchanged net's guides kept and clock nets from Metal3 up and 658 new nets' guides widened and the repair on fresh estimates (8 threads; no violations; func setup -0.582 on a cordic request path),-0.582,,-0.017,0,0,,
 chip-trial-4,2026-12-28,tfb_chip,5_3_trim_route by hand at bf8f27a on clean-build-6's 5_3_trim (10 threads; 29490 nets kept their guides and 424 took new ones; no violations; func setup 0.000 and hold -0.029 on the new route),0.000,,-0.029,0,0,,
+chip-trial-5,2026-12-28,tfb_chip,5_3_retrim_func to 5_4_eco by hand at bf8f27a on chip-trial-4 (10 threads; every route without violations; 5_3_retrim_route no overflow; after 5_3_eco hold -0.285 at a host_clk lockup latch; after 5_4_eco func setup 0.000 and hold 0.140 with 50 slew and 39 capacitance misses in the flow's view; final stage and sign-off not run),0.000,,0.140,0,0,,
