@@ -67,8 +67,11 @@ folder (runs/clean_build_4.rst, runs/clean_build_6.rst).
   request paths 0.873 ns short of setup, so the flow keeps the earlier
   guides of every unchanged net, widens the changed nets' new guides by a
   routing cell, and repairs nothing on the fresh route's estimates after
-  the trims (`bf8f27a`). The chip of that flow has not yet been built past
-  its trim routes, nor signed off.
+  the trims (`bf8f27a`). Run by hand on that build's trimmed chip, every
+  route of that flow up to `5_4_eco` ended with no violations, at func
+  setup 0.000 ns and hold +0.140 ns (`chip-trial-4`, `chip-trial-5`).
+  make has not yet run those stages from an empty folder, and no chip of
+  that flow has reached its final stage or sign-off.
 - The last finished layout of 1.1 is that of commit `022f1c9`: run
   `chip-route-25` with its repair stages (`chip-repair-1`,
   `chip-repair-2`) and the clock stage `5_10_clock` (`chip-repair-4`),
