@@ -66,6 +66,16 @@ proc save_stage {name} {
   write_db $build/$name.odb
 }
 
+# a detailed route that leaves violations stops the flow: the database is
+# kept beside the stage's name for inspection, and no stage follows
+proc stop_on_route_violations {name report} {
+  set drvs [drt::detailed_route_num_drvs]
+  if {$drvs != 0} {
+    save_stage ${name}_failed
+    error "the detailed route of $name left $drvs violations ($report)"
+  }
+}
+
 # clock nets above the leaves are given TopMetal1 and TopMetal2 at the top.
 # Left free from Metal3 up, the trunk's span into the central band took
 # TopMetal1 in the first route and Metal3 and Metal4 in the route after the

@@ -138,14 +138,11 @@ if {!$route} {
   exit 0
 }
 
-# GUIDES names the route before this one. A fresh global route of the whole
-# chip moved paths that the repair had not touched by up to 0.5 ns of setup,
-# and the clock tree's trunk from TopMetal1 to Metal4 and Metal5; a fresh
-# route of every signal net, with the clock nets' earlier guides kept, left
-# the cordic's request paths 0.873 ns short of setup (run clean-build-6,
-# first trim route). So every net whose pins all lie inside its earlier
-# guides keeps them, and only the nets that the edits and repairs changed
-# take the fresh route's guides, widened (below)
+# GUIDES names the route before this one. Every net whose pins all lie
+# inside its earlier guides keeps them, so that the paths and the clock
+# trunk that no edit touched keep the wires that the trims and repairs were
+# measured on; only the nets that the edits and repairs changed take the
+# fresh global route's guides, widened (below)
 proc read_guide_file {path} {
   set guides [dict create]
   set file [open $path]
@@ -193,10 +190,9 @@ set congestion {}
 if {[info exists ::env(GUIDES)]} {
   set earlier [read_guide_file $::env(GUIDES)]
   # the clock nets are given Metal3 up in the fresh route, as in the
-  # partition: held to TopMetal1 and TopMetal2, they overflowed those layers
-  # by 2,239 gcells in the fresh route after the second trims, and from
-  # Metal3 up by 4 gcells over all layers (run clean-build-5). The unchanged
-  # clock nets, the trunk among them, keep their earlier guides there
+  # partition: the new clock nets of the trims do not fit on TopMetal1 and
+  # TopMetal2 alone. The unchanged clock nets, the trunk among them, keep
+  # their earlier guides there
   set_routing_layers -signal $bottom-$top -clock Metal3-$top
   # the fresh route's overflow is allowed, since the detailed router meets
   # it as it met the global-route stage's; the detailed route is checked
@@ -204,12 +200,9 @@ if {[info exists ::env(GUIDES)]} {
 }
 
 # the design is routed globally afresh, and every signal net is routed again
-# on those guides.
-# An incremental route of the touched nets alone was tried and failed: the
-# router refuses to read some of its own wires back from a saved database at
-# pins of pads, srams and partitions off the track grid (DRT-1010, a known
-# fault in reading a wire that turns where a second path starts), and with
-# those nets' wires taken out as well it started from 286,000 violations
+# on the guides below: the detailed router does not read back some of its
+# own wires from a saved database at pins of pads, SRAMs and partitions off
+# the track grid (DRT-1010), so no wire is kept
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -221,11 +214,9 @@ global_route -congestion_iterations 50 {*}$congestion \
 # slew, capacitance and fanout on the new global routes, where every net has
 # a wire again: after the new route a hold buffer of the repair above drove
 # 353.6 fF against 300 fF (run chip-partial-9); setup is repaired after it
-# With REPAIR=0 there is no such repair: the estimates of the fresh route
-# are not those of the earlier guides that most nets keep: a repair on them
-# put a new wire buffer (wire12025) on the worst of the cordic's request
-# paths, whose other nets kept their guides, and the path came out 0.582 ns
-# short of setup after the route (run chip-trial-3)
+# With REPAIR=0 there is no such repair: the fresh route's estimates are
+# not those of the earlier guides that most nets keep, and a repair on them
+# buffers paths whose other nets keep their guides (run chip-trial-3)
 if {$repair} {
   estimate_parasitics -global_routing
   repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
@@ -238,12 +229,11 @@ if {$repair} {
 write_guides $build/$name.guide
 
 # The fresh guides of the changed nets were laid beside the fresh routes of
-# the other nets, not beside the earlier guides that those keep: with them as
-# they came, the second trims' route ended with 589 and 655 violations (runs
-# chip-trial-1 and chip-trial-2). Each changed net that spans up to twelve
-# routing cells is given its box, one cell wider all round, on Metal2 to
-# Metal5 besides its own guides, and each longer one its guides one cell
-# wider, so that the detailed router finds room beside the kept wires
+# the other nets, not beside the earlier guides that those keep. Each changed
+# net that spans up to twelve routing cells is given its box, one cell wider
+# all round, on Metal2 to Metal5 besides its own guides, and each longer one
+# its guides one cell wider, so that the detailed router finds room beside
+# the kept wires
 proc widen_guides {rects tile die} {
   if {[llength $rects] == 0} {
     return $rects
@@ -335,13 +325,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/${name}_antennas.txt
 release_wide_lines $keep_outs
-# a route that leaves violations stops the flow here, with its database
-# kept beside the stage's name for inspection
-set drvs [drt::detailed_route_num_drvs]
-if {$drvs != 0} {
-  save_stage ${name}_failed
-  error "eco: the detailed route left $drvs violations ($reports/${name}_drc.rpt)"
-}
+stop_on_route_violations $name $reports/${name}_drc.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 if {![design_is_routed]} {

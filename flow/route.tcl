@@ -30,6 +30,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/route_antennas.txt
 release_wide_lines $keep_outs
+stop_on_route_violations 5_2_route $reports/route_drc.rpt
 global_connect
 
 save_stage 5_2_route
