@@ -5,11 +5,12 @@ LEVELS := tfb_channel tfb_chip
 .PHONY: ci bench $(LEVELS:%=bench-%) early layout signoff $(LEVELS:%=signoff-%) own-checks check-utilization check-shift-capture \
         check-shift-capture-fails handoff clean
 
-# checks of every landing; the two levels' bench runs and the partition's
-# placement go side by side, then the checks on the placement
+# checks of every landing; the two levels' bench runs, the partition's
+# placement and the routes' bad-input test go side by side, then the checks
+# on the placement
 CI_JOBS ?= 7
 ci:
-	$(MAKE) -j3 bench build/tfb_channel/3_place.odb build/tfb_chip/synth.v JOBS=$(CI_JOBS)
+	$(MAKE) -j4 bench build/tfb_channel/3_place.odb build/tfb_chip/synth.v check-route-fails JOBS=$(CI_JOBS)
 	$(MAKE) early check-floorplan
 
 # the levels' runs may go side by side (make -j); the chip's bench runs on

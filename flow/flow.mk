@@ -49,7 +49,7 @@ sources: $(SRC)/rtl/patched $(SRC)/tb/patched
 
 .PHONY: sources channel-synth channel-floorplan channel-place channel-cts channel-views \
         channel-route chip-synth chip-floorplan chip-place chip-cts chip-route check-floorplan check-floorplan-chip check-floorplan-fails \
-        check-flow-fails
+        check-flow-fails check-route-fails
 
 # synthesis through orfs, into a scratch work area of each level
 define orfs_synth
@@ -212,7 +212,7 @@ $(CHIP)/5_2_route.odb: $(CHIP)/5_1_shift.odb flow/route.tcl
 # func, which guards func setup against shift's hold cells, and a new route.
 # The trims measure before they edit and are not timed after it, so the
 # second pass measures the first one's result on its new route. Each route
-# keeps the guides of the route before it for every clock net that no edit
+# keeps the guides of the route before it for every net that no edit
 # changed. Each stage is a target of its own, so that make restarts from
 # the stage whose inputs changed
 $(CHIP)/5_3_trim_func.odb: $(CHIP)/5_2_route.odb flow/tfb_chip/trim.tcl flow/tfb_chip/balance.tcl
@@ -311,3 +311,42 @@ check-flow-fails: $(CHANNEL)/3_place.odb flow/check_mode.tcl
 	fi
 	grep -q "constraints leave 2 endpoints or clocks open" $(CHANNEL)/reports/flow_checks_open.txt
 	echo "the flow's constraint checks failed on all three bad inputs as they should"
+
+# every detailed route of the flow must stop on a route that leaves
+# violations, with its database kept as *_failed: the first route
+# (flow/route.tcl) and the route after an edit (flow/eco.tcl), on a small
+# design whose nets cross an obstruction on every routing layer
+# (tests/cases/route_wall.tcl). Both must pass the same design without the
+# obstruction. Two threads, so that the test repeats exactly
+ROUTE_CASE = build/route_fault
+ROUTE_TEST = LEVEL=route_fault SDC=tests/cases/route_fault.sdc
+ROUTE_RUN = openroad -exit -no_init -threads 2
+ROUTE_ECO = MODE=func REPAIR=0 GUIDES=$(ROUTE_CASE)/route.guide
+check-route-fails: flow/common.tcl flow/route.tcl flow/eco.tcl tests/cases/route_fault.tcl \
+                   tests/cases/route_fault.v tests/cases/route_fault.sdc tests/cases/route_wall.tcl
+	rm -rf $(ROUTE_CASE)
+	mkdir -p $(ROUTE_CASE)/logs
+	$(ROUTE_TEST) $(ROUTE_RUN) -log $(ROUTE_CASE)/logs/placed.log tests/cases/route_fault.tcl
+	$(ROUTE_TEST) FROM_STAGE=placed TO_STAGE=placed_walled $(ROUTE_RUN) -log $(ROUTE_CASE)/logs/placed_walled.log \
+	  tests/cases/route_wall.tcl
+	if $(ROUTE_TEST) FROM_STAGE=placed_walled $(ROUTE_RUN) flow/route.tcl \
+	    > $(ROUTE_CASE)/logs/route_walled.log 2>&1; then \
+	  echo "flow/route.tcl passed a route with violations"; exit 1; \
+	fi
+	grep -q "the detailed route of 5_2_route left [1-9][0-9]* violations" $(ROUTE_CASE)/logs/route_walled.log
+	test -f $(ROUTE_CASE)/5_2_route_failed.odb
+	test ! -e $(ROUTE_CASE)/5_2_route.odb
+	$(ROUTE_TEST) FROM_STAGE=placed $(ROUTE_RUN) -log $(ROUTE_CASE)/logs/route.log flow/route.tcl
+	test -f $(ROUTE_CASE)/5_2_route.odb
+	$(ROUTE_TEST) $(ROUTE_ECO) FROM_STAGE=5_2_route TO_STAGE=eco $(ROUTE_RUN) -log $(ROUTE_CASE)/logs/eco.log flow/eco.tcl
+	test -f $(ROUTE_CASE)/eco.odb
+	$(ROUTE_TEST) FROM_STAGE=5_2_route TO_STAGE=routed_walled $(ROUTE_RUN) -log $(ROUTE_CASE)/logs/routed_walled.log \
+	  tests/cases/route_wall.tcl
+	if $(ROUTE_TEST) $(ROUTE_ECO) FROM_STAGE=routed_walled TO_STAGE=eco_walled $(ROUTE_RUN) flow/eco.tcl \
+	    > $(ROUTE_CASE)/logs/eco_walled.log 2>&1; then \
+	  echo "flow/eco.tcl passed a route with violations"; exit 1; \
+	fi
+	grep -q "the detailed route of eco_walled left [1-9][0-9]* violations" $(ROUTE_CASE)/logs/eco_walled.log
+	test -f $(ROUTE_CASE)/eco_walled_failed.odb
+	test ! -e $(ROUTE_CASE)/eco_walled.odb
+	echo "both routes stopped on the route with violations and passed the design without them, as they should"
