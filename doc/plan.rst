@@ -646,25 +646,26 @@ where every net has a wire again, and setup after them, before detailed
 routing; a repair of them on the extraction had sized buffers for new nets
 that had no wires yet. The result is judged on sign-off's own extraction.
 
-A new global route of the whole chip moves paths that no edit touched. The
-cordic's request paths, whose gates stand up to 1.7 mm apart, moved by up to
-0.5 ns from one route to the next, and one route laid the clock trunk's span
-to the north pads on Metal4 and Metal5 instead of TopMetal1, which made every
-sink below it 0.8 ns later (runs ``chip-route-25`` and ``chip-repair-3``).
-Every route after the first therefore gives each net whose pins lie inside
-its guides of the route before those guides again, and only the nets that
-the edits and repairs changed take new ones. In the fresh global route that
-makes those, the clock nets may use Metal3 up, since the unchanged ones,
-the trunk among them, keep their TopMetal1 and TopMetal2 guides; held to
-the top layers, the clock nets of the fresh route after the second clock
-trims overflowed them by 2,239 routing cells, against 4 over all layers
-from Metal3 up (run ``clean-build-5``). The new guides were laid beside the fresh
+A new global route of the whole chip moves paths that no edit touched: the
+cordic's request paths, whose gates stand up to 1.7 mm apart, and the clock
+trunk's span to the north pads, which decides the arrival of every sink
+below it. Every route after the first therefore gives each net whose pins
+lie inside its guides of the route before those guides again, and only the
+nets that the edits and repairs changed take new ones, from a fresh global
+route of the whole chip. In that fresh route the clock nets may use the
+layers from Metal3 up, since the new clock nets of the trims do not fit on
+TopMetal1 and TopMetal2 alone, while the unchanged clock nets, the trunk
+among them, keep their TopMetal1 and TopMetal2 guides. The fresh route's
+overflow is allowed there, since only the changed nets take its guides and
+the detailed route is checked. Those new guides were laid beside the fresh
 routes of the other nets, not beside the guides that those keep, so each
-changed net's guides are widened by a routing cell, and a short net's box
-is opened on Metal2 to Metal5, for the detailed router to find room. The
-routes that only follow the clock trims repair nothing on the fresh route's
-estimates, which are not those of the kept guides. A route that leaves
-violations stops the flow. The last stage (``5_4_eco``)
+changed net's guides are widened by a routing cell, and the box of a net
+that spans up to twelve routing cells is opened on Metal2 to Metal5, for
+the detailed router to find room beside the kept wires. The routes that
+only follow the clock trims repair nothing on the fresh route's estimates,
+which are not those of the kept guides. Every detailed route, the first
+included, stops the flow when it leaves violations, and keeps its database
+for inspection. The last stage (``5_4_eco``)
 puts a buffer beside each DAC data flop and repairs every endpoint to within
 0.5 ns of setup in ``func`` and 0.15 ns of hold in ``shift``. The flow times
 against the flow platform's standard-cell Liberty, the one that the
@@ -771,12 +772,18 @@ The clear is decoded from the request register in the cycle that the
 that the counts are the only new flops of the first patch. The second adds
 one restart flop per lane and one timer bit to the schedule.
 
-Both patches change top modules only, and make refuses a patch that changes a
-file of the partition, so the partition's layout, views and sign-off are those
-of 1.0. The chip is laid out again from the patched RTL by the flow of 1.0
-with one change: the global routes after the global-route stage give
-TopMetal1 and TopMetal2 no adjustment, since the shift repair's route could
-not clear its overflow on them without it (run ``chip-route-23``).
+Both patches change top modules only, and make refuses a patch that changes
+a file of the partition, so the partition is built from the RTL of 1.0. Its
+layout, views and sign-off are not those of release 1.0, however: make
+builds both levels anew with the flow of this release, and the stages that
+the partition shares with the chip (scan stitching and the repair at
+global route) have changed since 1.0. The chip is laid out from the
+patched RTL by that flow. After the first detailed route it trims the clock
+trees twice, each pass followed by a new route, repairs the routed chip in
+``shift`` and ``func``, adds the DAC data flops' buffers and repairs once
+more (Clock tree); each route after the first keeps the guides of every net
+that no edit changed, and the global routes after the global-route stage
+give TopMetal1 and TopMetal2 no adjustment.
 
 The counters were first added to the 1.0 layout alone, by a functional ECO
 that held every released wire, signed off as ``tfb_chip-eco1`` (run

@@ -132,7 +132,7 @@ listed in runs/bench_4.rst, runs/bench_6.rst and runs/bench_7.rst.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of design, testbench, mutants and coverage at both levels (the chip's on the patched copies), the partition flow through global placement, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: sign-off of design, testbench, mutants and coverage at both levels (the chip's on the patched copies), the partition flow through global placement, early sign-off of both levels, the floorplan check and the routes' bad-input test (`check-route-fails`) |
 | `make sources` | the patched copies in build/src: rtl/ with the patches of release 1.1, and tb/ and model/ with their testbench patches |
 | `make channel-place`, `make chip-place` | synthesis and the flow through global placement of one level |
 | `make layout` | both levels to GDS, the partition first, with its timing views written one corner a session; the chip's stream gets the project's seal ring and density fill (flow/fill.py) |
@@ -152,6 +152,7 @@ The project's own checks cover what the sign-off command does not measure:
 | `check-finish-fails` | flow/fill.py refuses a stream that holds a seal ring, and flow/check_sealring.py a stream without one |
 | `check-sta` | flat timing of the chip across the hierarchy in both modes at slow and fast, `core_clk` insertion and skew over every sink, and the per-lane ADC capture and DAC pin table at both corners |
 | `check-pins` | the worst setup and hold margin of each pin group against its budget, flat, in both modes at slow and fast (run by `make handoff`) |
+| `check-route-fails` | every detailed route of the flow, the first (flow/route.tcl) and the route after an edit (flow/eco.tcl), stops the flow on a route that leaves violations and keeps its database as `*_failed`, on a small design whose nets cross an obstruction on every routing layer (tests/cases/route_wall.tcl), and passes the same design without it (run by `make ci`) |
 
 Each of these is also run on a bad input that it must fail (the `-fails`
 targets and tests/cases).
