@@ -734,9 +734,18 @@ proc feeds_latch {pin} {
   return 0
 }
 
+# a register or latch is fed anew only from a net within 200 um of it, the
+# reach within which the tree hangs a sink on a net without a leaf of its own
+# (clock.tcl); only a latch's leaf may reach as far as the trunk. Hung bare
+# on the host tree's root 1,717 um away, a lockup latch's clock pin had a
+# slew of 2.37 ns at typical against 150 ps, and its wire loaded the root
+# with 0.95 pF (run clean-build-8)
+set sink_reach 200.0
 proc refeed {pin mean goal at_pin} {
   set own [expr {$mean - $at_pin}]
-  set feed [feed_for $pin [expr {$goal - $own}] [list [$pin getInst]] 250]
+  set bare [expr {[is_sink $pin] && ![is_partition $pin]}]
+  set near [expr {$bare ? $::sink_reach : 250}]
+  set feed [feed_for $pin [expr {$goal - $own}] [list [$pin getInst]] $near]
   if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
     $pin disconnect
     $pin connect [[pin_of $feed X] getNet]
@@ -744,7 +753,13 @@ proc refeed {pin mean goal at_pin} {
     return 1
   }
   # a latch's leaf may reach as far as the trunk for a net early enough
-  set reach [expr {[feeds_latch $pin] ? inf : 800}]
+  if {$bare} {
+    set reach $::sink_reach
+  } elseif {[feeds_latch $pin]} {
+    set reach inf
+  } else {
+    set reach 800
+  }
   lassign [early_feed $pin [expr {$goal - $own}] $reach [list [$pin getInst]]] feed gap
   if {$feed ne "" && [[pin_of $feed X] getNet] ne [$pin getNet]} {
     set early [expr {[out_arrival $feed] + $::wire_delay * $gap}]
