@@ -16,8 +16,10 @@ the project's own checks ``chip-checks-15``, the partition's sign-off run
 ``channel-signoff-7``, and the hand-off run ``handoff-2`` and latency runs
 ``latency-2`` and ``latency-3`` made on them. Each table names its run.
 Release 1.1 adds lane error counts and repairs the receive lanes' recovery,
-on a new layout of the chip. It is not signed off and is described at the
-end of this manual.
+on a new layout of the chip. It is not signed off: its build by the
+committed flow from an empty build folder fails the chip's sign-off. It is
+described at the end of this manual, and no figure of this manual comes
+from it.
 
 Supplies and pad ring
 ---------------------
@@ -834,14 +836,21 @@ parity. Nothing else changes at the pins: the pad ring, pin list, clocks,
 budgets at the pins and the reset sequence are those of 1.0. A host that
 reads ``0x09`` on a 1.0 chip gets status ``0x01``.
 
-The chip is laid out again from the patched RTL (Genesee-TFB plan, Release
-1.1), and the partition is built from the RTL of 1.0. The top's stream,
-netlist, parasitics, lane table and pin margins are therefore new. The last
-finished layout of 1.1 is that of commit ``022f1c9`` (run ``chip-route-25``
-with its repair and clock stages, ``chip-repair-4``). It passes the whole
-sign-off and the project's own checks (runs ``chip-signoff-18`` and
-``chip-checks-19``), and its hand-off was made and read back (run
-``handoff-4``). It was made on one build with earlier stages kept by hand,
-not by one ``make signoff`` from an empty build folder, so 1.1 is not signed
-off (README, Status). Until it is, the figures and files of this manual are
-those of 1.0.
+The chip is laid out again from the patched RTL, and the partition is built
+anew from the RTL of 1.0, both by the flow of this release (Genesee-TFB
+plan, Release 1.1). The top's stream, netlist, parasitics, lane table and
+pin margins are therefore new, and the partition's layout and views are
+rebuilt too. The committed flow's build from an empty build folder (run
+``clean-build-8``, commit ``00babbe``) passes the partition's sign-off
+(runs ``channel-signoff-16`` and ``channel-release-5``) and fails the
+chip's (run ``chip-signoff-19``): a scan lockup latch on the ``host_clk``
+tree has a clock pin slew of 2.37 ns at typical against 150 ps, a chain of
+delay cells between the ``scan_in[1]`` pad and its chain breaks the slew
+and capacitance limits, and the record of figures is that of an earlier
+layout. No hand-off of that build was made. The last chip layout of 1.1
+that passes the whole sign-off and the project's own checks is that of
+commit ``022f1c9`` (run ``chip-route-25`` with its repair and clock stages,
+``chip-repair-4``; runs ``chip-signoff-18``, ``chip-checks-19`` and hand-off
+run ``handoff-4``), made on one build with earlier stages kept by hand, and
+not by the committed flow. So 1.1 is not signed off (README, Status), and
+until it is, the figures and files of this manual are those of 1.0.

@@ -615,7 +615,11 @@ from 0.41 ns before the target to 0.93 ns after it (run ``chip-route-16``).
 A latch's leaf may take its feed from as far off as the trunk, since the
 falling edge reaches a latch 0.7 ns after the rising edge and no tree net near
 a partition's ``scan_in`` pin is early enough (``lockup_0_in`` 0.80 ns late
-after the first pass, run ``chip-route-18``). The top's three SRAMs are
+after the first pass, run ``chip-route-18``). A register or latch that shares its
+leaf, and so is fed anew at its own clock pin, takes a feed only within
+200 um of it, as the tree hangs no sink farther from its driver without a
+leaf of its own: hung bare on the ``host_clk`` root 1,717 um away, a lockup
+latch's clock pin had 2.37 ns of slew at typical (run ``clean-build-8``). The top's three SRAMs are
 trimmed to 0.15 ns ahead of the target: a read takes 6.76 ns of the 8.50 ns
 cycle at slow, and with the SRAMs' leaves on the target the excitation
 table's read paths to registers up to 1 mm away missed setup by up to

@@ -185,3 +185,11 @@ channel-release-4,2026-12-28,tfb_channel,signoff run --release on the partition 
 chip-trial-3,2026-12-28,tfb_chip,5_3_trim_route by hand on clean-build-6's 5_3_trim with every unchanged net's guides kept and clock nets from Metal3 up and 658 new nets' guides widened and the repair on fresh estimates (8 threads; no violations; func setup -0.582 on a cordic request path),-0.582,,-0.017,0,0,,
 chip-trial-4,2026-12-28,tfb_chip,5_3_trim_route by hand at bf8f27a on clean-build-6's 5_3_trim (10 threads; 29490 nets kept their guides and 424 took new ones; no violations; func setup 0.000 and hold -0.029 on the new route),0.000,,-0.029,0,0,,
 chip-trial-5,2026-12-28,tfb_chip,5_3_retrim_func to 5_4_eco by hand at bf8f27a on chip-trial-4 (10 threads; every route without violations; 5_3_retrim_route no overflow; after 5_3_eco hold -0.285 at a host_clk lockup latch; after 5_4_eco func setup 0.000 and hold 0.140 with 50 slew and 39 capacitance misses in the flow's view; final stage and sign-off not run),0.000,,0.140,0,0,,
+clean-build-7,2026-12-28,both,make signoff FLOW_THREADS=10 JOBS=5 from an empty build folder at 358c769 (ended at about 23:20 in the chip's first detailed route by a process-name match meant for another run; no sign-off figure),,,,,,,
+clean-build-8,2026-12-28,both,make signoff FLOW_THREADS=10 JOBS=5 from an empty build folder at 00babbe (every stage by make; every detailed route without violations; partition PASS; chip FAIL on clocks electrical and record),0.000,,0.140,,0,31896,532550
+channel-signoff-16,2026-12-28,tfb_channel,whole sign-off of the partition in clean-build-8 (PASS: 30 passed),0.269,,0.095,,0,28765,384727
+channel-release-5,2026-12-29,tfb_channel,signoff run --release on the partition of clean-build-8 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
+chip-signoff-19,2026-12-29,tfb_chip,whole sign-off of the chip in clean-build-8 (FAIL: 28 passed; clocks: lockup_1_617 clock pin slew 2369.7 ps at typical; electrical: 7 slew and 1 capacitance misses on a delay-cell chain; record: figures of 022f1c9),0.000,,0.140,,0,31896,532550
+chip-release-3,2026-12-29,tfb_chip,signoff run --release on the chip of clean-build-8 (FAIL as chip-signoff-19),0.000,,0.140,,0,31896,532550
+chip-checks-20,2026-12-29,tfb_chip,the project's own checks on chip-signoff-19 and channel-signoff-16 (PASS: every check; core_clk skew 0.506 ns at slow and 0.435 ns at fast; flat hold 0.100 ns at fast),0.000,,0.100,,,,
+latency-7,2026-12-29,tfb_chip,make latency on the exports of chip-signoff-19 and channel-signoff-16 (PASS: at most 21.043 core cycles pin to pin at any ADC phase; netlists equal the RTL),,,,,,,

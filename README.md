@@ -10,7 +10,7 @@ shared top logic (`tfb_chip`): receive and transmit lanes, the bunch schedule,
 the excitation oscillator, a shared CORDIC, capture memories and the host link.
 The design holds 15 SRAMs.
 
-![routed chip, the last finished layout of release 1.1: run chip-route-25 after its repair and clock stages (chip-repair-4, commit 022f1c9)](runs/chip_repair_3_final.png)
+![routed chip of run clean-build-8, the committed flow's build of release 1.1 from an empty build folder at commit 00babbe, which fails the chip's sign-off (runs/clean_build_8.rst)](runs/clean_build_8_final.png)
 
 The specification is Genesee-TFB plan, the pins, ports and register map are
 in Genesee-TFB interface, and the faults found in the plan are in
@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none yet | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow has not yet finished a build from an empty build folder (`clean-build-5` and `clean-build-6`, runs/clean_build_4.rst and runs/clean_build_6.rst). The last finished layout, of commit `022f1c9` (`chip-repair-4`, made on `chip-route-25`'s build with earlier stages kept by hand), passes the whole sign-off (`chip-signoff-18`), every own check (`chip-checks-19`, `latency-6`) and `signoff run --release` at both levels (`chip-release-2`, `channel-release-2`), and was handed off and read back (`handoff-4`) |
+| 1.1 | not released | none | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow's build from an empty build folder (`clean-build-8`, commit `00babbe`) passes the partition's sign-off and fails the chip's (clocks, electrical, record; signoff/pending). The last chip layout that passes the whole sign-off, own checks and `--release` at both levels is that of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`, `chip-release-2`, `channel-release-2`, `handoff-4`), made with earlier stages kept by hand |
 
 ## Status
 
@@ -42,86 +42,79 @@ runs/chip_route_22.rst), and was built again so twice with the same
 netlist and DEF (runs/clean_build_2.rst, runs/clean_build_3.rst).
 
 Release 1.1's RTL and testbench changes pass every run of the testbench
-(runs/bench_6.rst, runs/bench_7.rst). Release 1.1 is not signed off: the
-committed flow has not yet finished one `make signoff` from an empty build
-folder (runs/clean_build_4.rst, runs/clean_build_6.rst).
+(runs/bench_6.rst, runs/bench_7.rst). **Release 1.1 is not signed off.**
 
-- `clean-build-5`, `make signoff FLOW_THREADS=10 JOBS=5` of commit
-  `9439313` from an empty build folder. The partition, built from the RTL
-  of 1.0, passes its whole sign-off (`channel-signoff-14`, `SIGNOFF PASS
-  tfb_channel: 30 passed`, setup +0.269 ns, hold +0.095 ns) and its release
-  run (`channel-release-3`). The chip's flow stopped in its second trim
-  route (`5_3_retrim_route`), whose fresh global route ended with 2,239
-  gcells of overflow on TopMetal1 and TopMetal2 (GRT-0116), where the chip
-  holds its clock nets. Two trials of that stage on the same database, one
-  allowing the overflow (`chip-trial-1`, 589 shorts and spacing faults
-  left along the west pad ring) and one with the clock nets from Metal3 up
-  (`chip-trial-2`, 655 left after 31 of 64 iterations when it was stopped),
-  did not route clean.
-- `clean-build-6`, the same from commit `b5627bf`, with the routes after
-  the trims brought in as they were mended (runs/clean_build_6.rst). The
-  partition passes again with the same figures (`channel-signoff-15`,
-  `channel-release-4`). With the clock nets of the fresh global route
-  allowed from Metal3 up, the second trim route's overflow fell from 2,239
-  routing cells to 5. Routing every signal net afresh left the cordic's
-  request paths 0.873 ns short of setup, so the flow keeps the earlier
-  guides of every unchanged net, widens the changed nets' new guides by a
-  routing cell, and repairs nothing on the fresh route's estimates after
-  the trims (`bf8f27a`). Run by hand on that build's trimmed chip, every
-  route of that flow up to `5_4_eco` ended with no violations, at func
-  setup 0.000 ns and hold +0.140 ns (`chip-trial-4`, `chip-trial-5`).
-  make has not yet run those stages from an empty folder, and no chip of
-  that flow has reached its final stage or sign-off.
-- The last finished layout of 1.1 is that of commit `022f1c9`: run
-  `chip-route-25` with its repair stages (`chip-repair-1`,
-  `chip-repair-2`) and the clock stage `5_10_clock` (`chip-repair-4`),
-  made on one build with make told to keep the stages before them
-  (`make -o`). Those earlier stages read the kit's standard-cell Liberty,
-  and the clock stage's edit names three cells of that build
-  (runs/chip_route_25.rst, runs/chip_repair_3.rst). On that layout
-  `chip-signoff-18` gives `SIGNOFF PASS tfb_chip: 31 passed` with DRC and
-  LVS clean, `chip-checks-19` passes every own check (`core_clk` skew
-  0.485 ns at slow), `latency-6` passes at most 21.133 core cycles,
-  `chip-release-2` and `channel-release-2` pass `signoff run --release`,
-  and `handoff-4` was handed off and read back.
-- The stages of that layout after its DAC stage (`5_5_eco` to `5_9_eco`,
-  `5_8_scan`, `5_9_skew` and `5_10_clock`) are no longer targets. Their
-  scripts (flow/tfb_chip/scan_order.tcl, flow/tfb_chip/request_skew.tcl,
-  flow/tfb_chip/clock_skew.tcl) stay in the tree outside the build and CI,
-  and run at commit `43a73f1`. The flow now adds the DAC drivers and makes
-  the last repair in one stage, `5_4_eco`, and every route after the first
-  keeps the earlier guides of each net that no edit changed.
-
-The ECO that added the counters alone to the 1.0 layout was signed off
-(`eco-signoff-5`, `eco-release-1`) and never released. Its scripts and
-configuration stay in the tree outside the build and CI and run at commit
-`f65cd9f` (runs/clean_build_3.rst).
+- `clean-build-8` is one `make signoff FLOW_THREADS=10 JOBS=5` of commit
+  `00babbe` from an empty build folder, with no stage kept or run by hand
+  (runs/clean_build_8.rst). Every stage of both levels ran, every detailed
+  route ended with no violations, and both levels reached their GDS and
+  whole sign-off. The partition, built anew from the RTL of 1.0, passes
+  (`channel-signoff-16` and `channel-release-5`, `SIGNOFF PASS
+  tfb_channel: 30 passed`). The chip fails (`chip-signoff-19` and
+  `chip-release-3`, `SIGNOFF FAIL tfb_chip: 28 passed; failed: clocks,
+  electrical, record`): the second clock trim hung scan lockup latch
+  `lockup_1_617` on the `host_clk` root net 1,717 um away (clock pin slew
+  2.37 ns at typical against 150 ps), a delay-cell chain of the last shift
+  repair breaks the slew and capacitance limits, and runs/signoff.csv
+  holds the figures of the layout of commit `022f1c9`. These stand in
+  signoff/pending with their figures and causes. Every own check of the
+  project passes on that build (`chip-checks-20`): `core_clk` skew 0.506 ns
+  at slow and 0.435 ns at fast over 9,332 sinks, insertion 4.646 ns at
+  most, the lane table, every chain shifting, the four-state reset run, and
+  flat timing of both modes at both corners, the `host_clk` lockup paths
+  included (hold +0.100 ns at fast). The latency run passes (`latency-7`,
+  at most 21.043 core cycles pin to pin at any ADC phase, equal on all
+  channels). No hand-off was made of it, and 1.1 is not tagged.
+- The clock trims now feed a register or latch anew only from a net within
+  200 um of it (`543e409`). No layout built with this change had finished
+  when this was written; `make signoff` from an empty folder at this commit
+  is run `clean-build-9`.
+- The last chip layout of 1.1 that passes the whole sign-off is that of
+  commit `022f1c9`: run `chip-route-25` with its repair stages
+  (`chip-repair-1`, `chip-repair-2`) and the clock stage `5_10_clock`
+  (`chip-repair-4`), made on one build with make told to keep the stages
+  before them (`make -o`), not by one `make signoff` from an empty folder
+  (runs/chip_route_25.rst, runs/chip_repair_3.rst). On it `chip-signoff-18`
+  gives `SIGNOFF PASS tfb_chip: 31 passed`, `chip-checks-19` passes every
+  own check, `latency-6` passes, `chip-release-2` and `channel-release-2`
+  pass `signoff run --release`, and `handoff-4` was handed off and read
+  back.
+- Stages and scripts that the committed flow no longer runs stay in the
+  tree, outside the build and CI: the stages of the `022f1c9` layout after
+  its DAC stage (flow/tfb_chip/scan_order.tcl,
+  flow/tfb_chip/request_skew.tcl, flow/tfb_chip/clock_skew.tcl) run at
+  commit `43a73f1`, and the functional ECO that added the counters alone
+  to the 1.0 layout, signed off (`eco-signoff-5`, `eco-release-1`) and
+  never released, with its scripts and configuration (eco/,
+  signoff/tfb_chip_eco.toml, scripts/eco_*), runs at commit `f65cd9f`
+  (runs/clean_build_3.rst).
 
 signoff/pending lists the sign-off's items that release 1.1 misses, with
-their figures and causes; it is empty.
+their figures and causes, and the project's own checks that it misses,
+under keys without a colon.
 The known limits of the checks are listed at the end of the integration
 manual and in runs/chip_route_22.rst. Run records are in runs/, with the
 table in runs/runs.csv and the recorded figures in runs/signoff.csv.
 
-| target | limit | partition (`channel-signoff-11`) | chip 1.1, last finished layout, of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
-|---|---|---|---|---|
-| setup, func, slow_1p08V_125C | >= 0 | +0.244 ns | 0.000 ns, a scan_out latch that borrows 0.18 ns; flat 0.000 ns | 0.000 ns; flat 0.000 ns |
-| hold, func, slow and fast | >= 0 | +0.047 ns | +0.152 ns at fast; flat +0.051 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
-| setup and hold, shift, slow and fast | >= 0 | met (setup +23.965 ns, hold +0.047 ns) | met (setup +0.387 ns at slow, hold +0.152 ns at fast); flat met | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
-| core_clk insertion from the pad, flat | <= 6.0 ns | 1.546 ns from its pin at slow (the sign-off's clock latency) | 3.917 to 4.402 ns at slow, 1.636 to 2.009 ns at fast | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
-| core_clk skew over every sink, flat | <= 0.7 ns | 0.195 ns inside the partition | 0.485 ns at slow, 0.374 ns at fast, over 9,332 sinks | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
-| port skew at the port registers | per signoff | 0.140 ns | 0.195 ns (core_clk, func, slow, against 0.5 ns); 0.400 ns in shift against 1.2 ns | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
-| clock pin slew at typical | <= 150 ps | 38.5 ps | 130.4 ps | 111.3 ps |
-| electrical (slew, capacitance, fanout) | per signoff | pass | pass | pass |
-| ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | spread 0.196 ns at most; least margin 0.274 ns | spread 0.308 ns at most; least DAC margin 0.096 ns |
-| static IR drop | 1% partition, 2% top | 0.14% | 0.62% (7.40 mV) | 0.61% (7.27 mV) |
-| DRC, LVS | clean | clean | clean (filled and sealed stream) | clean (filled and sealed stream) |
-| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,635 each | 4 chains of 2,617, 2,617, 2,617, 2,616 |
-| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 | 1.0 |
-| ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL and netlists; 21.133 cycles pin to pin at any ADC phase (`latency-6`) | 19.441 cycles at most, RTL and netlists (`latency-2`) |
-| lines and branches covered | 90% | 98.3%, 95.8% | 98.1%, 96.4% | 97.9%, 96.0% |
-| mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 19 of 20 (95%) | 96.7%, control 100% |
-| power (workload) | - | 23.7 mW | 192.0 mW, the four partitions included | 188.3 mW, the four partitions included |
+| target | limit | partition (`channel-signoff-16`) | chip 1.1, committed flow from an empty folder at `00babbe` (`clean-build-8`; `chip-signoff-19`, `chip-checks-20`, `latency-7`) | chip 1.1, last layout that passes sign-off, of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`) | chip 1.0 (`chip-signoff-10`, `chip-checks-15`) |
+| --- | --- | --- | --- | --- | --- |
+| setup, func, slow_1p08V_125C | >= 0 | +0.269 ns | 0.000 ns; flat 0.000 ns | 0.000 ns, a scan_out latch that borrows 0.18 ns; flat 0.000 ns | 0.000 ns; flat 0.000 ns |
+| hold, func, slow and fast | >= 0 | +0.095 ns | +0.140 ns at fast; flat +0.100 ns at fast | +0.152 ns at fast; flat +0.051 ns at fast | +0.051 ns at fast; flat +0.029 ns at fast |
+| setup and hold, shift, slow and fast | >= 0 | met (setup +24.336 ns, hold +0.095 ns) | met (setup +0.233 ns at slow, hold +0.140 ns at fast); flat met | met (setup +0.387 ns at slow, hold +0.152 ns at fast); flat met | met (setup +1.068 ns at slow, hold +0.051 ns at fast); flat met |
+| core_clk insertion from the pad, flat | <= 6.0 ns | 1.553 ns from its pin at slow (the sign-off's clock latency) | 4.140 to 4.646 ns at slow, 1.786 to 2.220 ns at fast | 3.917 to 4.402 ns at slow, 1.636 to 2.009 ns at fast | 3.339 to 3.939 ns at slow, 1.402 to 1.789 ns at fast |
+| core_clk skew over every sink, flat | <= 0.7 ns | 0.161 ns inside the partition | 0.506 ns at slow, 0.435 ns at fast, over 9,332 sinks | 0.485 ns at slow, 0.374 ns at fast, over 9,332 sinks | 0.600 ns at slow, 0.387 ns at fast, over 9,259 sinks |
+| port skew at the port registers | per signoff | 0.138 ns | 0.116 ns (core_clk, func, slow, against 0.5 ns); 0.550 ns in shift against 1.2 ns | 0.195 ns (core_clk, func, slow, against 0.5 ns); 0.400 ns in shift against 1.2 ns | 0.337 ns (core_clk, func, slow, against 0.5 ns); 0.446 ns in shift against 1.2 ns |
+| clock pin slew at typical | <= 150 ps | 46.0 ps | **2,369.7 ps at lockup_1_617/GATE_N, failed** (signoff/pending) | 130.4 ps | 111.3 ps |
+| electrical (slew, capacitance, fanout) | per signoff | pass | **failed**: 7 slew misses at slow, worst 2.769 ns against 2.507 ns, and 1 capacitance miss, 427.3 fF against 300 fF, on one delay-cell chain (signoff/pending) | pass | pass |
+| ADC capture spread, margins; DAC pin skew | <= 0.6 ns, >= 0 | - | spread 0.175 ns at most; least margin 0.178 ns | spread 0.196 ns at most; least margin 0.274 ns | spread 0.308 ns at most; least DAC margin 0.096 ns |
+| static IR drop | 1% partition, 2% top | 0.14% | 0.62% (7.42 mV) | 0.62% (7.40 mV) | 0.61% (7.27 mV) |
+| DRC, LVS | clean | clean | clean (filled and sealed stream) | clean (filled and sealed stream) | clean (filled and sealed stream) |
+| scan chains | every chain shifts | 1 chain of 1,817 | 4 chains of 2,635 each | 4 chains of 2,635 each | 4 chains of 2,617, 2,617, 2,617, 2,616 |
+| kicks per bunch clock | >= 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| ADC pin to DAC pin latency | <= 24 core cycles | 19.441 cycles at most | 19.441 cycles at most, RTL and netlists; 21.043 cycles pin to pin at any ADC phase (`latency-7`) | 19.441 cycles at most, RTL and netlists; 21.133 cycles pin to pin at any ADC phase (`latency-6`) | 19.441 cycles at most, RTL and netlists (`latency-2`) |
+| lines and branches covered | 90% | 98.3%, 95.8% | 98.1%, 96.4% | 98.1%, 96.4% | 97.9%, 96.0% |
+| mutants caught | 85%, 70% in control | 96.7%, control 100% | 96.7%, control 19 of 20 (95%) | 96.7%, control 19 of 20 (95%) | 96.7%, control 100% |
+| power (workload) | - | 23.9 mW | 192.8 mW, the four partitions included | 192.0 mW, the four partitions included | 188.3 mW, the four partitions included |
 
 The DAC hold multicycle of the constraints rests on a testbench assertion,
 and the bound on the ADC data pins in `shift` on `check-shift-capture`. The
