@@ -81,10 +81,40 @@ set hold_margin 0.05
 if {[info exists ::env(HOLD_MARGIN)]} {
   set hold_margin $::env(HOLD_MARGIN)
 }
+# with ROUTE=0 the repair is saved unrouted for a repair in the other mode:
+# the nets that it changed lose their wires, and the next stage routes
+set route 1
+if {[info exists ::env(ROUTE)]} {
+  set route $::env(ROUTE)
+}
 if {$repair} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   report_eco "repaired"
+}
+# The slew and capacitance repair after the new global route runs in func
+# (below), and passes over nets that case analysis holds still; the chip's
+# constraints hold the scan inputs in func and the test controls in both
+# modes. The hold cells that this unrouted stage hangs on a scan input's net
+# were thus never repaired for slew or capacitance: a chain of delay cells
+# from a scan input pad to its chain's head drove 427 fF against 300 fF and
+# gave 2.77 ns of slew at slow against 2.51 ns (run chip-signoff-19). In this
+# stage the new nets have no wires, so every net is estimated from its
+# placement for a repair in this stage's mode, with the test controls freed
+# as in the global-route shift stage, and hold is repaired again on the
+# nets that it buffered
+if {$repair && !$route} {
+  estimate_parasitics -placement
+  set controls [get_ports -quiet {test_mode scan_en}]
+  if {$::MODE eq "shift" && [llength $controls]} {
+    unset_case_analysis $controls
+  }
+  repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
+  if {$::MODE eq "shift" && [llength $controls]} {
+    set_case_analysis 1 $controls
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  report_eco "repaired for slew and capacitance on placement estimates"
 }
 
 # cells that stand unchanged keep their place; only new and resized cells move
@@ -117,12 +147,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $changed cells new, resized or moved"
 
-# with ROUTE=0 the repair is saved unrouted for a repair in the other mode:
-# the nets that it changed lose their wires, and the next stage routes
-set route 1
-if {[info exists ::env(ROUTE)]} {
-  set route $::env(ROUTE)
-}
+# with ROUTE=0 the repair is saved unrouted (above)
 if {!$route} {
   set cleared 0
   foreach net [$block getNets] {
