@@ -847,7 +847,10 @@ chip's (run ``chip-signoff-19``): a scan lockup latch on the ``host_clk``
 tree has a clock pin slew of 2.37 ns at typical against 150 ps, a chain of
 delay cells between the ``scan_in[1]`` pad and its chain breaks the slew
 and capacitance limits, and the record of figures is that of an earlier
-layout. No hand-off of that build was made. The last chip layout of 1.1
+layout. No hand-off of that build was made. The next build from an empty
+build folder (run ``clean-build-9``, commit ``8abd349``) passed the
+partition again and did not reach the chip's GDS: its last repair stage
+did not end and was stopped. The last chip layout of 1.1
 that passes the whole sign-off and the project's own checks is that of
 commit ``022f1c9`` (run ``chip-route-25`` with its repair and clock stages,
 ``chip-repair-4``; runs ``chip-signoff-18``, ``chip-checks-19`` and hand-off

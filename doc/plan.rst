@@ -648,7 +648,13 @@ design is routed globally and in detail again after the repair. Slew,
 capacitance, fanout and wire length are repaired on that last global route,
 where every net has a wire again, and setup after them, before detailed
 routing; a repair of them on the extraction had sized buffers for new nets
-that had no wires yet. The result is judged on sign-off's own extraction.
+that had no wires yet. That repair runs in ``func``, which holds the scan
+inputs still, so each ``shift`` repair ahead of it repairs slew and
+capacitance itself, on placement estimates of every net and with
+``test_mode`` and ``scan_en`` freed, and then hold in ``shift`` again: a
+chain of delay cells that the ``shift`` repair had hung on a scan input
+drove 427 fF against 300 fF (run ``chip-signoff-19``). The result is judged
+on sign-off's own extraction.
 
 A new global route of the whole chip moves paths that no edit touched: the
 cordic's request paths, whose gates stand up to 1.7 mm apart, and the clock

@@ -193,3 +193,7 @@ chip-signoff-19,2026-12-29,tfb_chip,whole sign-off of the chip in clean-build-8 
 chip-release-3,2026-12-29,tfb_chip,signoff run --release on the chip of clean-build-8 (FAIL as chip-signoff-19),0.000,,0.140,,0,31896,532550
 chip-checks-20,2026-12-29,tfb_chip,the project's own checks on chip-signoff-19 and channel-signoff-16 (PASS: every check; core_clk skew 0.506 ns at slow and 0.435 ns at fast; flat hold 0.100 ns at fast),0.000,,0.100,,,,
 latency-7,2026-12-29,tfb_chip,make latency on the exports of chip-signoff-19 and channel-signoff-16 (PASS: at most 21.043 core cycles pin to pin at any ADC phase; netlists equal the RTL),,,,,,,
+clean-build-9,2026-12-29,both,make signoff FLOW_THREADS=10 JOBS=5 from an empty build folder at 8abd349 (partition PASS; chip stopped by hand at 08:20 in 5_4_eco after 78 minutes in the global router's incremental update; no chip GDS or sign-off),,,,,,,
+channel-signoff-17,2026-12-29,tfb_channel,whole sign-off of the partition in clean-build-9 (PASS: 29 passed; lock not compared as no lock stood beside the clone; figures equal to channel-signoff-16),0.269,,0.095,,0,28765,384727
+channel-release-6,2026-12-29,tfb_channel,signoff run --release on the partition of clean-build-9 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
+chip-trial-7,2026-12-29,tfb_chip,5_4_eco again on a copy of clean-build-9 with a full global route after the repair in place of the incremental update (global route 9 min; detailed route 0 violations; the antenna round's route stopped with DRT-0352 on the congested global routes; not committed),,,0.103,,0,,

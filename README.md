@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow's build from an empty build folder (`clean-build-8`, commit `00babbe`) passes the partition's sign-off and fails the chip's (clocks, electrical, record; signoff/pending). The last chip layout that passes the whole sign-off, own checks and `--release` at both levels is that of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`, `chip-release-2`, `channel-release-2`, `handoff-4`), made with earlier stages kept by hand |
+| 1.1 | not released | none | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow's last finished build from an empty build folder (`clean-build-8`, commit `00babbe`) passes the partition's sign-off and fails the chip's (clocks, electrical, record; signoff/pending); the build of `8abd349` (`clean-build-9`) passes the partition and does not reach the chip's GDS. The last chip layout that passes the whole sign-off, own checks and `--release` at both levels is that of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`, `chip-release-2`, `channel-release-2`, `handoff-4`), made with earlier stages kept by hand |
 
 ## Status
 
@@ -65,10 +65,23 @@ Release 1.1's RTL and testbench changes pass every run of the testbench
   included (hold +0.100 ns at fast). The latency run passes (`latency-7`,
   at most 21.043 core cycles pin to pin at any ADC phase, equal on all
   channels). No hand-off was made of it, and 1.1 is not tagged.
-- The clock trims now feed a register or latch anew only from a net within
-  200 um of it (`543e409`). No layout built with this change had finished
-  when this was written; `make signoff` from an empty folder at this commit
-  is run `clean-build-9`.
+- `clean-build-9` is one `make signoff FLOW_THREADS=10 JOBS=5` of commit
+  `8abd349` from an empty build folder (runs/clean_build_9.rst). It holds
+  two changes: the clock trims feed a register or latch anew only from a
+  net within 200 um of it (`543e409`), and the unrouted `shift` repairs
+  after the trims repair slew and capacitance themselves, with the test
+  controls freed, and then hold again (`8abd349`). The partition passed
+  again (`channel-signoff-17`, and `channel-release-6` with the lock
+  compared, `SIGNOFF PASS tfb_channel: 30 passed`). Neither trim fed the
+  lockup latch from the `host_clk` root. **The chip did not reach its
+  GDS**: its last stage (`5_4_eco`) stayed 78 minutes in the global
+  router's incremental update after its repair and was stopped by hand.
+  A trial with a full global route in its place (`chip-trial-7`) routed
+  clean, and then stopped in the antenna round with DRT-0352; it was not
+  committed. So the last finished chip layout of the committed flow is
+  still that of `clean-build-8`, commit `00babbe`, and `make signoff` from
+  an empty folder does not finish with the committed flow, which no commit
+  after `8abd349` changes (signoff/pending).
 - The last chip layout of 1.1 that passes the whole sign-off is that of
   commit `022f1c9`: run `chip-route-25` with its repair stages
   (`chip-repair-1`, `chip-repair-2`) and the clock stage `5_10_clock`
