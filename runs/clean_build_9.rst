@@ -134,13 +134,15 @@ repeated ``clean-build-9``'s figures. The full global route after the
 repair took 9 minutes where the incremental update had not ended in 78;
 the guides were written at 08:21, and the detailed route on them ended
 with no violations at 08:29. The antenna round then found 14 nets over the antenna ratio, put
-diodes on them, and its detailed route stopped at once with DRT-0352: it
-read the guides of the full global route, which was allowed congestion,
-where the first detailed route had read the written guides, most of them
-kept from the route before. So the change does not finish the stage
-either, and it was not committed. The antenna round needs guides that it
-can route on, for instance the written guides read again after the diodes
-are placed; that was not tried.
+diodes on them, and its detailed route stopped at once with DRT-0352. The
+detailed router refuses guides that the global router marks as congested;
+the first detailed route had read the written guides, most of them kept
+from the route before, while the diode repair routes the changed nets
+again in the global router, whose full route of the chip held congestion.
+That this is the cause is read from the error and the order of the
+steps, and was not traced further. So the change does not finish the
+stage either, and it was not committed. The antenna round needs guides
+that it can route on; no way to give it them was tried.
 
 Open after this run
 -------------------
