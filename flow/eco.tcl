@@ -246,9 +246,13 @@ if {$repair} {
   estimate_parasitics -global_routing
   repair_design -cap_margin 20 -slew_margin 20 -max_wire_length 1000
   repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_last_gasp
-  global_route -start_incremental
+  # the legalised design is routed globally again in full: the incremental
+  # update after this repair ran 78 minutes without ending on a route that
+  # was allowed its congestion (run clean-build-9), where the full route
+  # took 9 (run chip-trial-8)
   detailed_placement
-  global_route -end_incremental
+  global_route -congestion_iterations 50 {*}$congestion \
+    -congestion_report_file $reports/${name}_congestion_repaired.rpt -verbose
   check_placement -verbose
 }
 write_guides $build/$name.guide
@@ -346,6 +350,10 @@ detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed
 # the first detailed route
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  # the diode repair routes the changed nets again in the global router,
+  # whose guides after a congested full route the detailed router refuses
+  # (DRT-0352, run chip-trial-7): it routes on the written guides instead
+  read_guides $build/$name.guide
   detailed_route -output_drc $reports/${name}_drc.rpt -droute_end_iter 64 -or_seed 42 -verbose 1
 }
 check_antennas -report_file $reports/${name}_antennas.txt
