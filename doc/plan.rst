@@ -648,7 +648,12 @@ design is routed globally and in detail again after the repair. Slew,
 capacitance, fanout and wire length are repaired on that last global route,
 where every net has a wire again, and setup after them, before detailed
 routing; a repair of them on the extraction had sized buffers for new nets
-that had no wires yet. That repair runs in ``func``, which holds the scan
+that had no wires yet. After that repair and its legalisation the chip is
+routed globally again in full, since an incremental update there ran 78
+minutes without ending (run ``clean-build-9``), and the antenna round after
+the detailed route routes on the stage's written guides, since the
+detailed router refuses the congested guides that the diode repair leaves
+in the global router (run ``chip-trial-7``). That repair runs in ``func``, which holds the scan
 inputs still, so each ``shift`` repair ahead of it repairs slew and
 capacitance itself, on placement estimates of every net and with
 ``test_mode`` and ``scan_en`` freed, and then hold in ``shift`` again: a

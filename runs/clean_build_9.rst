@@ -1,5 +1,5 @@
-Release 1.1 from an empty build folder at 8abd349, and chip-trial-7
-===================================================================
+Release 1.1 from an empty build folder at 8abd349, chip-trial-7 and -8
+======================================================================
 
 Run ``clean-build-9`` is ``make signoff FLOW_THREADS=10 JOBS=5`` started on
 2026-12-29 at 03:55 UTC from a clean clone of ``8abd349`` with an empty
@@ -144,13 +144,46 @@ steps, and was not traced further. So the change does not finish the
 stage either, and it was not committed. The antenna round needs guides
 that it can route on; no way to give it them was tried.
 
+chip-trial-8
+------------
+
+``chip-trial-8`` ran ``5_4_eco`` again from the same copy at
+``5_4_eco_shift``, with ``chip-trial-7``'s full global route after the
+repair, and with the written guides of the stage read again after the
+diodes are placed, ahead of the antenna round's detailed route. It started
+at 08:39, by make as above at 10 threads.
+
+.. code-block:: text
+
+   [INFO GRT-0303] Global routing runtime = 00:08:21
+   eco: 29736 nets keep the guides of build/tfb_chip/5_3_eco.guide, 992 take new ones, widened by a routing cell of 7200
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 14 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   eco: routed again, mode func: setup 0.000 ns, hold 0.116 ns, slew misses 46, capacitance misses 39
+   final: wns 0.000 ns, tns 0.000 ns, hold 0.116 ns, overflow 428, 31823 cells, 532554 um2
+
+The stage ended at 09:11 with no routing violation and no antenna left,
+and the final stage followed. These are the flow's own figures on its own
+extraction; the slew and capacitance counts are the flow's view, which
+``clean-build-8`` showed the same before sign-off failed it on
+electrical. Both changes of this trial were committed (``2ee9ce1``). The
+trial is not a build from an empty folder: every stage before
+``5_4_eco`` was taken from ``clean-build-9``'s build. Its stream, fill and
+a sign-off of ``electrical`` and ``clocks`` alone were started when this
+record was written; their results are not in it.
+
 Open after this run
 -------------------
 
 - No layout of the committed flow at ``543e409`` or later has been
-  finished, so the chip's misses of ``clean-build-8`` (clocks, electrical,
+  signed off, so the chip's misses of ``clean-build-8`` (clocks, electrical,
   record) stay in signoff/pending, and a row without a colon there lists
-  that ``make signoff`` from an empty folder does not reach the chip's GDS.
+  that ``make signoff`` from an empty folder has not been seen to reach
+  the chip's GDS since. The next run is ``make signoff`` from an empty
+  folder at ``2ee9ce1`` or later, then ``--record`` on its chip and
+  ``--release`` at both levels.
 - Why the incremental update after the repair did not end here, when the
   same order ended in ``5_3_eco`` and in ``clean-build-8``, was not found.
   The order (repair, then ``global_route -start_incremental``, the

@@ -76,12 +76,15 @@ Release 1.1's RTL and testbench changes pass every run of the testbench
   lockup latch from the `host_clk` root. **The chip did not reach its
   GDS**: its last stage (`5_4_eco`) stayed 78 minutes in the global
   router's incremental update after its repair and was stopped by hand.
-  A trial with a full global route in its place (`chip-trial-7`) routed
-  clean, and then stopped in the antenna round with DRT-0352; it was not
-  committed. So the last finished chip layout of the committed flow is
-  still that of `clean-build-8`, commit `00babbe`, and `make signoff` from
-  an empty folder does not finish with the committed flow, which no commit
-  after `8abd349` changes (signoff/pending).
+  A full global route in its place routed clean and then stopped in the
+  antenna round with DRT-0352 (`chip-trial-7`); with the stage's written
+  guides read again for the antenna round as well, the stage ended with
+  no violation and no antenna left, setup 0.000 ns and hold +0.116 ns in
+  the flow's view, on a copy of that build (`chip-trial-8`). Both changes
+  are in `2ee9ce1`. No build from an empty folder has been run with them,
+  and none of the chip has been signed off since `clean-build-8`. So the
+  last finished chip layout of the committed flow from an empty folder is
+  still that of `clean-build-8`, commit `00babbe` (signoff/pending).
 - The last chip layout of 1.1 that passes the whole sign-off is that of
   commit `022f1c9`: run `chip-route-25` with its repair stages
   (`chip-repair-1`, `chip-repair-2`) and the clock stage `5_10_clock`
