@@ -658,7 +658,10 @@ inputs still, so each ``shift`` repair ahead of it repairs slew and
 capacitance itself, on placement estimates of every net and with
 ``test_mode`` and ``scan_en`` freed, and then hold in ``shift`` again: a
 chain of delay cells that the ``shift`` repair had hung on a scan input
-drove 427 fF against 300 fF (run ``chip-signoff-19``). The result is judged
+drove 427 fF against 300 fF (run ``chip-signoff-19``). That repair did not
+mend the chain: its long net is 837 um from pin to pin, within the limit
+on placement estimates, and held 505 fF once routed (run
+``chip-trial-8``); the miss is open. The result is judged
 on sign-off's own extraction.
 
 A new global route of the whole chip moves paths that no edit touched: the

@@ -99,9 +99,9 @@ What the run shows
   limit, and what its lateness costs, was not measured, since no sign-off
   ran on the chip.
 - The ``shift`` stages' new slew and capacitance repair ran, and their
-  hold repair after it left no miss on the placement estimates. Whether
-  the delay-cell chain of ``clean-build-8`` is gone was not read on this
-  run's layout, which was never finished.
+  hold repair after it left no miss on the placement estimates. It did
+  not mend the delay-cell chain of ``clean-build-8``, as ``chip-trial-8``
+  below shows.
 - In ``5_4_eco`` the incremental update of the global route after the
   repair and its legalisation did not end in 78 minutes. The same steps
   ended within the stage's usual time in ``5_3_eco`` of this run and in
@@ -170,9 +170,27 @@ extraction; the slew and capacitance counts are the flow's view, which
 ``clean-build-8`` showed the same before sign-off failed it on
 electrical. Both changes of this trial were committed (``2ee9ce1``). The
 trial is not a build from an empty folder: every stage before
-``5_4_eco`` was taken from ``clean-build-9``'s build. Its stream, fill and
-a sign-off of ``electrical`` and ``clocks`` alone were started when this
-record was written; their results are not in it.
+``5_4_eco`` was taken from ``clean-build-9``'s build.
+
+``signoff run --only electrical,clocks`` on the trial's final database
+(run ``chip-trial-8-electrical``) gave ``electrical`` open, 14 of 19 items,
+on the same delay-cell chain as ``clean-build-8``:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 3 pins over; worst u_host_link/u_request_fifo/hold9928/A 3.279 ns (at most 2.507), ANTENNA_322/A 3.279 ns (at most 2.507)
+   fail slew/shift/slow_1p08V_125C: 3 pins over; worst u_host_link/u_request_fifo/hold9928/A 3.279 ns (at most 2.507), ANTENNA_322/A 3.279 ns (at most 2.507)
+   fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_host_link/u_request_fifo/hold9668/X 505.2 fF (at most 300)
+   fail capacitance/shift/typ_1p20V_25C: 1 pins over; worst u_host_link/u_request_fifo/hold9668/X 451.4 fF (at most 300)
+   fail capacitance/shift/fast_1p32V_m40C: 1 pins over; worst u_host_link/u_request_fifo/hold9668/X 397.6 fF (at most 300)
+
+So ``8abd349`` does not mend that miss. Read on the final database: the net
+from ``hold9668/X`` at (560.2, 2835.0) um to ``hold9928/A`` at
+(815.5, 2252.9) um and the diode ``ANTENNA_322`` beside it spans 837 um
+from pin to pin, which the placement estimates of the ``shift`` stage's
+repair did not put over the limit, and it holds 505 fF once routed, about
+0.6 fF a micron. Where the route runs was not read. The ``clocks`` part of
+that run had not ended when this record was written.
 
 Open after this run
 -------------------

@@ -81,7 +81,10 @@ Release 1.1's RTL and testbench changes pass every run of the testbench
   guides read again for the antenna round as well, the stage ended with
   no violation and no antenna left, setup 0.000 ns and hold +0.116 ns in
   the flow's view, on a copy of that build (`chip-trial-8`). Both changes
-  are in `2ee9ce1`. No build from an empty folder has been run with them,
+  are in `2ee9ce1`. A sign-off of `electrical` on that trial still fails
+  on the delay-cell chain of `clean-build-8` (505.2 fF against 300 fF), so
+  `8abd349` does not mend it (runs/clean_build_9.rst, signoff/pending).
+  No build from an empty folder has been run with them,
   and none of the chip has been signed off since `clean-build-8`. So the
   last finished chip layout of the committed flow from an empty folder is
   still that of `clean-build-8`, commit `00babbe` (signoff/pending).
