@@ -189,8 +189,13 @@ from ``hold9668/X`` at (560.2, 2835.0) um to ``hold9928/A`` at
 (815.5, 2252.9) um and the diode ``ANTENNA_322`` beside it spans 837 um
 from pin to pin, which the placement estimates of the ``shift`` stage's
 repair did not put over the limit, and it holds 505 fF once routed, about
-0.6 fF a micron. Where the route runs was not read. The ``clocks`` part of
-that run had not ended when this record was written.
+0.6 fF a micron. Where the route runs was not read. The ``clocks`` part of that run
+passed every item of its own, 25 of 26: the clock pin slew at typical is
+137.19 ps at most (``u_rx_lane2/capture_high[6]``, against 150 ps), so
+``lockup_1_617`` no longer misses it, and the one failed item is the
+pending row of that miss, which nothing fails under any more. That row was
+removed. ``core_clk`` port skew in ``func`` at slow is 0.116 ns against
+0.5 ns, ``host_clk``'s 0.481 ns against 1.2 ns.
 
 Open after this run
 -------------------

@@ -198,4 +198,4 @@ channel-signoff-17,2026-12-29,tfb_channel,whole sign-off of the partition in cle
 channel-release-6,2026-12-29,tfb_channel,signoff run --release on the partition of clean-build-9 (PASS: 30 passed; lock compared),0.269,,0.095,,0,28765,384727
 chip-trial-7,2026-12-29,tfb_chip,5_4_eco again on a copy of clean-build-9 with a full global route after the repair in place of the incremental update (global route 9 min; detailed route 0 violations; the antenna round's route stopped with DRT-0352 on the congested global routes; not committed),,,0.103,,0,,
 chip-trial-8,2026-12-29,tfb_chip,5_4_eco again on a copy of clean-build-9 with chip-trial-7's full global route and the written guides read again for the antenna round (committed as 2ee9ce1; detailed route 0 violations; 14 antenna nets repaired and 0 left; final stage reached; flow's own figures; not from an empty folder; sign-off not finished when recorded),0.000,,0.116,,0,31823,532554
-chip-trial-8-electrical,2026-12-29,tfb_chip,signoff run --only electrical and clocks on the final database of chip-trial-8 (electrical open: 14 of 19; hold9668/X 505.2 fF against 300 in shift and hold9928/A 3.279 ns against 2.507 at slow; the chain of clean-build-8 stands; clocks not ended when recorded),,,,,,,
+chip-trial-8-electrical,2026-12-29,tfb_chip,signoff run --only electrical and clocks on the final database of chip-trial-8 (electrical open: 14 of 19; hold9668/X 505.2 fF against 300 in shift and hold9928/A 3.279 ns against 2.507 at slow; the chain of clean-build-8 stands; clocks: every item of its own passes with clock pin slew 137.19 ps at typical against 150 and the pending row of lockup_1_617 has nothing under it),,,,,,,

@@ -83,7 +83,10 @@ Release 1.1's RTL and testbench changes pass every run of the testbench
   the flow's view, on a copy of that build (`chip-trial-8`). Both changes
   are in `2ee9ce1`. A sign-off of `electrical` on that trial still fails
   on the delay-cell chain of `clean-build-8` (505.2 fF against 300 fF), so
-  `8abd349` does not mend it (runs/clean_build_9.rst, signoff/pending).
+  `8abd349` does not mend it (runs/clean_build_9.rst, signoff/pending);
+  its `clocks` passes every item (clock pin slew 137.19 ps at typical
+  against 150 ps), so the 200 um reach mends the lockup latch's miss, and
+  that pending row was removed.
   No build from an empty folder has been run with them,
   and none of the chip has been signed off since `clean-build-8`. So the
   last finished chip layout of the committed flow from an empty folder is
