@@ -30,7 +30,7 @@ from rtl/, which no patch touches.
 |---|---|---|---|---|
 | 1.0 | `cb2fa41` | `v1.0` | the design as specified | signed off at both levels |
 | ECO of the counters | `f65cd9f` | none | `LANE_ERRORS` and `clear_counts` alone, by a functional ECO on the 1.0 layout | signed off (`eco-signoff-5`, `eco-release-1`) and never released; its scripts (eco/, signoff/tfb_chip_eco.toml, scripts/eco_*) stay in the tree outside the build and CI, and run at that commit |
-| 1.1 | not released | none | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow's last finished build from an empty build folder (`clean-build-8`, commit `00babbe`) passes the partition's sign-off and fails the chip's (clocks, electrical, record; signoff/pending); the build of `8abd349` (`clean-build-9`) passes the partition and does not reach the chip's GDS. The last chip layout that passes the whole sign-off, own checks and `--release` at both levels is that of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`, `chip-release-2`, `channel-release-2`, `handoff-4`), made with earlier stages kept by hand |
+| 1.1 | not released | none | `LANE_ERRORS` and `clear_counts`, and the receive-lane repairs (a missing word drops ready, good-parity markers, a restarted measured turn), on a new chip layout | not signed off: the committed flow's last finished build from an empty build folder (`clean-build-8`, commit `00babbe`) passes the partition's sign-off and fails the chip's (clocks, electrical, record; electrical and record stand in signoff/pending, and clocks passes on `chip-trial-8`); the build of `8abd349` (`clean-build-9`) passes the partition and does not reach the chip's GDS. The last chip layout that passes the whole sign-off, own checks and `--release` at both levels is that of commit `022f1c9` (`chip-repair-4`; `chip-signoff-18`, `chip-checks-19`, `latency-6`, `chip-release-2`, `channel-release-2`, `handoff-4`), made with earlier stages kept by hand |
 
 ## Status
 
